@@ -1,0 +1,126 @@
+.. ============================================================================
+.. interface.rst : BBRX ports, packets and outcomes
+.. ============================================================================
+
+==================================
+BBRX Baseband Receiver: Interface
+==================================
+
+1 Ports
+=======
+
+The block's ports are listed in the following table. Every input is sampled
+and every output is driven on the rising edge of the clock given.
+
+================= ===== ====== ========== =========================================================
+Port              Dir   Width  Clock      Function
+================= ===== ====== ========== =========================================================
+``clk_core``      in    1      -          core clock, 7.52 ns
+``rst_core_n``    in    1      async      core reset, active low
+``smp_data``      in    96     clk_core   eight complex samples, 6-bit I and Q each
+``smp_valid``     in    1      clk_core   ``smp_data`` holds a sample word
+``smp_cs``        in    1      clk_core   carrier sense of the front end
+``clk_mac``       in    1      -          MAC clock, 10.0 ns
+``rst_mac_n``     in    1      async      MAC reset, active low
+``dout_tdata``    out   32     clk_mac    payload, capture or status word
+``dout_tvalid``   out   1      clk_mac    AXI4-Stream valid
+``dout_tready``   in    1      clk_mac    AXI4-Stream ready
+``dout_tlast``    out   1      clk_mac    last word of a frame (the status word)
+``dout_tuser``    out   1      clk_mac    the word is a status word
+``cfg_tdata``     in    32     clk_mac    configuration packet word
+``cfg_tvalid``    in    1      clk_mac    AXI4-Stream valid
+``cfg_tready``    out   1      clk_mac    AXI4-Stream ready
+``cfg_tlast``     in    1      clk_mac    last word of a packet
+``scan_en``       in    1      -          scan shift enable
+``test_mode``     in    1      -          test mode, bypasses the reset synchronizers
+``scan_in``       in    8      both       scan chain inputs
+``scan_out``      out   8      both       scan chain outputs
+================= ===== ====== ========== =========================================================
+
+Sample k of a word (0 earliest) is ``smp_data[12k+5:12k]`` for I and
+``smp_data[12k+11:12k+6]`` for Q. Both streams follow AXI4-Stream: a word
+moves in a cycle with valid and ready both high, and a word that is presented
+stays unchanged until it moves. ``scan_out`` is low in functional mode.
+
+2 Output stream
+===============
+
+Each frame leaves as its payload words (or capture words), then one status
+word with ``dout_tuser`` and ``dout_tlast`` high. ``dout_tuser`` and
+``dout_tlast`` are low on every other word. A frame with a length error, and
+the core-reset word, are a status word alone.
+
+3 Configuration packet
+======================
+
+A packet is three words, the last with ``cfg_tlast`` high. A packet with
+``cfg_tlast`` on another word, or without it on the third, is discarded
+through its ``cfg_tlast``. The fields are listed in the following table.
+Reserved bits are ignored.
+
+====== ======== ================== ========= =================================================
+Word   Bits     Field              Default   Meaning
+====== ======== ================== ========= =================================================
+0      1:0      ``sf_sel``         2         spreading factor 4, 8, 16 for 0, 1, 2; 3 is out of range
+0      2        ``capture``        0         soft decisions in place of payload
+0      31:16    ``code``           0x1308    spreading code, bit i for chip i
+1      2:0      ``t_kp``           2         timing loop proportional shift
+1      6:4      ``t_ki``           6         timing loop integral shift
+1      10:8     ``c_kp``           2         carrier loop proportional shift
+1      14:12    ``c_ki``           5         carrier loop integral shift
+1      19:16    ``soft_shift``     11        combiner scale S, 6 to 13; others are out of range
+2      16:0     ``threshold``      4096      least searcher sum that places fingers
+====== ======== ================== ========= =================================================
+
+A set with a field out of range is discarded whole. The reset values are the
+defaults. ``cfg_tready`` is low from the last word of a packet until the core
+has copied it, during either reset, and until the core has left reset.
+
+4 Status word
+=============
+
+The status word closes each frame. Its fields are listed in the following
+table.
+
+======== =================== ======================================================================
+Bits     Field               Meaning
+======== =================== ======================================================================
+15:0     ``length``          received length L in bytes (0 in the core-reset word)
+16       ``crc_ok``          the CRC matched
+17       ``length_error``    L was outside 32 to 512
+18       ``overflow``        the buffer filled and the frame was cut
+19       ``core_reset``      the core was reset; unread words were discarded
+20       ``carrier_loss``    the frame ended before its last symbol
+23:21    reserved            0
+31:24    ``dropped``         frames dropped since the last status word, saturating at 255
+======== =================== ======================================================================
+
+5 Outcomes where requests meet
+==============================
+
+The outcomes where two events can meet on one resource are listed in the
+following table.
+
+============================================ ==========================================================================
+Case                                         Outcome
+============================================ ==========================================================================
+Packet during a frame's data                 copied and checked at once; applied after the frame's data, before the
+                                             next search
+Packet during search or track                applied at once; the search restarts with the new settings
+Second packet while one is pending           the later set replaces the pending one
+Packet with a field out of range             discarded; the configuration in force is kept
+Buffer holds fewer than two free words at    the frame is dropped whole and counted
+a frame's first decoded bit
+Buffer reaches its last free word            the frame is closed with ``overflow``; its remaining bits are dropped
+Length outside 32 to 512                     a status word with ``length_error``; the receiver searches again
+CRC mismatch                                 payload and a status word with ``crc_ok`` low
+``smp_cs`` falls in data                     the line is drained; a frame still short after 24 cycles ends with
+                                             ``carrier_loss`` and the receiver goes to idle
+``smp_cs`` falls in search or track          the receiver goes to idle; nothing is written
+``rst_core_n`` alone                         see the specification, section 9.2
+``rst_mac_n`` alone                          see the specification, section 9.2
+Both resets                                  both domains restart; no status word
+Access in the first cycle after a reset      ``cfg_tready`` is low until the handshake logic has left reset, so the
+                                             word waits; samples in the first cycle after ``rst_core_n`` rises are
+                                             taken in idle
+============================================ ==========================================================================

@@ -1,0 +1,650 @@
+.. ============================================================================
+.. spec.rst : BBRX block specification
+.. ============================================================================
+
+=====================================
+BBRX Baseband Receiver: Specification
+=====================================
+
+1 Design
+========
+
+BBRX is the DSSS π/2-BPSK baseband receiver of a 4.48 GHz touch-transfer
+transceiver, built as one hard macro on IHP SG13G2. Each cycle of
+``clk_core`` (133 MHz, 7.52 ns) it takes eight complex samples, two per chip,
+from the ADC, which is a 532 Mcps chip stream. A linear interpolator and a
+carrier derotator feed a rake receiver with a preamble searcher and
+``NUM_FINGERS`` fingers. The combined soft decisions go to a rate-1/2,
+constraint-length-7 Viterbi decoder, and the decoded payload is checked with
+CRC-32 and handed to the MAC over AXI4-Stream on ``clk_mac`` (100 MHz,
+asynchronous). Configuration arrives in-band on a second AXI4-Stream from the
+MAC.
+
+At spreading factor 4 the receiver despreads one symbol per cycle, which is
+66.5 Mb/s of decoded data. All arithmetic is two's complement. Results are
+bit-exact against the reference model in ``model/bbrx_model.py``.
+
+The block is implemented flat as one level, ``bbrx``. The units and their
+modules are listed in the following table.
+
+==================== ================================================================ ==========================
+Unit                 Modules                                                          Instance
+==================== ================================================================ ==========================
+Timing interpolator  ``interp``, ``timing_loop``                                      ``u_fe``
+Carrier derotator    ``derot``, ``nco``, ``carrier_loop``                             ``u_fe``
+Rake                 ``delay_line``, ``searcher``, ``finger``, ``early_late``,        ``u_rake``
+                     ``combiner``, ``phase_det``
+Viterbi decoder      ``vit_fifo``, ``vit_bmu``, ``vit_acs``, ``acs_unit``,            ``u_vit``
+                     ``vit_traceback``
+Output stage         ``crc32``, ``out_pack``, ``out_buffer``, ``dout_axis``           ``u_out``
+Control, config      ``rx_ctrl``, ``cfg_rx``, ``cfg_regs``                            ``u_ctrl``, ``u_cfg_rx``,
+                                                                                      ``u_cfg_regs``
+Wrappers             ``surv_ram``, ``out_ram``, ``clock_gate``, ``sync_2ff``,
+                     ``reset_sync``
+==================== ================================================================ ==========================
+
+The unit tops ``front_end``, ``rake``, ``viterbi`` and ``out_stage`` only
+connect their modules. ``NUM_FINGERS`` is a parameter of ``bbrx`` (range 3 to
+5). Its value is set in section 14 from the first synthesis.
+
+2 Operation
+===========
+
+2.1 Frame format
+----------------
+
+A frame is a preamble, a 16-symbol start-of-frame delimiter (SFD) and one
+coded stream, all at one spreading factor SF (4, 8 or 16). A symbol carries
+one bit b as the value 1 − 2b. Each symbol is spread by the configured code,
+where chip i of every symbol (i = 0 to SF − 1) is multiplied by
+1 − 2·``code[i]``. Chip n of the frame is then rotated by jⁿ (π/2-BPSK).
+
+=============== ============================================================
+Field           Content
+=============== ============================================================
+Preamble        at least 512 symbols of bit 0
+SFD             16 symbols, the bits of 0x0F59 from bit 15 to bit 0
+Coded stream    the convolutional code of the bits below, two symbols a bit
+=============== ============================================================
+
+The bits under the code are sent in this order:
+
+=============== =========== ==================================================
+Field           Bits        Order
+=============== =========== ==================================================
+Length          16          payload length L in bytes, bit 0 first
+Payload         8·L         byte 0 first, each byte bit 0 first
+CRC             32          CRC-32 of length and payload, bit 0 first
+Tail            6           zero
+=============== =========== ==================================================
+
+A frame therefore has 54 + 8·L trellis steps and 108 + 16·L coded symbols.
+L must lie between 32 and 512. The CRC is the IEEE 802.3 CRC-32 (reflected
+polynomial 0xEDB88320, initial value 0xFFFFFFFF, final inversion) over the two
+length bytes and the payload, each byte taken bit 0 first.
+
+The encoder is the rate-1/2 code with generators 171 and 133 (octal). The
+encoder state s holds the last six input bits, the newest in bit 5. For input
+bit b the register r = (b << 6) | s gives the two coded bits
+``parity(r & 0o171)`` and ``parity(r & 0o133)``, sent in that order, and the
+next state is (b << 5) | (s >> 1). The encoder starts in state 0.
+
+2.2 Receiver states
+-------------------
+
+The receiver control ``rx_ctrl`` has the states idle, search, track and data.
+The decoder flushes the end of a frame on its own while the next preamble is
+searched.
+
+======== ===================================================================== =================================================
+State    Action                                                                Leaves for
+======== ===================================================================== =================================================
+idle     armed, waiting for ``smp_cs``; searcher and fingers stopped           search when ``smp_cs`` is high
+search   searcher runs its passes, then places the fingers                     track when a path is found, search again if not,
+                                                                               idle when ``smp_cs`` falls
+track    fingers, channel estimates and both loops run; SFD is hunted          data on the SFD, search after 1,024 symbols
+                                                                               without it, idle when ``smp_cs`` falls
+data     soft decisions go to the decoder and, in capture mode, to the         search at the frame's end or on a bad length,
+         output stage                                                          idle after a carrier loss
+======== ===================================================================== =================================================
+
+A pending configuration set is applied in idle, search and track. In search
+and track it restarts the search with the new settings. In data it waits for
+the end of the frame, and is applied before the next search starts. Each entry
+to search clears both loops (section 5.9), the quarter-turn index and the
+searcher's sums.
+
+In track, each combined symbol's hard decision (1 when Re Z < 0) is shifted
+into a 16-bit register, newest in bit 0. From the sixteenth symbol of track
+onwards, the SFD is found when this register differs from 0x0F59 in at most
+two bits, and found inverted when it differs from 0x0F59 ^ 0xFFFF in at most
+two bits. An inverted SFD sets the flip flag, which negates every soft
+decision of the frame (−(−8) saturates to 7). The symbol after the SFD's last
+symbol is the frame's first coded symbol.
+
+In data, ``rx_ctrl`` counts coded symbols. Once the output stage reports the
+length L (section 7), the frame ends with coded symbol 108 + 16·L. A length
+outside 32 to 512 ends the frame at once. Either way, a frame always ends
+after an even number of symbols: an odd count is completed with one erasure
+(soft value 0).
+
+When ``smp_cs`` is low in data, the input register injects a zero sample
+word, marked valid, in each of the next six cycles in which ``smp_valid`` is
+low. This drains the delay line and fingers of the last symbols, since a
+front end may lower ``smp_valid`` and ``smp_cs`` right after the last chip.
+If the frame has not ended 24 cycles after ``smp_cs`` was first seen low, it
+ends there as a carrier loss and the receiver goes to idle.
+
+3 Sample input and interpolation
+=================================
+
+3.1 Sample bus
+--------------
+
+Sample k of a cycle (k = 0 to 7, 0 earliest) is ``smp_data[12k+5:12k]`` (I)
+and ``smp_data[12k+11:12k+6]`` (Q), 6-bit signed. The samples form the
+stream s[m], m = 8t + k, of half-chip samples, counted over valid cycles t
+only. The input register loads the bus in every cycle with ``smp_valid``
+high, and holds otherwise.
+
+3.2 Interpolator
+----------------
+
+The timing phase τ is 6 bits: h = τ[5] and μ = τ[4:0]. The interpolator
+produces, for lane c = 0 to 3 of valid cycle t, the on-time sample y and the
+mid-chip sample z of receiver chip n = 4t + c:
+
+* y[n] = lerp(s[8t + 2c + h − 2], s[8t + 2c + h − 1], μ)
+* z[n] = lerp(s[8t + 2c + h − 1], s[8t + 2c + h], μ)
+* lerp(a, b, μ) = a + ((μ·(b − a) + 16) >> 5)
+
+where >> is an arithmetic shift. The samples with negative index within the
+cycle are the last two of the previous valid cycle (zero after reset). The
+result always fits 6 bits signed. τ is taken from the timing loop's fraction
+register (section 5.9) in the cycle in which the input register holds the
+samples.
+
+4 Carrier derotation
+====================
+
+The derotator removes the π/2 rotation from both lanes and the NCO phase
+from the on-time lane.
+
+* π/2: a chip value v of receiver chip n becomes v·j^(−(n + q)) mod 4, where
+  q is the 2-bit quarter-turn index. The mid-chip sample z[n] is rotated by
+  the same power as chip n. Multiplying by −j maps (I, Q) to (Q, −I); −32
+  negated stays 6 bits only as +32, so the rotated samples are 7 bits signed.
+* NCO: the on-time sample u = (uI, uQ) after the π/2 step is multiplied by
+  e^(−jθ), where θ is the 6-bit index θ[15:10] of a 16-bit phase, with
+  S[i] = floor(127·sin(2πi/64) + 0.5) and C[i] = S[(i + 16) mod 64]:
+
+  - oI = sat7((uI·C + uQ·S + 64) >> 7)
+  - oQ = sat7((uQ·C − uI·S + 64) >> 7)
+
+  where sat7 saturates to −64 to 63. This is round half up.
+
+The mid-chip samples leave the derotator as 7-bit signed values after the
+π/2 step alone. The on-time chip of lane c uses the phase
+θc = acc + c·inc (16 bits, wrapping), where acc and inc are the NCO
+registers of section 5.9 in the cycle in which the derotator's first stage
+reads the lane.
+
+5 Rake
+======
+
+5.1 Delay line
+--------------
+
+The delay line holds the last 16 derotated on-time chips and the last 16
+mid-chip samples, in four rows of four chips. Each valid cycle from the
+derotator writes one row, in turn, so a row is loaded once in four cycles.
+The chip age a counts back from the newest chip (a = 0) in the line. After a
+row write the four new chips have ages 3, 2, 1, 0 for lanes 0 to 3. A line
+advance is a cycle that follows a row write. Every reader below evaluates
+once per line advance, on the line's content in that cycle, and the chunk
+counter k advances by one (modulo SF/4) after each line advance. k is cleared
+on entry to search.
+
+The code value of index i is cᵢ = 1 − 2·``code[i]``.
+
+5.2 Searcher
+------------
+
+The searcher has eight correlators. For hypothesis h (0 ≤ h < SF), the
+correlation at a line advance with chunk counter k is
+
+  C_h = Σ over i = 0 … SF−1 of c[(i + h + 4k) mod SF] · x(age SF − 1 − i)
+
+over the on-time chips x (complex), and its energy is
+\|Re C_h\| + \|Im C_h\| (12 bits). A pass adds this energy, for eight
+hypotheses h = 8p + j (j = 0 to 7, only h < SF), over 32 line advances into
+17-bit sums E_h. SF 4 and 8 take one pass (p = 0), and SF 16 two (p = 0,
+then p = 1). A pass starts at the first line advance after search starts or
+after the previous pass.
+
+The placement follows the last pass:
+
+1. h* is the hypothesis with the largest E_h (the lowest h on a tie), and
+   Emax its sum. If Emax is below the configured threshold, the search starts
+   again.
+2. d0 = 4 + (h* mod 4) is finger 0's tap.
+3. Every other hypothesis h is a candidate with δ = (h* − h) mod SF, taken
+   into −SF/2 ≤ δ < SF/2, and tap d0 − δ. It qualifies when 4·E_h ≥ Emax and
+   its tap lies between 4 and 8.
+4. Fingers 1 to NUM_FINGERS − 1 take the qualifying candidates in order of
+   falling E_h (the lowest h on a tie). Fingers left over are off.
+5. The symbol offset is o = (floor(h*/4) − 2) mod (SF/4).
+
+The placement takes effect 24 cycles after the last line advance of the last
+pass, whatever the implementation needs. From then on, every finger starts
+at the first line advance whose chunk j = (k + o) mod (SF/4) is 0.
+
+5.3 Fingers
+-----------
+
+A finger with tap d reads the four chips of ages d + 3, d + 2, d + 1, d (slots
+0 to 3, oldest first) at each line advance, and multiplies slot i by
+c[4j + i], where j is the chunk above. Over the SF/4 line advances of a symbol
+it sums these into y (11 bits signed per component). After the chunk
+j = SF/4 − 1 the symbol is complete, and y is scaled to 8 bits:
+
+  y8 = sat8((y + 2^(s−1)) >> s), with s = 1, 2 and 3 at SF 4, 8 and 16.
+
+5.4 Channel estimate and combiner
+---------------------------------
+
+Each finger f keeps a channel estimate H_f (12 bits signed per component,
+cleared at placement), with h_f = H_f >> 4. For each symbol:
+
+* p_f = conj(h_f)·y8_f, that is Re = hI·yI + hQ·yQ and Im = hI·yQ − hQ·yI,
+  with h_f as it stood before this symbol's update.
+* Z = Σ p_f over the fingers that are on (20 bits signed per component).
+* soft = sat4((Re Z + 2^(S−1)) >> S), where S is the configured soft shift;
+  sat4 saturates to −8 to 7.
+* The decision is d = −1 when Re Z < 0 and +1 otherwise.
+* H_f ← sat12(H_f + d·y8_f − (H_f >> 4)), per component.
+
+5.5 Early-late pair
+-------------------
+
+Finger 0 also despreads the mid-chip lane. Its late sum L uses the mid-chip
+samples of ages d + 3 … d (as the on-time slots) and its early sum E those of
+ages d + 4 … d + 1, with the same code values. Over the symbol:
+
+* eL = \|Re L\| + \|Im L\|, eE = \|Re E\| + \|Im E\| (11 bits unsigned),
+* err = eE − eL (12 bits signed).
+
+err > 0 means that the on-time sample is late.
+
+5.6 Phase detector
+------------------
+
+e = sat8(Re Z < 0 ? −(Im Z >> S) : (Im Z >> S)), with the soft shift S.
+
+5.7 Loop filters
+----------------
+
+Both loops update only in track and data, once per symbol. All shifts are
+arithmetic. The configured gains are shift counts (section 8).
+
+Timing loop, from err:
+
+* tint ← sat16(tint + (err >> t_ki))
+* step = (err >> t_kp) + (tint >> 4), with the updated tint
+* τacc ← τacc − step, a 16-bit register whose bits 15:10 are τ
+
+The subtraction is done in 18 bits. A result of 65,536 or more is a forward
+whole-chip move and one below zero is a backward move; the register keeps the
+low 16 bits.
+
+Carrier loop, from e:
+
+* cint ← sat16(cint + ((e << 4) >> c_ki))
+* kick = (e << 8) >> c_kp (16 bits)
+* inc ← cint >> 4 (12 bits signed), with the updated cint
+* acc ← acc + 4·inc + kick (wrapping), on the update; in every other cycle
+  in which the derotator's first stage takes a valid row, acc ← acc + 4·inc.
+
+On entry to search, tint, τacc, cint, inc, acc and q are cleared.
+
+5.8 Whole-chip moves
+--------------------
+
+A forward move means the interpolator has sampled one chip twice, and a
+backward move that it has skipped one. The quarter-turn index q steps by −1
+on a forward move and by +1 on a backward move (modulo 4), starting with the
+first cycle interpolated with the new τ. That cycle's row carries the move
+with it through the derotator into the delay line, so its lane 0 chip is the
+first chip derotated with the new index. Every finger changes its tap by −1
+on a forward move and +1 on a backward move, at the first line advance at
+which its window, with the old tap, holds that chip (its newest slot has
+age d ≤ 3 + 4·m, m line advances after the row write). The chunk counter is
+not affected. The four chips of room at both ends of a tap range 4 to 8
+absorb the longest frame's drift, 2.7 chips at 20 ppm.
+
+5.9 Pipeline schedule
+---------------------
+
+Cycle t is the cycle in which a sample word is on ``smp_data`` with
+``smp_valid`` high. The registers below hold its results in the cycle given,
+when every cycle is valid. Both loop budgets are counted from the last chip
+of a symbol that reaches the oldest slot of the largest tap, 12.
+
+=============================================== ======= =========== ===========
+Register                                        Cycle   Carrier     Timing
+=============================================== ======= =========== ===========
+Input register                                  t+1     1           1
+Interpolator product                            t+2
+Interpolator output y, z                        t+3     3           3
+Derotator π/2 and NCO products                  t+4
+Derotator output, row write                     t+5     5           5
+Finger window read (tap 12: age 12 to 15)       t+9     9           9
+Despread sum y, finger window register          t+10    10          10
+MRC product / early and late sums' energies     t+12    12          12
+Z, soft decision / err                          t+13    13          13
+Phase detector e                                t+14    14
+Loop filter first stage (cint, kick / tint)     t+15    15          14
+Loop filter second stage (inc / step)           t+16    16          15
+NCO acc / fraction register τacc                t+17    17          16
+Limit                                                   20          18
+=============================================== ======= =========== ===========
+
+The timing loop's first stage registers tint and err >> t_kp in t+14, its
+second stage the step in t+15, and τacc holds the new value in t+16, so the
+sample word of cycle t + 15 is the first interpolated with it. The carrier
+loop's first stage registers cint and kick in t+15, its second stage inc and
+kick in t+16, and acc holds the new phase in t+17, so the derotator's first
+stage uses it for the word of cycle t + 14. The reference model carries these
+latencies cycle by cycle.
+
+Clock-gate enables and isolation controls come from registered valid bits of
+the stage ahead, never from a loop's own logic, so they add no cycles.
+
+6 Viterbi decoder
+=================
+
+6.1 Branch metrics and add-compare-select
+-----------------------------------------
+
+Two consecutive coded symbols (a, b) form one trellis step. For an expected
+bit x the distance is bm(x, v) = 7 − v for x = 0 and v + 8 for x = 1, so a
+step's branch metric is bm(x0, a) + bm(x1, b), 0 to 30.
+
+The 64 path metrics are 10 bits and wrap. For new state n with input bit
+b = n >> 5, the predecessors are pⱼ = ((n & 31) << 1) | j, j = 0 or 1, with
+the coded bits of the branch from pⱼ. The candidates are
+mⱼ = PM[pⱼ] + BMⱼ (modulo 1,024). The decision is 1 when (m1 − m0) modulo
+1,024, read as a signed 10-bit number, is negative, and PM[n] takes the
+chosen candidate. At a frame's first step PM[0] = 0 and every other metric is
+256.
+
+The update is a two-stage pipeline: the additions in the first cycle, the
+compare and select in the second. One step takes two cycles and two soft
+decisions, so at SF 4 each stage loads in every second cycle and is gated and
+isolated in the other. A four-symbol FIFO ahead of the branch-metric unit
+absorbs the pairing.
+
+6.2 Survivor memory and traceback
+---------------------------------
+
+The 64 decisions of step m are one row, row m mod 64 of bank
+(m div 64) mod 4, with the decision of state n in bit n. A frame's first step
+is step 0 of a new bank. During bank period P (the 64 steps written to bank
+P mod 4), the traceback reads bank P − 1 from row 63 to row 0, starting in
+state 0 (merge), then bank P − 2 from row 63 to row 0 (decode), one row per
+cycle. From state n, with decision x read from the row, the traceback moves to
+((n & 31) << 1) | x and the decoded bit of that step is n >> 5. The 64 bits of
+a decoded bank are reversed in a 64-bit buffer and leave in step order, one
+per cycle. SRAM read data is registered before the state multiplexer.
+
+After a frame's last step the decoder writes pad steps, with both soft
+decisions +7, to the end of the bank that holds the last step and through one
+more bank. It then runs that period's traceback on its own, so the last bank
+is decoded. Only bits of the frame's own steps are passed on. The next frame
+starts in the bank after the pad. The pad and its traceback take at most 384
+cycles, which the 512-symbol minimum preamble covers at every SF.
+
+7 Output stage
+==============
+
+The output stage takes the decoded bits of each frame. The first 16 bits give
+L, which is reported to ``rx_ctrl``. A length outside 32 to 512 closes the
+frame with a status word that has the length error set, and the rest of the
+frame's bits are ignored. Otherwise the payload bytes are packed four to a
+word, byte 4w + i in bits 8i + 7:8i of word w, and the last word is padded
+with zeros. The CRC of length and payload is compared with the received 32
+bits. The frame closes with its status word (interface specification,
+section 4).
+
+In capture mode the payload words are replaced by the frame's soft decisions,
+eight to a word, the first in bits 3:0, after the flip. The frame's coded
+symbols all go into the capture, the last word padded with zeros, and the
+status word follows as usual.
+
+The buffer is two 256x32 two-port SRAMs, used as one 512-word buffer, with
+address bit 8 selecting the macro. Port A writes on ``clk_core`` and port B
+reads on ``clk_mac``. The 10-bit write and read pointers cross in Gray code.
+A frame is accepted when at least two words are free at its first decoded
+bit, otherwise it is dropped whole. The writer keeps the last free word for
+the frame's status word: when only one word is free and a payload word is
+due, the frame is closed with the overflow status and its remaining bits are
+dropped. Frames that are dropped are counted, and the next status word
+written carries the count and clears it.
+
+Read data is registered on ``clk_mac`` before ``dout_tdata``.
+
+8 Configuration
+===============
+
+Configuration packets arrive on the ``cfg_*`` stream (interface
+specification, section 3). The MAC side writes a complete packet into staging
+registers, which have no reset, and toggles a request. The core side copies
+the staging registers on the synchronized request, checks each field's range,
+and toggles an acknowledge. A set that fails the range check is discarded. A
+set that passes is pending until ``rx_ctrl`` applies it (section 2.2); a later
+set replaces a pending one. ``cfg_tready`` is low from the packet's last beat
+until the acknowledge returns.
+
+9 Clocks, resets and crossings
+==============================
+
+9.1 Clocks
+----------
+
+``clk_core`` runs at 7.52 ns and ``clk_mac`` at 10.0 ns, asynchronous to each
+other. In scan shift both run at 40 ns.
+
+9.2 Resets
+----------
+
+Each reset port is active low, asserted asynchronously and released
+synchronously by a reset synchronizer in its own domain. Each reset must be
+held low for at least 16 cycles of ``clk_mac`` and 16 cycles of ``clk_core``,
+160 ns at the nominal clocks, so that both domains' synchronizers and the
+handshakes between them are cleared.
+
+Each reset also acts in the other domain through a synchronizer that
+synchronizes both its assertion and its release, and is used there as a
+synchronous clear. It clears that domain's pointer and handshake logic, with
+the affected clock gates held open. The pointer and toggle synchronizers are
+three flops deep and these reset synchronizers two, so a foreign reset is
+always seen no later than the pointer or toggle change that it causes.
+
+================== ================================================================ ================================================================
+Event              Core side                                                        MAC side
+================== ================================================================ ================================================================
+``rst_core_n``     restarts in idle with the default configuration                  finishes the beat in hand, discards every unread word, sends one
+alone                                                                               status word flagged core reset, then holds ``dout_tvalid`` and
+                                                                                    ``cfg_tready`` low until the core has left reset
+``rst_mac_n``      keeps its configuration; drops every frame whose output overlaps  restarts; ``dout_tvalid`` and ``cfg_tready`` are low in reset
+alone              the reset as seen on ``clk_core``, without a status word, and
+                   counts each in the next status word; resumes with the first
+                   frame whose first decoded bit comes after the release
+Both               restart                                                          restart
+================== ================================================================ ================================================================
+
+9.3 Crossings
+-------------
+
+The crossings are the Gray-coded buffer pointers and the configuration
+request and acknowledge toggles, each through a three-flop synchronizer; the
+foreign resets through two-flop synchronizers; and, as qualified data, the
+staging registers and the buffer words. In test mode the reset synchronizers
+are bypassed from the reset pins.
+
+10 Scan, clock gating and power
+===============================
+
+Full scan uses eight chains, stitched by placement. Chains 0 to 6 hold the
+``clk_core`` flops and are balanced within one flop. Chain 7 holds the
+``clk_mac`` flops. No chain mixes clocks and none ends on a synchronizer's
+first stage.
+
+Clock gates are ``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper, with
+``SCE`` driven by ``scan_en``. There is one gate level, each gate serving one
+register group of one unit. A gate is closed whenever its group has no work,
+including idle. The registers that take data straight from a port (the input
+register, the ``cfg_*`` parser and staging, the ``dout_tready`` side) are not
+gated and use load enables. At least 85% of the flops are behind a gate.
+
+Power at spreading factor 16 is C + K + S/4 of full load, where C is the
+chip-rate logic, K the logic that runs in every state and S the rest, so
+C + K must stay at or below 40%. The chip-rate switching is cut by design: the
+searcher is gated outside search, the mid-chip lane is kept only for finger
+0's early-late pair, delay-line rows load one in four cycles, and datapath
+words are no wider than the model needs.
+
+11 Verification
+===============
+
+The reference model generates the bench's stimulus and expected results into
+``tests/cases/``. The self-checking bench ``tb/bbrx_tb.sv`` compares every
+decoded word, status word and, in capture mode, every soft decision with the
+model.
+
+The throughput is measured in the ``workload`` run by the difference between
+two frames at SF 4 in one run, of 64 and 440 bytes. The bench counts
+``clk_core`` cycles from each frame's first sample word to the handshake of
+its status word, and starts the two frames a whole number of 94-cycle
+periods apart, idle in between. The lengths differ by 376 bytes, a whole number of bank
+periods (47 of 64 steps), and the difference of 6,016 cycles is a whole
+number of 94-cycle periods in which both clock phases repeat, so neither the
+decoder's latency and bursts nor the clock crossing move the result:
+
+* symbols per 1,000 cycles = 1000 · 16 · 376 / Δcycles
+* decoded bits per 1,000 cycles = 1000 · 8 · 376 / Δcycles
+
+The ``workload`` run has no chip-rate offset.
+
+12 Unit interfaces
+==================
+
+Every unit runs on ``clk_core`` with the core reset ``rst_n`` (active low,
+asserted asynchronously) unless stated, and takes ``scan_en`` for its clock
+gates. Widths are given in brackets. Lane c of a packed lane bus is bits
+[7c+6:7c]. Pulses last one cycle. The configuration fields come from
+``cfg_regs`` under the names of the interface specification, section 3, with
+the prefix ``cfg_``.
+
+12.1 front_end
+--------------
+
+================ ===== ====================================================================
+Signal           Dir   Function
+================ ===== ====================================================================
+smp_data [96]    in    sample bus port
+smp_valid        in    sample bus port
+drain            in    load a zero word, marked valid, in a cycle with ``smp_valid`` low
+loop_clear       in    pulse: clear tint, τacc, cint, inc, acc, q and the loop pipelines
+loop_enable      in    level: loop updates are taken
+el_valid         in    pulse with ``el_err [12]``, once per finger 0 symbol
+pd_valid         in    pulse with ``pd_err [8]``, once per symbol
+fe_valid         out   a derotated row is presented
+fe_on_i, fe_on_q out   [28] four on-time chips, 7 bits each, lane 0 oldest
+fe_mid_i,        out   [28] four mid-chip samples, 7 bits each
+fe_mid_q
+fe_move [2]      out   with ``fe_valid``: 01 forward move, 10 backward move starts at lane 0
+================ ===== ====================================================================
+
+12.2 rake
+---------
+
+================ ===== ====================================================================
+Signal           Dir   Function
+================ ===== ====================================================================
+fe_*             in    from ``front_end``
+search_start     in    pulse: fingers off, clear k and the sums, start the passes
+rake_stop        in    pulse: fingers off, searcher stopped
+search_done      out   pulse in the cycle the placement takes effect
+search_found     out   with ``search_done``: fingers were placed
+sym_valid        out   pulse with ``sym_soft [4]`` and ``sym_neg`` (Re Z < 0)
+el_valid, el_err out   to ``front_end``
+pd_valid, pd_err out   to ``front_end``
+================ ===== ====================================================================
+
+12.3 rx_ctrl
+------------
+
+================ ===== ====================================================================
+Signal           Dir   Function
+================ ===== ====================================================================
+smp_cs           in    carrier sense port, registered here
+smp_valid        in    sample bus port, for the drain count
+search_done,     in    from ``rake``
+search_found
+sym_valid,       in    from ``rake``
+sym_soft, sym_neg
+len_valid        in    pulse with ``len_value [16]`` from ``out_stage``
+cfg_pending      in    a checked set is waiting
+cfg_apply        out   pulse: the pending set takes effect in the next cycle
+search_start     out   to ``rake``, the cycle after any ``cfg_apply``
+rake_stop        out   to ``rake``
+loop_clear       out   to ``front_end``, with each ``search_start``
+loop_enable      out   to ``front_end``, high in track and data
+drain            out   to ``front_end``
+cs_state [2]     out   0 idle, 1 search, 2 track, 3 data
+dsym_valid       out   pulse with ``dsym_soft [4]``: a coded symbol, after the flip
+dsym_first       out   with the frame's first coded symbol
+dsym_last        out   with the frame's last coded symbol; the count is even
+================ ===== ====================================================================
+
+12.4 viterbi
+------------
+
+================ ===== ====================================================================
+Signal           Dir   Function
+================ ===== ====================================================================
+dsym_*           in    from ``rx_ctrl``
+dec_valid        out   pulse with ``dec_bit``, one decoded bit of the frame's own steps
+dec_first        out   with the frame's first decoded bit
+dec_last         out   with the frame's last decoded bit
+================ ===== ====================================================================
+
+12.5 out_stage
+--------------
+
+================ ===== ====================================================================
+Signal           Dir   Function
+================ ===== ====================================================================
+dec_*            in    from ``viterbi``
+dsym_*           in    from ``rx_ctrl``, used in capture mode
+cfg_capture      in    capture mode
+mac_rst_core     in    ``rst_mac_n`` seen on ``clk_core``, synchronous clear, active high
+len_valid        out   to ``rx_ctrl``, with ``len_value``
+clk_mac          in    MAC clock
+mac_rst_n        in    MAC reset, synchronized in its own domain
+core_rst_mac     in    ``rst_core_n`` seen on ``clk_mac``, synchronous clear, active high
+dout_*           out   the output stream ports
+================ ===== ====================================================================
+
+12.6 cfg_rx and cfg_regs
+------------------------
+
+``cfg_rx`` runs on ``clk_mac`` with ``mac_rst_n`` and ``core_rst_mac``. It
+takes the ``cfg_*`` ports, drives ``cfg_tready``, and presents the staging
+words ``stage [96]`` and the request toggle ``cfg_req``. It synchronizes
+``cfg_ack`` with three flops. ``cfg_regs`` runs on ``clk_core`` with ``rst_n``
+and ``mac_rst_core``. It synchronizes ``cfg_req`` with three flops, copies
+``stage`` on a change, checks the ranges, toggles ``cfg_ack``, and drives
+``cfg_pending`` and the configuration fields, which change only on
+``cfg_apply``.
