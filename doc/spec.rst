@@ -135,6 +135,36 @@ front end may lower ``smp_valid`` and ``smp_cs`` right after the last chip.
 If the frame has not ended 24 cycles after ``smp_cs`` was first seen low, it
 ends there as a carrier loss and the receiver goes to idle.
 
+2.3 Control timing
+------------------
+
+``rx_ctrl`` registers ``smp_cs`` in every cycle, so the value on the port in
+cycle t is seen in cycle t + 1. The state is a register, and each transition
+below takes effect at the end of the cycle named.
+
+* Entry to search: in the last cycle of the old state, a pending set is
+  applied (``cfg_apply``), so the new fields hold from the next cycle. The
+  first cycle of search carries ``search_start`` and ``loop_clear``. This
+  holds for every entry: from idle when ``smp_cs`` is seen high, after a
+  search without a path (from the cycle of ``search_done``), on a pending set
+  in search or track, after 1,024 track symbols without the SFD (from the
+  cycle of the 1,024th symbol), and at the end of a frame (from the cycle of
+  its last symbol).
+* Entry to idle: in search or track, the cycle in which ``smp_cs`` is seen
+  low. The first cycle of idle carries ``rake_stop``.
+* Track starts after the cycle of ``search_done`` with a path found. Its
+  symbols are counted from 1, and the SFD check begins with symbol 16.
+* Data starts after the cycle of the symbol that completes the SFD.
+* Drain: the cycle in data in which ``smp_cs`` is first seen low is cycle D.
+  From D + 1, ``drain`` is high until six zero words have been injected. If
+  the frame has not ended by cycle D + 24, it ends there as a carrier loss,
+  and idle follows.
+* ``loop_enable`` is high in track and data, read from the state register.
+
+The searcher clears its sums and k at the end of the cycle with
+``search_start``. The placement and ``search_done`` fall in the same cycle,
+24 cycles after the last line advance of the last pass.
+
 3 Sample input and interpolation
 =================================
 

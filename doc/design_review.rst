@@ -1,0 +1,154 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan reviews and their coverage
+.. ============================================================================
+
+=========================
+BBRX Design Review Record
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time by reading the plan against the
+requirements. Each finding is listed in the following table with its failing
+case, severity, the change made, and the test or run that covers it. The
+result column names the run that last exercised the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 27 16 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - R1
+     - high
+     - A MAC reset in mid-payload of a 512-byte frame clears both pointers
+       while the core keeps writing, so the MAC receives a headless frame
+       marked good.
+     - On a MAC reset alone the core drops the rest of the frame in progress
+       without a status word and counts it in the next one.
+     - bench ``reset_mac``
+     - open
+   * - R2
+     - high
+     - With the MAC stalled at SF 4 the buffer fills, the overflow status
+       word has no slot, and a later frame vanishes without status.
+     - The writer keeps one word for the status word; a frame that finds the
+       buffer full is dropped whole and counted.
+     - bench ``backpressure``
+     - open
+   * - R3
+     - high
+     - At 20 ppm a whole-chip slip puts a 90° step on every finger, the null
+       of the decision-directed detector, and the CRC fails.
+     - The timing loop steps the quarter-turn index with every whole-chip
+       move and each finger changes tap on the first chip with the new index;
+       the model does the same.
+     - bench ``drift_pos``, ``drift_neg``
+     - open
+   * - R4
+     - medium
+     - A core reset while the MAC stalls on a beat with two frames queued
+       cleared ``dout_tvalid`` mid-beat and lost the frames silently.
+     - Only ``rst_mac_n`` clears ``dout_tvalid``; the MAC side finishes the
+       beat, discards unread words and sends one core-reset status word.
+     - bench ``reset_core``
+     - open
+   * - R5
+     - medium
+     - A MAC reset just before the core copies a staged set clears the
+       staging registers inside the copy window, and a mixed set is applied.
+     - Staging data registers have no reset; the core range-checks each set.
+     - bench ``reset_mac``; sign-off ``crossings``
+     - open
+   * - R6
+     - high
+     - At SF 16 the always-running share K was left out of the power
+       budget, giving 59.5% against 55%.
+     - C + K ≤ 40% by design; C and K measured on the first synthesized
+       netlist.
+     - power split on the synthesized netlist; routed power figures
+     - open
+   * - R7
+     - medium
+     - A 16-byte frame at SF 4 ends before its length leaves the traceback,
+       so the next preamble is fed to the decoder.
+     - Minimum payload of 32 bytes; a length outside 32 to 512 ends the
+       frame with a status word.
+     - bench ``b2b``, ``errors``
+     - open
+   * - R8
+     - medium
+     - A set sent during back-to-back frames was applied only in idle, which
+       never comes while ``smp_cs`` stays high.
+     - A pending set is applied at the end of each frame's data.
+     - bench ``config``
+     - open
+   * - R9
+     - medium
+     - The throughput limits sit on the design rate, and a window measurement
+       reads 499.2 against 500.
+     - The figures come from the difference of two frames of different
+       length, a whole number of bank periods and clock-phase periods apart.
+     - bench ``workload``
+     - open
+   * - R10
+     - low
+     - The plan called the ACS array busy every cycle at SF 4, against the
+       requirement of empty cycles with held operands.
+     - Each ACS stage loads every second cycle at SF 4 and is gated in the
+       other.
+     - assertion in ``acs_unit``, all bench runs
+     - open
+   * - R11
+     - medium
+     - Gating the input registers from ``smp_valid`` clocks them about 1.3 ns
+       ahead of the other port registers, against the port-register rule.
+     - Registers loaded from a port are ungated with load enables.
+     - ``signoff run --early``; full timing run; gating-share script
+     - open
+   * - R12
+     - low
+     - A core of exactly 1.4:1 plus the ring margin gives a die of 1.388:1.
+     - The die is 1.4:1 and the core is derived inside it.
+     - floorplan check in CI
+     - open
+   * - S1
+     - medium
+     - After a core reset the default set is in force while continuous
+       traffic uses another; the set that the MAC sends is never applied,
+       since neither idle nor a frame end comes.
+     - A pending set is also applied in search and track, and the search
+       restarts with it.
+     - bench ``config`` (``cfgsearch`` and a core reset under traffic)
+     - open
+   * - S2
+     - medium
+     - Each reset cleared flops of the other domain asynchronously, so a
+       copy or a beat could be cut inside its setup window.
+     - A foreign reset is synchronized on both edges and used as a
+       synchronous clear; pointer and toggle synchronizers are one flop
+       deeper than the foreign-reset synchronizers.
+     - bench ``reset_mac``, ``reset_core``; sign-off ``crossings``
+     - open
+   * - S3
+     - medium
+     - A frame that starts during a long MAC reset loses its first words and
+       is still delivered with a good status.
+     - Every frame whose output overlaps the MAC reset as seen on
+       ``clk_core`` is dropped and counted.
+     - bench ``reset_mac`` (reset across a frame boundary)
+     - open
+   * - S4
+     - medium
+     - When ``smp_valid`` and ``smp_cs`` fall right after the last chip, the
+       last symbols stay in the delay line and the frame is lost.
+     - The line is drained with six zero words; carrier loss is declared
+       only 24 cycles after ``smp_cs`` falls.
+     - bench ``errors`` (isolated frame)
+     - open
