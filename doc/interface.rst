@@ -47,8 +47,8 @@ stays unchanged until it moves. ``scan_out`` is low in functional mode.
 
 Each frame leaves as its payload words (or capture words), then one status
 word with ``dout_tuser`` and ``dout_tlast`` high. ``dout_tuser`` and
-``dout_tlast`` are low on every other word. A frame with a length error, and
-the core-reset word, are a status word alone.
+``dout_tlast`` are low on every other word. Outside capture mode, a frame
+with a length error is a status word alone, and so is the core-reset word.
 
 3 Configuration packet
 ======================
@@ -64,11 +64,11 @@ Word   Bits     Field              Default   Meaning
 0      1:0      ``sf_sel``         2         spreading factor 4, 8, 16 for 0, 1, 2; 3 is out of range
 0      2        ``capture``        0         soft decisions in place of payload
 0      31:16    ``code``           0x1308    spreading code, bit i for chip i
-1      2:0      ``t_kp``           2         timing loop proportional shift
-1      6:4      ``t_ki``           6         timing loop integral shift
+1      2:0      ``t_kp``           3         timing loop proportional shift
+1      6:4      ``t_ki``           4         timing loop integral shift
 1      10:8     ``c_kp``           2         carrier loop proportional shift
-1      14:12    ``c_ki``           5         carrier loop integral shift
-1      19:16    ``soft_shift``     11        combiner scale S, 6 to 13; others are out of range
+1      14:12    ``c_ki``           4         carrier loop integral shift
+1      19:16    ``soft_shift``     8         combiner scale S, 6 to 13; others are out of range
 2      16:0     ``threshold``      4096      least searcher sum that places fingers
 ====== ======== ================== ========= =================================================
 

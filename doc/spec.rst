@@ -108,9 +108,10 @@ data     soft decisions go to the decoder and, in capture mode, to the         s
          output stage                                                          idle after a carrier loss
 ======== ===================================================================== =================================================
 
-A pending configuration set is applied in idle, search and track. In search
-and track it restarts the search with the new settings. In data it waits for
-the end of the frame, and is applied before the next search starts. Each entry
+A pending configuration set is applied at the next entry to search
+(section 2.3). In idle it waits for ``smp_cs``. In search and track it
+restarts the search with the new settings at once. In data it waits for the
+end of the frame, and is applied before the next search starts. Each entry
 to search clears both loops (section 5.9), the quarter-turn index and the
 searcher's sums.
 
@@ -126,7 +127,9 @@ In data, ``rx_ctrl`` counts coded symbols. Once the output stage reports the
 length L (section 7), the frame ends with coded symbol 108 + 16·L. A length
 outside 32 to 512 ends the frame at once. Either way, a frame always ends
 after an even number of symbols: an odd count is completed with one erasure
-(soft value 0).
+(soft value 0). Because a frame can end between two symbols, ``rx_ctrl``
+holds each coded symbol until the next one arrives or the frame ends, and the
+symbol or erasure that leaves last carries ``dsym_last``.
 
 When ``smp_cs`` is low in data, the input register injects a zero sample
 word, marked valid, in each of the next six cycles in which ``smp_valid`` is
@@ -152,18 +155,24 @@ below takes effect at the end of the cycle named.
   its last symbol).
 * Entry to idle: in search or track, the cycle in which ``smp_cs`` is seen
   low. The first cycle of idle carries ``rake_stop``.
+* In search and track, ``smp_cs`` seen low takes precedence over a pending
+  set, and a pending set over ``search_done`` and the SFD.
 * Track starts after the cycle of ``search_done`` with a path found. Its
   symbols are counted from 1, and the SFD check begins with symbol 16.
 * Data starts after the cycle of the symbol that completes the SFD.
 * Drain: the cycle in data in which ``smp_cs`` is first seen low is cycle D.
-  From D + 1, ``drain`` is high until six zero words have been injected. If
+  From D + 1, ``drain`` is high until six zero words have been injected,
+  whatever the state by then. If
   the frame has not ended by cycle D + 24, it ends there as a carrier loss,
   and idle follows.
 * ``loop_enable`` is high in track and data, read from the state register.
 
 The searcher clears its sums and k at the end of the cycle with
 ``search_start``. The placement and ``search_done`` fall in the same cycle,
-24 cycles after the last line advance of the last pass.
+24 cycles after the last line advance of the last pass. Both ``search_start``
+and ``rake_stop`` turn the fingers off at the end of their cycle. A symbol
+already complete by then still leaves the pipeline, and ``rx_ctrl`` ignores
+symbols outside track and data.
 
 3 Sample input and interpolation
 =================================
@@ -249,8 +258,8 @@ over the on-time chips x (complex), and its energy is
 \|Re C_h\| + \|Im C_h\| (12 bits). A pass adds this energy, for eight
 hypotheses h = 8p + j (j = 0 to 7, only h < SF), over 32 line advances into
 17-bit sums E_h. SF 4 and 8 take one pass (p = 0), and SF 16 two (p = 0,
-then p = 1). A pass starts at the first line advance after search starts or
-after the previous pass.
+then p = 1). A pass starts at the first line advance after the cycle of
+``search_start`` or after the previous pass.
 
 The placement follows the last pass:
 
@@ -266,8 +275,10 @@ The placement follows the last pass:
 5. The symbol offset is o = (floor(h*/4) − 2) mod (SF/4).
 
 The placement takes effect 24 cycles after the last line advance of the last
-pass, whatever the implementation needs. From then on, every finger starts
-at the first line advance whose chunk j = (k + o) mod (SF/4) is 0.
+pass, whatever the implementation needs. The fingers are on from the cycle
+after ``search_done``, and each starts at the first line advance from then on
+whose chunk j = (k + o) mod (SF/4) is 0. A ``search_start`` cancels a
+placement that falls in its own cycle.
 
 5.3 Fingers
 -----------
@@ -309,7 +320,9 @@ err > 0 means that the on-time sample is late.
 5.6 Phase detector
 ------------------
 
-e = sat8(Re Z < 0 ? −(Im Z >> S) : (Im Z >> S)), with the soft shift S.
+e = sat8(Re Z < 0 ? −r : r), with r = (Im Z + 2^(S−1)) >> S and the soft
+shift S. The rounding keeps the detector free of bias, which the carrier
+integrator would otherwise turn into a standing frequency error.
 
 5.7 Loop filters
 ----------------
@@ -319,13 +332,16 @@ arithmetic. The configured gains are shift counts (section 8).
 
 Timing loop, from err:
 
-* tint ← sat16(tint + (err >> t_ki))
-* step = (err >> t_kp) + (tint >> 4), with the updated tint
+* tint ← sat16(tint + ((err << 4) >> t_ki))
+* step = sat16(((err << 6) >> t_kp) + (tint >> 4)), with the updated tint
 * τacc ← τacc − step, a 16-bit register whose bits 15:10 are τ
 
-The subtraction is done in 18 bits. A result of 65,536 or more is a forward
-whole-chip move and one below zero is a backward move; the register keeps the
-low 16 bits.
+The left shifts set the loop gain, because err is only about 150 per chip
+of timing error at SF 4 (600 at SF 16, chip amplitude 18) while one chip is
+65,536 in τacc. The subtraction is done in 18 bits. A result of 65,536 or
+more is a forward whole-chip move and one below zero is a backward move; the
+register keeps the low 16 bits. Near the wrap point the loop noise can cause
+a few moves in alternating directions, each handled as below.
 
 Carrier loop, from e:
 
@@ -335,21 +351,27 @@ Carrier loop, from e:
 * acc ← acc + 4·inc + kick (wrapping), on the update; in every other cycle
   in which the derotator's first stage takes a valid row, acc ← acc + 4·inc.
 
-On entry to search, tint, τacc, cint, inc, acc and q are cleared.
+On entry to search, tint, τacc, cint, inc, acc and q are cleared, together
+with both loops' pipeline stages and a move that the interpolator has not yet
+taken. A row interpolated before the clear keeps the q that it was
+interpolated with.
 
 5.8 Whole-chip moves
 --------------------
 
 A forward move means the interpolator has sampled one chip twice, and a
 backward move that it has skipped one. The quarter-turn index q steps by −1
-on a forward move and by +1 on a backward move (modulo 4), starting with the
-first cycle interpolated with the new τ. That cycle's row carries the move
+on a forward move and by +1 on a backward move (modulo 4), together with
+τacc. The interpolator takes q with τ, so the first cycle interpolated with
+the new τ is the first with the new q. That cycle's row carries the move
 with it through the derotator into the delay line, so its lane 0 chip is the
-first chip derotated with the new index. Every finger changes its tap by −1
-on a forward move and +1 on a backward move, at the first line advance at
-which its window, with the old tap, holds that chip (its newest slot has
-age d ≤ 3 + 4·m, m line advances after the row write). The chunk counter is
-not affected. The four chips of room at both ends of a tap range 4 to 8
+first chip derotated with the new index. Two opposite moves that fall before
+the interpolator takes either of them cancel. Every finger changes its tap by −1
+on a forward move and +1 on a backward move. It reads with the new tap from
+the first line advance at which its window, with the old tap, would hold that
+chip (its newest slot has age d ≤ 3 + 4·m, m line advances after the row
+write, m = 0 for the first line advance after it). The chunk counter is not
+affected. The four chips of room at both ends of a tap range 4 to 8
 absorb the longest frame's drift, 2.7 chips at 20 ppm.
 
 5.9 Pipeline schedule
@@ -446,10 +468,16 @@ with zeros. The CRC of length and payload is compared with the received 32
 bits. The frame closes with its status word (interface specification,
 section 4).
 
+A frame whose decoded bits end before bit 54 + 8·L (a carrier loss) closes
+with the payload words of the bits it has, the last one padded with zeros,
+and a status word with ``carrier_loss`` set and ``crc_ok`` low. If it ends
+before its sixteenth bit, the status word comes alone with length 0.
+
 In capture mode the payload words are replaced by the frame's soft decisions,
 eight to a word, the first in bits 3:0, after the flip. The frame's coded
 symbols all go into the capture, the last word padded with zeros, and the
-status word follows as usual.
+status word follows as usual. This holds for a frame with a length error
+too.
 
 The buffer is two 256x32 two-port SRAMs, used as one 512-word buffer, with
 address bit 8 selecting the macro. Port A writes on ``clk_core`` and port B

@@ -13,11 +13,11 @@ package bbrx_pkg;
   localparam logic [1:0]  DEF_SF_SEL     = 2'd2;
   localparam logic        DEF_CAPTURE    = 1'b0;
   localparam logic [15:0] DEF_CODE       = 16'h1308;
-  localparam logic [2:0]  DEF_T_KP       = 3'd2;
-  localparam logic [2:0]  DEF_T_KI       = 3'd6;
+  localparam logic [2:0]  DEF_T_KP       = 3'd3;
+  localparam logic [2:0]  DEF_T_KI       = 3'd4;
   localparam logic [2:0]  DEF_C_KP       = 3'd2;
-  localparam logic [2:0]  DEF_C_KI       = 3'd5;
-  localparam logic [3:0]  DEF_SOFT_SHIFT = 4'd11;
+  localparam logic [2:0]  DEF_C_KI       = 3'd4;
+  localparam logic [3:0]  DEF_SOFT_SHIFT = 4'd8;
   localparam logic [16:0] DEF_THRESHOLD  = 17'd4096;
 
   // Receiver states
