@@ -565,7 +565,8 @@ including idle. The registers that take data straight from a port (the input
 register, the ``cfg_*`` parser and staging, the ``dout_tready`` side) are not
 gated and use load enables. At least 85% of the flops are behind a gate.
 
-Power at spreading factor 16 is C + K + S/4 of full load, where C is the
+Power at spreading factor 16 is C + K + S/4 of full load, counting standard
+cells only (the SRAMs are left out of all three power figures), where C is the
 chip-rate logic, K the logic that runs in every state and S the rest, so
 C + K must stay at or below 40%. The chip-rate switching is cut by design: the
 searcher is gated outside search, the mid-chip lane is kept only for finger
