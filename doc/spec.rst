@@ -489,7 +489,9 @@ due, the frame is closed with the overflow status and its remaining bits are
 dropped. Frames that are dropped are counted, and the next status word
 written carries the count and clears it.
 
-Read data is registered on ``clk_mac`` before ``dout_tdata``.
+A flag per buffer word, written with the word, marks the status words. Read
+data is registered on ``clk_mac`` before ``dout_tdata``. A frame that ends
+before its first coded symbol produces no output.
 
 8 Configuration
 ===============
@@ -540,6 +542,10 @@ alone              the reset as seen on ``clk_core``, without a status word, and
                    frame whose first decoded bit comes after the release
 Both               restart                                                          restart
 ================== ================================================================ ================================================================
+
+Words written before a MAC reset and not yet read are lost without being
+counted. After its own reset a domain treats the other as in reset for two
+more cycles, so a reset of both domains sends no core-reset word.
 
 9.3 Crossings
 -------------
