@@ -904,6 +904,11 @@ def run(cycles, packets, fingers=NUM_FINGERS, trace_dir=None):
     words = []
     for index, frame in enumerate(rx.frames):
         softs = frame["softs"]
+        # A frame cut before its first coded symbol leaves nothing behind
+        if not softs:
+            frame["bits"] = []
+            frame["status"] = None
+            continue
         for i, soft in enumerate(softs):
             trace.write("dsym", frame["cycles"][i], soft, int(i == 0), int(i == len(softs) - 1))
         bits = viterbi_decode(softs)
