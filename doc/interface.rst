@@ -69,7 +69,7 @@ Word   Bits     Field              Default   Meaning
 1      10:8     ``c_kp``           2         carrier loop proportional shift
 1      14:12    ``c_ki``           4         carrier loop integral shift
 1      19:16    ``soft_shift``     8         combiner scale S, 6 to 13; others are out of range
-2      16:0     ``threshold``      4096      least searcher sum that places fingers
+2      16:0     ``threshold``      480       least searcher sum that places fingers
 ====== ======== ================== ========= =================================================
 
 A set with a field out of range is discarded whole. The reset values are the

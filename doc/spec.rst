@@ -249,15 +249,19 @@ The code value of index i is cᵢ = 1 − 2·``code[i]``.
 5.2 Searcher
 ------------
 
-The searcher has eight correlators. For hypothesis h (0 ≤ h < SF), the
-correlation at a line advance with chunk counter k is
+The searcher has eight hard-limited correlators. Each on-time chip x enters
+as the signs of its parts, σ(v) = −1 for v < 0 and +1 otherwise. For
+hypothesis h (0 ≤ h < SF), the correlation at a line advance with chunk
+counter k is
 
-  C_h = Σ over i = 0 … SF−1 of c[(i + h + 4k) mod SF] · x(age SF − 1 − i)
+  C_h = Σ over i = 0 … SF−1 of c[(i + h + 4k) mod SF] · σ(x(age SF − 1 − i))
 
-over the on-time chips x (complex), and its energy is
-\|Re C_h\| + \|Im C_h\| (12 bits). A pass adds this energy, for eight
-hypotheses h = 8p + j (j = 0 to 7, only h < SF), over 32 line advances into
-17-bit sums E_h. SF 4 and 8 take one pass (p = 0), and SF 16 two (p = 0,
+taken separately on the real and imaginary parts, and its energy is
+\|Re C_h\| + \|Im C_h\| (6 bits, at most 32). A pass adds this energy, for
+eight hypotheses h = 8p + j (j = 0 to 7, only h < SF), over 32 line advances
+into 11-bit sums E_h. The signs alone are enough to find the preamble's code
+phase, and they keep each correlator to a count of code and sign
+disagreements. SF 4 and 8 take one pass (p = 0), and SF 16 two (p = 0,
 then p = 1). A pass starts at the first line advance after the cycle of
 ``search_start`` or after the previous pass.
 

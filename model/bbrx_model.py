@@ -80,7 +80,7 @@ class Config:
         self.c_kp = 2
         self.c_ki = 4
         self.soft_shift = 8
-        self.threshold = 4096
+        self.threshold = 480
         for key, value in fields.items():
             setattr(self, key, value)
 
@@ -570,16 +570,19 @@ class Receiver:
                 h = base + j
                 if h >= sf:
                     break
+                # Hard-limited correlation: each chip counts as its sign
                 ci = 0
                 cq = 0
                 for i in range(sf):
                     x = line_on[sf - 1 - i]
+                    si = -1 if x[0] < 0 else 1
+                    sq = -1 if x[1] < 0 else 1
                     if code[(i + h + 4 * self.k) % sf] > 0:
-                        ci += x[0]
-                        cq += x[1]
+                        ci += si
+                        cq += sq
                     else:
-                        ci -= x[0]
-                        cq -= x[1]
+                        ci -= si
+                        cq -= sq
                 self.s_sums[h] += abs(ci) + abs(cq)
             self.s_count += 1
             if self.s_count == PASS_ADVANCES:

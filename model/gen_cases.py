@@ -168,12 +168,12 @@ def write_case(case, stream, out_dir, fingers):
 # ----------------------------------------------------------------------------
 
 def sf4_config(**fields):
-    fields.setdefault("threshold", 1024)
+    fields.setdefault("threshold", 136)
     return Config(sf_sel=0, **fields)
 
 
 def sf8_config(**fields):
-    fields.setdefault("threshold", 2048)
+    fields.setdefault("threshold", 220)
     return Config(sf_sel=1, **fields)
 
 
@@ -296,7 +296,7 @@ def case_traffic():
     case = Case("traffic", 110, "SF 4 traffic of 64 to 512 bytes")
     case.packet(10, sf4_config())
     case.gap(300)
-    for length in (64, 256, 512, 96):
+    for length in (512, 512, 512, 512, 512, 256, 96):
         case.frame(length, 4, mild_channel(case.rng))
         case.gap(200)
     case.gap(400)
@@ -310,7 +310,7 @@ def case_cfgsearch():
     case.gap(300)
     case.frame(64, 4, mild_channel(case.rng), trail=0, expect="lost")
     case.frame(64, 4, mild_channel(case.rng), lead=0, trail=0)
-    case.packet(case.frames[1]["start"] + 100, sf4_config(threshold=768))
+    case.packet(case.frames[1]["start"] + 100, sf4_config(threshold=136))
     case.frame(48, 4, mild_channel(case.rng), lead=0)
     case.gap(600)
     return case

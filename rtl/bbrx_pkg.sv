@@ -18,7 +18,7 @@ package bbrx_pkg;
   localparam logic [2:0]  DEF_C_KP       = 3'd2;
   localparam logic [2:0]  DEF_C_KI       = 3'd4;
   localparam logic [3:0]  DEF_SOFT_SHIFT = 4'd8;
-  localparam logic [16:0] DEF_THRESHOLD  = 17'd4096;
+  localparam logic [16:0] DEF_THRESHOLD  = 17'd480;
 
   // Receiver states
   localparam logic [1:0]  ST_IDLE   = 2'd0;
