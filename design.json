@@ -38,16 +38,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.52, "target_ns": 7.52},
-    {"port": "clk_mac", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.52,
+      "target_ns": 7.52
+    },
+    {
+      "port": "clk_mac",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_mac_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_mac_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bbrx_tb",
-    "files": ["tb/bbrx_tb.sv"],
+    "files": [
+      "tb/axis_check.sv",
+      "tb/frame_tally.sv",
+      "tb/bbrx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -67,9 +91,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/bbrx_model.py",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/bbrx_func.sdc"]},
-  "goal": {"figure": "decoded_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/bbrx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "decoded_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

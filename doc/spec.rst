@@ -592,13 +592,15 @@ decoded word, status word and, in capture mode, every soft decision with the
 model.
 
 The throughput is measured in the ``workload`` run by the difference between
-two frames at SF 4 in one run, of 64 and 440 bytes. The bench counts
-``clk_core`` cycles from each frame's first sample word to the handshake of
-its status word, and starts the two frames a whole number of 94-cycle
-periods apart, idle in between. The lengths differ by 376 bytes, a whole number of bank
-periods (47 of 64 steps), and the difference of 6,016 cycles is a whole
-number of 94-cycle periods in which both clock phases repeat, so neither the
-decoder's latency and bursts nor the clock crossing move the result:
+two frames at SF 4 in one run, of 64 and 440 bytes, with the receiver idle in
+between. The bench counts ``clk_core`` cycles from each frame's first sample
+word to the handshake of its status word. The lengths differ by 376 bytes, a
+whole number of bank periods (47 of 64 steps), which at SF 4 is 6,016 cycles
+of data. Both clock phases repeat every 125 ``clk_core`` cycles (940 ns), and
+the second frame starts so that the difference of the two starts plus 6,016
+is a whole number of these periods. The two status words then meet the same
+clock phase, so neither the decoder's latency and bursts nor the clock
+crossing move the result:
 
 * symbols per 1,000 cycles = 1000 · 16 · 376 / Δcycles
 * decoded bits per 1,000 cycles = 1000 · 8 · 376 / Δcycles

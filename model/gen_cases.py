@@ -194,7 +194,11 @@ def case_workload():
     first = case.cursor + 6
     case.frame(64, 4, channel, frac=3.25, at=first)
     case.gap(500)
-    second = first + 94 * ((case.cursor + 100 - first) // 94 + 1)
+    # Both clock phases repeat every 125 clk_core cycles; the status words of
+    # the pair, 6,016 cycles apart in data, must meet the same phase.
+    second = case.cursor + 100
+    while (second - first + 6016) % 125:
+        second += 1
     case.cursor = second - 6
     case.frame(440, 4, channel, frac=3.25, at=second)
     case.gap(400)
@@ -203,7 +207,7 @@ def case_workload():
         case.frame(length, 4, mild_channel(case.rng), lead=0, trail=0)
     case.gap(600)
     case.extra["throughput_frames"] = "0 1"
-    case.extra["throughput_period"] = 94
+    case.extra["throughput_period"] = 125
     return case
 
 
