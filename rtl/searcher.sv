@@ -1,0 +1,393 @@
+// ============================================================================
+// searcher.sv : preamble code-phase search and finger placement
+// ============================================================================
+
+module searcher #(
+  parameter int NUM_FINGERS = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic [1:0]               cfg_sf_sel,
+  input  logic [15:0]              cfg_code,
+  input  logic [16:0]              cfg_threshold,
+  input  logic                     search_start,
+  input  logic                     rake_stop,
+  input  logic                     advance,
+  input  logic [1:0]               chunk_k,
+  input  logic [1:0]               row_last,
+  input  logic [111:0]             line_on_i,
+  input  logic [111:0]             line_on_q,
+  output logic                     place,
+  output logic [NUM_FINGERS-1:0]   place_on,
+  output logic [4*NUM_FINGERS-1:0] place_tap,
+  output logic [1:0]               place_offset,
+  output logic                     search_done,
+  output logic                     search_found
+);
+
+  localparam int LIST = NUM_FINGERS - 1;
+
+  logic stop;
+
+  assign stop = search_start | rake_stop;
+
+  // --------------------------------------------------------------------------
+  // Pass and placement control
+  // --------------------------------------------------------------------------
+
+  // Placement timeline, counted in cycles after the last advance of the last
+  // pass: sums final at 2, maximum scan 2 to 17, candidate scan 18 to 22,
+  // search_done at 24, fingers loaded at its end.
+  logic       collecting;
+  logic [5:0] adv_count;
+  logic       placing;
+  logic [4:0] step;
+  logic       take;
+  logic       last_adv;
+  logic [5:0] last_count;
+
+  assign last_count = (cfg_sf_sel == 2'd2) ? 6'd63 : 6'd31;
+  assign take       = advance & collecting & ~stop;
+  assign last_adv   = take & (adv_count == last_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collecting <= 1'b0;
+      adv_count  <= 6'd0;
+    end else if (stop) begin
+      collecting <= search_start;
+      adv_count  <= 6'd0;
+    end else if (take) begin
+      collecting <= ~last_adv;
+      adv_count  <= adv_count + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      placing <= 1'b0;
+      step    <= 5'd0;
+    end else if (stop) begin
+      placing <= 1'b0;
+      step    <= 5'd0;
+    end else if (last_adv) begin
+      placing <= 1'b1;
+      step    <= 5'd1;
+    end else if (placing) begin
+      placing <= (step != 5'd23);
+      step    <= step + 5'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Correlator codes
+  // --------------------------------------------------------------------------
+
+  // Chip position P = 4 r + lane of row r. At an advance, k and the row
+  // pointer have moved together since the pass began, so correlator j sees
+  // the same code bit at a position for the whole pass: code index
+  // P + 8 p + j + 4 (k - row_last - 1), taken modulo SF.
+  logic [15:0] code_ext;
+  logic [1:0]  rot;
+  logic [15:0] code_rot;
+  logic [3:0]  row_on;
+  logic [15:0] chip_on;
+
+  always_comb begin
+    case (cfg_sf_sel)
+      2'd0:    code_ext = {4{cfg_code[3:0]}};
+      2'd1:    code_ext = {2{cfg_code[7:0]}};
+      default: code_ext = cfg_code;
+    endcase
+  end
+
+  assign rot      = {adv_count[5], 1'b0} + chunk_k - row_last - 2'd1;
+  assign code_rot = 16'({code_ext, code_ext} >> {rot, 2'b00});
+
+  // The newest SF/4 rows take part; every chip is masked outside the passes,
+  // which also holds the correlator trees still.
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic [1:0] age;
+      age = row_last - 2'(r);
+      row_on[r] = collecting & ({1'b0, age} < (3'd1 << cfg_sf_sel));
+    end
+    for (int x = 0; x < 16; x++) begin
+      chip_on[x] = row_on[x / 4];
+    end
+  end
+
+  // Hard-limited correlation: a chip counts +1 where its sign agrees with the
+  // code and -1 where it disagrees
+  function automatic logic signed [5:0] correlate(input logic [111:0] line,
+                                                  input logic [15:0]  use_chip,
+                                                  input logic [15:0]  negate);
+    logic [15:0] sign;
+    logic [4:0]  used;
+    logic [4:0]  differ;
+    for (int x = 0; x < 16; x++) begin
+      sign[x] = line[7*x + 6];
+    end
+    used      = 5'($countones(use_chip));
+    differ    = 5'($countones(use_chip & (sign ^ negate)));
+    correlate = $signed({1'b0, used}) - $signed({differ, 1'b0});
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stage 1: correlations at the advance
+  // --------------------------------------------------------------------------
+
+  logic               gclk_corr;
+  logic signed [5:0]  corr_i [8];
+  logic signed [5:0]  corr_q [8];
+  logic               corr_pass;
+  logic               corr_valid;
+
+  clock_gate u_gate_corr (
+    .clk     (clk),
+    .en      (advance & collecting),
+    .scan_en (scan_en),
+    .gclk    (gclk_corr)
+  );
+
+  for (genvar j = 0; j < 8; j++) begin : g_corr
+    logic [15:0] code_j;
+
+    assign code_j = 16'({code_rot, code_rot} >> j);
+
+    always_ff @(posedge gclk_corr or negedge rst_n) begin
+      if (!rst_n) begin
+        corr_i[j] <= '0;
+        corr_q[j] <= '0;
+      end else begin
+        corr_i[j] <= correlate(line_on_i, chip_on, code_j);
+        corr_q[j] <= correlate(line_on_q, chip_on, code_j);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_corr or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_pass <= 1'b0;
+    end else begin
+      corr_pass <= adv_count[5];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_valid <= 1'b0;
+    end else begin
+      corr_valid <= take;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: energy sums E_h, one gate per pass
+  // --------------------------------------------------------------------------
+
+  logic [10:0] energy_sum [16];
+  logic [5:0]  energy     [8];
+
+  for (genvar j = 0; j < 8; j++) begin : g_energy
+    logic [5:0] mag_i;
+    logic [5:0] mag_q;
+
+    assign mag_i     = corr_i[j][5] ? 6'(-corr_i[j]) : 6'(corr_i[j]);
+    assign mag_q     = corr_q[j][5] ? 6'(-corr_q[j]) : 6'(corr_q[j]);
+    assign energy[j] = mag_i + mag_q;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_pass
+    logic        gclk_sum;
+    logic [10:0] sum [8];
+
+    clock_gate u_gate_sum (
+      .clk     (clk),
+      .en      (search_start | (corr_valid & (corr_pass == 1'(p)))),
+      .scan_en (scan_en),
+      .gclk    (gclk_sum)
+    );
+
+    always_ff @(posedge gclk_sum or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int j = 0; j < 8; j++) begin
+          sum[j] <= '0;
+        end
+      end else if (search_start) begin
+        for (int j = 0; j < 8; j++) begin
+          sum[j] <= '0;
+        end
+      end else begin
+        for (int j = 0; j < 8; j++) begin
+          sum[j] <= sum[j] + 11'(energy[j]);
+        end
+      end
+    end
+
+    for (genvar j = 0; j < 8; j++) begin : g_hyp
+      assign energy_sum[8*p + j] = sum[j];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Placement
+  // --------------------------------------------------------------------------
+
+  logic        scanning;
+  logic        choosing;
+  logic [3:0]  scan_hyp;
+  logic [2:0]  cand;
+  logic [3:0]  sf_last;
+  logic [10:0] best;
+  logic [3:0]  best_hyp;
+  logic [1:0]  best_phase;
+  logic [3:0]  cand_hyp;
+  logic        cand_ok;
+  logic [3:0]  read_hyp;
+  logic [10:0] read_sum;
+
+  assign sf_last    = 4'((5'd4 << cfg_sf_sel) - 5'd1);
+  assign scanning   = placing & (step >= 5'd2) & (step <= 5'd17);
+  assign choosing   = placing & (step >= 5'd18) & (step <= 5'd22);
+  assign scan_hyp   = 4'(step - 5'd2);
+  assign cand       = 3'(step - 5'd18);
+  assign best_phase = best_hyp[1:0];
+
+  // Candidate v has tap 8 - v and hypothesis 4 floor(h*/4) + 4 - v
+  assign cand_hyp = ({best_hyp[3:2], 2'b00} + 4'd4 - 4'(cand)) & sf_last;
+
+  always_comb begin
+    cand_ok = (3'(cand) != 3'd4 - 3'(best_phase));
+    if (cfg_sf_sel == 2'd0) begin
+      cand_ok = cand_ok & (3'(cand) + 3'(best_phase) >= 3'd2) & (3'(cand) + 3'(best_phase) <= 3'd5);
+    end
+  end
+
+  assign read_hyp = scanning ? scan_hyp : cand_hyp;
+  assign read_sum = energy_sum[read_hyp];
+
+  // Fingers 1 and up, ordered by falling E_h with the lower h first on a tie
+  logic              list_valid [LIST];
+  logic [10:0]       list_sum   [LIST];
+  logic [3:0]        list_hyp   [LIST];
+  logic [3:0]        list_tap   [LIST];
+  logic              qualify;
+  logic [LIST-1:0]   beats;
+
+  assign qualify = choosing & cand_ok & ({read_sum, 2'b00} >= {2'b00, best});
+
+  always_comb begin
+    for (int i = 0; i < LIST; i++) begin
+      beats[i] = ~list_valid[i] | (read_sum > list_sum[i]) | ((read_sum == list_sum[i]) & (cand_hyp < list_hyp[i]));
+    end
+  end
+
+  logic gclk_place;
+
+  clock_gate u_gate_place (
+    .clk     (clk),
+    .en      (placing | search_start),
+    .scan_en (scan_en),
+    .gclk    (gclk_place)
+  );
+
+  always_ff @(posedge gclk_place or negedge rst_n) begin
+    if (!rst_n) begin
+      best     <= '0;
+      best_hyp <= '0;
+    end else if (search_start) begin
+      best     <= '0;
+      best_hyp <= '0;
+    end else if (scanning & (scan_hyp <= sf_last) & (read_sum > best)) begin
+      best     <= read_sum;
+      best_hyp <= scan_hyp;
+    end
+  end
+
+  // Insertion: an entry that the candidate beats takes the candidate or,
+  // below the insertion point, the entry above it
+  logic        shift_valid [LIST];
+  logic [10:0] shift_sum   [LIST];
+  logic [3:0]  shift_hyp   [LIST];
+  logic [3:0]  shift_tap   [LIST];
+
+  always_comb begin
+    shift_valid[0] = 1'b1;
+    shift_sum[0]   = read_sum;
+    shift_hyp[0]   = cand_hyp;
+    shift_tap[0]   = 4'd8 - 4'(cand);
+    for (int i = 1; i < LIST; i++) begin
+      if (beats[i-1]) begin
+        shift_valid[i] = list_valid[i-1];
+        shift_sum[i]   = list_sum[i-1];
+        shift_hyp[i]   = list_hyp[i-1];
+        shift_tap[i]   = list_tap[i-1];
+      end else begin
+        shift_valid[i] = 1'b1;
+        shift_sum[i]   = read_sum;
+        shift_hyp[i]   = cand_hyp;
+        shift_tap[i]   = 4'd8 - 4'(cand);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_place or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < LIST; i++) begin
+        list_valid[i] <= 1'b0;
+        list_sum[i]   <= '0;
+        list_hyp[i]   <= '0;
+        list_tap[i]   <= '0;
+      end
+    end else if (search_start) begin
+      for (int i = 0; i < LIST; i++) begin
+        list_valid[i] <= 1'b0;
+      end
+    end else if (qualify) begin
+      for (int i = 0; i < LIST; i++) begin
+        if (beats[i]) begin
+          list_valid[i] <= shift_valid[i];
+          list_sum[i]   <= shift_sum[i];
+          list_hyp[i]   <= shift_hyp[i];
+          list_tap[i]   <= shift_tap[i];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Result
+  // --------------------------------------------------------------------------
+
+  // A search_start in the placement cycle restarts the search instead
+  logic done;
+  logic found;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done  <= 1'b0;
+      found <= 1'b0;
+    end else begin
+      done  <= placing & (step == 5'd23) & ~stop;
+      found <= placing & (step == 5'd23) ? ({6'd0, best} >= cfg_threshold) : found;
+    end
+  end
+
+  assign place        = done & ~search_start;
+  assign search_done  = place;
+  assign search_found = found;
+
+  always_comb begin
+    place_on[0]      = found;
+    place_tap[3:0]   = {2'b01, best_phase};
+    for (int f = 1; f < NUM_FINGERS; f++) begin
+      place_on[f]        = found & list_valid[f-1];
+      place_tap[4*f +: 4] = list_tap[f-1];
+    end
+  end
+
+  assign place_offset = (best_hyp[3:2] - 2'd2) & 2'(sf_last >> 2);
+
+endmodule
