@@ -274,7 +274,7 @@ def case_errors():
     case.bad_length_then_frame(600, 1200, 32, 4, mild_channel(case.rng))
     case.gap(300)
     echo = Channel(taps=((0.0, 1.0), (2.0, random_gain(case.rng, 0.3))), phase=0.4)
-    case.frame(64, 4, echo, cut_symbols=512 + 16 + 700, trail=0, expect="carrier_loss")
+    case.frame(64, 4, echo, cut_symbols=512 + 16 + 701, trail=0, expect="carrier_loss")
     case.gap(300)
     case.frame(48, 4, mild_channel(case.rng), trail=0)
     case.gap(300)
@@ -284,12 +284,12 @@ def case_errors():
 
 
 def case_config():
-    case = Case("config", 109, "SF 4 then SF 8 after a packet in the first frame's data")
+    case = Case("config", 109, "SF 4 then SF 8 in capture mode after a packet in the first frame's data")
     case.packet(10, sf4_config())
     case.gap(300)
     case.frame(64, 4, mild_channel(case.rng), trail=0)
     data_start = case.frames[0]["start"] + 528 + 300
-    case.packet(data_start, sf8_config())
+    case.packet(data_start, sf8_config(capture=1))
     case.frame(64, 8, mild_channel(case.rng), lead=0, trail=0)
     case.frame(48, 8, mild_channel(case.rng), lead=0)
     case.gap(600)
