@@ -1,0 +1,208 @@
+// ============================================================================
+// rake.sv : rake receiver with searcher and fingers
+// ============================================================================
+
+module rake #(
+  parameter int NUM_FINGERS = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [1:0]  cfg_sf_sel,
+  input  logic [15:0] cfg_code,
+  input  logic [3:0]  cfg_soft_shift,
+  input  logic [16:0] cfg_threshold,
+  input  logic        fe_valid,
+  input  logic [27:0] fe_on_i,
+  input  logic [27:0] fe_on_q,
+  input  logic [27:0] fe_mid_i,
+  input  logic [27:0] fe_mid_q,
+  input  logic [1:0]  fe_move,
+  input  logic        search_start,
+  input  logic        rake_stop,
+  output logic        search_done,
+  output logic        search_found,
+  output logic        sym_valid,
+  output logic [3:0]  sym_soft,
+  output logic        sym_neg,
+  output logic        el_valid,
+  output logic [11:0] el_err,
+  output logic        pd_valid,
+  output logic [7:0]  pd_err
+);
+
+  // --------------------------------------------------------------------------
+  // Delay line
+  // --------------------------------------------------------------------------
+
+  logic [111:0]             line_on_i;
+  logic [111:0]             line_on_q;
+  logic [111:0]             line_mid_i;
+  logic [111:0]             line_mid_q;
+  logic [1:0]               row_last;
+  logic [1:0]               row_next;
+  logic [7:0]               move_next;
+  logic                     advance;
+  logic [1:0]               chunk_k;
+  logic                     sym_acc;
+  logic                     sym_first;
+  logic                     sym_last;
+  logic [3:0]               chunk_code;
+  logic [1:0]               scale_sel;
+  logic                     place;
+  logic [NUM_FINGERS-1:0]   place_on;
+  logic [4*NUM_FINGERS-1:0] place_tap;
+  logic [1:0]               place_offset;
+
+  delay_line u_delay_line (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .cfg_sf_sel   (cfg_sf_sel),
+    .cfg_code     (cfg_code),
+    .search_start (search_start),
+    .rake_stop    (rake_stop),
+    .place        (place),
+    .place_offset (place_offset),
+    .fe_valid     (fe_valid),
+    .fe_on_i      (fe_on_i),
+    .fe_on_q      (fe_on_q),
+    .fe_mid_i     (fe_mid_i),
+    .fe_mid_q     (fe_mid_q),
+    .fe_move      (fe_move),
+    .line_on_i    (line_on_i),
+    .line_on_q    (line_on_q),
+    .line_mid_i   (line_mid_i),
+    .line_mid_q   (line_mid_q),
+    .row_last     (row_last),
+    .row_next     (row_next),
+    .move_next    (move_next),
+    .advance      (advance),
+    .chunk_k      (chunk_k),
+    .sym_acc      (sym_acc),
+    .sym_first    (sym_first),
+    .sym_last     (sym_last),
+    .chunk_code   (chunk_code),
+    .scale_sel    (scale_sel)
+  );
+
+  // --------------------------------------------------------------------------
+  // Searcher
+  // --------------------------------------------------------------------------
+
+  searcher #(
+    .NUM_FINGERS (NUM_FINGERS)
+  ) u_searcher (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .cfg_sf_sel    (cfg_sf_sel),
+    .cfg_code      (cfg_code),
+    .cfg_threshold (cfg_threshold),
+    .search_start  (search_start),
+    .rake_stop     (rake_stop),
+    .advance       (advance),
+    .chunk_k       (chunk_k),
+    .row_last      (row_last),
+    .line_on_i     (line_on_i),
+    .line_on_q     (line_on_q),
+    .place         (place),
+    .place_on      (place_on),
+    .place_tap     (place_tap),
+    .place_offset  (place_offset),
+    .search_done   (search_done),
+    .search_found  (search_found)
+  );
+
+  // --------------------------------------------------------------------------
+  // Fingers
+  // --------------------------------------------------------------------------
+
+  logic [NUM_FINGERS-1:0]    finger_on;
+  logic [4*NUM_FINGERS-1:0]  finger_window;
+  logic [NUM_FINGERS-1:0]    mrc_valid;
+  logic [17*NUM_FINGERS-1:0] p_re;
+  logic [17*NUM_FINGERS-1:0] p_im;
+  logic                      decide_neg;
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
+    finger u_finger (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .scale_sel    (scale_sel),
+      .line_on_i    (line_on_i),
+      .line_on_q    (line_on_q),
+      .fe_valid     (fe_valid),
+      .row_next     (row_next),
+      .move_next    (move_next),
+      .search_start (search_start),
+      .rake_stop    (rake_stop),
+      .place        (place),
+      .place_on     (place_on[f]),
+      .place_tap    (place_tap[4*f +: 4]),
+      .sym_acc      (sym_acc),
+      .sym_first    (sym_first),
+      .sym_last     (sym_last),
+      .chunk_code   (chunk_code),
+      .decide_neg   (decide_neg),
+      .on           (finger_on[f]),
+      .window       (finger_window[4*f +: 4]),
+      .mrc_valid    (mrc_valid[f]),
+      .p_re         (p_re[17*f +: 17]),
+      .p_im         (p_im[17*f +: 17])
+    );
+  end
+
+  early_late u_early_late (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .line_mid_i (line_mid_i),
+    .line_mid_q (line_mid_q),
+    .on         (finger_on[0]),
+    .window     (finger_window[3:0]),
+    .sym_acc    (sym_acc),
+    .sym_first  (sym_first),
+    .sym_last   (sym_last),
+    .chunk_code (chunk_code),
+    .el_valid   (el_valid),
+    .el_err     (el_err)
+  );
+
+  // --------------------------------------------------------------------------
+  // Combiner and phase detector
+  // --------------------------------------------------------------------------
+
+  logic signed [19:0] z_im;
+
+  combiner #(
+    .NUM_FINGERS (NUM_FINGERS)
+  ) u_combiner (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .cfg_soft_shift (cfg_soft_shift),
+    .mrc_valid      (mrc_valid[0]),
+    .p_re           (p_re),
+    .p_im           (p_im),
+    .decide_neg     (decide_neg),
+    .sym_valid      (sym_valid),
+    .sym_soft       (sym_soft),
+    .sym_neg        (sym_neg),
+    .z_im           (z_im)
+  );
+
+  phase_det u_phase_det (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .cfg_soft_shift (cfg_soft_shift),
+    .sym_valid      (sym_valid),
+    .sym_neg        (sym_neg),
+    .z_im           (z_im),
+    .pd_valid       (pd_valid),
+    .pd_err         (pd_err)
+  );
+
+endmodule
