@@ -1,0 +1,150 @@
+# ============================================================================
+# Makefile : BBRX bench, flow, views and sign-off
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+VARIANT   ?= base
+
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# One field of design.json, a list printed one item a line
+DESIGN_FIELD = python3 -c 'import json, sys, functools; \
+  v = functools.reduce(lambda a, k: a[int(k)] if k.isdigit() else a[k], sys.argv[1:], json.load(open("design.json"))); \
+  print(*(v if isinstance(v, list) else [v]), sep="\n")' 2>/dev/null
+
+RTL ?= $(shell $(DESIGN_FIELD) files)
+ifeq ($(strip $(RTL)),)
+RTL := rtl/bbrx_pkg.sv $(filter-out rtl/bbrx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+
+# ----------------------------------------------------------------------------
+# OpenROAD flow
+# ----------------------------------------------------------------------------
+
+RESULTS = build/results/ihp-sg13g2/bbrx/$(VARIANT)
+LOGS    = build/logs/ihp-sg13g2/bbrx/$(VARIANT)
+STAMPS  = build/stamps/$(VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(CURDIR)/build \
+         FLOW_VARIANT=$(VARIANT) \
+         VERILOG_FILES="$(abspath $(RTL))" \
+         NUM_CORES=4
+
+STAGE = flow/scripts/run_stage.sh
+
+# Inputs of each stage besides the stage before it
+SYNTH_SETTINGS   = $(STAMPS)/synth.settings
+NETLIST_INPUTS   = $(RTL) $(SYNTH_SETTINGS)
+SYNTH_INPUTS     = flow/config.mk flow/constraints/bbrx_flow.sdc
+FLOORPLAN_INPUTS = flow/config.mk $(addprefix flow/scripts/,scan_replace.tcl floorplan.tcl tapcell.tcl \
+                     pdn.tcl make_tracks.tcl fastroute.tcl write_floorplan_def.tcl)
+PLACE_INPUTS     = flow/config.mk flow/scripts/scan_stitch.tcl flow/scripts/write_place_def.tcl
+CTS_INPUTS       = flow/config.mk flow/scripts/post_cts.tcl
+GRT_INPUTS       = flow/config.mk flow/scripts/pre_global_route.tcl
+ROUTE_INPUTS     = flow/config.mk
+VIEW_INPUTS      = flow/config.mk flow/constraints/bbrx_func.sdc flow/scripts/write_views.sh flow/scripts/write_views.tcl
+
+.PHONY: all sim netlist synth floorplan place cts grt route final views signoff check clean
+
+all: place
+
+# Yosys sees only the synthesis settings, so that other changes to the
+# settings file leave the netlist alone.
+netlist:
+	@mkdir -p $(LOGS) $(STAMPS)
+	@grep -E '^export (DESIGN|PLATFORM|VERILOG|SYNTH|ABC|ADDITIONAL|CORNERS)' flow/config.mk > $(SYNTH_SETTINGS)
+	@$(STAGE) $(STAMPS)/netlist "$(RTL)" $(NETLIST_INPUTS) -- \
+	  $(ORFS) do-yosys-canonicalize do-yosys
+
+# The database takes the constraints as they are now
+synth: netlist
+	@cp flow/constraints/bbrx_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	@$(STAGE) $(STAMPS)/synth "" $(STAMPS)/netlist $(SYNTH_INPUTS) -- \
+	  $(ORFS) do-1_synth
+
+floorplan: synth
+	@$(STAGE) $(STAMPS)/floorplan "" $(STAMPS)/synth $(FLOORPLAN_INPUTS) -- \
+	  $(ORFS) do-floorplan
+
+place: floorplan
+	@$(STAGE) $(STAMPS)/place "" $(STAMPS)/floorplan $(PLACE_INPUTS) -- \
+	  $(ORFS) do-place
+
+cts: place
+	@$(STAGE) $(STAMPS)/cts "" $(STAMPS)/place $(CTS_INPUTS) -- \
+	  $(ORFS) do-cts
+
+grt: cts
+	@$(STAGE) $(STAMPS)/grt "" $(STAMPS)/cts $(GRT_INPUTS) -- \
+	  $(ORFS) do-5_1_grt
+
+route: grt
+	@$(STAGE) $(STAMPS)/route "" $(STAMPS)/grt $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	@$(STAGE) $(STAMPS)/final "" $(STAMPS)/route $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-finish do-gds
+
+# Each timing view is written in a session of its own, so that the fast view
+# never carries the slow corner's clock-to-output.
+views: final
+	@$(STAGE) $(STAMPS)/views "" $(STAMPS)/final $(VIEW_INPUTS) -- \
+	  flow/scripts/write_views.sh $(RESULTS) build/views $(LOGS)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+CHECK_FLOORPLAN = python3 flow/scripts/check_floorplan.py --config flow/config.mk \
+                    --floorplan-def $(RESULTS)/2_floorplan.def --def $(RESULTS)/3_place.def
+
+check: place
+	$(CHECK_FLOORPLAN) | tee build/reports/check_floorplan_$(VARIANT).txt
+
+signoff:
+	$(CHECK_FLOORPLAN)
+	signoff run signoff/bbrx.toml
+
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+
+BENCH_TOP   = $(shell $(DESIGN_FIELD) bench top)
+BENCH_FILES = $(shell $(DESIGN_FIELD) bench files)
+PERIOD_NS   = $(shell $(DESIGN_FIELD) clocks 0 period_ns)
+SIM_MODELS  = $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v \
+              $(KIT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT_SRAMS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+              $(KIT_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(KIT_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+
+sim:
+	@mkdir -p build/sim
+	@$(STAGE) build/sim/build.stamp "$(BENCH_TOP)" design.json $(RTL) $(BENCH_FILES) -- \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	    --top-module $(BENCH_TOP) -Mdir build/sim -o $(BENCH_TOP) \
+	    $(SIM_MODELS) $(RTL) $(BENCH_FILES) > build/sim/build.log
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  build/sim/$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > build/sim/$$name.log 2>&1; \
+	  if tail -n 1 build/sim/$$name.log | grep -q "BENCH PASS"; then echo "PASS $$name"; \
+	  else echo "FAIL $$name"; failed=$$((failed + 1)); fi; \
+	done < <($(DESIGN_FIELD) bench plusargs); \
+	exit $$failed
+
+clean:
+	rm -rf build/results build/logs build/reports build/objects build/stamps build/sim build/views

@@ -1,0 +1,133 @@
+# ============================================================================
+# config.mk : BBRX OpenROAD flow settings
+# ============================================================================
+
+BBRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BBRX_FLOW := $(BBRX_ROOT)/flow
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = bbrx
+export DESIGN_NICKNAME = bbrx
+export PLATFORM        = ihp-sg13g2
+
+# RTL in the order of design.json, the package first
+BBRX_RTL_LIST := $(shell cd $(BBRX_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(BBRX_RTL_LIST)),)
+BBRX_RTL_LIST := rtl/bbrx_pkg.sv $(filter-out rtl/bbrx_pkg.sv,$(sort $(patsubst $(BBRX_ROOT)/%,%,$(wildcard $(BBRX_ROOT)/rtl/*.sv))))
+endif
+export VERILOG_FILES ?= $(addprefix $(BBRX_ROOT)/,$(BBRX_RTL_LIST))
+
+export SDC_FILE      = $(BBRX_FLOW)/constraints/bbrx_flow.sdc
+export BBRX_FLOW_SDC = $(BBRX_FLOW)/constraints/bbrx_flow.sdc
+
+# ----------------------------------------------------------------------------
+# SRAM macros
+# ----------------------------------------------------------------------------
+
+BBRX_SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BBRX_SRAMS     = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export BBRX_SURV_RAM = RM_IHPSG13_1P_64x64_c2_bm_bist
+export BBRX_OUT_RAM  = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(BBRX_SRAMS),$(BBRX_SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(BBRX_SRAMS),$(BBRX_SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(BBRX_SRAMS),$(BBRX_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(BBRX_SRAMS),$(BBRX_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(BBRX_SRAMS),$(BBRX_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+
+# Setup is repaired at the slow corner and hold at the fast one
+export CORNERS = slow fast
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7520
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die, 1.4:1 with the long side east-west, sized at 54% utilization:
+#   standard cells after scan replacement,
+#   synthesis buffers removed               A_std  = 1,098,637 um2
+#   SRAMs  4 x 784.48 x 64.36 + 2 x 702.83 x 136.97 =   394,490 um2
+#   core   (A_std + A_sram) / 0.54                  = 2,765,050 um2
+# The core sits 17.28 um (36 sites) in from the east and west die edges and
+# 18.90 um (5 rows) from the north and south ones. That margin holds the
+# Metal5 and TopMetal1 rings (3 um offset, two 5 um rings 2 um apart) with
+# over 2 um to spare. Solving (1.4 H - 34.56) (H - 37.80) = 2,765,050 and
+# rounding to whole sites and rows gives:
+#   core   1976.16 x 1398.60 um  (4117 sites, 370 rows)  2,763,857 um2, 54.0%
+#   die    2010.72 x 1436.40 um  ratio 1.3998
+export BBRX_START_UTIL = 0.54
+export DIE_AREA  = 0 0 2010.72 1436.40
+export CORE_AREA = 17.28 18.90 1993.44 1417.50
+
+export PLACE_SITE       = CoreSite
+export MAKE_TRACKS      = $(BBRX_FLOW)/scripts/make_tracks.tcl
+export FASTROUTE_TCL    = $(BBRX_FLOW)/scripts/fastroute.tcl
+
+# Macro column, bands and fence
+export BBRX_MACRO_HALO    = 10.0
+export BBRX_FENCE_UTIL    = 0.55
+export BBRX_ACS_PATTERN   = u_vit*acs*
+export BBRX_MOUTH_DEPTH   = 30.0
+
+export POST_FLOORPLAN_TCL  = $(BBRX_FLOW)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(BBRX_FLOW)/scripts/floorplan.tcl
+export TAPCELL_TCL         = $(BBRX_FLOW)/scripts/tapcell.tcl
+export PDN_TCL             = $(BBRX_FLOW)/scripts/pdn.tcl
+export POST_PDN_TCL        = $(BBRX_FLOW)/scripts/write_floorplan_def.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export REMOVE_ABC_BUFFERS     = 1
+export POST_GLOBAL_PLACE_TCL  = $(BBRX_FLOW)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(BBRX_FLOW)/scripts/write_place_def.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BBRX_FLOW)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER            = Metal2
+export MAX_ROUTING_LAYER            = Metal5
+export PRE_GLOBAL_ROUTE_TCL         = $(BBRX_FLOW)/scripts/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill without decaps: placed before detailed routing they stay clean
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+export NUM_CORES           = 4
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,216 @@
+# ============================================================================
+# floorplan.tcl : SRAM column, ACS fence, mouths and pins
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set die_x1  [expr {[$die xMax] / double($dbu)}]
+set die_y1  [expr {[$die yMax] / double($dbu)}]
+
+set halo [expr {double($::env(BBRX_MACRO_HALO))}]
+
+# ----------------------------------------------------------------------------
+# SRAMs by master, ordered by their array index
+# ----------------------------------------------------------------------------
+
+set surv_rams {}
+set out_rams  {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name   [$inst getName]
+  if {$master eq $::env(BBRX_SURV_RAM) && [regexp {\[(\d+)\\?\]} $name -> index]} {
+    lappend surv_rams [list $index $inst]
+  } elseif {$master eq $::env(BBRX_OUT_RAM) && [regexp {\[(\d+)\\?\]} $name -> index]} {
+    lappend out_rams [list $index $inst]
+  }
+}
+if {[llength $surv_rams] != 4 || [llength $out_rams] != 2} {
+  utl::error FLW 901 "expected 4 survivor and 2 output SRAMs, found [llength $surv_rams] and [llength $out_rams]"
+}
+set surv_rams [lmap entry [lsort -integer -index 0 $surv_rams] {lindex $entry 1}]
+set out_rams  [lmap entry [lsort -integer -index 0 $out_rams] {lindex $entry 1}]
+
+set surv_w [expr {[[[lindex $surv_rams 0] getMaster] getWidth]  / double($dbu)}]
+set surv_h [expr {[[[lindex $surv_rams 0] getMaster] getHeight] / double($dbu)}]
+set out_w  [expr {[[[lindex $out_rams 0] getMaster] getWidth]   / double($dbu)}]
+set out_h  [expr {[[[lindex $out_rams 0] getMaster] getHeight]  / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# Band heights
+# ----------------------------------------------------------------------------
+
+# Each band is faced by the pins of two SRAMs, all on Metal2 at their bottom
+# edge. A survivor band carries 64 write bits, 2 x 64 read bits and about 20
+# address and control nets out through its mouth, about 210 nets. On Metal3
+# and Metal5 at 0.42 um pitch, half of the tracks free, that takes 90 um.
+# The output band carries 2 x 44 write and 2 x 44 read nets and holds the
+# 73 east pins of the MAC streams at 2.52 um, which takes 185 um of edge.
+# The column fills the core height (survivor pair 0 flush south, output pair
+# flush north, pairs back to back with one halo between them), so the height
+# left over is shared equally by the three bands.
+set column_h [expr {4 * $surv_h + 2 * $out_h + 2 * $halo}]
+set band_h   [expr {($core_y1 - $core_y0 - $column_h) / 3.0}]
+if {$band_h < 185.0} {
+  utl::error FLW 902 "bands of [format %.1f $band_h] um are below the 185 um the output band needs"
+}
+utl::info FLW 903 [format "column %.2f um, three bands of %.2f um" $column_h $band_h]
+
+# ----------------------------------------------------------------------------
+# SRAM column, flush with the east core edge
+# ----------------------------------------------------------------------------
+
+proc bbrx_place_ram {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu / 10.0) * 10}] [expr {round($y * $dbu / 10.0) * 10}]
+  $inst setPlacementStatus FIRM
+}
+
+set surv_x [expr {$core_x1 - $surv_w}]
+set out_x  [expr {$core_x1 - $out_w}]
+
+set y $core_y0
+bbrx_place_ram [lindex $surv_rams 0] $surv_x $y MX
+set band_v0_y0 [expr {$y + $surv_h}]
+set y [expr {$band_v0_y0 + $band_h}]
+bbrx_place_ram [lindex $surv_rams 1] $surv_x $y R0
+set y [expr {$y + $surv_h + $halo}]
+bbrx_place_ram [lindex $surv_rams 2] $surv_x $y MX
+set band_v1_y0 [expr {$y + $surv_h}]
+set y [expr {$band_v1_y0 + $band_h}]
+bbrx_place_ram [lindex $surv_rams 3] $surv_x $y R0
+set y [expr {$y + $surv_h + $halo}]
+bbrx_place_ram [lindex $out_rams 0] $out_x $y MX
+set band_o_y0 [expr {$y + $out_h}]
+set y [expr {$band_o_y0 + $band_h}]
+bbrx_place_ram [lindex $out_rams 1] $out_x $y R0
+
+foreach inst [concat $surv_rams $out_rams] {
+  set box [$inst getBBox]
+  utl::info FLW 904 [format "%s %s at (%.2f %.2f) to (%.2f %.2f)" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Band mouths
+# ----------------------------------------------------------------------------
+
+# Soft blockages keep unrelated logic out of the strip just west of each
+# band, where the band's nets leave the column.
+set mouth [expr {double($::env(BBRX_MOUTH_DEPTH))}]
+foreach {band_y0 column_x} [list $band_v0_y0 $surv_x $band_v1_y0 $surv_x $band_o_y0 $out_x] {
+  set x1 [expr {$column_x - $halo}]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round(($x1 - $mouth) * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round(($band_y0 + $band_h) * $dbu)}]]
+  $blockage setSoft
+}
+
+# ----------------------------------------------------------------------------
+# ACS fence, west of the survivor pairs, midway between bands V0 and V1
+# ----------------------------------------------------------------------------
+
+set acs_insts {}
+set acs_area  0.0
+foreach inst [$block getInsts] {
+  if {[string match $::env(BBRX_ACS_PATTERN) [$inst getName]]} {
+    lappend acs_insts $inst
+    set master [$inst getMaster]
+    set acs_area [expr {$acs_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+}
+if {[llength $acs_insts] == 0} {
+  utl::error FLW 905 "no instance matches $::env(BBRX_ACS_PATTERN)"
+}
+
+# Square, at the fence utilization, no taller than the survivor pairs
+set fence_area [expr {$acs_area / $::env(BBRX_FENCE_UTIL)}]
+set pairs_h    [expr {4 * $surv_h + 2 * $band_h + $halo}]
+set fence_h    [expr {min(sqrt($fence_area), $pairs_h)}]
+set fence_w    [expr {$fence_area / $fence_h}]
+set fence_x1   [expr {$surv_x - $halo - $mouth}]
+set fence_x0   [expr {$fence_x1 - $fence_w}]
+set fence_yc   [expr {($band_v0_y0 + $band_v1_y0 + $band_h) / 2.0}]
+set fence_y0   [expr {$fence_yc - $fence_h / 2.0}]
+set fence_y1   [expr {$fence_yc + $fence_h / 2.0}]
+
+# On whole sites and rows, so that no legal cell straddles the fence
+set fence_x0 [expr {$core_x0 + ceil(($fence_x0 - $core_x0) / 0.48) * 0.48}]
+set fence_x1 [expr {$core_x0 + floor(($fence_x1 - $core_x0) / 0.48) * 0.48}]
+set fence_y0 [expr {$core_y0 + round(($fence_y0 - $core_y0) / 3.78) * 3.78}]
+set fence_y1 [expr {$core_y0 + round(($fence_y1 - $core_y0) / 3.78) * 3.78}]
+
+set region [odb::dbRegion_create $block acs_fence]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+  [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+  [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
+set group [odb::dbGroup_create $region acs_group]
+foreach inst $acs_insts {
+  $group addInst $inst
+}
+utl::info FLW 906 [format "ACS fence: %d cells, %.0f um2, box (%.2f %.2f) to (%.2f %.2f)" \
+  [llength $acs_insts] $acs_area $fence_x0 $fence_y0 $fence_x1 $fence_y1]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# West and east edges on Metal3, north and south on Metal2; each location is
+# on the routing grid (0.48 um in x, 0.42 um in y).
+proc bbrx_pin {name layer x y} {
+  set x [expr {round($x / 0.48) * 0.48}]
+  set y [expr {round($y / 0.42) * 0.42}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+proc bbrx_bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# Core clock and reset at the south-west corner
+bbrx_pin clk_core   Metal2 [expr {$core_x0 + 20.0}] 0
+bbrx_pin rst_core_n Metal2 [expr {$core_x0 + 30.0}] 0
+
+# Sample bus up the west edge from its south end
+set y [expr {$core_y0 + 5.0}]
+foreach name [concat [bbrx_bus smp_data 96] smp_valid smp_cs] {
+  bbrx_pin $name Metal3 0 $y
+  set y [expr {$y + 3.36}]
+}
+
+# MAC side on the east edge, centred on band O
+set east_pins [concat clk_mac rst_mac_n \
+  [bbrx_bus dout_tdata 32] dout_tvalid dout_tready dout_tlast dout_tuser \
+  [bbrx_bus cfg_tdata 32] cfg_tvalid cfg_tready cfg_tlast]
+set pitch 2.52
+set y [expr {$band_o_y0 + ($band_h - $pitch * ([llength $east_pins] - 1)) / 2.0}]
+foreach name $east_pins {
+  bbrx_pin $name Metal3 $die_x1 $y
+  set y [expr {$y + $pitch}]
+}
+
+# Test pins on the north edge, west of the column: one scan pair a chain,
+# spread across the logic, with the controls in the middle
+set north_x0 [expr {$core_x0 + 40.0}]
+set north_x1 [expr {$out_x - $halo - 40.0}]
+set step     [expr {($north_x1 - $north_x0) / 8.0}]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set x [expr {$north_x0 + ($chain + 0.5) * $step}]
+  bbrx_pin "scan_in\[$chain\]"  Metal2 [expr {$x - 5.0}] $die_y1
+  bbrx_pin "scan_out\[$chain\]" Metal2 [expr {$x + 5.0}] $die_y1
+}
+bbrx_pin scan_en   Metal2 [expr {$north_x0 + 4 * $step - 20.0}] $die_y1
+bbrx_pin test_mode Metal2 [expr {$north_x0 + 4 * $step + 20.0}] $die_y1
