@@ -1,0 +1,38 @@
+.. ============================================================================
+.. README.rst : BBRX run table
+.. ============================================================================
+
+=========
+BBRX Runs
+=========
+
+1 Run table
+===========
+
+Each run of the flow that decided something is listed in the following
+table, with the stage it reached and its figures at the slow corner (setup)
+and fast corner (hold). Records of the runs follow in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (µm²)
+     - Record
+   * - trial-1
+     - 7b0e34a
+     - CTS
+     - −13.63
+     - −3,408
+     - −0.016
+     - n/a
+     - n/a
+     - see record
+     - ``trial_1.rst``
