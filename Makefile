@@ -56,7 +56,7 @@ GRT_INPUTS       = flow/config.mk flow/scripts/pre_global_route.tcl
 ROUTE_INPUTS     = flow/config.mk
 VIEW_INPUTS      = flow/config.mk flow/constraints/bbrx_func.sdc flow/scripts/write_views.sh flow/scripts/write_views.tcl
 
-.PHONY: all sim netlist synth floorplan place cts grt route final views signoff check clean
+.PHONY: all sim netlist synth floorplan place cts grt route final views signoff check ci clean
 
 all: place
 
@@ -117,6 +117,18 @@ check: place
 signoff:
 	$(CHECK_FLOORPLAN)
 	signoff run signoff/bbrx.toml
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Function checks on the sources, the flow through placement, the early
+# constraint checks on the placed database and the floorplan check
+ci:
+	signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	$(MAKE) place
+	signoff run signoff/bbrx.toml --early $(RESULTS)/3_place.odb -j 4
+	$(CHECK_FLOORPLAN)
 
 # ----------------------------------------------------------------------------
 # Bench

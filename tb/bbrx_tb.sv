@@ -598,6 +598,20 @@ module bbrx_tb;
     release_resets(offer);
   endtask
 
+  // A case may hold dout_tready low over a span of cycles given in its .meta
+  // as "ready_low FIRST LAST"
+  task automatic hold_ready();
+    if (!meta.exists("ready_low_first")) begin
+      return;
+    end
+    wait_core(meta["ready_low_first"]);
+    set_ready(1'b0);
+    wait_core(meta["ready_low_second"]);
+    set_ready(1'b1);
+    $display("STALL dout_tready low from cycle %0d to %0d, %0d words delivered before",
+             meta["ready_low_first"], meta["ready_low_second"], u_tally.words);
+  endtask
+
   // ==========================================================================
   // Case runner
   // ==========================================================================
@@ -671,7 +685,7 @@ module bbrx_tb;
         SC_BACKPRESSURE: scenario_backpressure();
         SC_RESET_MAC:    scenario_reset_mac();
         SC_RESET_CORE:   scenario_reset_core();
-        default:         ;
+        default:         hold_ready();
       endcase
     join
     drain();
@@ -1008,8 +1022,18 @@ module bbrx_tb;
         run_case("workload", 1'b1, SC_NONE, -1);
         measure_throughput();
       end
-      "sf16", "idle", "acq", "drift_pos", "drift_neg", "b2b", "errors": begin
+      "sf16", "idle", "acq", "drift_pos", "drift_neg": begin
         run_case(test_name, 1'b1, SC_NONE, -1);
+      end
+      "b2b": begin
+        run_case("b2b", 1'b1, SC_NONE, -1);
+        restart_all();
+        run_case("stall", 1'b1, SC_NONE, -1);
+      end
+      "errors": begin
+        run_case("errors", 1'b1, SC_NONE, -1);
+        restart_all();
+        run_case("ends", 1'b1, SC_NONE, -1);
       end
       "config": begin
         run_case("config", 1'b1, SC_NONE, -1);
