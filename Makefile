@@ -137,6 +137,7 @@ ci:
 BENCH_TOP   = $(shell $(DESIGN_FIELD) bench top)
 BENCH_FILES = $(shell $(DESIGN_FIELD) bench files)
 PERIOD_NS   = $(shell $(DESIGN_FIELD) clocks 0 period_ns)
+TIMESCALE   = $(or $(shell $(DESIGN_FIELD) bench timescale),1ns/1ps)
 SIM_MODELS  = $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v \
               $(KIT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(KIT_SRAMS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
@@ -146,7 +147,7 @@ SIM_MODELS  = $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v \
 sim:
 	@mkdir -p build/sim
 	@$(STAGE) build/sim/build.stamp "$(BENCH_TOP)" design.json $(RTL) $(BENCH_FILES) -- \
-	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  verilator --binary --timing --timescale $(TIMESCALE) -Wno-fatal -Wno-lint -Wno-style -j 4 \
 	    --top-module $(BENCH_TOP) -Mdir build/sim -o $(BENCH_TOP) \
 	    $(SIM_MODELS) $(RTL) $(BENCH_FILES) > build/sim/build.log
 	@failed=0; \

@@ -56,21 +56,22 @@ export ABC_CLOCK_PERIOD_IN_PS = 7520
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die, 1.4:1 with the long side east-west, sized at 54% utilization:
+# Die, 1.4:1 with the long side east-west, sized at 54% utilization from
+# the synthesis with hard-limited searcher correlators (run trial-2):
 #   standard cells after scan replacement,
-#   synthesis buffers removed               A_std  = 1,098,637 um2
+#   synthesis buffers removed               A_std  =   860,300 um2
 #   SRAMs  4 x 784.48 x 64.36 + 2 x 702.83 x 136.97 =   394,490 um2
-#   core   (A_std + A_sram) / 0.54                  = 2,765,050 um2
+#   core   (A_std + A_sram) / 0.54                  = 2,323,690 um2
 # The core sits 17.28 um (36 sites) in from the east and west die edges and
 # 18.90 um (5 rows) from the north and south ones. That margin holds the
 # Metal5 and TopMetal1 rings (3 um offset, two 5 um rings 2 um apart) with
-# over 2 um to spare. Solving (1.4 H - 34.56) (H - 37.80) = 2,765,050 and
+# over 2 um to spare. Solving (1.4 H - 34.56) (H - 37.80) = 2,323,690 and
 # rounding to whole sites and rows gives:
-#   core   1976.16 x 1398.60 um  (4117 sites, 370 rows)  2,763,857 um2, 54.0%
-#   die    2010.72 x 1436.40 um  ratio 1.3998
+#   core   1812.96 x 1281.42 um  (3777 sites, 339 rows)  2,323,163 um2, 54.0%
+#   die    1847.52 x 1319.22 um  ratio 1.4005
 export BBRX_START_UTIL = 0.54
-export DIE_AREA  = 0 0 2010.72 1436.40
-export CORE_AREA = 17.28 18.90 1993.44 1417.50
+export DIE_AREA  = 0 0 1847.52 1319.22
+export CORE_AREA = 17.28 18.90 1830.24 1300.32
 
 export PLACE_SITE       = CoreSite
 export MAKE_TRACKS      = $(BBRX_FLOW)/scripts/make_tracks.tcl

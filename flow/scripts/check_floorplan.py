@@ -308,6 +308,10 @@ def main():
     check.expect(all(p["layer"] in ("Metal2", "Metal3") for p in pins.values()
                      if p["layer"] and not p["layer"].startswith("TopMetal")), "signal pins on Metal2 and Metal3")
 
+    # Clock gates as instantiated
+    gates = [sum(1 for c in d["components"].values() if c["master"] == "sg13g2_slgcp_1") for d in (floorplan, placed)]
+    check.expect(gates[0] > 0 and gates[0] == gates[1], "clock gates kept: %d sg13g2_slgcp_1 at the floorplan, %d placed" % tuple(gates))
+
     # Scan
     masters = [c["master"] for c in components.values()]
     plain = sum(1 for m in masters if re.match(r"sg13g2_dfrbp", m))
