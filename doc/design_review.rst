@@ -33,7 +33,7 @@ result column names the run that last exercised the case.
      - On a MAC reset alone the core drops the rest of the frame in progress
        without a status word and counts it in the next one.
      - bench ``reset_mac``
-     - open
+     - pass, commit d61599b
    * - R2
      - high
      - With the MAC stalled at SF 4 the buffer fills, the overflow status
@@ -41,7 +41,7 @@ result column names the run that last exercised the case.
      - The writer keeps one word for the status word; a frame that finds the
        buffer full is dropped whole and counted.
      - bench ``backpressure``
-     - open
+     - pass, commit d61599b
    * - R3
      - high
      - At 20 ppm a whole-chip slip puts a 90° step on every finger, the null
@@ -50,7 +50,7 @@ result column names the run that last exercised the case.
        move and each finger changes tap on the first chip with the new index;
        the model does the same.
      - bench ``drift_pos``, ``drift_neg``
-     - open
+     - pass, commit d61599b
    * - R4
      - medium
      - A core reset while the MAC stalls on a beat with two frames queued
@@ -58,14 +58,14 @@ result column names the run that last exercised the case.
      - Only ``rst_mac_n`` clears ``dout_tvalid``; the MAC side finishes the
        beat, discards unread words and sends one core-reset status word.
      - bench ``reset_core``
-     - open
+     - pass, commit d61599b
    * - R5
      - medium
      - A MAC reset just before the core copies a staged set clears the
        staging registers inside the copy window, and a mixed set is applied.
      - Staging data registers have no reset; the core range-checks each set.
      - bench ``reset_mac``; sign-off ``crossings``
-     - open
+     - bench pass; crossings not run
    * - R6
      - high
      - At SF 16 the always-running share K was left out of the power
@@ -73,7 +73,7 @@ result column names the run that last exercised the case.
      - C + K ≤ 40% by design; C and K measured on the first synthesized
        netlist.
      - power split on the synthesized netlist; routed power figures
-     - open
+     - not measured
    * - R7
      - medium
      - A 16-byte frame at SF 4 ends before its length leaves the traceback,
@@ -81,14 +81,14 @@ result column names the run that last exercised the case.
      - Minimum payload of 32 bytes; a length outside 32 to 512 ends the
        frame with a status word.
      - bench ``b2b``, ``errors``
-     - open
+     - pass, commit d61599b
    * - R8
      - medium
      - A set sent during back-to-back frames was applied only in idle, which
        never comes while ``smp_cs`` stays high.
      - A pending set is applied at the end of each frame's data.
      - bench ``config``
-     - open
+     - pass, commit d61599b
    * - R9
      - medium
      - The throughput limits sit on the design rate, and a window measurement
@@ -96,28 +96,28 @@ result column names the run that last exercised the case.
      - The figures come from the difference of two frames of different
        length, a whole number of bank periods and clock-phase periods apart.
      - bench ``workload``
-     - open
+     - pass: 1,000 and 500
    * - R10
      - low
      - The plan called the ACS array busy every cycle at SF 4, against the
        requirement of empty cycles with held operands.
      - Each ACS stage loads every second cycle at SF 4 and is gated in the
        other.
-     - assertion in ``acs_unit``, all bench runs
-     - open
+     - assertion in ``acs_unit`` (not written); unit bench of the decoder
+     - open: no assertion yet
    * - R11
      - medium
      - Gating the input registers from ``smp_valid`` clocks them about 1.3 ns
        ahead of the other port registers, against the port-register rule.
      - Registers loaded from a port are ungated with load enables.
      - ``signoff run --early``; full timing run; gating-share script
-     - open
+     - early check pass; port skew not run
    * - R12
      - low
      - A core of exactly 1.4:1 plus the ring margin gives a die of 1.388:1.
      - The die is 1.4:1 and the core is derived inside it.
      - floorplan check in CI
-     - open
+     - pass, run trial-2
    * - S1
      - medium
      - After a core reset the default set is in force while continuous
@@ -126,7 +126,7 @@ result column names the run that last exercised the case.
      - A pending set is also applied in search and track, and the search
        restarts with it.
      - bench ``config`` (``cfgsearch`` and a core reset under traffic)
-     - open
+     - pass, commit d61599b
    * - S2
      - medium
      - Each reset cleared flops of the other domain asynchronously, so a
@@ -135,7 +135,7 @@ result column names the run that last exercised the case.
        synchronous clear; pointer and toggle synchronizers are one flop
        deeper than the foreign-reset synchronizers.
      - bench ``reset_mac``, ``reset_core``; sign-off ``crossings``
-     - open
+     - bench pass; crossings not run
    * - S3
      - medium
      - A frame that starts during a long MAC reset loses its first words and
@@ -143,7 +143,7 @@ result column names the run that last exercised the case.
      - Every frame whose output overlaps the MAC reset as seen on
        ``clk_core`` is dropped and counted.
      - bench ``reset_mac`` (reset across a frame boundary)
-     - open
+     - pass, commit d61599b
    * - S4
      - medium
      - When ``smp_valid`` and ``smp_cs`` fall right after the last chip, the
@@ -151,4 +151,4 @@ result column names the run that last exercised the case.
      - The line is drained with six zero words; carrier loss is declared
        only 24 cycles after ``smp_cs`` falls.
      - bench ``errors`` (isolated frame)
-     - open
+     - pass, commit d61599b

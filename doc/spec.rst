@@ -719,3 +719,78 @@ and ``mac_rst_core``. It synchronizes ``cfg_req`` with three flops, copies
 ``stage`` on a change, checks the ranges, toggles ``cfg_ack``, and drives
 ``cfg_pending`` and the configuration fields, which change only on
 ``cfg_apply``.
+
+13 Floorplan, power grid and clocking
+=====================================
+
+13.1 Outline
+------------
+
+The die is a 1.4:1 rectangle with the long side east-west, sized for 54%
+utilization at the start of placement. The figures come from the synthesis
+of run trial-2 (``runs/``) and are derived in the following table.
+
+============================================== ===================
+Item                                           Value
+============================================== ===================
+Standard cells after scan replacement          860,300 µm²
+SRAMs (4 × 784.48 × 64.36 + 2 × 702.83 × 136.97) 394,490 µm²
+Core for 54%                                   2,323,690 µm²
+Core, whole sites and rows                     1,812.96 × 1,281.42 µm
+Ring margin, east and west / north and south   17.28 µm / 18.90 µm
+Die                                            1,847.52 × 1,319.22 µm (1.4005:1)
+============================================== ===================
+
+The margin holds the Metal5 and TopMetal1 core rings, 5 µm wide and 2 µm
+apart, 3 µm off the core.
+
+13.2 Placement of the units
+---------------------------
+
+Data flows from west to east. The SRAMs have all their pins on the bottom
+edge on Metal2, with Metal1 to Metal4 blocked over them, so they stand flush
+with the core's east edge in one column of three facing pairs: survivor pair
+0 (``u_surv_ram[0]`` mirrored, band V0, ``u_surv_ram[1]``) in the south-east
+corner, survivor pair 1 above it, and the output pair (``u_out_ram[0]``
+mirrored, band O, ``u_out_ram[1]``) in the north-east corner. Each pair's pins
+face a logic band that opens to the west, and the bands share the column's
+free height equally. The 64 ACS units sit in a fenced region just west of the
+survivor pairs, midway between bands V0 and V1. The front end lies beside the
+sample pins in the south-west, the rake in the west centre, and the searcher
+and control in the north-west.
+
+``clk_core`` and ``rst_core_n`` enter at the south-west corner, the sample bus
+runs north from the south end of the west edge, the MAC pins sit on the east
+edge at band O, and the test pins on the north edge. The flow finds every
+object by query, and ``flow/scripts/check_floorplan.py`` holds the placed
+design to this plan.
+
+13.3 Power grid
+---------------
+
+The grid has Metal1 rails, Metal5 horizontal straps (2.0 µm, 75.6 µm pitch),
+TopMetal1 vertical straps (2.2 µm, 75.6 µm pitch), and core rings on Metal5
+and TopMetal1. Metal5 straps at a 10 µm pitch cross the SRAMs' Metal4 supply
+pins. The block's supply pins are the TopMetal1 straps, and TopMetal2 is not
+used in the block.
+
+13.4 Clock tree
+---------------
+
+The ``clk_core`` tree starts at the south-west pin and runs east along the
+southern third to the front end, the rake, the ACS array and the survivor
+bands, with one branch north to band O. The planned insertion delay at the
+slow corner is 1.0 ns of trunk, 0.3 ns of clock gate and 1.0 ns below the
+gates, 2.3 ns of the 2.7 ns limit. The leaves keep the kit's fanout limit of
+eight. Skew is counted over every ``clk_core`` sink, SRAM clock pins
+included, against 0.6 ns.
+
+14 Sizing
+=========
+
+The first synthesis with hard-limited correlators (run trial-2) gave about
+55,300 logic cells with ``NUM_FINGERS`` = 4, against the plan's 32,000. The
+front end is about 11,700 of them, the Viterbi decoder 10,700, the output
+stage 4,000 and control and configuration 900, which leaves about 28,000 for
+the rake. One finger fewer still leaves the block far above 32,000, and the
+value stays at 4 until a synthesis with 3 fingers gives its count.

@@ -27,7 +27,7 @@ and fast corner (hold). Records of the runs follow in this folder.
      - Std-cell area (µm²)
      - Record
    * - trial-1
-     - 7b0e34a
+     - 7b0e34a, old searcher
      - CTS
      - −13.63
      - −3,408
@@ -36,3 +36,13 @@ and fast corner (hold). Records of the runs follow in this folder.
      - n/a
      - see record
      - ``trial_1.rst``
+   * - trial-2
+     - 7b0e34a
+     - placement
+     - −4.40
+     - −588.5
+     - not run
+     - n/a
+     - n/a
+     - 860,300 (after scan replacement)
+     - ``trial_2.rst``

@@ -9,7 +9,7 @@ Run trial-1: First Full-Size Layout
 1 What was run
 ==============
 
-The whole RTL at commit 7b0e34a, before the searcher change, with
+The whole RTL of commit 7b0e34a with the searcher as it stood before commit 377a8ef, and
 ``NUM_FINGERS`` = 4, went through synthesis, floorplan, power grid, scan
 replacement, placement and clock tree synthesis (``make cts``, variant
 ``base``). The die was 2,010.72 × 1,436.40 µm. Global routing was started and
