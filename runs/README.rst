@@ -46,3 +46,13 @@ and fast corner (hold). Records of the runs follow in this folder.
      - n/a
      - 860,300 (after scan replacement)
      - ``trial_2.rst``
+   * - trial-3
+     - 5042bd9
+     - placement
+     - −4.41
+     - −590.9
+     - not run
+     - n/a
+     - n/a
+     - 1,369,507 incl. SRAMs, 59% after repair
+     - ``trial_3.rst``

@@ -10,11 +10,11 @@ to the MAC over AXI4-Stream through two two-port SRAMs on its own clock. The
 specification is in `doc/spec.rst`, the ports and packets in
 `doc/interface.rst`, and the integration notes in `doc/integration.rst`.
 
-![Placement of run trial-2](runs/images/bbrx_place.png)
+![Placement of run trial-3](runs/images/bbrx_place.png)
 
 **Status: not signed off.** The RTL passes the bench, coverage and mutation
-checks at full size. The layout has reached placement (run trial-2) with
-clk_core setup 4.40 ns short at the slow corner; the clock tree, routing and
+checks at full size. The layout has reached placement (run trial-3) with
+clk_core setup 4.41 ns short at the slow corner; the clock tree, routing and
 the full sign-off run of the current RTL are still open (see below).
 
 ## Targets
@@ -31,8 +31,8 @@ below, each with the commit and run it comes from.
 | Mutants caught, all modules | ≥ 26 of 30 | 28 of 30 | d61599b, `signoff --only mutants` |
 | Mutants caught, control | ≥ 14 of 20 | 19 of 20 | d61599b, `signoff --only mutants` |
 | Cells | about 32,000 | about 55,300 logic cells (open) | 7b0e34a, trial-2 |
-| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | −4.40 ns placed (open) | 7b0e34a, trial-2 |
-| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.44 ns placed | 7b0e34a, trial-2 |
+| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | −4.41 ns placed (open) | 5042bd9, trial-3 |
+| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.21 ns placed | 5042bd9, trial-3 |
 | Hold at the fast corner | WNS ≥ 0 | −0.016 ns after CTS of trial-1 (open) | trial-1 |
 | clk_core insertion delay | ≤ 2.7 ns | not measured | |
 | clk_core skew | ≤ 0.6 ns | not measured | |
@@ -40,7 +40,7 @@ below, each with the commit and run it comes from.
 | Idle power / full load | ≤ 15% | not measured | |
 | SF 16 power / full load | ≤ 55% | not measured | |
 | Static IR drop per rail | ≤ 3% | not measured | |
-| Outline | 1.4:1, 54% start | 1,847.52 × 1,319.22 µm, derived from trial-2 | 5042bd9 |
+| Outline | 1.4:1, 54% start | 1,847.52 × 1,319.22 µm, 54.0% start | 5042bd9, trial-3 |
 | Scan | 8 chains, 0 to 6 balanced | 824/824/823/823/823/823/823 and 231 flops | 7b0e34a, trial-2 |
 
 ## Building
