@@ -56,3 +56,13 @@ and fast corner (hold). Records of the runs follow in this folder.
      - n/a
      - 1,369,507 incl. SRAMs, 59% after repair
      - ``trial_3.rst``
+   * - trial-3 GRT
+     - 5042bd9 + flow changes
+     - global route, stopped
+     - −2.66 (after CTS)
+     - −423.8
+     - −0.001
+     - about 5,400
+     - n/a
+     - as trial-3
+     - ``trial_3.rst``

@@ -39,3 +39,18 @@ die change moved nothing that matters.
 
 The cause and the open fixes are those of trial-2. The clock tree, routing
 and sign-off were not run.
+
+Global routing
+==============
+
+The same netlist and die were taken through the clock tree (9.5 minutes;
+clk_core WNS −2.66 ns with propagated clocks on the flow's constraints, hold
+−0.001 ns) and into global routing, which was stopped after about 30 minutes
+with an overflow of about 5,400 that was not falling. The flow changes tried
+there (band interiors cut from the rows, clock gates cloned by placement)
+are not committed. The SRAMs block Metal1 to Metal4, so the back-to-back
+pairs form walls with no vertical routing. About 60% of the overflow lies
+over the wall between survivor pairs, and the rest in the west logic and the
+band mouths. 191 nets run between bands V0 and V1 and 71 between V1 and O,
+each around the west mouths. The column plan needs a vertical channel, or
+band regions that hold only each pair's own logic, before routing can start.

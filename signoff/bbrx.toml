@@ -6,9 +6,9 @@ include = "signoff/bbrx.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/bbrx/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/bbrx/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/bbrx/base/6_final.gds"
+synth = "build/results/ihp-sg13g2/bbrx/base/1_2_yosys.v"
+odb   = "build/results/ihp-sg13g2/bbrx/base/6_final.odb"
+gds   = "build/results/ihp-sg13g2/bbrx/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
