@@ -35,7 +35,7 @@ import numpy as np
 # Constants
 # ----------------------------------------------------------------------------
 
-NUM_FINGERS = 4
+NUM_FINGERS = 3
 SFD_PATTERN = 0x0F59
 LEN_MIN = 32
 LEN_MAX = 512

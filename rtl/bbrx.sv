@@ -3,7 +3,7 @@
 // ============================================================================
 
 module bbrx #(
-  parameter int NUM_FINGERS = 4
+  parameter int NUM_FINGERS = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

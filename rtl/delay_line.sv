@@ -28,8 +28,8 @@ module delay_line (
   output logic         advance,
   output logic [1:0]   chunk_k,
   output logic         sym_acc,
-  output logic         sym_first,
-  output logic         sym_last,
+  output logic         chunk_first,
+  output logic         chunk_last,
   output logic [3:0]   chunk_code,
   output logic [1:0]   scale_sel
 );
@@ -143,23 +143,26 @@ module delay_line (
   // --------------------------------------------------------------------------
 
   // The chunk and the code nibble follow the configuration in force at the
-  // advance, so the strobes are decoded here from registered state. A symbol
-  // restarts after the previous one completed rather than at chunk 0, which
-  // differs only when a new spreading factor meets a symbol in progress.
+  // advance, so the advance strobe is decoded here from registered state and
+  // the chunk fields are registered with it for the despread in the next
+  // cycle. A symbol restarts after the previous one completed rather than at
+  // chunk 0, which differs only when a new spreading factor meets a symbol in
+  // progress.
   logic       stop;
   logic       placed;
   logic       started;
   logic       fresh;
   logic [1:0] offset;
   logic [1:0] chunk;
+  logic       last;
+  logic       acc_held;
+  logic [1:0] scale_first;
 
   assign stop  = search_start | rake_stop;
   assign chunk = (chunk_k + offset) & chunk_mask;
+  assign last  = chunk == chunk_mask;
 
-  assign sym_acc    = advance & placed & (started | (chunk == 2'd0));
-  assign sym_first  = fresh;
-  assign sym_last   = chunk == chunk_mask;
-  assign chunk_code = cfg_code[4*chunk +: 4];
+  assign sym_acc = advance & placed & (started | (chunk == 2'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,17 +181,45 @@ module delay_line (
       offset  <= place_offset;
     end else if (sym_acc) begin
       started <= 1'b1;
-      fresh   <= sym_last;
+      fresh   <= last;
     end
   end
 
-  // The scaling of y8 in the next cycle keeps the spreading factor of the
-  // advance that completed the symbol
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_held <= 1'b0;
+    end else begin
+      acc_held <= sym_acc;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_first <= 1'b0;
+      chunk_last  <= 1'b0;
+      chunk_code  <= 4'd0;
+    end else if (sym_acc) begin
+      chunk_first <= fresh;
+      chunk_last  <= last;
+      chunk_code  <= cfg_code[4*chunk +: 4];
+    end
+  end
+
+  // The scaling of y8, two cycles after the advance that completed the
+  // symbol, keeps the spreading factor of that advance
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_first <= 2'd0;
+    end else if (sym_acc & last) begin
+      scale_first <= cfg_sf_sel;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_sel <= 2'd0;
-    end else if (sym_acc & sym_last) begin
-      scale_sel <= cfg_sf_sel;
+    end else if (acc_held & chunk_last) begin
+      scale_sel <= scale_first;
     end
   end
 

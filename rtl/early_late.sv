@@ -11,8 +11,8 @@ module early_late (
   input  logic         on,
   input  logic [3:0]   window,
   input  logic         sym_acc,
-  input  logic         sym_first,
-  input  logic         sym_last,
+  input  logic         chunk_first,
+  input  logic         chunk_last,
   input  logic [3:0]   chunk_code,
   output logic         el_valid,
   output logic [11:0]  el_err
@@ -57,37 +57,66 @@ module early_late (
     despread = sum;
   endfunction
 
-  logic [34:0]       slot_i;
-  logic [34:0]       slot_q;
-  logic signed [8:0] early_chunk_i;
-  logic signed [8:0] early_chunk_q;
-  logic signed [8:0] late_chunk_i;
-  logic signed [8:0] late_chunk_q;
+  // --------------------------------------------------------------------------
+  // Window register at the advance
+  // --------------------------------------------------------------------------
 
-  assign slot_i        = window_samples(line_mid_i, window);
-  assign slot_q        = window_samples(line_mid_q, window);
-  assign early_chunk_i = despread(slot_i[27:0], chunk_code);
-  assign early_chunk_q = despread(slot_q[27:0], chunk_code);
-  assign late_chunk_i  = despread(slot_i[34:7], chunk_code);
-  assign late_chunk_q  = despread(slot_q[34:7], chunk_code);
+  logic        gclk_window;
+  logic        take;
+  logic [34:0] slot_i;
+  logic [34:0] slot_q;
+  logic        slot_valid;
+
+  assign take = sym_acc & on;
+
+  clock_gate u_gate_window (
+    .clk     (clk),
+    .en      (take),
+    .scan_en (scan_en),
+    .gclk    (gclk_window)
+  );
+
+  always_ff @(posedge gclk_window or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_i <= '0;
+      slot_q <= '0;
+    end else begin
+      slot_i <= window_samples(line_mid_i, window);
+      slot_q <= window_samples(line_mid_q, window);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+    end else begin
+      slot_valid <= take;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Early and late sums
   // --------------------------------------------------------------------------
 
   logic               gclk_acc;
-  logic               acc_en;
+  logic signed [8:0]  early_chunk_i;
+  logic signed [8:0]  early_chunk_q;
+  logic signed [8:0]  late_chunk_i;
+  logic signed [8:0]  late_chunk_q;
   logic signed [10:0] early_i;
   logic signed [10:0] early_q;
   logic signed [10:0] late_i;
   logic signed [10:0] late_q;
   logic               sum_valid;
 
-  assign acc_en = sym_acc & on;
+  assign early_chunk_i = despread(slot_i[27:0], chunk_code);
+  assign early_chunk_q = despread(slot_q[27:0], chunk_code);
+  assign late_chunk_i  = despread(slot_i[34:7], chunk_code);
+  assign late_chunk_q  = despread(slot_q[34:7], chunk_code);
 
   clock_gate u_gate_acc (
     .clk     (clk),
-    .en      (acc_en),
+    .en      (slot_valid),
     .scan_en (scan_en),
     .gclk    (gclk_acc)
   );
@@ -98,7 +127,7 @@ module early_late (
       early_q <= '0;
       late_i  <= '0;
       late_q  <= '0;
-    end else if (sym_first) begin
+    end else if (chunk_first) begin
       early_i <= 11'(early_chunk_i);
       early_q <= 11'(early_chunk_q);
       late_i  <= 11'(late_chunk_i);
@@ -115,57 +144,17 @@ module early_late (
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= acc_en & sym_last;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Magnitudes
-  // --------------------------------------------------------------------------
-
-  function automatic logic [9:0] magnitude(input logic signed [10:0] value);
-    magnitude = value[10] ? 10'(-value) : 10'(value);
-  endfunction
-
-  logic       gclk_mag;
-  logic [9:0] early_mag_i;
-  logic [9:0] early_mag_q;
-  logic [9:0] late_mag_i;
-  logic [9:0] late_mag_q;
-  logic       mag_valid;
-
-  clock_gate u_gate_mag (
-    .clk     (clk),
-    .en      (sum_valid),
-    .scan_en (scan_en),
-    .gclk    (gclk_mag)
-  );
-
-  always_ff @(posedge gclk_mag or negedge rst_n) begin
-    if (!rst_n) begin
-      early_mag_i <= '0;
-      early_mag_q <= '0;
-      late_mag_i  <= '0;
-      late_mag_q  <= '0;
-    end else begin
-      early_mag_i <= magnitude(early_i);
-      early_mag_q <= magnitude(early_q);
-      late_mag_i  <= magnitude(late_i);
-      late_mag_q  <= magnitude(late_q);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mag_valid <= 1'b0;
-    end else begin
-      mag_valid <= sum_valid;
+      sum_valid <= slot_valid & chunk_last;
     end
   end
 
   // --------------------------------------------------------------------------
   // Energies and error
   // --------------------------------------------------------------------------
+
+  function automatic logic [9:0] magnitude(input logic signed [10:0] value);
+    magnitude = value[10] ? 10'(-value) : 10'(value);
+  endfunction
 
   logic        gclk_energy;
   logic [10:0] early_energy;
@@ -174,7 +163,7 @@ module early_late (
 
   clock_gate u_gate_energy (
     .clk     (clk),
-    .en      (mag_valid),
+    .en      (sum_valid),
     .scan_en (scan_en),
     .gclk    (gclk_energy)
   );
@@ -184,8 +173,8 @@ module early_late (
       early_energy <= '0;
       late_energy  <= '0;
     end else begin
-      early_energy <= 11'(early_mag_i) + 11'(early_mag_q);
-      late_energy  <= 11'(late_mag_i) + 11'(late_mag_q);
+      early_energy <= 11'(magnitude(early_i)) + 11'(magnitude(early_q));
+      late_energy  <= 11'(magnitude(late_i)) + 11'(magnitude(late_q));
     end
   end
 
@@ -193,7 +182,7 @@ module early_late (
     if (!rst_n) begin
       energy_valid <= 1'b0;
     end else begin
-      energy_valid <= mag_valid;
+      energy_valid <= sum_valid;
     end
   end
 

@@ -18,15 +18,15 @@ module finger (
   input  logic                place_on,
   input  logic [3:0]          place_tap,
   input  logic                sym_acc,
-  input  logic                sym_first,
-  input  logic                sym_last,
+  input  logic                chunk_first,
+  input  logic                chunk_last,
   input  logic [3:0]          chunk_code,
   input  logic                decide_neg,
   output logic                on,
   output logic [3:0]          window,
   output logic                mrc_valid,
-  output logic signed [16:0]  p_re,
-  output logic signed [16:0]  p_im
+  output logic [87:0]         parts_re,
+  output logic [87:0]         parts_im
 );
 
   // --------------------------------------------------------------------------
@@ -120,31 +120,60 @@ module finger (
     despread = sum;
   endfunction
 
-  logic [27:0]       slot_i;
-  logic [27:0]       slot_q;
-  logic signed [8:0] chunk_i;
-  logic signed [8:0] chunk_q;
+  // --------------------------------------------------------------------------
+  // Window register at the advance
+  // --------------------------------------------------------------------------
 
-  assign slot_i  = window_chips(line_on_i, window);
-  assign slot_q  = window_chips(line_on_q, window);
-  assign chunk_i = despread(slot_i, chunk_code);
-  assign chunk_q = despread(slot_q, chunk_code);
+  logic        gclk_window;
+  logic        take;
+  logic [27:0] slot_i;
+  logic [27:0] slot_q;
+  logic        slot_valid;
+
+  assign take = sym_acc & on;
+
+  clock_gate u_gate_window (
+    .clk     (clk),
+    .en      (take),
+    .scan_en (scan_en),
+    .gclk    (gclk_window)
+  );
+
+  always_ff @(posedge gclk_window or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_i <= '0;
+      slot_q <= '0;
+    end else begin
+      slot_i <= window_chips(line_on_i, window);
+      slot_q <= window_chips(line_on_q, window);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+    end else begin
+      slot_valid <= take;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Symbol accumulation
   // --------------------------------------------------------------------------
 
   logic               gclk_acc;
-  logic               acc_en;
+  logic signed [8:0]  chunk_i;
+  logic signed [8:0]  chunk_q;
   logic signed [10:0] y_i;
   logic signed [10:0] y_q;
   logic               y_valid;
 
-  assign acc_en = sym_acc & on;
+  assign chunk_i = despread(slot_i, chunk_code);
+  assign chunk_q = despread(slot_q, chunk_code);
 
   clock_gate u_gate_acc (
     .clk     (clk),
-    .en      (acc_en),
+    .en      (slot_valid),
     .scan_en (scan_en),
     .gclk    (gclk_acc)
   );
@@ -153,7 +182,7 @@ module finger (
     if (!rst_n) begin
       y_i <= '0;
       y_q <= '0;
-    end else if (sym_first) begin
+    end else if (chunk_first) begin
       y_i <= 11'(chunk_i);
       y_q <= 11'(chunk_q);
     end else begin
@@ -166,7 +195,7 @@ module finger (
     if (!rst_n) begin
       y_valid <= 1'b0;
     end else begin
-      y_valid <= acc_en & sym_last;
+      y_valid <= slot_valid & chunk_last;
     end
   end
 
@@ -197,58 +226,60 @@ module finger (
     end
   endfunction
 
-  logic              gclk_scale;
   logic signed [7:0] y8_i;
   logic signed [7:0] y8_q;
-  logic              y8_valid;
 
-  clock_gate u_gate_scale (
-    .clk     (clk),
-    .en      (y_valid),
-    .scan_en (scan_en),
-    .gclk    (gclk_scale)
-  );
-
-  always_ff @(posedge gclk_scale or negedge rst_n) begin
-    if (!rst_n) begin
-      y8_i <= '0;
-      y8_q <= '0;
-    end else begin
-      y8_i <= scale(y_i, scale_sel);
-      y8_q <= scale(y_q, scale_sel);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      y8_valid <= 1'b0;
-    end else begin
-      y8_valid <= y_valid;
-    end
-  end
+  assign y8_i = scale(y_i, scale_sel);
+  assign y8_q = scale(y_q, scale_sel);
 
   // --------------------------------------------------------------------------
   // MRC operand
   // --------------------------------------------------------------------------
 
+  // Radix-4 Booth digits of y8, each as {negative, double, single}. The digit
+  // recoding is done here so that only the channel estimate starts a path in
+  // the MRC cycle.
+  function automatic logic [11:0] booth_digits(input logic signed [7:0] y);
+    logic [8:0] bits;
+    bits = {y, 1'b0};
+    for (int i = 0; i < 4; i++) begin
+      booth_digits[3*i+2] = bits[2*i+2];
+      booth_digits[3*i+1] = (bits[2*i+2] & ~bits[2*i+1] & ~bits[2*i]) | (~bits[2*i+2] & bits[2*i+1] & bits[2*i]);
+      booth_digits[3*i]   = bits[2*i+1] ^ bits[2*i];
+    end
+  endfunction
+
+  // The operand returns to zero after its symbol, so a finger without a
+  // symbol in the MRC stage presents p = 0 with no select in the loop path.
   logic              gclk_operand;
   logic signed [7:0] op_i;
   logic signed [7:0] op_q;
+  logic [11:0]       digits_i;
+  logic [11:0]       digits_q;
 
   clock_gate u_gate_operand (
     .clk     (clk),
-    .en      (y8_valid),
+    .en      (y_valid | mrc_valid),
     .scan_en (scan_en),
     .gclk    (gclk_operand)
   );
 
   always_ff @(posedge gclk_operand or negedge rst_n) begin
     if (!rst_n) begin
-      op_i <= '0;
-      op_q <= '0;
+      op_i     <= '0;
+      op_q     <= '0;
+      digits_i <= '0;
+      digits_q <= '0;
+    end else if (y_valid) begin
+      op_i     <= y8_i;
+      op_q     <= y8_q;
+      digits_i <= booth_digits(y8_i);
+      digits_q <= booth_digits(y8_q);
     end else begin
-      op_i <= y8_i;
-      op_q <= y8_q;
+      op_i     <= '0;
+      op_q     <= '0;
+      digits_i <= '0;
+      digits_q <= '0;
     end
   end
 
@@ -256,43 +287,54 @@ module finger (
     if (!rst_n) begin
       mrc_valid <= 1'b0;
     end else begin
-      mrc_valid <= y8_valid;
+      mrc_valid <= y_valid;
     end
   end
 
   // --------------------------------------------------------------------------
-  // MRC product p = conj(h) y8
+  // MRC product p = conj(h) y8 as Booth partial products
   // --------------------------------------------------------------------------
 
   // The product, the finger sum and the decision that updates H share one
   // cycle, because at SF 4 the next symbol uses the updated estimate in the
-  // following cycle. A finger without a symbol in this stage contributes
-  // h = 0. A symbol already despread still completes after the finger is
-  // turned off.
+  // following cycle. The finger therefore hands radix-4 Booth partial
+  // products of both terms to the combiner, which adds those of all fingers
+  // in one carry-save tree. Part i of a term has weight 4^i, 10 bits with the
+  // sign bit inverted, and a negation bit of the same weight.
   logic signed [11:0] est_i;
   logic signed [11:0] est_q;
   logic signed [7:0]  h_i;
   logic signed [7:0]  h_q;
-  logic signed [15:0] prod_ii;
-  logic signed [15:0] prod_qq;
-  logic signed [15:0] prod_iq;
-  logic signed [15:0] prod_qi;
 
-  assign h_i = mrc_valid ? est_i[11:4] : 8'sd0;
-  assign h_q = mrc_valid ? est_q[11:4] : 8'sd0;
+  assign h_i = est_i[11:4];
+  assign h_q = est_q[11:4];
 
-  assign prod_ii = h_i * op_i;
-  assign prod_qq = h_q * op_q;
-  assign prod_iq = h_i * op_q;
-  assign prod_qi = h_q * op_i;
+  function automatic logic [43:0] booth(input logic signed [7:0] h,
+                                        input logic [11:0]       digits,
+                                        input logic              negate);
+    logic       neg;
+    logic [9:0] part;
+    logic [9:0] flipped;
+    for (int i = 0; i < 4; i++) begin
+      neg     = digits[3*i+2] ^ negate;
+      part    = digits[3*i] ? {{2{h[7]}}, h} : (digits[3*i+1] ? {h[7], h, 1'b0} : 10'd0);
+      flipped = part ^ {10{neg}};
+      booth[10*i +: 10] = {~flipped[9], flipped[8:0]};
+      booth[40 + i]     = neg;
+    end
+  endfunction
 
-  assign p_re = 17'(prod_ii) + 17'(prod_qq);
-  assign p_im = 17'(prod_iq) - 17'(prod_qi);
+  // Re p = hI yI + hQ yQ and Im p = hI yQ - hQ yI
+  assign parts_re = {booth(h_q, digits_q, 1'b0), booth(h_i, digits_i, 1'b0)};
+  assign parts_im = {booth(h_q, digits_i, 1'b1), booth(h_i, digits_q, 1'b0)};
 
   // --------------------------------------------------------------------------
   // Channel estimate, both decisions prepared ahead of the sign
   // --------------------------------------------------------------------------
 
+  // H is kept as its two possible updates and the decision that picks one,
+  // so the decision of the combiner ends in a single flop per finger and the
+  // selection moves to the start of the next cycle.
   function automatic logic signed [11:0] update(input logic signed [11:0] est,
                                                 input logic signed [7:0]  y8,
                                                 input logic               neg);
@@ -315,12 +357,11 @@ module finger (
   logic signed [11:0] plus_q;
   logic signed [11:0] minus_i;
   logic signed [11:0] minus_q;
+  logic               pick_minus;
   logic               gclk_est;
 
-  assign plus_i  = update(est_i, op_i, 1'b0);
-  assign plus_q  = update(est_q, op_q, 1'b0);
-  assign minus_i = update(est_i, op_i, 1'b1);
-  assign minus_q = update(est_q, op_q, 1'b1);
+  assign est_i = pick_minus ? minus_i : plus_i;
+  assign est_q = pick_minus ? minus_q : plus_q;
 
   clock_gate u_gate_est (
     .clk     (clk),
@@ -331,14 +372,23 @@ module finger (
 
   always_ff @(posedge gclk_est or negedge rst_n) begin
     if (!rst_n) begin
-      est_i <= '0;
-      est_q <= '0;
+      plus_i     <= '0;
+      plus_q     <= '0;
+      minus_i    <= '0;
+      minus_q    <= '0;
+      pick_minus <= 1'b0;
     end else if (place) begin
-      est_i <= '0;
-      est_q <= '0;
+      plus_i     <= '0;
+      plus_q     <= '0;
+      minus_i    <= '0;
+      minus_q    <= '0;
+      pick_minus <= 1'b0;
     end else begin
-      est_i <= decide_neg ? minus_i : plus_i;
-      est_q <= decide_neg ? minus_q : plus_q;
+      plus_i     <= update(est_i, op_i, 1'b0);
+      plus_q     <= update(est_q, op_q, 1'b0);
+      minus_i    <= update(est_i, op_i, 1'b1);
+      minus_q    <= update(est_q, op_q, 1'b1);
+      pick_minus <= decide_neg;
     end
   end
 

@@ -14,23 +14,29 @@ module phase_det (
   output logic [7:0]         pd_err
 );
 
-  // Im Z scaled by 2^-S with rounding half up, then turned by the decision
-  logic signed [19:0] quotient;
-  logic signed [19:0] scaled;
-  logic signed [19:0] turned;
-  logic signed [7:0]  err;
+  // Im Z scaled by 2^-S with rounding half up, then turned by the decision.
+  // S is 6 to 13 by the range check of the configuration, so the shift is
+  // split into a fixed 6 and a 3-bit rest. Rounding and turning share one
+  // carry chain, because -(q + b) = ~q + (1 - b).
+  logic [2:0]         rest;
+  logic signed [13:0] quotient;
+  logic               half;
+  logic signed [14:0] turned;
+  logic [7:0]         err;
 
-  assign quotient = z_im >>> cfg_soft_shift;
-  assign scaled   = quotient + 20'(z_im[5'(cfg_soft_shift) - 5'd1]);
-  assign turned   = sym_neg ? -scaled : scaled;
+  assign rest     = 3'(cfg_soft_shift - 4'd6);
+  assign quotient = 14'(z_im >>> 6) >>> rest;
+  assign half     = z_im[5'd5 + 5'(rest)];
+  assign turned   = 15'($signed(quotient ^ {14{sym_neg}})) + 15'(half ^ sym_neg);
 
+  // Saturation to 8 bits where the bits above bit 7 are not all equal
   always_comb begin
-    if (turned > 20'sd127) begin
-      err = 8'sd127;
-    end else if (turned < -20'sd128) begin
-      err = -8'sd128;
-    end else begin
+    if ((&turned[14:7]) | ~(|turned[14:7])) begin
       err = turned[7:0];
+    end else if (turned[14]) begin
+      err = 8'h80;
+    end else begin
+      err = 8'h7f;
     end
   end
 

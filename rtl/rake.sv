@@ -45,8 +45,8 @@ module rake #(
   logic                     advance;
   logic [1:0]               chunk_k;
   logic                     sym_acc;
-  logic                     sym_first;
-  logic                     sym_last;
+  logic                     chunk_first;
+  logic                     chunk_last;
   logic [3:0]               chunk_code;
   logic [1:0]               scale_sel;
   logic                     place;
@@ -80,8 +80,8 @@ module rake #(
     .advance      (advance),
     .chunk_k      (chunk_k),
     .sym_acc      (sym_acc),
-    .sym_first    (sym_first),
-    .sym_last     (sym_last),
+    .chunk_first  (chunk_first),
+    .chunk_last   (chunk_last),
     .chunk_code   (chunk_code),
     .scale_sel    (scale_sel)
   );
@@ -118,12 +118,12 @@ module rake #(
   // Fingers
   // --------------------------------------------------------------------------
 
-  logic [NUM_FINGERS-1:0]    finger_on;
-  logic [4*NUM_FINGERS-1:0]  finger_window;
-  logic [NUM_FINGERS-1:0]    mrc_valid;
-  logic [17*NUM_FINGERS-1:0] p_re;
-  logic [17*NUM_FINGERS-1:0] p_im;
-  logic                      decide_neg;
+  logic [NUM_FINGERS-1:0]     finger_on;
+  logic [4*NUM_FINGERS-1:0]   finger_window;
+  logic [NUM_FINGERS-1:0]     mrc_valid;
+  logic [88*NUM_FINGERS-1:0]  parts_re;
+  logic [88*NUM_FINGERS-1:0]  parts_im;
+  logic                       decide_neg;
 
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
     finger u_finger (
@@ -142,32 +142,32 @@ module rake #(
       .place_on     (place_on[f]),
       .place_tap    (place_tap[4*f +: 4]),
       .sym_acc      (sym_acc),
-      .sym_first    (sym_first),
-      .sym_last     (sym_last),
+      .chunk_first  (chunk_first),
+      .chunk_last   (chunk_last),
       .chunk_code   (chunk_code),
       .decide_neg   (decide_neg),
       .on           (finger_on[f]),
       .window       (finger_window[4*f +: 4]),
       .mrc_valid    (mrc_valid[f]),
-      .p_re         (p_re[17*f +: 17]),
-      .p_im         (p_im[17*f +: 17])
+      .parts_re     (parts_re[88*f +: 88]),
+      .parts_im     (parts_im[88*f +: 88])
     );
   end
 
   early_late u_early_late (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .line_mid_i (line_mid_i),
-    .line_mid_q (line_mid_q),
-    .on         (finger_on[0]),
-    .window     (finger_window[3:0]),
-    .sym_acc    (sym_acc),
-    .sym_first  (sym_first),
-    .sym_last   (sym_last),
-    .chunk_code (chunk_code),
-    .el_valid   (el_valid),
-    .el_err     (el_err)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .line_mid_i  (line_mid_i),
+    .line_mid_q  (line_mid_q),
+    .on          (finger_on[0]),
+    .window      (finger_window[3:0]),
+    .sym_acc     (sym_acc),
+    .chunk_first (chunk_first),
+    .chunk_last  (chunk_last),
+    .chunk_code  (chunk_code),
+    .el_valid    (el_valid),
+    .el_err      (el_err)
   );
 
   // --------------------------------------------------------------------------
@@ -184,8 +184,8 @@ module rake #(
     .scan_en        (scan_en),
     .cfg_soft_shift (cfg_soft_shift),
     .mrc_valid      (mrc_valid[0]),
-    .p_re           (p_re),
-    .p_im           (p_im),
+    .parts_re       (parts_re),
+    .parts_im       (parts_im),
     .decide_neg     (decide_neg),
     .sym_valid      (sym_valid),
     .sym_soft       (sym_soft),

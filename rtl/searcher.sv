@@ -37,7 +37,7 @@ module searcher #(
   // --------------------------------------------------------------------------
 
   // Placement timeline, counted in cycles after the last advance of the last
-  // pass: sums final at 2, maximum scan 2 to 17, candidate scan 18 to 22,
+  // pass: sums final at 2, maximum scan 2 to 17, candidate scan 19 to 23,
   // search_done at 24, fingers loaded at its end.
   logic       collecting;
   logic [5:0] adv_count;
@@ -237,26 +237,31 @@ module searcher #(
 
   logic        scanning;
   logic        choosing;
-  logic [3:0]  scan_hyp;
+  logic [4:0]  step_next;
   logic [2:0]  cand;
+  logic [2:0]  cand_next;
   logic [3:0]  sf_last;
   logic [10:0] best;
   logic [3:0]  best_hyp;
   logic [1:0]  best_phase;
-  logic [3:0]  cand_hyp;
-  logic        cand_ok;
   logic [3:0]  read_hyp;
+  logic [3:0]  read_next;
+  logic        cand_ok;
   logic [10:0] read_sum;
 
   assign sf_last    = 4'((5'd4 << cfg_sf_sel) - 5'd1);
   assign scanning   = placing & (step >= 5'd2) & (step <= 5'd17);
-  assign choosing   = placing & (step >= 5'd18) & (step <= 5'd22);
-  assign scan_hyp   = 4'(step - 5'd2);
-  assign cand       = 3'(step - 5'd18);
+  assign choosing   = placing & (step >= 5'd19) & (step <= 5'd23);
+  assign step_next  = step + 5'd1;
+  assign cand       = 3'(step - 5'd19);
+  assign cand_next  = 3'(step_next - 5'd19);
   assign best_phase = best_hyp[1:0];
 
-  // Candidate v has tap 8 - v and hypothesis 4 floor(h*/4) + 4 - v
-  assign cand_hyp = ({best_hyp[3:2], 2'b00} + 4'd4 - 4'(cand)) & sf_last;
+  // The sum index is registered one step ahead, so the read multiplexer
+  // starts from a flop. Candidate v has tap 8 - v and hypothesis
+  // 4 floor(h*/4) + 4 - v, from the maximum that is final after step 17.
+  assign read_next = (step_next <= 5'd17) ? 4'(step_next - 5'd2)
+                                          : ({best_hyp[3:2], 2'b00} + 4'd4 - 4'(cand_next)) & sf_last;
 
   always_comb begin
     cand_ok = (3'(cand) != 3'd4 - 3'(best_phase));
@@ -265,7 +270,6 @@ module searcher #(
     end
   end
 
-  assign read_hyp = scanning ? scan_hyp : cand_hyp;
   assign read_sum = energy_sum[read_hyp];
 
   // Fingers 1 and up, ordered by falling E_h with the lower h first on a tie
@@ -280,7 +284,7 @@ module searcher #(
 
   always_comb begin
     for (int i = 0; i < LIST; i++) begin
-      beats[i] = ~list_valid[i] | (read_sum > list_sum[i]) | ((read_sum == list_sum[i]) & (cand_hyp < list_hyp[i]));
+      beats[i] = ~list_valid[i] | (read_sum > list_sum[i]) | ((read_sum == list_sum[i]) & (read_hyp < list_hyp[i]));
     end
   end
 
@@ -295,14 +299,24 @@ module searcher #(
 
   always_ff @(posedge gclk_place or negedge rst_n) begin
     if (!rst_n) begin
+      read_hyp <= '0;
+    end else if (search_start) begin
+      read_hyp <= '0;
+    end else begin
+      read_hyp <= read_next;
+    end
+  end
+
+  always_ff @(posedge gclk_place or negedge rst_n) begin
+    if (!rst_n) begin
       best     <= '0;
       best_hyp <= '0;
     end else if (search_start) begin
       best     <= '0;
       best_hyp <= '0;
-    end else if (scanning & (scan_hyp <= sf_last) & (read_sum > best)) begin
+    end else if (scanning & (read_hyp <= sf_last) & (read_sum > best)) begin
       best     <= read_sum;
-      best_hyp <= scan_hyp;
+      best_hyp <= read_hyp;
     end
   end
 
@@ -316,7 +330,7 @@ module searcher #(
   always_comb begin
     shift_valid[0] = 1'b1;
     shift_sum[0]   = read_sum;
-    shift_hyp[0]   = cand_hyp;
+    shift_hyp[0]   = read_hyp;
     shift_tap[0]   = 4'd8 - 4'(cand);
     for (int i = 1; i < LIST; i++) begin
       if (beats[i-1]) begin
@@ -327,7 +341,7 @@ module searcher #(
       end else begin
         shift_valid[i] = 1'b1;
         shift_sum[i]   = read_sum;
-        shift_hyp[i]   = cand_hyp;
+        shift_hyp[i]   = read_hyp;
         shift_tap[i]   = 4'd8 - 4'(cand);
       end
     end
@@ -365,13 +379,23 @@ module searcher #(
   logic done;
   logic found;
 
+  logic last_step;
+
+  assign last_step = placing & (step == 5'd23);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done  <= 1'b0;
-      found <= 1'b0;
+      done <= 1'b0;
     end else begin
-      done  <= placing & (step == 5'd23) & ~stop;
-      found <= placing & (step == 5'd23) ? ({6'd0, best} >= cfg_threshold) : found;
+      done <= last_step & ~stop;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found <= 1'b0;
+    end else if (last_step) begin
+      found <= {6'd0, best} >= cfg_threshold;
     end
   end
 
@@ -380,10 +404,10 @@ module searcher #(
   assign search_found = found;
 
   always_comb begin
-    place_on[0]      = found;
-    place_tap[3:0]   = {2'b01, best_phase};
+    place_on[0]    = found;
+    place_tap[3:0] = {2'b01, best_phase};
     for (int f = 1; f < NUM_FINGERS; f++) begin
-      place_on[f]        = found & list_valid[f-1];
+      place_on[f]         = found & list_valid[f-1];
       place_tap[4*f +: 4] = list_tap[f-1];
     end
   end
