@@ -35,12 +35,15 @@ RESULTS = build/results/ihp-sg13g2/bbrx/$(VARIANT)
 LOGS    = build/logs/ihp-sg13g2/bbrx/$(VARIANT)
 STAMPS  = build/stamps/$(VARIANT)
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-         WORK_HOME=$(CURDIR)/build \
-         FLOW_VARIANT=$(VARIANT) \
-         VERILOG_FILES="$(abspath $(RTL))" \
-         NUM_CORES=4
+# Four threads a stage, so that two runs share the machine and repeat
+# exactly; detailed routing, which dominates, takes twelve.
+ORFS_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+              DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+              WORK_HOME=$(CURDIR)/build \
+              FLOW_VARIANT=$(VARIANT) \
+              VERILOG_FILES="$(abspath $(RTL))"
+ORFS       = $(ORFS_CALL) NUM_CORES=4
+ORFS_ROUTE = $(ORFS_CALL) NUM_CORES=12
 
 STAGE = flow/scripts/run_stage.sh
 
@@ -50,8 +53,8 @@ NETLIST_INPUTS   = $(RTL) $(SYNTH_SETTINGS)
 SYNTH_INPUTS     = flow/config.mk flow/constraints/bbrx_flow.sdc
 FLOORPLAN_INPUTS = flow/config.mk $(addprefix flow/scripts/,scan_replace.tcl floorplan.tcl tapcell.tcl \
                      pdn.tcl make_tracks.tcl fastroute.tcl write_floorplan_def.tcl)
-PLACE_INPUTS     = flow/config.mk flow/scripts/scan_stitch.tcl flow/scripts/write_place_def.tcl
-CTS_INPUTS       = flow/config.mk flow/scripts/post_cts.tcl
+PLACE_INPUTS     = flow/config.mk flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/write_place_def.tcl
+CTS_INPUTS       = flow/config.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 GRT_INPUTS       = flow/config.mk flow/scripts/pre_global_route.tcl
 ROUTE_INPUTS     = flow/config.mk
 VIEW_INPUTS      = flow/config.mk flow/constraints/bbrx_func.sdc flow/scripts/write_views.sh flow/scripts/write_views.tcl
@@ -92,7 +95,7 @@ grt: cts
 
 route: grt
 	@$(STAGE) $(STAMPS)/route "" $(STAMPS)/grt $(ROUTE_INPUTS) -- \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
 	@$(STAGE) $(STAMPS)/final "" $(STAMPS)/route $(ROUTE_INPUTS) -- \
@@ -114,9 +117,14 @@ CHECK_FLOORPLAN = python3 flow/scripts/check_floorplan.py --config flow/config.m
 check: place
 	$(CHECK_FLOORPLAN) | tee build/reports/check_floorplan_$(VARIANT).txt
 
-signoff:
+# The whole block from the sources, then sign-off and the project's own
+# checks; both run even when the other fails.
+signoff: views
 	$(CHECK_FLOORPLAN)
-	signoff run signoff/bbrx.toml
+	status=0; \
+	signoff run signoff/bbrx.toml -j 4 --out build/signoff/full || status=1; \
+	BBRX_RESULTS=$(abspath $(RESULTS)) CHECK_LOGS=$(abspath build/checks) bash scripts/own_checks.sh || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -154,7 +162,8 @@ sim:
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  build/sim/$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > build/sim/$$name.log 2>&1; \
-	  if tail -n 1 build/sim/$$name.log | grep -q "BENCH PASS"; then echo "PASS $$name"; \
+	  if grep -q "^BENCH PASS" build/sim/$$name.log && \
+	     ! grep -qE "BENCH FAIL|%Error|Assertion failed" build/sim/$$name.log; then echo "PASS $$name"; \
 	  else echo "FAIL $$name"; failed=$$((failed + 1)); fi; \
 	done < <($(DESIGN_FIELD) bench plusargs); \
 	exit $$failed

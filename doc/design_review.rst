@@ -103,8 +103,12 @@ result column names the run that last exercised the case.
        requirement of empty cycles with held operands.
      - Each ACS stage loads every second cycle at SF 4 and is gated in the
        other.
-     - assertion in ``acs_unit`` (not written); unit bench of the decoder
-     - open: no assertion yet
+     - ACS hold checker (``tb/acs_hold_check.sv``) in the extra bench of
+       coverage and mutants, runs ``workload``, ``acq`` and ``sf16`` (SF 4,
+       8, 16)
+     - pass; seen to fail on two broken copies of the decoder. The adders
+       see new path metrics once per step, in the cycle after the selection,
+       which at SF 8 and 16 is an empty cycle; they then hold.
    * - R11
      - medium
      - Gating the input registers from ``smp_valid`` clocks them about 1.3 ns

@@ -44,9 +44,13 @@ is above TopMetal1, so TopMetal2 is free for the chip over the whole block.
 The block's supply pins are its vertical TopMetal1 straps, VDD and VSS in
 turn, at the pitch given in the specification, section 13. The chip's
 TopMetal2 straps cross them and are joined by vias where they cross. The
-static drop of 3% per rail that the specification gives is the block's share
-of the chip's budget, analysed with feed points at those crossings. The
-chip's own drop down to TopMetal2 adds to it.
+chip's TopMetal2 straps over the block run east-west, 10 µm wide, with a
+VDD strap every 150 µm from 50 µm above the block's south edge and a VSS
+strap 75 µm above each VDD strap. The static drop of 3% per rail that the
+specification gives is the block's share of the chip's budget, analysed
+with feed points at those crossings (``scripts/power_sources.py`` writes
+them into the sign-off settings from the grid of the floorplan). The chip's
+own drop down to TopMetal2 adds to it.
 
 Where the chip draws TopMetal2 straps wider than 5 µm side by side over the
 block for more than 50 µm, they must keep 5 µm apart (the kit's rule TM2.bR).

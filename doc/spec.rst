@@ -534,6 +534,11 @@ the affected clock gates held open. The pointer and toggle synchronizers are
 three flops deep and these reset synchronizers two, so a foreign reset is
 always seen no later than the pointer or toggle change that it causes.
 
+A domain's own reset synchronizer is two flops deep, so the domain leaves
+reset at the second rising edge of its clock after its reset pin rises. In
+test mode (``test_mode`` high) the synchronizers are bypassed, and each domain
+leaves reset with its pin.
+
 ================== ================================================================ ================================================================
 Event              Core side                                                        MAC side
 ================== ================================================================ ================================================================
@@ -753,11 +758,22 @@ with the core's east edge in one column of three facing pairs: survivor pair
 0 (``u_surv_ram[0]`` mirrored, band V0, ``u_surv_ram[1]``) in the south-east
 corner, survivor pair 1 above it, and the output pair (``u_out_ram[0]``
 mirrored, band O, ``u_out_ram[1]``) in the north-east corner. Each pair's pins
-face a logic band that opens to the west, and the bands share the column's
-free height equally. The 64 ACS units sit in a fenced region just west of the
-survivor pairs, midway between bands V0 and V1. The front end lies beside the
-sample pins in the south-west, the rake in the west centre, and the searcher
-and control in the north-west.
+face a band that opens to the west.
+
+No layer below Metal5 crosses an SRAM, so a net between two bands would have
+to leave one band by its mouth and enter the other, about 1.6 mm round. The
+survivor bands are therefore 120 µm high and hold only the cells whose SRAM
+pins all lie in that band (read registers, enables and tie cells). A register
+that drives the SRAMs of both pairs, such as a decision register, stays west
+of the column. The 120 µm carry the band's 210 nets through its mouth on
+Metal3 and Metal5 with half of the tracks free. The output band takes the
+rest of the column's height and holds the output stage and the ``clk_mac``
+side. The 64 ACS units sit in a fenced region just west of the survivor
+pairs, midway between bands V0 and V1. The front end lies beside the sample
+pins in the south-west, the rake in the west centre, and the searcher and
+control in the north-west. The band and ACS fences steer global placement
+and are then released, so that repair and tree buffers stay where they are
+put.
 
 ``clk_core`` and ``rst_core_n`` enter at the south-west corner, the sample bus
 runs north from the south end of the west edge, the MAC pins sit on the east

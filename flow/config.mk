@@ -57,21 +57,21 @@ export ABC_CLOCK_PERIOD_IN_PS = 7520
 # ----------------------------------------------------------------------------
 
 # Die, 1.4:1 with the long side east-west, sized at 54% utilization from
-# the synthesis with hard-limited searcher correlators (run trial-2):
+# the synthesis with three fingers and the carry-save rake (run s2-place):
 #   standard cells after scan replacement,
-#   synthesis buffers removed               A_std  =   860,300 um2
+#   synthesis buffers removed               A_std  =   807,629 um2
 #   SRAMs  4 x 784.48 x 64.36 + 2 x 702.83 x 136.97 =   394,490 um2
-#   core   (A_std + A_sram) / 0.54                  = 2,323,690 um2
+#   core   (A_std + A_sram) / 0.54                  = 2,226,146 um2
 # The core sits 17.28 um (36 sites) in from the east and west die edges and
 # 18.90 um (5 rows) from the north and south ones. That margin holds the
 # Metal5 and TopMetal1 rings (3 um offset, two 5 um rings 2 um apart) with
-# over 2 um to spare. Solving (1.4 H - 34.56) (H - 37.80) = 2,323,690 and
+# over 2 um to spare. Solving (1.4 H - 34.56) (H - 37.80) = 2,226,146 and
 # rounding to whole sites and rows gives:
-#   core   1812.96 x 1281.42 um  (3777 sites, 339 rows)  2,323,163 um2, 54.0%
-#   die    1847.52 x 1319.22 um  ratio 1.4005
+#   core   1775.52 x 1254.96 um  (3699 sites, 332 rows)  2,228,207 um2, 53.95%
+#   die    1810.08 x 1292.76 um  ratio 1.4002
 export BBRX_START_UTIL = 0.54
-export DIE_AREA  = 0 0 1847.52 1319.22
-export CORE_AREA = 17.28 18.90 1830.24 1300.32
+export DIE_AREA  = 0 0 1810.08 1292.76
+export CORE_AREA = 17.28 18.90 1792.80 1273.86
 
 export PLACE_SITE       = CoreSite
 export MAKE_TRACKS      = $(BBRX_FLOW)/scripts/make_tracks.tcl
@@ -79,9 +79,10 @@ export FASTROUTE_TCL    = $(BBRX_FLOW)/scripts/fastroute.tcl
 
 # Macro column, bands and fence
 export BBRX_MACRO_HALO    = 10.0
-export BBRX_FENCE_UTIL    = 0.55
-export BBRX_ACS_PATTERN   = u_vit*acs*
+export BBRX_FENCE_UTIL    = 0.65
+export BBRX_ACS_PATTERNS  = u_vit.u_acs.* u_vit.u_traceback.*
 export BBRX_MOUTH_DEPTH   = 30.0
+export BBRX_SURV_BAND     = 120.0
 
 export POST_FLOORPLAN_TCL  = $(BBRX_FLOW)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(BBRX_FLOW)/scripts/floorplan.tcl
@@ -93,21 +94,30 @@ export POST_PDN_TCL        = $(BBRX_FLOW)/scripts/write_floorplan_def.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.62
+export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export REMOVE_ABC_BUFFERS     = 1
-export POST_GLOBAL_PLACE_TCL  = $(BBRX_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(BBRX_FLOW)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(BBRX_FLOW)/scripts/write_place_def.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds the tree too
+# The kit's fanout limit of 8 binds the tree too. CTS_ARGS replaces the
+# CTS_* settings, so each is repeated as a flag. The tree's own non-default
+# rules stay off: on the tree's nets they sent global routing into rounds
+# of dropping them one net at a time. Only the trunk gets a rule
+# (post_cts.tcl).
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                                -distance_between_buffers 100 -apply_ndr none
+export BBRX_GATE_SINKS        = 48
+export PRE_CTS_TCL            = $(BBRX_FLOW)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BBRX_FLOW)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05

@@ -20,7 +20,7 @@ proc fail {message} {
 # Inputs and limits
 # ----------------------------------------------------------------------------
 
-set results     [setting BBRX_RESULTS [file join $root build/flow/results/ihp-sg13g2/bbrx/base]]
+set results     [setting BBRX_RESULTS [file join $root build/results/ihp-sg13g2/bbrx/base]]
 set odb_file    [setting ODB [file join $results 6_final.odb]]
 set sdc_file    [setting SDC_FUNC [file join $root flow/constraints/bbrx_func.sdc]]
 set spef_file   [setting SPEF_SLOW [file join $root build/signoff/bbrx/parasitics/slow_1p08V_125C.spef]]

@@ -12,7 +12,7 @@ import sys
 import odb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RESULTS = os.environ.get("BBRX_RESULTS", os.path.join(ROOT, "build/flow/results/ihp-sg13g2/bbrx/base"))
+RESULTS = os.environ.get("BBRX_RESULTS", os.path.join(ROOT, "build/results/ihp-sg13g2/bbrx/base"))
 LIBERTY = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                        "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
 MIN_SHARE = 0.85

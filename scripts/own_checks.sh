@@ -7,7 +7,7 @@ set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
 
-export BBRX_RESULTS="${BBRX_RESULTS:-$root/build/flow/results/ihp-sg13g2/bbrx/base}"
+export BBRX_RESULTS="${BBRX_RESULTS:-$root/build/results/ihp-sg13g2/bbrx/base}"
 logs="${CHECK_LOGS:-$root/build/checks}"
 mkdir -p "$logs"
 
@@ -41,6 +41,7 @@ check gating      600 openroad -python -exit scripts/gating_share.py
 check scan_shift 1800 python3 scripts/scan_shift_sim.py --workdir "$logs/scan_shift"
 check power      7200 python3 scripts/power_ratio.py --workdir "$logs/power"
 check tm2         900 "${PYTHON_EXE:-python3}" scripts/tm2_check.py
+check reset_x     900 bash scripts/reset_x_sim.sh
 
 if [ "${#failed[@]}" -gt 0 ]; then
   echo "OWN CHECKS FAIL: ${failed[*]} (logs in $logs)"

@@ -29,7 +29,7 @@ except ImportError:
     odb = None
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RESULTS = os.environ.get("BBRX_RESULTS", os.path.join(ROOT, "build/flow/results/ihp-sg13g2/bbrx/base"))
+RESULTS = os.environ.get("BBRX_RESULTS", os.path.join(ROOT, "build/results/ihp-sg13g2/bbrx/base"))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIBERTY = os.path.join(KIT, "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")

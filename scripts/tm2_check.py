@@ -12,7 +12,7 @@ import xml.etree.ElementTree as ElementTree
 import klayout.db as db
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RESULTS = os.environ.get("BBRX_RESULTS", os.path.join(ROOT, "build/flow/results/ihp-sg13g2/bbrx/base"))
+RESULTS = os.environ.get("BBRX_RESULTS", os.path.join(ROOT, "build/results/ihp-sg13g2/bbrx/base"))
 LAYER_PROPERTIES = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
 
 # TM2.bR of the kit's rule deck

@@ -414,7 +414,7 @@ module bbrx_tb;
     s_cfg_ready  = cfg_tready;
 
     if (checks_on) begin
-      if (scan_out !== 8'h00) begin
+      if (!test_mode && scan_out !== 8'h00) begin
         fail($sformatf("scan_out is %h in functional mode", scan_out));
       end
       if ($isunknown(cfg_tready) && rst_mac_n) begin
@@ -947,6 +947,135 @@ module bbrx_tb;
   endtask
 
   // ==========================================================================
+  // Reset release, synchronized and in test mode
+  // ==========================================================================
+
+  localparam int RELEASE_LIMIT = 20;
+
+  // Counts the clk_mac edges from a release until cfg_tready is high, and
+  // keeps the time of each
+  task automatic ready_edges(output int edges, ref realtime times [$]);
+    edges = 0;
+    times.delete();
+    do begin
+      @(posedge clk_mac);
+      times.push_back($realtime);
+      edges++;
+      @(negedge clk_mac);
+    end while (cfg_tready !== 1'b1 && edges < RELEASE_LIMIT);
+  endtask
+
+  // Both resets with test_mode set as given, the MAC released first, then
+  // the core 0.5 ns after a clk_core edge. Gives the clk_mac edges up to
+  // cfg_tready and those that come before the second clk_core edge.
+  task automatic core_release(bit mode, output int edges, output int early);
+    realtime times [$];
+    realtime release_time;
+    realtime core_up = 0.0;
+
+    @(posedge clk_mac);
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_mac_n  = 1'b0;
+    test_mode  = mode;
+    repeat (RESET_CYCLES) begin
+      @(posedge clk_mac);
+    end
+    #0.5;
+    rst_mac_n = 1'b1;
+    after_release = 1'b1;
+    repeat (RESET_CYCLES) begin
+      @(posedge clk_mac);
+    end
+
+    @(posedge clk_core);
+    #0.5;
+    rst_core_n = 1'b1;
+    release_time = $realtime;
+    after_release = 1'b1;
+    fork
+      begin
+        repeat (2) begin
+          @(posedge clk_core);
+        end
+        core_up = $realtime;
+      end
+    join_none
+    ready_edges(edges, times);
+    early = 0;
+    foreach (times[i]) begin
+      if (times[i] > release_time && times[i] < core_up) begin
+        early++;
+      end
+    end
+  endtask
+
+  // MAC reset alone, released 0.5 ns after a clk_mac edge
+  task automatic mac_release(output int edges);
+    realtime times [$];
+
+    @(posedge clk_mac);
+    #0.5;
+    rst_mac_n = 1'b0;
+    repeat (RESET_CYCLES) begin
+      @(posedge clk_mac);
+    end
+    #0.5;
+    rst_mac_n = 1'b1;
+    after_release = 1'b1;
+    ready_edges(edges, times);
+  endtask
+
+  // A reset synchronizer releases its domain at the second clock edge after
+  // the pin rises, and test mode releases it at the pin. The path from there
+  // to cfg_tready is the same in both modes, so the functional release comes
+  // later by two clk_mac edges for the MAC reset, and by the clk_mac edges
+  // before the second clk_core edge for the core reset.
+  task automatic check_reset_release();
+    int core_edges [2];
+    int early [2];
+    int mac_edges [2];
+
+    if (!streams_quiet()) begin
+      return;
+    end
+    for (int mode = 0; mode < 2; mode++) begin
+      core_release(mode[0], core_edges[mode], early[mode]);
+      mac_release(mac_edges[mode]);
+    end
+
+    @(posedge clk_mac);
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_mac_n  = 1'b0;
+    test_mode  = 1'b0;
+    release_resets(1'b0);
+
+    $display("RESET_RELEASE clk_mac edges to cfg_tready after the core release: %0d (%0d before the core left reset), test mode %0d",
+             core_edges[0], early[0], core_edges[1]);
+    $display("RESET_RELEASE clk_mac edges to cfg_tready after the MAC release: %0d, test mode %0d",
+             mac_edges[0], mac_edges[1]);
+    if (core_edges[1] >= RELEASE_LIMIT || mac_edges[1] >= RELEASE_LIMIT
+        || core_edges[0] >= RELEASE_LIMIT || mac_edges[0] >= RELEASE_LIMIT) begin
+      fail("cfg_tready not high after a reset release");
+    end else if (core_edges[0] != core_edges[1] + early[0]) begin
+      fail($sformatf("core release seen on cfg_tready after %0d clk_mac edges, expected %0d (test mode %0d plus %0d)",
+                     core_edges[0], core_edges[1] + early[0], core_edges[1], early[0]));
+    end else if (mac_edges[0] != mac_edges[1] + 2) begin
+      fail($sformatf("MAC release seen on cfg_tready after %0d clk_mac edges, expected %0d (test mode %0d plus 2)",
+                     mac_edges[0], mac_edges[1] + 2, mac_edges[1]));
+    end
+  endtask
+
+  function automatic bit streams_quiet();
+    if (s_dout_valid || cfg_tvalid || cfg_queue.size() > 0) begin
+      fail("reset release phase: the streams are not quiet");
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
   // Throughput
   // ==========================================================================
 
@@ -1022,8 +1151,12 @@ module bbrx_tb;
         run_case("workload", 1'b1, SC_NONE, -1);
         measure_throughput();
       end
-      "sf16", "idle", "acq", "drift_pos", "drift_neg": begin
+      "sf16", "acq", "drift_pos", "drift_neg": begin
         run_case(test_name, 1'b1, SC_NONE, -1);
+      end
+      "idle": begin
+        run_case("idle", 1'b1, SC_NONE, -1);
+        check_reset_release();
       end
       "b2b": begin
         run_case("b2b", 1'b1, SC_NONE, -1);

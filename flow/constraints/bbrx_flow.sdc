@@ -54,8 +54,8 @@ set_output_delay {*}$mac_ref -min 0.0 $stream_outputs
 # ----------------------------------------------------------------------------
 
 # scan_en and test_mode are left free here, so that placement, the tree and
-# repair see the shift paths at the functional clocks. The shift budgets
-# (12 ns of 40 ns) are scaled to 30% of the functional periods.
+# repair see the shift paths at the functional clocks. Every scan pin takes
+# the shift budget's share (12 ns of 40 ns) of the core period, 2.25 ns.
 
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -65,9 +65,9 @@ set_input_delay  {*}$core_ref -min 0.0  $core_scan_in
 set_output_delay {*}$core_ref -max 2.25 $core_scan_out
 set_output_delay {*}$core_ref -min 0.0  $core_scan_out
 
-set_input_delay  {*}$mac_ref  -max 3.0  [get_ports {scan_in[7]}]
+set_input_delay  {*}$mac_ref  -max 2.25 [get_ports {scan_in[7]}]
 set_input_delay  {*}$mac_ref  -min 0.0  [get_ports {scan_in[7]}]
-set_output_delay {*}$mac_ref  -max 3.0  [get_ports {scan_out[7]}]
+set_output_delay {*}$mac_ref  -max 2.25 [get_ports {scan_out[7]}]
 set_output_delay {*}$mac_ref  -min 0.0  [get_ports {scan_out[7]}]
 
 # ----------------------------------------------------------------------------

@@ -60,8 +60,9 @@ set_output_delay {*}$mac_ref -min 0.0 $stream_outputs
 # Scan data (chains 0 to 6 on clk_core, chain 7 on clk_mac)
 # ----------------------------------------------------------------------------
 
-# The chains are idle in functional mode; the shift budgets (12 ns of
-# 40 ns) are scaled to 30% of the functional periods.
+# The chains are idle in functional mode. Every scan pin takes the shift
+# budget's share (12 ns of 40 ns) of the core period, 2.25 ns, on its own
+# chain's clock.
 
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -71,9 +72,9 @@ set_input_delay  {*}$core_ref -min 0.0  $core_scan_in
 set_output_delay {*}$core_ref -max 2.25 $core_scan_out
 set_output_delay {*}$core_ref -min 0.0  $core_scan_out
 
-set_input_delay  {*}$mac_ref  -max 3.0  [get_ports {scan_in[7]}]
+set_input_delay  {*}$mac_ref  -max 2.25 [get_ports {scan_in[7]}]
 set_input_delay  {*}$mac_ref  -min 0.0  [get_ports {scan_in[7]}]
-set_output_delay {*}$mac_ref  -max 3.0  [get_ports {scan_out[7]}]
+set_output_delay {*}$mac_ref  -max 2.25 [get_ports {scan_out[7]}]
 set_output_delay {*}$mac_ref  -min 0.0  [get_ports {scan_out[7]}]
 
 # ----------------------------------------------------------------------------

@@ -273,9 +273,11 @@ def main():
                 intruders += 1
     check.expect(intruders == 0, "no cell within the %.0f um halos (%d found)" % (halo, intruders))
 
-    # ACS fence
-    fence = placed["regions"].get("acs_fence")
+    # Fences, as set for global placement (released after it)
+    fence = floorplan["regions"].get("acs_fence")
     check.expect(fence is not None, "ACS fence region present")
+    check.expect(all(name in floorplan["regions"] for name in ("surv_band_0", "surv_band_1")),
+                 "survivor band fences present")
     if fence and len(boxes) == 6:
         middle = (boxes[0][3] + boxes[1][1] + boxes[2][3] + boxes[3][1]) / 4.0
         check.expect(fence[2] < boxes[0][0] and abs((fence[1] + fence[3]) / 2 - middle) < 4.0,

@@ -48,19 +48,21 @@ set out_h  [expr {[[[lindex $out_rams 0] getMaster] getHeight]  / double($dbu)}]
 
 # Each band is faced by the pins of two SRAMs, all on Metal2 at their bottom
 # edge. A survivor band carries 64 write bits, 2 x 64 read bits and about 20
-# address and control nets out through its mouth, about 210 nets. On Metal3
-# and Metal5 at 0.42 um pitch, half of the tracks free, that takes 90 um.
-# The output band carries 2 x 44 write and 2 x 44 read nets and holds the
-# 73 east pins of the MAC streams at 2.52 um, which takes 185 um of edge.
-# The column fills the core height (survivor pair 0 flush south, output pair
-# flush north, pairs back to back with one halo between them), so the height
-# left over is shared equally by the three bands.
+# address and control nets out through its mouth, about 210 nets, and holds
+# only the cells that serve its own two SRAMs (read registers, enables, tie
+# cells). On Metal3 and Metal5 at 0.42 um pitch, half of the tracks free,
+# the nets take 90 um; the rows inside hold the band's cells at about 40%.
+# The output band takes the rest of the height. It holds the output stage
+# and the 73 east pins of the MAC streams at 2.52 um, which take 185 um of
+# edge. The column fills the core height (survivor pair 0 flush south,
+# output pair flush north, pairs back to back with one halo between them).
 set column_h [expr {4 * $surv_h + 2 * $out_h + 2 * $halo}]
-set band_h   [expr {($core_y1 - $core_y0 - $column_h) / 3.0}]
+set surv_band_h [expr {double($::env(BBRX_SURV_BAND))}]
+set band_h   [expr {$core_y1 - $core_y0 - $column_h - 2 * $surv_band_h}]
 if {$band_h < 185.0} {
-  utl::error FLW 902 "bands of [format %.1f $band_h] um are below the 185 um the output band needs"
+  utl::error FLW 902 "output band of [format %.1f $band_h] um is below the 185 um its pins need"
 }
-utl::info FLW 903 [format "column %.2f um, three bands of %.2f um" $column_h $band_h]
+utl::info FLW 903 [format "column %.2f um, survivor bands %.2f um, output band %.2f um" $column_h $surv_band_h $band_h]
 
 # ----------------------------------------------------------------------------
 # SRAM column, flush with the east core edge
@@ -79,12 +81,12 @@ set out_x  [expr {$core_x1 - $out_w}]
 set y $core_y0
 bbrx_place_ram [lindex $surv_rams 0] $surv_x $y MX
 set band_v0_y0 [expr {$y + $surv_h}]
-set y [expr {$band_v0_y0 + $band_h}]
+set y [expr {$band_v0_y0 + $surv_band_h}]
 bbrx_place_ram [lindex $surv_rams 1] $surv_x $y R0
 set y [expr {$y + $surv_h + $halo}]
 bbrx_place_ram [lindex $surv_rams 2] $surv_x $y MX
 set band_v1_y0 [expr {$y + $surv_h}]
-set y [expr {$band_v1_y0 + $band_h}]
+set y [expr {$band_v1_y0 + $surv_band_h}]
 bbrx_place_ram [lindex $surv_rams 3] $surv_x $y R0
 set y [expr {$y + $surv_h + $halo}]
 bbrx_place_ram [lindex $out_rams 0] $out_x $y MX
@@ -106,39 +108,173 @@ foreach inst [concat $surv_rams $out_rams] {
 # Soft blockages keep unrelated logic out of the strip just west of each
 # band, where the band's nets leave the column.
 set mouth [expr {double($::env(BBRX_MOUTH_DEPTH))}]
-foreach {band_y0 column_x} [list $band_v0_y0 $surv_x $band_v1_y0 $surv_x $band_o_y0 $out_x] {
+foreach {band_y0 height column_x} [list $band_v0_y0 $surv_band_h $surv_x \
+                                          $band_v1_y0 $surv_band_h $surv_x \
+                                          $band_o_y0  $band_h      $out_x] {
   set x1 [expr {$column_x - $halo}]
   set blockage [odb::dbBlockage_create $block \
     [expr {round(($x1 - $mouth) * $dbu)}] [expr {round($band_y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round(($band_y0 + $band_h) * $dbu)}]]
+    [expr {round($x1 * $dbu)}] [expr {round(($band_y0 + $height) * $dbu)}]]
   $blockage setSoft
 }
 
 # ----------------------------------------------------------------------------
-# ACS fence, west of the survivor pairs, midway between bands V0 and V1
+# Fan-in cones
 # ----------------------------------------------------------------------------
 
-set acs_insts {}
-set acs_area  0.0
-foreach inst [$block getInsts] {
-  if {[string match $::env(BBRX_ACS_PATTERN) [$inst getName]]} {
-    lappend acs_insts $inst
+# Synthesis keeps the names of the flops only, so a unit's logic is found as
+# the fan-in of its flops' data pins, back to the nearest flops. Cells in
+# another fence already are left out.
+proc bbrx_cone {flops} {
+  set block [ord::get_db_block]
+  set front {}
+  foreach inst $flops {
+    set data [$inst findITerm D]
+    if {$data ne "NULL"} {
+      lappend front $data
+    }
+  }
+  set cells {}
+  set seen  [dict create]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach iterm $front {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set cell   [$driver getInst]
+        set master [$cell getMaster]
+        if {![$driver isOutputSignal] || [$master isSequential] || [$master isBlock]
+            || [dict exists $seen [$cell getName]] || [$cell getGroup] ne "NULL"} {
+          continue
+        }
+        dict set seen [$cell getName] 1
+        lappend cells $cell
+        foreach input [$cell getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next $input
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $cells
+}
+
+proc bbrx_area {insts} {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $insts {
     set master [$inst getMaster]
-    set acs_area [expr {$acs_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  return $area
+}
+
+# ----------------------------------------------------------------------------
+# Survivor band fences
+# ----------------------------------------------------------------------------
+
+# No layer below Metal5 crosses an SRAM, so a net between two bands has to
+# leave one band by its mouth and enter the other, about 1.6 mm round. Each
+# survivor band is therefore fenced to the cells whose SRAM pins all lie in
+# that band; a cell that drives SRAMs of both pairs, such as a decision
+# register, stays west of the column. Clock pins do not count. The fences
+# hold for global placement only and are removed after it (place_regions.tcl),
+# so that repair and tree buffers are legalized where they are put.
+set band_of {}
+foreach inst $surv_rams index {0 1 2 3} {
+  dict set band_of [$inst getName] [expr {$index / 2}]
+}
+set members {}
+foreach inst $surv_rams {
+  set band [dict get $band_of [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [string match *CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {![[$cell getMaster] isBlock]} {
+        dict lappend members [$cell getName] $band
+      }
+    }
   }
 }
-if {[llength $acs_insts] == 0} {
-  utl::error FLW 905 "no instance matches $::env(BBRX_ACS_PATTERN)"
+
+# Cells tied to both survivor pairs, or to an output SRAM, stay unfenced
+foreach inst $out_rams {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[dict exists $members [$cell getName]]} {
+        dict lappend members [$cell getName] O
+      }
+    }
+  }
 }
+
+foreach band {0 1} band_y0 [list $band_v0_y0 $band_v1_y0] {
+  set region [odb::dbRegion_create $block "surv_band_$band"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region \
+    [expr {round(($surv_x - $halo) * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+    [expr {round($core_x1 * $dbu)}] [expr {round(($band_y0 + $surv_band_h) * $dbu)}]
+  set group [odb::dbGroup_create $region "surv_band_${band}_cells"]
+  set count 0
+  dict for {name bands} $members {
+    if {[lsort -unique $bands] eq $band} {
+      $group addInst [$block findInst $name]
+      incr count
+    }
+  }
+  utl::info FLW 907 "survivor band $band: $count cells fenced"
+}
+
+# ----------------------------------------------------------------------------
+# ACS and traceback fence, west of the survivor pairs, between V0 and V1
+# ----------------------------------------------------------------------------
+
+# The traceback shares the fence. It reads both survivor pairs, and left free
+# it was placed inside the output band, where the read data of pair 1 then
+# had to cross the wall between the pairs. A fence of the output band itself
+# stops the placer's timing-driven buffering (RSZ-2008).
+set acs_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  foreach pattern $::env(BBRX_ACS_PATTERNS) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend acs_flops $inst
+      break
+    }
+  }
+}
+if {[llength $acs_flops] == 0} {
+  utl::error FLW 905 "no flop matches $::env(BBRX_ACS_PATTERNS)"
+}
+set acs_insts [concat $acs_flops [bbrx_cone $acs_flops]]
+set acs_area  [bbrx_area $acs_insts]
 
 # Square, at the fence utilization, no taller than the survivor pairs
 set fence_area [expr {$acs_area / $::env(BBRX_FENCE_UTIL)}]
-set pairs_h    [expr {4 * $surv_h + 2 * $band_h + $halo}]
+set pairs_h    [expr {4 * $surv_h + 2 * $surv_band_h + $halo}]
 set fence_h    [expr {min(sqrt($fence_area), $pairs_h)}]
 set fence_w    [expr {$fence_area / $fence_h}]
 set fence_x1   [expr {$surv_x - $halo - $mouth}]
 set fence_x0   [expr {$fence_x1 - $fence_w}]
-set fence_yc   [expr {($band_v0_y0 + $band_v1_y0 + $band_h) / 2.0}]
+set fence_yc   [expr {($band_v0_y0 + $band_v1_y0 + $surv_band_h) / 2.0}]
 set fence_y0   [expr {$fence_yc - $fence_h / 2.0}]
 set fence_y1   [expr {$fence_yc + $fence_h / 2.0}]
 
@@ -157,8 +293,8 @@ set group [odb::dbGroup_create $region acs_group]
 foreach inst $acs_insts {
   $group addInst $inst
 }
-utl::info FLW 906 [format "ACS fence: %d cells, %.0f um2, box (%.2f %.2f) to (%.2f %.2f)" \
-  [llength $acs_insts] $acs_area $fence_x0 $fence_y0 $fence_x1 $fence_y1]
+utl::info FLW 906 [format "ACS fence: %d flops and %d other cells, %.0f um2, box (%.2f %.2f) to (%.2f %.2f)" \
+  [llength $acs_flops] [expr {[llength $acs_insts] - [llength $acs_flops]}] $acs_area $fence_x0 $fence_y0 $fence_x1 $fence_y1]
 
 # ----------------------------------------------------------------------------
 # Pins
