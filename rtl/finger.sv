@@ -357,11 +357,16 @@ module finger (
   logic signed [11:0] plus_q;
   logic signed [11:0] minus_i;
   logic signed [11:0] minus_q;
-  logic               pick_minus;
+  logic [3:0]         pick_minus;
   logic               gclk_est;
 
-  assign est_i = pick_minus ? minus_i : plus_i;
-  assign est_q = pick_minus ? minus_q : plus_q;
+  // Four copies of the pick, one for each half of each estimate, so that
+  // each select drives six multiplexers straight from its flop at the start
+  // of the loop cycle
+  assign est_i[11:6] = pick_minus[0] ? minus_i[11:6] : plus_i[11:6];
+  assign est_i[5:0]  = pick_minus[1] ? minus_i[5:0]  : plus_i[5:0];
+  assign est_q[11:6] = pick_minus[2] ? minus_q[11:6] : plus_q[11:6];
+  assign est_q[5:0]  = pick_minus[3] ? minus_q[5:0]  : plus_q[5:0];
 
   clock_gate u_gate_est (
     .clk     (clk),
@@ -372,23 +377,34 @@ module finger (
 
   always_ff @(posedge gclk_est or negedge rst_n) begin
     if (!rst_n) begin
-      plus_i     <= '0;
-      plus_q     <= '0;
-      minus_i    <= '0;
-      minus_q    <= '0;
-      pick_minus <= 1'b0;
+      plus_i  <= '0;
+      plus_q  <= '0;
+      minus_i <= '0;
+      minus_q <= '0;
     end else if (place) begin
-      plus_i     <= '0;
-      plus_q     <= '0;
-      minus_i    <= '0;
-      minus_q    <= '0;
-      pick_minus <= 1'b0;
+      plus_i  <= '0;
+      plus_q  <= '0;
+      minus_i <= '0;
+      minus_q <= '0;
     end else begin
-      plus_i     <= update(est_i, op_i, 1'b0);
-      plus_q     <= update(est_q, op_q, 1'b0);
-      minus_i    <= update(est_i, op_i, 1'b1);
-      minus_q    <= update(est_q, op_q, 1'b1);
-      pick_minus <= decide_neg;
+      plus_i  <= update(est_i, op_i, 1'b0);
+      plus_q  <= update(est_q, op_q, 1'b0);
+      minus_i <= update(est_i, op_i, 1'b1);
+      minus_q <= update(est_q, op_q, 1'b1);
+    end
+  end
+
+  // Kept apart, since synthesis would otherwise merge the equal copies
+  for (genvar copy = 0; copy < 4; copy++) begin : g_pick
+    (* keep *)
+    always_ff @(posedge gclk_est or negedge rst_n) begin
+      if (!rst_n) begin
+        pick_minus[copy] <= 1'b0;
+      end else if (place) begin
+        pick_minus[copy] <= 1'b0;
+      end else begin
+        pick_minus[copy] <= decide_neg;
+      end
     end
   end
 
