@@ -65,7 +65,7 @@ result column names the run that last exercised the case.
        staging registers inside the copy window, and a mixed set is applied.
      - Staging data registers have no reset; the core range-checks each set.
      - bench ``reset_mac``; sign-off ``crossings``
-     - bench pass; crossings not run
+     - pass; crossings 8 of 8 on the routed block, run trial-5
    * - R6
      - high
      - At SF 16 the always-running share K was left out of the power
@@ -73,7 +73,8 @@ result column names the run that last exercised the case.
      - C + K ≤ 40% by design; C and K measured on the first synthesized
        netlist.
      - power split on the synthesized netlist; routed power figures
-     - not measured
+     - open: C and K not split; on the routed block (trial-5) idle is
+       17.86% and SF 16 73.40% of full load (72.3 mW), both over
    * - R7
      - medium
      - A 16-byte frame at SF 4 ends before its length leaves the traceback,
@@ -115,13 +116,14 @@ result column names the run that last exercised the case.
        ahead of the other port registers, against the port-register rule.
      - Registers loaded from a port are ungated with load enables.
      - ``signoff run --early``; full timing run; gating-share script
-     - early check pass; port skew not run
+     - pass: sign-off ``clocks`` 16 of 16 on the routed block, gated
+       share 92.4% (trial-5)
    * - R12
      - low
      - A core of exactly 1.4:1 plus the ring margin gives a die of 1.388:1.
      - The die is 1.4:1 and the core is derived inside it.
      - floorplan check in CI
-     - pass, run trial-2
+     - pass, runs trial-4 and trial-5
    * - S1
      - medium
      - After a core reset the default set is in force while continuous

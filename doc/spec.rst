@@ -733,17 +733,18 @@ and ``mac_rst_core``. It synchronizes ``cfg_req`` with three flops, copies
 
 The die is a 1.4:1 rectangle with the long side east-west, sized for 54%
 utilization at the start of placement. The figures come from the synthesis
-of run trial-2 (``runs/``) and are derived in the following table.
+with three fingers (run trial-4, ``runs/``) and are derived in the following
+table.
 
 ============================================== ===================
 Item                                           Value
 ============================================== ===================
-Standard cells after scan replacement          860,300 µm²
+Standard cells after scan replacement          807,629 µm²
 SRAMs (4 × 784.48 × 64.36 + 2 × 702.83 × 136.97) 394,490 µm²
-Core for 54%                                   2,323,690 µm²
-Core, whole sites and rows                     1,812.96 × 1,281.42 µm
+Core for 54%                                   2,226,146 µm²
+Core, whole sites and rows                     1,775.52 × 1,254.96 µm
 Ring margin, east and west / north and south   17.28 µm / 18.90 µm
-Die                                            1,847.52 × 1,319.22 µm (1.4005:1)
+Die                                            1,810.08 × 1,292.76 µm (1.4002:1)
 ============================================== ===================
 
 The margin holds the Metal5 and TopMetal1 core rings, 5 µm wide and 2 µm
@@ -804,9 +805,9 @@ included, against 0.6 ns.
 14 Sizing
 =========
 
-The first synthesis with hard-limited correlators (run trial-2) gave about
-55,300 logic cells with ``NUM_FINGERS`` = 4, against the plan's 32,000. The
-front end is about 11,700 of them, the Viterbi decoder 10,700, the output
-stage 4,000 and control and configuration 900, which leaves about 28,000 for
-the rake. One finger fewer still leaves the block far above 32,000, and the
-value stays at 4 until a synthesis with 3 fingers gives its count.
+With ``NUM_FINGERS`` = 3, the smallest value allowed, the block has 48,886
+logic cells at the floorplan (6,197 flops, 76 clock gates, tie cells not
+counted), against the plan's 32,000 (run trial-4). The ACS array and
+traceback are 10,829 of them. Three fingers bring the block nearest the
+plan, and throughput does not depend on the value. No function was cut to
+reach a size.

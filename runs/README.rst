@@ -66,3 +66,43 @@ and fast corner (hold). Records of the runs follow in this folder.
      - n/a
      - as trial-3
      - ``trial_3.rst``
+   * - trial-4 base
+     - 3e1aaa8
+     - CTS; global route on a copy (g1)
+     - −0.25 (after CTS)
+     - −4.6
+     - +0.05
+     - 14,721, not converging
+     - n/a
+     - 808,867 at the floorplan
+     - ``trial_4.rst``
+   * - trial-4 s4
+     - fd33485 with the output band fenced
+     - global route on a copy (g4)
+     - −1.92 (after CTS)
+     - −143.3
+     - +0.02
+     - 0
+     - n/a
+     - as above
+     - ``trial_4.rst``
+   * - trial-4 s6
+     - c2e3581
+     - global route
+     - −1.15
+     - −39.2
+     - see record
+     - 0
+     - n/a
+     - as above
+     - ``trial_4.rst``
+   * - trial-5
+     - c2e3581 (variant s6 of trial-4)
+     - routed, GDS, full sign-off
+     - −0.635
+     - −14.65
+     - met (fast corner)
+     - 0
+     - 0 router markers; DRC see record
+     - 1,397,216 incl. SRAMs, 63% after routing
+     - ``trial_5.rst``

@@ -396,7 +396,9 @@ def main():
         open(script, "w").write(f"read_db {args.odb}\ndefine_process_corner -ext_model_index 0 X\n"
                                 f"extract_parasitics -ext_model_file {rules}\nwrite_spef {args.spef}\n")
         result = run(["openroad", "-exit", "-no_init", script], args.timeout, cwd=workdir)
-        if result.returncode or not os.path.isfile(args.spef) or "*D_NET" not in open(args.spef).read(1 << 20):
+        # The name map ahead of the first net can exceed a megabyte
+        if result.returncode or not os.path.isfile(args.spef) or not any(
+                line.startswith("*D_NET") for line in open(args.spef, errors="replace")):
             fail(f"extraction failed:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
 
     # Macros and their typical views

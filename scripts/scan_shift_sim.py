@@ -91,6 +91,10 @@ def read_cells(path):
                         through={name: pins[name][1] == "IQN" for name in outputs})
         elif len(inputs) == 1 and len(outputs) == 1 and pins[outputs[0]][1] in (inputs[0], f"!{inputs[0]}"):
             cell.update(role="inverter" if pins[outputs[0]][1].startswith("!") else "buffer")
+        elif len(inputs) == 2 and len(outputs) == 1 and pins[outputs[0]][1] in (
+                f"{inputs[0]}*{inputs[1]}", f"{inputs[1]}*{inputs[0]}",
+                f"{inputs[0]}&{inputs[1]}", f"{inputs[1]}&{inputs[0]}"):
+            cell.update(role="and")
         cells[match[1]] = cell
     return cells
 
@@ -105,6 +109,7 @@ def trace(args):
     odb.read_db(database, args.odb)
     block = database.getChip().getBlock()
     result = {"ports": [], "macros": {}, "chains": [], "errors": [], "flops": []}
+    holds = dict(item.split("=") for item in args.hold.split(",") if item)
 
     for port in block.getBTerms():
         if port.getSigType() not in ("POWER", "GROUND"):
@@ -158,6 +163,12 @@ def trace(args):
                 elif role in ("buffer", "inverter"):
                     output = instance.findITerm(cell["outputs"][0]).getNet()
                     queue.append((output, inverted ^ (role == "inverter")))
+                elif role == "and":
+                    # An AND gate passes the chain when its other input is a
+                    # port held high in shift, as the scan-out gates are
+                    other = [name for name in cell["inputs"] if name != pin][0]
+                    if holds.get(clock_root(instance.findITerm(other).getNet())) == "1":
+                        queue.append((instance.findITerm(cell["outputs"][0]).getNet(), inverted))
                 elif role == "latch" and pin == cell["data"]:
                     for name, negated in cell["through"].items():
                         queue.append((instance.findITerm(name).getNet(), inverted ^ negated))
@@ -322,7 +333,7 @@ def main():
     traced = os.path.join(workdir, "chains.json")
     command = ["openroad", "-python", "-exit", os.path.abspath(__file__), "--trace-to", traced,
                "--odb", args.odb, "--liberty", args.liberty, "--chains", str(args.chains),
-               "--scan-in", args.scan_in, "--scan-out", args.scan_out]
+               "--scan-in", args.scan_in, "--scan-out", args.scan_out, "--hold", args.hold]
     try:
         run = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:

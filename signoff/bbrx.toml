@@ -68,6 +68,43 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_regs.cfg_ack", "u_cfg_rx.cfg_req", "u_out.u_dout_axis.rd_gray", "u_out.u_out_buffer.wr_gray"]
+reason = "configuration handshake toggles and Gray-coded buffer pointers, three flops deep"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_rst_core.stage"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_mac_n"]
+to     = ["u_rst_mac.stage"]
+reason = "MAC reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_core.stage[1]", "u_rst_mac.stage[1]"]
+reason = "each domain's reset synchronized into the other domain on both edges"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_out.u_out_buffer.g_marker[*].flags"]
+to     = ["u_out.u_out_buffer.rd_status"]
+reason = "status flag of a buffer word, read only once the synchronized write pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_rx.stage"]
+reason = "staged configuration, held until the core has copied it after the synchronized request toggle"
+
+# ----------------------------------------------------------------------------
 # Extra bench
 # ----------------------------------------------------------------------------
 
