@@ -73,8 +73,9 @@ result column names the run that last exercised the case.
      - C + K ≤ 40% by design; C and K measured on the first synthesized
        netlist.
      - power split on the synthesized netlist; routed power figures
-     - open: C and K not split; on the routed block (trial-5) idle is
-       17.86% and SF 16 73.40% of full load (72.3 mW), both over
+     - open: on the routed block (trial-5) idle is 17.86% and SF 16
+       73.40% of full load (72.3 mW), both over. Through the model, K ≈
+       17.9% and C ≈ 46.6%, so C + K ≈ 64.5%. Not split by unit.
    * - R7
      - medium
      - A 16-byte frame at SF 4 ends before its length leaves the traceback,

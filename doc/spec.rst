@@ -438,7 +438,9 @@ The update is a two-stage pipeline: the additions in the first cycle, the
 compare and select in the second. One step takes two cycles and two soft
 decisions, so at SF 4 each stage loads in every second cycle and is gated and
 isolated in the other. A four-symbol FIFO ahead of the branch-metric unit
-absorbs the pairing.
+absorbs the pairing. The new path metrics reach the adders in the cycle after
+the selection. At SF 8 and 16 that cycle holds no step, and the adders then
+hold until the next step.
 
 6.2 Survivor memory and traceback
 ---------------------------------

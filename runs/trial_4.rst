@@ -84,5 +84,5 @@ Variant      Placer       WNS placed WNS tree    Hold         Overflow
 ============ ============ ========== =========== ============ =========
 base (g1)    timing       −0.81      −0.25       +0.05        14,721
 s4           wirelength   −7.26      −1.92       +0.02        0
-s6           timing       −1.38      see runs/   see runs/    see runs/
+s6           timing       −1.38      −1.34       +0.01        0
 ============ ============ ========== =========== ============ =========

@@ -96,9 +96,11 @@ tried; its result is in the next section.
 
 The insertion delay misses by 43 ps at the read registers of the survivor
 bands, the farthest sinks from the south-west clock pin. The power ratios
-miss because about 18% of full-load power runs in every state (clock
-trunk, gate pins, ungated flops and leakage), which is the plan's share K;
-C and K were not split by unit.
+miss because too much of the power runs at the chip rate or in every
+state. C and K were not split by unit. Read through the plan's model, in
+which idle is K and SF 16 is C + K + S/4, the three totals give K ≈ 17.9%,
+C ≈ 46.6% and S ≈ 35.5% of full load, so C + K ≈ 64.5% against the 40%
+that the SF 16 limit needs.
 
 ECO
 ===
