@@ -9,8 +9,10 @@ BBRX Runs
 1 Run table
 ===========
 
-Each run of the flow that decided something is listed in the following
-table, with the stage it reached and its figures at the slow corner (setup)
+``runs/signoff.csv`` holds the main figures of the routed block as
+written by ``signoff run signoff/bbrx.toml --record`` (run trial-5); the
+sign-off check ``record`` holds later runs to it. Each run of the flow that
+decided something is listed in the following table, with the stage it reached and its figures at the slow corner (setup)
 and fast corner (hold). Records of the runs follow in this folder.
 
 .. list-table::
@@ -101,8 +103,8 @@ and fast corner (hold). Records of the runs follow in this folder.
      - routed, GDS, full sign-off
      - −0.635
      - −14.65
-     - met (fast corner)
+     - +0.009
      - 0
-     - 0 router markers; DRC see record
+     - 0 router markers, DRC clean
      - 1,397,216 incl. SRAMs, 63% after routing
      - ``trial_5.rst``

@@ -39,7 +39,8 @@ mutants     pass         29 of 30, control 18 of 20
 gatesim     pass         24 of 24, bench on the final netlist
 equiv, rtl  pass         netlist against synthesis and RTL
 structure   pass
-crossings   pass         8 of 8 once the crossings were listed
+crossings   pass         8 of 8 in a run of its own, once listed; failed
+                         in the full run, which had no entries
 placement   pass
 macros      pass
 grid        pass
@@ -54,7 +55,7 @@ power       pass         activity from ``workload``
 ir          pass         feed points from the integration notes
 slack       fail         setup −0.635 ns, 36 of 12,949 endpoints, TNS −14.65 ns
 electrical  fail         slew 39 pins (worst 2.673 ns for 2.507), cap 3 pins
-drc         DRC_ROW
+drc         pass         3 of 3, 50 minutes; SRAMs as black boxes, density not checked
 =========== ============ ===================================================
 
 .. code-block:: text
@@ -64,6 +65,17 @@ drc         DRC_ROW
      u_rake.g_finger[2].u_finger.pick_minus[1]$_DFF_PN0_/D; 36 of 12949 endpoints miss
    fail slew/func/slow_1p08V_125C: 39 pins over; worst
      u_vit.u_surv_ram[0].read_done$_DFF_PN0_/D 2.673 ns (at most 2.507)
+
+The run ended as follows; record failed because ``runs/signoff.csv`` had
+no row yet, and a later run with ``--record`` wrote it.
+
+.. code-block:: text
+
+   figures: synth_cells=97531 die_area_um2=2.34e+06 core_area_um2=2.2282e+06
+     cell_area_um2=1.0027e+06 wire_length_um=3.0767e+06 power_mw=74.029
+     setup_slack_ns=-0.63459 hold_slack_ns=0.008993 decoded_mbps=66.489
+   SIGNOFF FAIL bbrx (not signed off): 26 passed; failed: crossings, slack,
+     electrical, record; not applicable: frozen, rebuilt, levels, faults
 
 The project's own checks gave the results in the following table.
 

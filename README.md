@@ -13,8 +13,9 @@ specification is in `doc/spec.rst`, the ports and packets in
 ![Routed block of run trial-5](runs/images/bbrx_route.png)
 
 **Status: not signed off.** The block is routed with GDS (run trial-5,
-commit c2e3581, 0 router violations, LVS and antenna clean). The full
-`signoff run` ends SIGNOFF OPEN: every miss stands in `signoff/pending`.
+commit c2e3581, 0 router violations, DRC, LVS and antenna clean). The full
+`signoff run` passes 26 checks; its misses (setup and electrical) stand in
+`signoff/pending` with those of the project's own checks.
 The largest misses are clk_core setup (−0.63 ns on the channel-estimate
 loop), slew and capacitance on 42 pins, and the clk_core insertion delay
 (2.743 ns against 2.7 ns). RTL freeze is not declared, because the setup
@@ -35,7 +36,7 @@ below, each with the commit and run it comes from.
 | Cells | about 32,000 | 48,886 logic cells, `NUM_FINGERS` = 3 (open) | c2e3581, trial-4 |
 | clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | −0.63 ns, 36 endpoints (open) | c2e3581, trial-5 |
 | clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +0.89 ns | c2e3581, trial-5 |
-| Hold at the fast corner | WNS ≥ 0 | met | c2e3581, trial-5 |
+| Hold at the fast corner | WNS ≥ 0 | +0.009 ns | c2e3581, trial-5 |
 | Slew and capacitance | Liberty limits | 39 slew and 3 capacitance pins over (open) | c2e3581, trial-5 |
 | clk_core insertion delay | ≤ 2.7 ns | 2.743 ns (open) | c2e3581, trial-5, own check |
 | clk_core skew | ≤ 0.6 ns | 0.501 ns | c2e3581, trial-5, own check |
@@ -43,7 +44,7 @@ below, each with the commit and run it comes from.
 | Idle power / full load | ≤ 15% | 17.86% (12.92 of 72.34 mW, open) | c2e3581, trial-5, own check |
 | SF 16 power / full load | ≤ 55% | 73.40% (53.10 of 72.34 mW, open) | c2e3581, trial-5, own check |
 | Static IR drop per rail | ≤ 3% | 0.16% VDD, 0.15% VSS | c2e3581, trial-5 sign-off `ir` |
-| DRC and LVS | clean | DRC_RESULT; LVS clean | c2e3581, trial-5 |
+| DRC and LVS | clean | clean (SRAMs as black boxes) | c2e3581, trial-5 |
 | Outline | 1.4:1, 54% start | 1,810.08 × 1,292.76 µm, 54.0% start | c2e3581, trial-4 |
 | Scan | 8 chains, 0 to 6 balanced | 853/853/852/852/852/852/852 and 231 flops; shift simulation passes | c2e3581, trial-5 |
 | No TopMetal2 in the block | none | none | c2e3581, trial-5, own check |
