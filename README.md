@@ -17,7 +17,8 @@ commit c2e3581, 0 router violations, DRC, LVS and antenna clean). The full
 `signoff run` passes 26 checks; its misses (setup and electrical) stand in
 `signoff/pending` with those of the project's own checks.
 The largest misses are clk_core setup (−0.63 ns on the channel-estimate
-loop), slew and capacitance on 42 pins, and the clk_core insertion delay
+loop), the power ratios (idle 17.86% and SF 16 73.40% of full load),
+slew and capacitance on 42 pins, and the clk_core insertion delay
 (2.743 ns against 2.7 ns). RTL freeze is not declared, because the setup
 miss calls for an RTL change.
 
