@@ -309,6 +309,13 @@ cleared at placement), with h_f = H_f >> 4. For each symbol:
 * The decision is d = −1 when Re Z < 0 and +1 otherwise.
 * H_f ← sat12(H_f + d·y8_f − (H_f >> 4)), per component.
 
+At SF 4 a symbol can follow in the next cycle, so the product, the sum over
+the fingers, the decision and the update of H share one cycle. The RTL holds
+H_f as the two values that the previous decision can give it, and the
+combiner forms Re Z for both in two carry-save trees. The previous decision
+then only selects one of the two signs, and the selected H_f is written back
+to both registers in the cycle after the update.
+
 5.5 Early-late pair
 -------------------
 

@@ -95,6 +95,7 @@ export POST_PDN_TCL        = $(BBRX_FLOW)/scripts/write_floorplan_def.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.70
+
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export REMOVE_ABC_BUFFERS     = 1
@@ -110,12 +111,22 @@ export POST_DETAIL_PLACE_TCL  = $(BBRX_FLOW)/scripts/write_place_def.tcl
 # rules stay off: on the tree's nets they sent global routing into rounds
 # of dropping them one net at a time. Only the trunk gets a rule
 # (post_cts.tcl).
+#
+# Buffers no larger than buf_8, and buf_8 at the root of each gated branch,
+# because the root buffer is used again under every clock gate. With the
+# stock buf_16 and a buffer every 100 um, the tree took 28 mW of the 76 mW
+# full load and 2.78 ns of insertion (trial-5 placement, estimated wires).
+# A buffer every 400 um, buf_2 to buf_8 and buf_4 over the sink clusters
+# gave 14 mW and 2.54 ns on the same placement, since the trunk's wires are
+# short of what a buf_8 drives within the slew limit.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 400
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-                                -distance_between_buffers 100 -apply_ndr none
+                                -distance_between_buffers 400 -apply_ndr none \
+                                -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+                                -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 export BBRX_GATE_SINKS        = 48
 export PRE_CTS_TCL            = $(BBRX_FLOW)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -26,4 +26,22 @@ package bbrx_pkg;
   localparam logic [1:0]  ST_TRACK  = 2'd2;
   localparam logic [1:0]  ST_DATA   = 2'd3;
 
+  // Radix-4 Booth partial products of h times a recoded operand. Part i has
+  // weight 4^i, 10 bits with the sign bit inverted, and a negation bit of the
+  // same weight. The digits are {negative, double, single} per part.
+  function automatic logic [43:0] booth_parts(input logic signed [7:0] h,
+                                              input logic [11:0]       digits,
+                                              input logic              negate);
+    logic       neg;
+    logic [9:0] part;
+    logic [9:0] flipped;
+    for (int i = 0; i < 4; i++) begin
+      neg     = digits[3*i+2] ^ negate;
+      part    = digits[3*i] ? {{2{h[7]}}, h} : (digits[3*i+1] ? {h[7], h, 1'b0} : 10'd0);
+      flipped = part ^ {10{neg}};
+      booth_parts[10*i +: 10] = {~flipped[9], flipped[8:0]};
+      booth_parts[40 + i]     = neg;
+    end
+  endfunction
+
 endpackage

@@ -2,7 +2,9 @@
 // combiner.sv : finger sum, soft decision and hard decision
 // ============================================================================
 
-module combiner #(
+module combiner
+  import bbrx_pkg::*;
+#(
   parameter int NUM_FINGERS = 4
 ) (
   input  logic                       clk,
@@ -10,9 +12,13 @@ module combiner #(
   input  logic                       scan_en,
   input  logic [3:0]                 cfg_soft_shift,
   input  logic                       mrc_valid,
-  input  logic [88*NUM_FINGERS-1:0]  parts_re,
+  input  logic [NUM_FINGERS-1:0]     operand_en,
+  input  logic [24*NUM_FINGERS-1:0]  digits_next,
+  input  logic [NUM_FINGERS-1:0]     est_en,
+  input  logic [16*NUM_FINGERS-1:0]  h_next_pos,
+  input  logic [16*NUM_FINGERS-1:0]  h_next_neg,
   input  logic [88*NUM_FINGERS-1:0]  parts_im,
-  output logic                       decide_neg,
+  output logic [NUM_FINGERS-1:0]     last_neg_out,
   output logic                       sym_valid,
   output logic [3:0]                 sym_soft,
   output logic                       sym_neg,
@@ -104,30 +110,150 @@ module combiner #(
     fast_add = (a ^ b) ^ {gen[18:0], 1'b0};
   endfunction
 
-  // Sign of a + b from a parallel-prefix carry into bit 19
-  function automatic logic sum_sign(input logic [19:0] a,
-                                    input logic [19:0] b);
-    logic [18:0] gen;
-    logic [18:0] prop;
-    gen  = a[18:0] & b[18:0];
-    prop = a[18:0] ^ b[18:0];
-    for (int span = 1; span < 19; span *= 2) begin
-      for (int x = 18; x >= span; x--) begin
-        gen[x]  = gen[x] | (prop[x] & gen[x-span]);
-        prop[x] = prop[x] & prop[x-span];
-      end
+  // Generate and propagate of a 4-bit block of a + b
+  function automatic logic [1:0] block_carry(input logic [3:0] a,
+                                             input logic [3:0] b);
+    logic gen;
+    logic prop;
+    gen  = 1'b0;
+    prop = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      gen  = (a[i] & b[i]) | ((a[i] ^ b[i]) & gen);
+      prop = prop & (a[i] ^ b[i]);
     end
-    sum_sign = a[19] ^ b[19] ^ gen[18];
+    block_carry = {gen, prop};
   endfunction
 
-  logic [39:0] pair_re;
+  // --------------------------------------------------------------------------
+  // Real-part operands
+  // --------------------------------------------------------------------------
+
+  // The top bits of both estimates and the Booth digits of every finger are
+  // registered here as well, loaded in the same cycles as the fingers' own,
+  // so that the loop from these registers through the trees back to the
+  // decision stays inside the combiner.
+  logic [15:0]             h_pos       [NUM_FINGERS];
+  logic [15:0]             h_neg       [NUM_FINGERS];
+  logic [23:0]             digits_pos  [NUM_FINGERS];
+  logic [23:0]             digits_neg  [NUM_FINGERS];
+  logic [NUM_FINGERS-1:0]  gclk_h;
+  logic [NUM_FINGERS-1:0]  gclk_digits;
+  logic [88*NUM_FINGERS-1:0] parts_re_pos;
+  logic [88*NUM_FINGERS-1:0] parts_re_neg;
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_operand
+    clock_gate u_gate_h (
+      .clk     (clk),
+      .en      (est_en[f]),
+      .scan_en (scan_en),
+      .gclk    (gclk_h[f])
+    );
+
+    clock_gate u_gate_digits (
+      .clk     (clk),
+      .en      (operand_en[f]),
+      .scan_en (scan_en),
+      .gclk    (gclk_digits[f])
+    );
+
+    always_ff @(posedge gclk_h[f] or negedge rst_n) begin
+      if (!rst_n) begin
+        h_pos[f] <= '0;
+        h_neg[f] <= '0;
+      end else begin
+        h_pos[f] <= h_next_pos[16*f +: 16];
+        h_neg[f] <= h_next_neg[16*f +: 16];
+      end
+    end
+
+    // Kept apart, one copy for each tree
+    (* keep *)
+    always_ff @(posedge gclk_digits[f] or negedge rst_n) begin
+      if (!rst_n) begin
+        digits_pos[f] <= '0;
+        digits_neg[f] <= '0;
+      end else begin
+        digits_pos[f] <= digits_next[24*f +: 24];
+        digits_neg[f] <= digits_next[24*f +: 24];
+      end
+    end
+
+    assign parts_re_pos[88*f +: 88] = {booth_parts(h_pos[f][15:8], digits_pos[f][23:12], 1'b0),
+                                       booth_parts(h_pos[f][7:0],  digits_pos[f][11:0],  1'b0)};
+    assign parts_re_neg[88*f +: 88] = {booth_parts(h_neg[f][15:8], digits_neg[f][23:12], 1'b0),
+                                       booth_parts(h_neg[f][7:0],  digits_neg[f][11:0],  1'b0)};
+  end
+
+  // --------------------------------------------------------------------------
+  // Decision
+  // --------------------------------------------------------------------------
+
+  // One tree for each value the previous decision can have given the
+  // estimates. The previous decision only picks the sign of the matching sum.
+  logic [39:0] pair_re_pos;
+  logic [39:0] pair_re_neg;
   logic [39:0] pair_im;
+  logic        sign_pos;
+  logic        sign_neg;
+  logic        decide_neg;
+  logic        last_neg;
 
-  assign pair_re = compress(arrange(parts_re));
-  assign pair_im = compress(arrange(parts_im));
+  assign pair_re_pos = compress(arrange(parts_re_pos));
+  assign pair_re_neg = compress(arrange(parts_re_neg));
+  assign pair_im     = compress(arrange(parts_im));
 
-  // The sign goes straight back to the channel estimates in this cycle
-  assign decide_neg = sum_sign(pair_re[19:0], pair_re[39:20]);
+  // The carry into bit 19 is formed from five blocks, whose generate and
+  // propagate are kept as nets: left free, synthesis maps the carry as a
+  // ripple chain of 19 gates, the longest part of the loop.
+  (* keep *) logic [4:0] block_gen_pos;
+  (* keep *) logic [4:0] block_prop_pos;
+  (* keep *) logic [4:0] block_gen_neg;
+  (* keep *) logic [4:0] block_prop_neg;
+
+  for (genvar k = 0; k < 5; k++) begin : g_block
+    if (k < 4) begin : g_full
+      assign {block_gen_pos[k], block_prop_pos[k]} = block_carry(pair_re_pos[4*k +: 4], pair_re_pos[20 + 4*k +: 4]);
+      assign {block_gen_neg[k], block_prop_neg[k]} = block_carry(pair_re_neg[4*k +: 4], pair_re_neg[20 + 4*k +: 4]);
+    end else begin : g_top
+      // Bits 16 to 18, under a pair that propagates and does not generate
+      assign {block_gen_pos[k], block_prop_pos[k]} = block_carry({1'b1, pair_re_pos[18:16]}, {1'b0, pair_re_pos[38:36]});
+      assign {block_gen_neg[k], block_prop_neg[k]} = block_carry({1'b1, pair_re_neg[18:16]}, {1'b0, pair_re_neg[38:36]});
+    end
+  end
+
+  function automatic logic block_sum_carry(input logic [4:0] gen,
+                                           input logic [4:0] prop);
+    logic carry;
+    carry = 1'b0;
+    for (int k = 0; k < 5; k++) begin
+      carry = gen[k] | (prop[k] & carry);
+    end
+    block_sum_carry = carry;
+  endfunction
+
+  assign sign_pos = pair_re_pos[19] ^ pair_re_pos[39] ^ block_sum_carry(block_gen_pos, block_prop_pos);
+  assign sign_neg = pair_re_neg[19] ^ pair_re_neg[39] ^ block_sum_carry(block_gen_neg, block_prop_neg);
+  assign decide_neg = last_neg ? sign_neg : sign_pos;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_neg <= 1'b0;
+    end else begin
+      last_neg <= decide_neg;
+    end
+  end
+
+  // One copy for the estimate selects of each finger
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_last
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_neg_out[f] <= 1'b0;
+      end else begin
+        last_neg_out[f] <= decide_neg;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Output registers
@@ -152,7 +278,7 @@ module combiner #(
       held_im <= '0;
       sym_neg <= 1'b0;
     end else begin
-      held_re <= pair_re;
+      held_re <= last_neg ? pair_re_neg : pair_re_pos;
       held_im <= pair_im;
       sym_neg <= decide_neg;
     end

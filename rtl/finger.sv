@@ -2,7 +2,9 @@
 // finger.sv : rake finger with channel estimate and MRC
 // ============================================================================
 
-module finger (
+module finger
+  import bbrx_pkg::*;
+(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -21,11 +23,15 @@ module finger (
   input  logic                chunk_first,
   input  logic                chunk_last,
   input  logic [3:0]          chunk_code,
-  input  logic                decide_neg,
+  input  logic                last_neg,
   output logic                on,
   output logic [3:0]          window,
   output logic                mrc_valid,
-  output logic [87:0]         parts_re,
+  output logic                operand_en,
+  output logic [23:0]         digits_next,
+  output logic                est_en,
+  output logic [15:0]         h_next_pos,
+  output logic [15:0]         h_next_neg,
   output logic [87:0]         parts_im
 );
 
@@ -259,10 +265,15 @@ module finger (
 
   clock_gate u_gate_operand (
     .clk     (clk),
-    .en      (y_valid | mrc_valid),
+    .en      (operand_en),
     .scan_en (scan_en),
     .gclk    (gclk_operand)
   );
+
+  // The combiner keeps its own copy of the digits for the real part, loaded
+  // in the same cycles as these registers
+  assign operand_en  = y_valid | mrc_valid;
+  assign digits_next = y_valid ? {booth_digits(y8_q), booth_digits(y8_i)} : 24'd0;
 
   always_ff @(posedge gclk_operand or negedge rst_n) begin
     if (!rst_n) begin
@@ -292,49 +303,14 @@ module finger (
   end
 
   // --------------------------------------------------------------------------
-  // MRC product p = conj(h) y8 as Booth partial products
+  // Channel estimate for both previous decisions
   // --------------------------------------------------------------------------
 
-  // The product, the finger sum and the decision that updates H share one
-  // cycle, because at SF 4 the next symbol uses the updated estimate in the
-  // following cycle. The finger therefore hands radix-4 Booth partial
-  // products of both terms to the combiner, which adds those of all fingers
-  // in one carry-save tree. Part i of a term has weight 4^i, 10 bits with the
-  // sign bit inverted, and a negation bit of the same weight.
-  logic signed [11:0] est_i;
-  logic signed [11:0] est_q;
-  logic signed [7:0]  h_i;
-  logic signed [7:0]  h_q;
-
-  assign h_i = est_i[11:4];
-  assign h_q = est_q[11:4];
-
-  function automatic logic [43:0] booth(input logic signed [7:0] h,
-                                        input logic [11:0]       digits,
-                                        input logic              negate);
-    logic       neg;
-    logic [9:0] part;
-    logic [9:0] flipped;
-    for (int i = 0; i < 4; i++) begin
-      neg     = digits[3*i+2] ^ negate;
-      part    = digits[3*i] ? {{2{h[7]}}, h} : (digits[3*i+1] ? {h[7], h, 1'b0} : 10'd0);
-      flipped = part ^ {10{neg}};
-      booth[10*i +: 10] = {~flipped[9], flipped[8:0]};
-      booth[40 + i]     = neg;
-    end
-  endfunction
-
-  // Re p = hI yI + hQ yQ and Im p = hI yQ - hQ yI
-  assign parts_re = {booth(h_q, digits_q, 1'b0), booth(h_i, digits_i, 1'b0)};
-  assign parts_im = {booth(h_q, digits_i, 1'b1), booth(h_i, digits_q, 1'b0)};
-
-  // --------------------------------------------------------------------------
-  // Channel estimate, both decisions prepared ahead of the sign
-  // --------------------------------------------------------------------------
-
-  // H is kept as its two possible updates and the decision that picks one,
-  // so the decision of the combiner ends in a single flop per finger and the
-  // selection moves to the start of the next cycle.
+  // H is held as the two values that the previous decision can give it, so
+  // the combiner forms the real part for each from its own copies of their
+  // top bits, and the decision only picks between two signs. The cycle after
+  // an update folds both onto the chosen value, because a finger without a
+  // symbol keeps its estimate while later decisions change.
   function automatic logic signed [11:0] update(input logic signed [11:0] est,
                                                 input logic signed [7:0]  y8,
                                                 input logic               neg);
@@ -353,59 +329,79 @@ module finger (
     end
   endfunction
 
-  logic signed [11:0] plus_i;
-  logic signed [11:0] plus_q;
-  logic signed [11:0] minus_i;
-  logic signed [11:0] minus_q;
-  logic [3:0]         pick_minus;
+  logic signed [11:0] est_pos_i;
+  logic signed [11:0] est_pos_q;
+  logic signed [11:0] est_neg_i;
+  logic signed [11:0] est_neg_q;
+  logic signed [11:0] est_i;
+  logic signed [11:0] est_q;
+  logic signed [11:0] next_pos_i;
+  logic signed [11:0] next_pos_q;
+  logic signed [11:0] next_neg_i;
+  logic signed [11:0] next_neg_q;
+  logic               fresh;
   logic               gclk_est;
 
-  // Four copies of the pick, one for each half of each estimate, so that
-  // each select drives six multiplexers straight from its flop at the start
-  // of the loop cycle
-  assign est_i[11:6] = pick_minus[0] ? minus_i[11:6] : plus_i[11:6];
-  assign est_i[5:0]  = pick_minus[1] ? minus_i[5:0]  : plus_i[5:0];
-  assign est_q[11:6] = pick_minus[2] ? minus_q[11:6] : plus_q[11:6];
-  assign est_q[5:0]  = pick_minus[3] ? minus_q[5:0]  : plus_q[5:0];
+  assign est_i = last_neg ? est_neg_i : est_pos_i;
+  assign est_q = last_neg ? est_neg_q : est_pos_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= mrc_valid;
+    end
+  end
+
+  always_comb begin
+    if (place) begin
+      next_pos_i = '0;
+      next_pos_q = '0;
+      next_neg_i = '0;
+      next_neg_q = '0;
+    end else if (mrc_valid) begin
+      next_pos_i = update(est_i, op_i, 1'b0);
+      next_pos_q = update(est_q, op_q, 1'b0);
+      next_neg_i = update(est_i, op_i, 1'b1);
+      next_neg_q = update(est_q, op_q, 1'b1);
+    end else begin
+      next_pos_i = est_i;
+      next_pos_q = est_q;
+      next_neg_i = est_i;
+      next_neg_q = est_q;
+    end
+  end
+
+  assign est_en   = mrc_valid | fresh | place;
+  assign h_next_pos = {next_pos_q[11:4], next_pos_i[11:4]};
+  assign h_next_neg = {next_neg_q[11:4], next_neg_i[11:4]};
 
   clock_gate u_gate_est (
     .clk     (clk),
-    .en      (mrc_valid | place),
+    .en      (est_en),
     .scan_en (scan_en),
     .gclk    (gclk_est)
   );
 
   always_ff @(posedge gclk_est or negedge rst_n) begin
     if (!rst_n) begin
-      plus_i  <= '0;
-      plus_q  <= '0;
-      minus_i <= '0;
-      minus_q <= '0;
-    end else if (place) begin
-      plus_i  <= '0;
-      plus_q  <= '0;
-      minus_i <= '0;
-      minus_q <= '0;
+      est_pos_i <= '0;
+      est_pos_q <= '0;
+      est_neg_i <= '0;
+      est_neg_q <= '0;
     end else begin
-      plus_i  <= update(est_i, op_i, 1'b0);
-      plus_q  <= update(est_q, op_q, 1'b0);
-      minus_i <= update(est_i, op_i, 1'b1);
-      minus_q <= update(est_q, op_q, 1'b1);
+      est_pos_i <= next_pos_i;
+      est_pos_q <= next_pos_q;
+      est_neg_i <= next_neg_i;
+      est_neg_q <= next_neg_q;
     end
   end
 
-  // Kept apart, since synthesis would otherwise merge the equal copies
-  for (genvar copy = 0; copy < 4; copy++) begin : g_pick
-    (* keep *)
-    always_ff @(posedge gclk_est or negedge rst_n) begin
-      if (!rst_n) begin
-        pick_minus[copy] <= 1'b0;
-      end else if (place) begin
-        pick_minus[copy] <= 1'b0;
-      end else begin
-        pick_minus[copy] <= decide_neg;
-      end
-    end
-  end
+  // --------------------------------------------------------------------------
+  // Imaginary part of the MRC product
+  // --------------------------------------------------------------------------
+
+  // Im p = hI yQ - hQ yI as Booth partial products, from the chosen estimate
+  assign parts_im = {booth_parts(est_q[11:4], digits_i, 1'b1), booth_parts(est_i[11:4], digits_q, 1'b0)};
 
 endmodule

@@ -121,9 +121,13 @@ module rake #(
   logic [NUM_FINGERS-1:0]     finger_on;
   logic [4*NUM_FINGERS-1:0]   finger_window;
   logic [NUM_FINGERS-1:0]     mrc_valid;
-  logic [88*NUM_FINGERS-1:0]  parts_re;
+  logic [NUM_FINGERS-1:0]     operand_en;
+  logic [24*NUM_FINGERS-1:0]  digits_next;
+  logic [NUM_FINGERS-1:0]     est_en;
+  logic [16*NUM_FINGERS-1:0]  h_next_pos;
+  logic [16*NUM_FINGERS-1:0]  h_next_neg;
   logic [88*NUM_FINGERS-1:0]  parts_im;
-  logic                       decide_neg;
+  logic [NUM_FINGERS-1:0]     last_neg;
 
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
     finger u_finger (
@@ -145,11 +149,15 @@ module rake #(
       .chunk_first  (chunk_first),
       .chunk_last   (chunk_last),
       .chunk_code   (chunk_code),
-      .decide_neg   (decide_neg),
+      .last_neg     (last_neg[f]),
       .on           (finger_on[f]),
       .window       (finger_window[4*f +: 4]),
       .mrc_valid    (mrc_valid[f]),
-      .parts_re     (parts_re[88*f +: 88]),
+      .operand_en   (operand_en[f]),
+      .digits_next  (digits_next[24*f +: 24]),
+      .est_en       (est_en[f]),
+      .h_next_pos   (h_next_pos[16*f +: 16]),
+      .h_next_neg   (h_next_neg[16*f +: 16]),
       .parts_im     (parts_im[88*f +: 88])
     );
   end
@@ -184,9 +192,13 @@ module rake #(
     .scan_en        (scan_en),
     .cfg_soft_shift (cfg_soft_shift),
     .mrc_valid      (mrc_valid[0]),
-    .parts_re       (parts_re),
+    .operand_en     (operand_en),
+    .digits_next    (digits_next),
+    .est_en         (est_en),
+    .h_next_pos     (h_next_pos),
+    .h_next_neg     (h_next_neg),
     .parts_im       (parts_im),
-    .decide_neg     (decide_neg),
+    .last_neg_out   (last_neg),
     .sym_valid      (sym_valid),
     .sym_soft       (sym_soft),
     .sym_neg        (sym_neg),

@@ -39,7 +39,7 @@ check() {
 check clock_tree 1800 openroad -exit -no_init scripts/clock_tree_check.tcl
 check gating      600 openroad -python -exit scripts/gating_share.py
 check scan_shift 1800 python3 scripts/scan_shift_sim.py --workdir "$logs/scan_shift"
-check power      7200 python3 scripts/power_ratio.py --workdir "$logs/power"
+check power      7200 python3 scripts/power_ratio.py --split --workdir "$logs/power"
 check tm2         900 "${PYTHON_EXE:-python3}" scripts/tm2_check.py
 check reset_x     900 bash scripts/reset_x_sim.sh
 

@@ -348,6 +348,33 @@ def split(table, found, patterns):
     return parts
 
 
+def units(table, found):
+    """Power of one run in watts by unit, with the clock tree, gates and ungated flops apart."""
+    classes = {name.replace("\\", ""): kind for name, kind in found["classes"].items()}
+    owners = {name.replace("\\", ""): owner.replace("\\", "") for name, owner in found["owners"].items()}
+    rows = collections.Counter()
+    for line in open(table):
+        match = re.fullmatch(r"\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*", line)
+        if not match or not re.fullmatch(r"[-+.\deE]+", match[1]):
+            continue
+        name = match[5].replace("\\", "")
+        kind = classes.get(name)
+        if kind == "macro":
+            continue
+        if kind == "tree" or re.match(r"(clkbuf|clkload|delaybuf)", name):
+            rows["clock tree"] += float(match[4])
+            continue
+        path = re.sub(r"\.", "/", owners.get(name, name))
+        unit = re.match(r"(u_\w+)(/(u_\w+|g_\w+))?", path)
+        label = re.sub(r"\[\d+\]", "", unit[0]) if unit else "other"
+        if kind == "gate":
+            label += " (gates)"
+        elif kind == "ungated flop":
+            label += " (ungated flops)"
+        rows[label] += float(match[4])
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default=os.path.join(RESULTS, "6_final.odb"))
@@ -420,7 +447,7 @@ def main():
     dumps = simulate(args, design, macros, workdir)
     figures, shares, tables = {}, {}, {}
     for test in args.tests:
-        groups, shares[test], tables[test] = power(args, test, dumps[test], libs, workdir, args.split and test == args.tests[0])
+        groups, shares[test], tables[test] = power(args, test, dumps[test], libs, workdir, args.split)
         # Standard cells only: the macro and pad rows are left out
         figures[test] = groups["Total"][3] - groups["Macro"][3] - groups["Pad"][3]
 
@@ -461,6 +488,13 @@ def main():
               "estimate of SF 16")
         print(f"  macros  {1e3 * parts['macro']:10.4f} mW   not in the split")
         print(f"  S holds {1e3 * parts['unowned']:.4f} mW of cells that no register or macro owns")
+        found = json.load(open(classified))
+        table = {test: units(tables[test], found) for test in args.tests}
+        labels = sorted(table[args.tests[0]], key=lambda label: -table[args.tests[0]][label])
+        print("\nStandard-cell power by unit, mW (cells owned through their register's input cone)")
+        print(f"  {'unit':38s}" + "".join(f"{test:>10s}" for test in args.tests))
+        for label in labels:
+            print(f"  {label:38s}" + "".join(f"{1e3 * table[test][label]:10.3f}" for test in args.tests))
         if parts["C"] + parts["K"] > 0.40 * whole:
             misses.append(f"C + K is {100 * (parts['C'] + parts['K']) / whole:.2f}% of full load, over 40%")
 
