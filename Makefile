@@ -57,9 +57,10 @@ PLACE_INPUTS     = flow/config.mk flow/scripts/post_global_place.tcl flow/script
 CTS_INPUTS       = flow/config.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 GRT_INPUTS       = flow/config.mk flow/scripts/pre_global_route.tcl
 ROUTE_INPUTS     = flow/config.mk
+ECO_INPUTS       = flow/config.mk flow/scripts/eco.tcl
 VIEW_INPUTS      = flow/config.mk flow/constraints/bbrx_func.sdc flow/scripts/write_views.sh flow/scripts/write_views.tcl
 
-.PHONY: all sim netlist synth floorplan place cts grt route final views signoff check ci clean
+.PHONY: all sim netlist synth floorplan place cts grt route eco final views signoff check ci clean
 
 all: place
 
@@ -97,9 +98,14 @@ route: grt
 	@$(STAGE) $(STAMPS)/route "" $(STAMPS)/grt $(ROUTE_INPUTS) -- \
 	  $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-final: route
-	@$(STAGE) $(STAMPS)/final "" $(STAMPS)/route $(ROUTE_INPUTS) -- \
-	  $(ORFS) do-finish do-gds
+# Repair on the extracted routed block, in place of the density fill
+eco: route
+	@$(STAGE) $(STAMPS)/eco "" $(STAMPS)/route $(ECO_INPUTS) -- \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+final: eco
+	@$(STAGE) $(STAMPS)/final "" $(STAMPS)/eco $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-6_final.sdc do-6_report do-gds
 
 # Each timing view is written in a session of its own, so that the fast view
 # never carries the slow corner's clock-to-output.

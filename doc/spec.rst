@@ -742,18 +742,18 @@ and ``mac_rst_core``. It synchronizes ``cfg_req`` with three flops, copies
 
 The die is a 1.4:1 rectangle with the long side east-west, sized for 54%
 utilization at the start of placement. The figures come from the synthesis
-with three fingers (run trial-4, ``runs/``) and are derived in the following
-table.
+with three fingers and both real-part trees of the combiner (run trial-6,
+``runs/``) and are derived in the following table.
 
 ============================================== ===================
 Item                                           Value
 ============================================== ===================
-Standard cells after scan replacement          807,629 µm²
+Standard cells after scan replacement          860,829 µm²
 SRAMs (4 × 784.48 × 64.36 + 2 × 702.83 × 136.97) 394,490 µm²
-Core for 54%                                   2,226,146 µm²
-Core, whole sites and rows                     1,775.52 × 1,254.96 µm
+Core for 54%                                   2,324,665 µm²
+Core, whole sites and rows                     1,813.44 × 1,281.42 µm
 Ring margin, east and west / north and south   17.28 µm / 18.90 µm
-Die                                            1,810.08 × 1,292.76 µm (1.4002:1)
+Die                                            1,848.00 × 1,319.22 µm (1.4008:1)
 ============================================== ===================
 
 The margin holds the Metal5 and TopMetal1 core rings, 5 µm wide and 2 µm
@@ -808,7 +808,11 @@ southern third to the front end, the rake, the ACS array and the survivor
 bands, with one branch north to band O. The planned insertion delay at the
 slow corner is 1.0 ns of trunk, 0.3 ns of clock gate and 1.0 ns below the
 gates, 2.3 ns of the 2.7 ns limit. The leaves keep the kit's fanout limit of
-eight. Skew is counted over every ``clk_core`` sink, SRAM clock pins
+eight. The tree is built from ``sg13g2_buf_2`` to ``sg13g2_buf_8``, with
+``sg13g2_buf_8`` at the root of every gated branch and a buffer at most
+every 400 µm, because the clock net is the largest switched load of the
+block: with ``sg13g2_buf_16`` throughout and a buffer every 100 µm, the tree
+took 28 mW of the 76 mW full load. Skew is counted over every ``clk_core`` sink, SRAM clock pins
 included, against 0.6 ns.
 
 14 Sizing

@@ -57,21 +57,21 @@ export ABC_CLOCK_PERIOD_IN_PS = 7520
 # ----------------------------------------------------------------------------
 
 # Die, 1.4:1 with the long side east-west, sized at 54% utilization from
-# the synthesis with three fingers and the carry-save rake (run s2-place):
+# the synthesis with three fingers and both real-part trees (run trial-6):
 #   standard cells after scan replacement,
-#   synthesis buffers removed               A_std  =   807,629 um2
+#   synthesis buffers removed               A_std  =   860,829 um2
 #   SRAMs  4 x 784.48 x 64.36 + 2 x 702.83 x 136.97 =   394,490 um2
-#   core   (A_std + A_sram) / 0.54                  = 2,226,146 um2
+#   core   (A_std + A_sram) / 0.54                  = 2,324,665 um2
 # The core sits 17.28 um (36 sites) in from the east and west die edges and
 # 18.90 um (5 rows) from the north and south ones. That margin holds the
 # Metal5 and TopMetal1 rings (3 um offset, two 5 um rings 2 um apart) with
-# over 2 um to spare. Solving (1.4 H - 34.56) (H - 37.80) = 2,226,146 and
+# over 2 um to spare. Solving (1.4 H - 34.56) (H - 37.80) = 2,324,665 and
 # rounding to whole sites and rows gives:
-#   core   1775.52 x 1254.96 um  (3699 sites, 332 rows)  2,228,207 um2, 53.95%
-#   die    1810.08 x 1292.76 um  ratio 1.4002
+#   core   1813.44 x 1281.42 um  (3778 sites, 339 rows)  2,323,778 um2, 54.02%
+#   die    1848.00 x 1319.22 um  ratio 1.4008
 export BBRX_START_UTIL = 0.54
-export DIE_AREA  = 0 0 1810.08 1292.76
-export CORE_AREA = 17.28 18.90 1792.80 1273.86
+export DIE_AREA  = 0 0 1848.00 1319.22
+export CORE_AREA = 17.28 18.90 1830.72 1300.32
 
 export PLACE_SITE       = CoreSite
 export MAKE_TRACKS      = $(BBRX_FLOW)/scripts/make_tracks.tcl

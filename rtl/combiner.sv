@@ -25,8 +25,9 @@ module combiner
   output logic signed [19:0]         z_im
 );
 
-  localparam int TERMS = 2 * NUM_FINGERS;
-  localparam int ROWS  = 5 * TERMS + 1;
+  localparam int TERMS   = 2 * NUM_FINGERS;
+  localparam int ROWS    = 5 * TERMS + 1;
+  localparam int RE_ROWS = 4 * TERMS + NUM_FINGERS + 1;
 
   // Sign extension of all Booth parts, whose sign bits arrive inverted
   localparam logic [19:0] SIGN_FIX = 20'(-TERMS * (2**9 + 2**11 + 2**13 + 2**15));
@@ -55,13 +56,41 @@ module combiner
     arrange[20*(ROWS-1) +: 20] = SIGN_FIX;
   endfunction
 
+  // The real-part trees take the negation bits of each finger as one word,
+  // added up when its digits are loaded, so they have fewer rows and one
+  // level less in the loop.
+  function automatic logic [20*ROWS-1:0] arrange_re(input logic [88*NUM_FINGERS-1:0] parts,
+                                                    input logic [8*NUM_FINGERS-1:0]  negations);
+    logic [43:0] term;
+    arrange_re = '0;
+    for (int t = 0; t < TERMS; t++) begin
+      term = parts[44*t +: 44];
+      for (int i = 0; i < 4; i++) begin
+        arrange_re[20*(4*t + i) +: 20] = 20'(term[10*i +: 10]) << (2*i);
+      end
+    end
+    for (int f = 0; f < NUM_FINGERS; f++) begin
+      arrange_re[20*(4*TERMS + f) +: 20] = 20'(negations[8*f +: 8]);
+    end
+    arrange_re[20*(RE_ROWS-1) +: 20] = SIGN_FIX;
+  endfunction
+
+  // Negation bits of a finger's two real-part terms at their weights
+  function automatic logic [7:0] negation_word(input logic [23:0] digits);
+    negation_word = '0;
+    for (int i = 0; i < 4; i++) begin
+      negation_word = negation_word + (8'(digits[3*i+2]) << (2*i)) + (8'(digits[12+3*i+2]) << (2*i));
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Carry-save sum over the fingers
   // --------------------------------------------------------------------------
 
   // Wallace reduction of all partial-product rows to a sum and a carry word.
   // Fingers without a symbol present rows that add up to zero.
-  function automatic logic [39:0] compress(input logic [20*ROWS-1:0] packed_rows);
+  function automatic logic [39:0] compress(input logic [20*ROWS-1:0] packed_rows,
+                                           input int                  used);
     logic [19:0] row  [ROWS];
     logic [19:0] next [ROWS];
     int          count;
@@ -71,7 +100,7 @@ module combiner
       row[r]  = packed_rows[20*r +: 20];
       next[r] = '0;
     end
-    count = ROWS;
+    count = used;
     for (int level = 0; level < 12; level++) begin
       if (count > 2) begin
         kept = 0;
@@ -136,6 +165,7 @@ module combiner
   logic [15:0]             h_neg       [NUM_FINGERS];
   logic [23:0]             digits_pos  [NUM_FINGERS];
   logic [23:0]             digits_neg  [NUM_FINGERS];
+  logic [8*NUM_FINGERS-1:0] negations;
   logic [NUM_FINGERS-1:0]  gclk_h;
   logic [NUM_FINGERS-1:0]  gclk_digits;
   logic [88*NUM_FINGERS-1:0] parts_re_pos;
@@ -155,6 +185,14 @@ module combiner
       .scan_en (scan_en),
       .gclk    (gclk_digits[f])
     );
+
+    always_ff @(posedge gclk_digits[f] or negedge rst_n) begin
+      if (!rst_n) begin
+        negations[8*f +: 8] <= '0;
+      end else begin
+        negations[8*f +: 8] <= negation_word(digits_next[24*f +: 24]);
+      end
+    end
 
     always_ff @(posedge gclk_h[f] or negedge rst_n) begin
       if (!rst_n) begin
@@ -198,9 +236,9 @@ module combiner
   logic        decide_neg;
   logic        last_neg;
 
-  assign pair_re_pos = compress(arrange(parts_re_pos));
-  assign pair_re_neg = compress(arrange(parts_re_neg));
-  assign pair_im     = compress(arrange(parts_im));
+  assign pair_re_pos = compress(arrange_re(parts_re_pos, negations), RE_ROWS);
+  assign pair_re_neg = compress(arrange_re(parts_re_neg, negations), RE_ROWS);
+  assign pair_im     = compress(arrange(parts_im), ROWS);
 
   // The carry into bit 19 is formed from five blocks, whose generate and
   // propagate are kept as nets: left free, synthesis maps the carry as a

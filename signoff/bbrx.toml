@@ -340,6 +340,15 @@ sources.VDD = [
   ["TopMetal1", 1731.88, 950.00],
   ["TopMetal1", 1731.88, 1100.00],
   ["TopMetal1", 1731.88, 1250.00],
+  ["TopMetal1", 1807.48, 50.00],
+  ["TopMetal1", 1807.48, 200.00],
+  ["TopMetal1", 1807.48, 350.00],
+  ["TopMetal1", 1807.48, 500.00],
+  ["TopMetal1", 1807.48, 650.00],
+  ["TopMetal1", 1807.48, 800.00],
+  ["TopMetal1", 1807.48, 950.00],
+  ["TopMetal1", 1807.48, 1100.00],
+  ["TopMetal1", 1807.48, 1250.00],
 ]
 sources.VSS = [
   ["TopMetal1", 30.88, 125.00],
