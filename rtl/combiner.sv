@@ -273,7 +273,19 @@ module combiner
   assign sign_neg = pair_re_neg[19] ^ pair_re_neg[39] ^ block_sum_carry(block_gen_neg, block_prop_neg);
   assign decide_neg = last_neg ? sign_neg : sign_pos;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The decision registers load in every cycle with an operand, which covers
+  // each cycle after an estimate update. They sit behind a gate like the
+  // operand registers, so that both ends of the loop are clocked alike.
+  logic gclk_decision;
+
+  clock_gate u_gate_decision (
+    .clk     (clk),
+    .en      (|operand_en),
+    .scan_en (scan_en),
+    .gclk    (gclk_decision)
+  );
+
+  always_ff @(posedge gclk_decision or negedge rst_n) begin
     if (!rst_n) begin
       last_neg <= 1'b0;
     end else begin
@@ -284,7 +296,7 @@ module combiner
   // One copy for the estimate selects of each finger
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_last
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_decision or negedge rst_n) begin
       if (!rst_n) begin
         last_neg_out[f] <= 1'b0;
       end else begin

@@ -5,9 +5,10 @@
 # Repair in the flow works on estimated wires, which read the channel-
 # estimate loop up to 0.5 ns worse than extraction, and antenna diodes load
 # some long nets after the last repair. This stage extracts the routed block
-# as sign-off does, repairs setup, slew and capacitance and then hold on
-# those parasitics, and routes again only the nets that changed. It takes
-# the place of the flow's density fill and writes 6_1_fill.odb.
+# as sign-off does, gives the channel-estimate loop an earlier start clock,
+# repairs setup, slew and capacitance and then hold on those parasitics,
+# and routes the block again on its global routes. It takes the place of
+# the flow's density fill and writes 6_1_fill.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -72,6 +73,58 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
+# Earlier clock for the start of the channel-estimate loop. The tree builder
+# balances the gated branches with delay buffers ahead of their leaf
+# buffers, which clocked the combiner's operand registers 0.58 ns after the
+# decision registers in trial-6 (s7). Each operand gate takes its clock from
+# the net ahead of the first of those delay buffers instead, about 0.7 ns
+# earlier. The paths into the operand registers start in the fingers'
+# estimate and digit logic, and the repair below sees them on the new tree.
+set skew_gates 0
+foreach gate [$block getInsts] {
+  if {![string match "u_rake.u_combiner.g_operand*" [$gate getName]]
+      || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set clock_pin [$gate findITerm CLK]
+  set net       [$clock_pin getNet]
+  set target    ""
+  for {set level 0} {$level < 12} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {[string match delaybuf* [$driver getName]]} {
+      set target $net
+    } elseif {$target ne ""} {
+      break
+    }
+  }
+  if {$target ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect $target
+    incr skew_gates
+  }
+}
+utl::info FLW 954 "ECO: $skew_gates combiner operand gates clocked ahead of their delay buffers"
+
+# The clock nets stay as routed: an earlier repair split clk_core at the
+# port and left part of it without wires.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+utl::info FLW 952 "ECO: [llength $clock_nets] clock nets held"
+
 remove_fillers
 global_route -start_incremental
 
@@ -99,8 +152,11 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 utl::info FLW 951 "ECO: [llength $moved] new or resized cells"
 
-# Wires of each net that has gained or lost a pin, or has a pin on a cell
-# that was resized or moved, are removed, so that the router takes them again
+# Nets that have gained or lost a pin, or have a pin on a cell that was
+# resized or moved, are counted for the record. The router cannot read back
+# some wires of the routed block (DRT-1010 on short diagonal pin-access
+# steps at the SRAM pins, 29 nets in s7), so every signal and clock net
+# loses its wires and the whole block is routed again on its global routes.
 set touched [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
@@ -120,19 +176,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+utl::info FLW 950 "ECO: [dict size $touched] nets changed"
+
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 950 "ECO: [dict size $touched] nets to route again"
 
 global_route -end_incremental
 global_connect
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 
 # ----------------------------------------------------------------------------
-# Routing of the touched nets, antennas, fill
+# Routing, antennas, fill
 # ----------------------------------------------------------------------------
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1]
