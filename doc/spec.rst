@@ -818,9 +818,10 @@ included, against 0.6 ns.
 14 Sizing
 =========
 
-With ``NUM_FINGERS`` = 3, the smallest value allowed, the block has 48,886
-logic cells at the floorplan (6,197 flops, 76 clock gates, tie cells not
-counted), against the plan's 32,000 (run trial-4). The ACS array and
-traceback are 10,829 of them. Three fingers bring the block nearest the
+With ``NUM_FINGERS`` = 3, the smallest value allowed, the block has 52,180
+logic cells at the floorplan (6,454 flops, 83 clock gates, tie cells not
+counted), against the plan's 32,000 (run trial-6). The ACS array and
+traceback are 10,829 of them (run trial-4), and the second real-part tree
+of the combiner with its operand copies added 3,294 cells in trial-6. Three fingers bring the block nearest the
 plan, and throughput does not depend on the value. No function was cut to
 reach a size.

@@ -5,9 +5,8 @@
 # Repair in the flow works on estimated wires, which read the channel-
 # estimate loop up to 0.5 ns worse than extraction, and antenna diodes load
 # some long nets after the last repair. This stage extracts the routed block
-# as sign-off does, gives the channel-estimate loop an earlier start clock,
-# repairs setup, slew and capacitance and then hold on those parasitics,
-# and routes the block again on its global routes. It takes the place of
+# as sign-off does, repairs setup, slew and capacitance and then hold on
+# those parasitics, and routes the whole block again. It takes the place of
 # the flow's density fill and writes 6_1_fill.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -73,47 +72,6 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# Earlier clock for the start of the channel-estimate loop. The tree builder
-# balances the gated branches with delay buffers ahead of their leaf
-# buffers, which clocked the combiner's operand registers 0.58 ns after the
-# decision registers in trial-6 (s7). Each operand gate takes its clock from
-# the net ahead of the first of those delay buffers instead, about 0.7 ns
-# earlier. The paths into the operand registers start in the fingers'
-# estimate and digit logic, and the repair below sees them on the new tree.
-set skew_gates 0
-foreach gate [$block getInsts] {
-  if {![string match "u_rake.u_combiner.g_operand*" [$gate getName]]
-      || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
-  }
-  set clock_pin [$gate findITerm CLK]
-  set net       [$clock_pin getNet]
-  set target    ""
-  for {set level 0} {$level < 12} {incr level} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-    if {[string match delaybuf* [$driver getName]]} {
-      set target $net
-    } elseif {$target ne ""} {
-      break
-    }
-  }
-  if {$target ne ""} {
-    $clock_pin disconnect
-    $clock_pin connect $target
-    incr skew_gates
-  }
-}
-utl::info FLW 954 "ECO: $skew_gates combiner operand gates clocked ahead of their delay buffers"
-
 # The clock nets stay as routed: an earlier repair split clk_core at the
 # port and left part of it without wires.
 set clock_nets {}
@@ -126,9 +84,18 @@ foreach net [$block getNets] {
 utl::info FLW 952 "ECO: [llength $clock_nets] clock nets held"
 
 remove_fillers
-global_route -start_incremental
+estimate_parasitics -placement
 
-repair_design -slew_margin 10 -cap_margin 10
+# The resizer buffers only on estimated wires (EST-0027 and RSZ-0075 on
+# extracted ones, which left four pins up to 10% over the capacitance
+# limit in s7), so slew and capacitance are repaired on placement estimates
+# with wide margins. Estimates from the global routes stopped the later
+# legalization with GRT-0228. Timing is then repaired on the extraction,
+# which still holds every net that the first step left alone.
+repair_design -slew_margin 40 -cap_margin 40
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+}
 repair_timing -setup -setup_margin 0.03 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03
 
@@ -156,7 +123,7 @@ utl::info FLW 951 "ECO: [llength $moved] new or resized cells"
 # resized or moved, are counted for the record. The router cannot read back
 # some wires of the routed block (DRT-1010 on short diagonal pin-access
 # steps at the SRAM pins, 29 nets in s7), so every signal and clock net
-# loses its wires and the whole block is routed again on its global routes.
+# loses its wires and the whole block is routed again.
 set touched [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
@@ -184,8 +151,12 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -end_incremental
+# New global routes on the flow's settings, since the old ones miss the
+# new cells
 global_connect
+source [file join [file dirname [info script]] pre_global_route.tcl]
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }

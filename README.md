@@ -61,7 +61,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: function checks, flow through placement, early checks, floorplan check |
 | `make sim` | the twelve bench runs in Verilator |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow, one database per stage in `build/results` |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction and routes it again |
 | `make views` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in `build/views` |
 | `make signoff` | the block from the sources, the full sign-off run and the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
