@@ -98,14 +98,16 @@ route: grt
 	@$(STAGE) $(STAMPS)/route "" $(STAMPS)/grt $(ROUTE_INPUTS) -- \
 	  $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Repair on the extracted routed block, in place of the density fill
+final: route
+	@$(STAGE) $(STAMPS)/final "" $(STAMPS)/route $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-finish do-gds
+
+# Repair on the extracted routed block, written beside the final database.
+# Not in the chain to final: its routing lacked the minimum-area patches
+# (run trial-6).
 eco: route
 	@$(STAGE) $(STAMPS)/eco "" $(STAMPS)/route $(ECO_INPUTS) -- \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-
-final: eco
-	@$(STAGE) $(STAMPS)/final "" $(STAMPS)/eco $(ROUTE_INPUTS) -- \
-	  $(ORFS) do-6_final.sdc do-6_report do-gds
 
 # Each timing view is written in a session of its own, so that the fast view
 # never carries the slow corner's clock-to-output.

@@ -6,8 +6,8 @@
 # estimate loop up to 0.5 ns worse than extraction, and antenna diodes load
 # some long nets after the last repair. This stage extracts the routed block
 # as sign-off does, repairs setup, slew and capacitance and then hold on
-# those parasitics, and routes the whole block again. It takes the place of
-# the flow's density fill and writes 6_1_fill.odb.
+# those parasitics, and routes the whole block again. It writes
+# 6_0_eco.odb beside the final database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -191,5 +191,5 @@ foreach corner {slow fast} {
   file delete $::env(RESULTS_DIR)/6_0_eco_$corner.spef
 }
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco.sdc
