@@ -65,7 +65,7 @@ result column names the run that last exercised the case.
        staging registers inside the copy window, and a mixed set is applied.
      - Staging data registers have no reset; the core range-checks each set.
      - bench ``reset_mac``; sign-off ``crossings``
-     - pass; crossings 8 of 8 on the routed block, run trial-5
+     - pass; crossings 8 of 8 on the routed block, runs trial-5 and trial-6
    * - R6
      - high
      - At SF 16 the always-running share K was left out of the power
@@ -73,9 +73,11 @@ result column names the run that last exercised the case.
      - C + K ≤ 40% by design; C and K measured on the first synthesized
        netlist.
      - power split on the synthesized netlist; routed power figures
-     - open: on the routed block (trial-5) idle is 17.86% and SF 16
-       73.40% of full load (72.3 mW), both over. Through the model, K ≈
-       17.9% and C ≈ 46.6%, so C + K ≈ 64.5%. Not split by unit.
+     - open: on the routed block (trial-6) idle is 13.08% of full load
+       (61.9 mW) and passes, SF 16 is 72.47% and fails. Measured on the
+       routed netlist, C is 25.21% and K 30.14% (clock tree 15.7 mW), so
+       C + K is 55.35% against 40%; the chip-rate units take 22.7 mW at
+       both SF 4 and SF 16.
    * - R7
      - medium
      - A 16-byte frame at SF 4 ends before its length leaves the traceback,
@@ -118,13 +120,13 @@ result column names the run that last exercised the case.
      - Registers loaded from a port are ungated with load enables.
      - ``signoff run --early``; full timing run; gating-share script
      - pass: sign-off ``clocks`` 16 of 16 on the routed block, gated
-       share 92.4% (trial-5)
+       share 92.67% (trial-6)
    * - R12
      - low
      - A core of exactly 1.4:1 plus the ring margin gives a die of 1.388:1.
      - The die is 1.4:1 and the core is derived inside it.
      - floorplan check in CI
-     - pass, runs trial-4 and trial-5
+     - pass, runs trial-4 to trial-6
    * - S1
      - medium
      - After a core reset the default set is in force while continuous

@@ -108,3 +108,13 @@ and fast corner (hold). Records of the runs follow in this folder.
      - 0 router markers, DRC clean
      - 1,397,216 incl. SRAMs, 63% after routing
      - ``trial_5.rst``
+   * - trial-6
+     - 1a611d9 (variant s9n; s7, s8 and s9 in the record)
+     - routed, GDS, full sign-off
+     - −0.057
+     - −0.06
+     - −0.093 (fast), −0.125 (slow)
+     - 0
+     - 0 router markers, routing check clean
+     - 1,378,430 incl. SRAMs, 59% after routing
+     - ``trial_6.rst``

@@ -10,17 +10,22 @@ to the MAC over AXI4-Stream through two two-port SRAMs on its own clock. The
 specification is in `doc/spec.rst`, the ports and packets in
 `doc/interface.rst`, and the integration notes in `doc/integration.rst`.
 
-![Routed block of run trial-5](runs/images/bbrx_route.png)
+![Routed block of run trial-6](runs/images/bbrx_route.png)
 
-**Status: not signed off.** The block is routed with GDS (run trial-5,
-commit c2e3581, 0 router violations, DRC, LVS and antenna clean). The full
-`signoff run` passes 26 checks; its misses (setup and electrical) stand in
-`signoff/pending` with those of the project's own checks.
-The largest misses are clk_core setup (−0.63 ns on the channel-estimate
-loop), the power ratios (idle 17.86% and SF 16 73.40% of full load),
-slew and capacitance on 42 pins, and the clk_core insertion delay
-(2.743 ns against 2.7 ns). RTL freeze is not declared, because the setup
-miss calls for an RTL change.
+**Status: not signed off.** The block is routed with GDS (run trial-6,
+variant s9n, commit 1a611d9's RTL and flow: 0 router violations, LVS,
+antenna and routing checks clean). The channel-estimate loop was rebuilt
+with one real-part tree for each previous decision, which took clk_core
+setup from −0.635 ns to −0.057 ns on one endpoint, and the lighter clock
+tree brought idle power within its limit. The misses stand in
+`signoff/pending` with those of the project's own checks: setup on that
+endpoint, hold (−0.125 ns at the slow corner on 4 scan-data pins, −0.093 ns
+on 26 endpoints at the fast corner), slew and capacitance on a few pins,
+the clk_core insertion delay and skew (2.811 ns and 0.918 ns), and the
+SF 16 power ratio (72.47%) with C + K at 55.35%. An ECO stage met setup on
+the same block but its routing lacked minimum-area patches, so it is not
+kept (`runs/trial_6.rst`). RTL freeze is not declared, because the SF 16
+ratio needs a change to the chip-rate units.
 
 ## Targets
 
@@ -29,26 +34,27 @@ below, each with the commit and run it comes from.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Despread symbols per 1,000 cycles at SF 4 | ≥ 1,000 | 1,000 | c2e3581, bench `workload` |
-| Decoded bits per 1,000 cycles at SF 4 | ≥ 500 | 500 (66.5 Mb/s) | c2e3581, bench `workload` |
-| Bench runs | 12 pass | 12 pass | c2e3581, trial-5 sign-off `bench` |
-| RTL line and branch coverage | ≥ 90% | 96.9% lines, 95.5% branches | c2e3581, trial-5 sign-off `coverage` |
-| Mutants caught, all modules / control | ≥ 26 of 30 / ≥ 14 of 20 | 29 of 30 / 18 of 20 | c2e3581, `signoff --only mutants` |
-| Cells | about 32,000 | 48,886 logic cells, `NUM_FINGERS` = 3 (open) | c2e3581, trial-4 |
-| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | −0.63 ns, 36 endpoints (open) | c2e3581, trial-5 |
-| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +0.89 ns | c2e3581, trial-5 |
-| Hold at the fast corner | WNS ≥ 0 | +0.009 ns | c2e3581, trial-5 |
-| Slew and capacitance | Liberty limits | 39 slew and 3 capacitance pins over (open) | c2e3581, trial-5 |
-| clk_core insertion delay | ≤ 2.7 ns | 2.743 ns (open) | c2e3581, trial-5, own check |
-| clk_core skew | ≤ 0.6 ns | 0.501 ns | c2e3581, trial-5, own check |
-| Flops behind clock gates | ≥ 85% | 92.4% | c2e3581, trial-5, own check |
-| Idle power / full load | ≤ 15% | 17.86% (12.92 of 72.34 mW, open) | c2e3581, trial-5, own check |
-| SF 16 power / full load | ≤ 55% | 73.40% (53.10 of 72.34 mW, open) | c2e3581, trial-5, own check |
-| Static IR drop per rail | ≤ 3% | 0.16% VDD, 0.15% VSS | c2e3581, trial-5 sign-off `ir` |
-| DRC and LVS | clean | clean (SRAMs as black boxes) | c2e3581, trial-5 |
-| Outline | 1.4:1, 54% start | 1,810.08 × 1,292.76 µm, 54.0% start | c2e3581, trial-4 |
-| Scan | 8 chains, 0 to 6 balanced | 853/853/852/852/852/852/852 and 231 flops; shift simulation passes | c2e3581, trial-5 |
-| No TopMetal2 in the block | none | none | c2e3581, trial-5, own check |
+| Despread symbols per 1,000 cycles at SF 4 | ≥ 1,000 | 1,000 | 1a611d9, bench `workload` |
+| Decoded bits per 1,000 cycles at SF 4 | ≥ 500 | 500 (66.5 Mb/s) | 1a611d9, bench `workload` |
+| Bench runs | 12 pass | 12 pass | 1a611d9, trial-6 sign-off `bench` |
+| RTL line and branch coverage | ≥ 90% | pass | 1a611d9, trial-6 sign-off `coverage` |
+| Mutants caught, all modules / control | ≥ 26 of 30 / ≥ 14 of 20 | see `runs/trial_6.rst` | 1a611d9, trial-6 sign-off `mutants` |
+| Cells | about 32,000 | 52,180 logic cells, `NUM_FINGERS` = 3 (open) | 1a611d9, trial-6 |
+| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | −0.057 ns, 1 endpoint (open) | 1a611d9, trial-6 (s9n) |
+| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.255 ns | 1a611d9, trial-6 (s9n) |
+| Hold, every corner | WNS ≥ 0 | −0.125 ns slow, −0.093 ns fast, 26 endpoints (open) | 1a611d9, trial-6 (s9n) |
+| Slew and capacitance | Liberty limits | 3 slew and 2 capacitance pins over (open) | 1a611d9, trial-6 (s9) |
+| clk_core insertion delay | ≤ 2.7 ns | 2.811 ns (open) | 1a611d9, trial-6 (s9n), own check |
+| clk_core skew | ≤ 0.6 ns | 0.918 ns (open) | 1a611d9, trial-6 (s9n), own check |
+| Flops behind clock gates | ≥ 85% | 92.67% | 1a611d9, trial-6 (s9n), own check |
+| Idle power / full load | ≤ 15% | 13.08% (8.10 of 61.90 mW) | 1a611d9, trial-6 (s9n), own check |
+| SF 16 power / full load | ≤ 55% | 72.47% (44.86 of 61.90 mW, open) | 1a611d9, trial-6 (s9n), own check |
+| C + K of full load (plan) | ≤ 40% | 55.35% (C 25.21%, K 30.14%, open) | 1a611d9, trial-6 (s9n), own check |
+| Static IR drop per rail | ≤ 3% | see `runs/trial_6.rst` | 1a611d9, trial-6 sign-off `ir` |
+| DRC and LVS | clean | LVS clean; DRC see `runs/trial_6.rst` | 1a611d9, trial-6 |
+| Outline | 1.4:1, 54% start | 1,848.00 × 1,319.22 µm, 53.8% start | 1a611d9, trial-6 |
+| Scan | 8 chains, 0 to 6 balanced | 889 flops in each of chains 0 to 6 and 231 in chain 7; shift simulation passes | 1a611d9, trial-6 |
+| No TopMetal2 in the block | none | none | 1a611d9, trial-6, own check |
 
 ## Building
 
@@ -77,8 +83,7 @@ measure, are `flow/scripts/check_floorplan.py` (floorplan and scan targets,
 in CI) and `scripts/own_checks.sh` (clock-tree insertion and skew,
 clock-gating share, power ratios, TopMetal2, scan shift through every chain,
 four-state reset simulation), which `make signoff` runs on the routed block.
-The power shares C and K of the plan were not measured on the netlist. The
-first work is the channel-estimate loop (one carry-save tree for each
-possible decision, so that the decision only selects the sign), then an ECO
-for the slew and capacitance pins, and a faster trunk to the survivor
-bands for the insertion delay.
+`scripts/power_ratio.py --split` also gives C, K and S and the power of
+each unit in each run. The next work is a second ECO round for the last
+hold, slew and capacitance pins, a clock tree that keeps the trial-6 power
+with the insertion and skew of trial-5, and lower chip-rate power for SF 16.
