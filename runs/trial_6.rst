@@ -146,6 +146,9 @@ corners     pass
 clocks      pass         16 of 16
 sdc         pass         23 of 23
 power       pass         activity from ``workload``
+ir          pass         0.11% VDD, 0.10% VSS, feed points from the
+                         integration notes
+macros      pass         11 of 11
 slack       fail         setup −0.057 ns on 1 of 13,468 endpoints; hold
                          −0.125 ns (slow), −0.096 ns (typical), −0.093 ns
                          (fast, 26 endpoints)
@@ -208,3 +211,14 @@ them, so the combiner's operand registers end at 2.81 ns and the earliest
 registers at 1.89 ns. A tree with a buffer every 200 to 250 µm, or an own
 trunk, is the next step, judged at global routing with the clock check run
 on extracted wires.
+
+RTL freeze
+==========
+
+RTL freeze is declared at commit 1a611d9 (the RTL of s9 and s9n). The die
+is 1,848.00 × 1,319.22 µm with the core at 1,813.44 × 1,281.42 µm, and the
+cells after scan replacement and the SRAMs fill 53.8% of the core at the
+start of placement (floorplan check, s9n). The remaining timing misses are
+for the layout, and the clock insertion and skew for the tree's settings.
+The SF 16 power ratio is the known reason for a later RTL change: the
+chip-rate units would have to take about half their present power.

@@ -24,8 +24,12 @@ on 26 endpoints at the fast corner), slew and capacitance on a few pins,
 the clk_core insertion delay and skew (2.811 ns and 0.918 ns), and the
 SF 16 power ratio (72.47%) with C + K at 55.35%. An ECO stage met setup on
 the same block but its routing lacked minimum-area patches, so it is not
-kept (`runs/trial_6.rst`). RTL freeze is not declared, because the SF 16
-ratio needs a change to the chip-rate units.
+kept (`runs/trial_6.rst`).
+
+**RTL freeze** is declared at commit 1a611d9 with the die at 1,848.00 ×
+1,319.22 µm (core 1,813.44 × 1,281.42 µm), which gives 53.8% utilization at
+the start of placement (run trial-6). The SF 16 power ratio is the known
+reason for a later RTL change to the chip-rate units.
 
 ## Targets
 
@@ -50,7 +54,7 @@ below, each with the commit and run it comes from.
 | Idle power / full load | ≤ 15% | 13.08% (8.10 of 61.90 mW) | 1a611d9, trial-6 (s9n), own check |
 | SF 16 power / full load | ≤ 55% | 72.47% (44.86 of 61.90 mW, open) | 1a611d9, trial-6 (s9n), own check |
 | C + K of full load (plan) | ≤ 40% | 55.35% (C 25.21%, K 30.14%, open) | 1a611d9, trial-6 (s9n), own check |
-| Static IR drop per rail | ≤ 3% | see `runs/trial_6.rst` | 1a611d9, trial-6 sign-off `ir` |
+| Static IR drop per rail | ≤ 3% | 0.11% VDD, 0.10% VSS | 1a611d9, trial-6 (s9n) sign-off `ir` |
 | DRC and LVS | clean | LVS clean; DRC see `runs/trial_6.rst` | 1a611d9, trial-6 |
 | Outline | 1.4:1, 54% start | 1,848.00 × 1,319.22 µm, 53.8% start | 1a611d9, trial-6 |
 | Scan | 8 chains, 0 to 6 balanced | 889 flops in each of chains 0 to 6 and 231 in chain 7; shift simulation passes | 1a611d9, trial-6 |
