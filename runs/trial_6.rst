@@ -132,7 +132,7 @@ Check       Result       Figure or cause
 =========== ============ ===================================================
 design      pass         14 of 14
 bench       pass         16 of 16
-coverage    pass         3 of 3
+coverage    pass         lines 97.0%, branches 95.6%
 equiv, rtl  pass         netlist against synthesis and RTL
 structure   pass
 crossings   pass         8 of 8
@@ -149,6 +149,8 @@ power       pass         activity from ``workload``
 ir          pass         0.11% VDD, 0.10% VSS, feed points from the
                          integration notes
 macros      pass         11 of 11
+gatesim     pass         24 of 24, bench on the final netlist
+mutants     pass         29 of 30 (96.7%), control 17 of 20 (85.0%)
 slack       fail         setup −0.057 ns on 1 of 13,468 endpoints; hold
                          −0.125 ns (slow), −0.096 ns (typical), −0.093 ns
                          (fast, 26 endpoints)
@@ -196,6 +198,14 @@ Against trial-5 the full load fell from 72.34 to 61.90 mW, mainly in the
 clock tree, and idle from 17.86% to 13.08%. The SF 16 ratio hardly moved:
 the chip-rate units take 22.7 of the 44.9 mW at SF 16, as at SF 4, and the
 plan's budget of C + K ≤ 40% is not met by the architecture as built.
+
+Mutant 102 is new and survives: ``u_rake.u_combiner.last_neg`` stuck at 1
+as the select of ``last_neg ? sign_neg : sign_pos``. The two candidate sums
+differ only by the last update of each estimate (y8 / 16 in h), so the sign
+of Re Z rarely depends on the select, and no bench case has a symbol near
+zero right after an update. It needs a case with such symbols; the other
+survivors (decoder FIFO pointer, ``next_first``, ``out_pack`` length) are
+as in trial-5.
 
 Diagnosis
 =========

@@ -41,8 +41,8 @@ below, each with the commit and run it comes from.
 | Despread symbols per 1,000 cycles at SF 4 | ≥ 1,000 | 1,000 | 1a611d9, bench `workload` |
 | Decoded bits per 1,000 cycles at SF 4 | ≥ 500 | 500 (66.5 Mb/s) | 1a611d9, bench `workload` |
 | Bench runs | 12 pass | 12 pass | 1a611d9, trial-6 sign-off `bench` |
-| RTL line and branch coverage | ≥ 90% | pass | 1a611d9, trial-6 sign-off `coverage` |
-| Mutants caught, all modules / control | ≥ 26 of 30 / ≥ 14 of 20 | see `runs/trial_6.rst` | 1a611d9, trial-6 sign-off `mutants` |
+| RTL line and branch coverage | ≥ 90% | 97.0% lines, 95.6% branches | 1a611d9, trial-6 (s9n) sign-off `coverage` |
+| Mutants caught, all modules / control | ≥ 26 of 30 / ≥ 14 of 20 | 29 of 30 / 17 of 20 | 1a611d9, trial-6 (s9n) sign-off `mutants` |
 | Cells | about 32,000 | 52,180 logic cells, `NUM_FINGERS` = 3 (open) | 1a611d9, trial-6 |
 | clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | −0.057 ns, 1 endpoint (open) | 1a611d9, trial-6 (s9n) |
 | clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.255 ns | 1a611d9, trial-6 (s9n) |
