@@ -154,7 +154,21 @@ mutants     pass         29 of 30 (96.7%), control 17 of 20 (85.0%)
 slack       fail         setup −0.057 ns on 1 of 13,468 endpoints; hold
                          −0.125 ns (slow), −0.096 ns (typical), −0.093 ns
                          (fast, 26 endpoints)
+electrical  open         slew 2 pins (worst SRAM A_DIN 0.679 ns for
+                         0.595), capacitance 5 pins (worst 340.9 fF for 300)
+drc         pass         3 of 3, 61 minutes; SRAMs as black boxes
+record      fail         figures changed from trial-5; runs/signoff.csv
+                         then written with ``--record``
 =========== ============ ===================================================
+
+The run ended as follows. Slack failed rather than stood open because the
+pending rows of the slow and typical hold misses were written after the run
+had started; they are in ``signoff/pending`` now.
+
+.. code-block:: text
+
+   SIGNOFF FAIL bbrx (not signed off): 27 passed; failed: slack, record; open: electrical;
+     not applicable: frozen, rebuilt, levels, faults
 
 .. code-block:: text
 

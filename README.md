@@ -13,14 +13,15 @@ specification is in `doc/spec.rst`, the ports and packets in
 ![Routed block of run trial-6](runs/images/bbrx_route.png)
 
 **Status: not signed off.** The block is routed with GDS (run trial-6,
-variant s9n, commit 1a611d9's RTL and flow: 0 router violations, LVS,
-antenna and routing checks clean). The channel-estimate loop was rebuilt
+variant s9n, commit 1a611d9's RTL and flow: 0 router violations, DRC,
+LVS, antenna and routing checks clean). The channel-estimate loop was rebuilt
 with one real-part tree for each previous decision, which took clk_core
 setup from −0.635 ns to −0.057 ns on one endpoint, and the lighter clock
 tree brought idle power within its limit. The misses stand in
 `signoff/pending` with those of the project's own checks: setup on that
 endpoint, hold (−0.125 ns at the slow corner on 4 scan-data pins, −0.093 ns
-on 26 endpoints at the fast corner), slew and capacitance on a few pins,
+on 26 endpoints at the fast corner), slew on 2 SRAM pins and capacitance
+on 5 pins,
 the clk_core insertion delay and skew (2.811 ns and 0.918 ns), and the
 SF 16 power ratio (72.47%) with C + K at 55.35%. An ECO stage met setup on
 the same block but its routing lacked minimum-area patches, so it is not
@@ -47,7 +48,7 @@ below, each with the commit and run it comes from.
 | clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | −0.057 ns, 1 endpoint (open) | 1a611d9, trial-6 (s9n) |
 | clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.255 ns | 1a611d9, trial-6 (s9n) |
 | Hold, every corner | WNS ≥ 0 | −0.125 ns slow, −0.093 ns fast, 26 endpoints (open) | 1a611d9, trial-6 (s9n) |
-| Slew and capacitance | Liberty limits | 3 slew and 2 capacitance pins over (open) | 1a611d9, trial-6 (s9) |
+| Slew and capacitance | Liberty limits | 2 slew and 5 capacitance pins over (open) | 1a611d9, trial-6 (s9n) |
 | clk_core insertion delay | ≤ 2.7 ns | 2.811 ns (open) | 1a611d9, trial-6 (s9n), own check |
 | clk_core skew | ≤ 0.6 ns | 0.918 ns (open) | 1a611d9, trial-6 (s9n), own check |
 | Flops behind clock gates | ≥ 85% | 92.67% | 1a611d9, trial-6 (s9n), own check |
@@ -55,7 +56,7 @@ below, each with the commit and run it comes from.
 | SF 16 power / full load | ≤ 55% | 72.47% (44.86 of 61.90 mW, open) | 1a611d9, trial-6 (s9n), own check |
 | C + K of full load (plan) | ≤ 40% | 55.35% (C 25.21%, K 30.14%, open) | 1a611d9, trial-6 (s9n), own check |
 | Static IR drop per rail | ≤ 3% | 0.11% VDD, 0.10% VSS | 1a611d9, trial-6 (s9n) sign-off `ir` |
-| DRC and LVS | clean | LVS clean; DRC see `runs/trial_6.rst` | 1a611d9, trial-6 |
+| DRC and LVS | clean | clean (SRAMs as black boxes) | 1a611d9, trial-6 (s9n) |
 | Outline | 1.4:1, 54% start | 1,848.00 × 1,319.22 µm, 53.8% start | 1a611d9, trial-6 |
 | Scan | 8 chains, 0 to 6 balanced | 889 flops in each of chains 0 to 6 and 231 in chain 7; shift simulation passes | 1a611d9, trial-6 |
 | No TopMetal2 in the block | none | none | 1a611d9, trial-6, own check |
