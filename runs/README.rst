@@ -10,7 +10,7 @@ BBRX Runs
 ===========
 
 ``runs/signoff.csv`` holds the main figures of the routed block as
-written by ``signoff run signoff/bbrx.toml --record`` (run trial-5); the
+written by ``signoff run signoff/bbrx.toml --record`` (run trial-6, a partial run of the figure groups); the
 sign-off check ``record`` holds later runs to it. Each run of the flow that
 decided something is listed in the following table, with the stage it reached and its figures at the slow corner (setup)
 and fast corner (hold). Records of the runs follow in this folder.
