@@ -13,16 +13,16 @@ specification is in `doc/spec.rst`, the ports and packets in
 ![Routed block of run trial-6](runs/images/bbrx_route.png)
 
 **Status: not signed off.** The block is routed with GDS (run trial-6,
-variant s9n, commit 1a611d9's RTL and flow: 0 router violations, DRC,
-LVS, antenna and routing checks clean). The channel-estimate loop was rebuilt
+variant s9n: the RTL of commit 1a611d9 through the flow of 6131d0d, with 0
+router violations and DRC, LVS, antenna and routing checks clean). The
+channel-estimate loop was rebuilt
 with one real-part tree for each previous decision, which took clk_core
 setup from −0.635 ns to −0.057 ns on one endpoint, and the lighter clock
 tree brought idle power within its limit. The misses stand in
 `signoff/pending` with those of the project's own checks: setup on that
 endpoint, hold (−0.125 ns at the slow corner on 4 scan-data pins, −0.093 ns
 on 26 endpoints at the fast corner), slew on 2 SRAM pins and capacitance
-on 5 pins,
-the clk_core insertion delay and skew (2.811 ns and 0.918 ns), and the
+on 5 pins, the clk_core insertion delay and skew (2.811 ns and 0.918 ns), and the
 SF 16 power ratio (72.47%) with C + K at 55.35%. An ECO stage met setup on
 the same block but its routing lacked minimum-area patches, so it is not
 kept (`runs/trial_6.rst`).
