@@ -107,3 +107,8 @@ min = 500
 [[goal]]
 figure = "decoded_mbps"
 value = "bench_decoded_bits_per_kcycle / period_ns"
+
+# Outline frozen at RTL freeze: 1,848.00 x 1,319.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 2437919
