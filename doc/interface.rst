@@ -72,9 +72,11 @@ Word   Bits     Field              Default   Meaning
 2      16:0     ``threshold``      480       least searcher sum that places fingers
 ====== ======== ================== ========= =================================================
 
-A set with a field out of range is discarded whole. The reset values are the
-defaults. ``cfg_tready`` is low from the last word of a packet until the core
-has copied it, during either reset, and until the core has left reset.
+A set with a field out of range is discarded whole. Any other set is pending
+in the core from the fifth ``clk_core`` cycle after the one that holds its
+last beat (specification, section 8). The reset values are the defaults.
+``cfg_tready`` is low from the last word of a packet until the core has
+copied it, during either reset, and until the core has left reset.
 
 4 Status word
 =============

@@ -108,7 +108,8 @@ data     soft decisions go to the decoder and, in capture mode, to the         s
          output stage                                                          idle after a carrier loss
 ======== ===================================================================== =================================================
 
-A pending configuration set is applied at the next entry to search
+A configuration set is pending five cycles after its packet's last beat
+(section 8), and a pending set is applied at the next entry to search
 (section 2.3). In idle it waits for ``smp_cs``. In search and track it
 restarts the search with the new settings at once. In data it waits for the
 end of the frame, and is applied before the next search starts. Each entry
@@ -499,8 +500,10 @@ A frame is accepted when at least two words are free at its first decoded
 bit, otherwise it is dropped whole. The writer keeps the last free word for
 the frame's status word: when only one word is free and a payload word is
 due, the frame is closed with the overflow status and its remaining bits are
-dropped. Frames that are dropped are counted, and the next status word
-written carries the count and clears it.
+dropped. The status word of a frame closed by an overflow gives the length
+decoded so far, or 0 if the length field has not been decoded yet, which
+can happen in capture mode only. Frames that are dropped are counted, and
+the next status word written carries the count and clears it.
 
 A flag per buffer word, written with the word, marks the status words. Read
 data is registered on ``clk_mac`` before ``dout_tdata``. A frame that ends
@@ -517,6 +520,16 @@ and toggles an acknowledge. A set that fails the range check is discarded. A
 set that passes is pending until ``rx_ctrl`` applies it (section 2.2); a later
 set replaces a pending one. ``cfg_tready`` is low from the packet's last beat
 until the acknowledge returns.
+
+Let cycle b be the ``clk_core`` cycle that holds the ``clk_mac`` edge of the
+packet's last beat, on which the request toggles. The request passes the
+three synchronizer flops at the ends of cycles b, b + 1 and b + 2, is found
+changed and checked in cycle b + 3, and the copy in cycle b + 4 loads the
+pending set. The set is pending (``cfg_pending`` high) from cycle b + 5, and
+an entry to search in that cycle applies it. The model and the testbench use
+this latency of five cycles, which holds whenever the ``clk_mac`` edge is
+clear of the ``clk_core`` edges. In silicon the first synchronizer flop can
+resolve one edge later, and the set is then pending from cycle b + 6.
 
 9 Clocks, resets and crossings
 ==============================

@@ -9,6 +9,8 @@ reads tests/cases/NAME.smp and NAME.cfg, runs the receiver cycle by cycle,
 prints a summary of every frame and compares the output words with
 NAME.exp when that file exists. Cycle t is the cycle in which sample word t
 is on smp_data, counted from 0 at the first line of the case, valid or not.
+A line of NAME.cfg gives the cycle that holds the clk_mac edge of a packet's
+last beat, and the set is pending from CFG_LATENCY cycles later.
 --trace-dir writes one event per line, cycle first:
 
   fe.trace     row at t+5: on_i[0..3] on_q[0..3] mid_i[0..3] mid_q[0..3] move
@@ -44,7 +46,7 @@ DRAIN_WORDS = 6
 LOSS_DELAY = 24
 PLACE_DELAY = 24
 PASS_ADVANCES = 32
-CFG_LATENCY = 30
+CFG_LATENCY = 5
 LEN_LATENCY = 152
 
 IDLE, SEARCH, TRACK, DATA = 0, 1, 2, 3

@@ -28,6 +28,21 @@ FINGERS = bbrx_model.NUM_FINGERS
 AMPLITUDE = 18.0
 SIGMA = 5.0
 
+# Bench clocks in picoseconds. Every case starts at a clk_core edge where
+# both clocks repeat their phase, with the first clk_mac edge this far into
+# cycle 0.
+CORE_PERIOD_PS = 7520
+MAC_PERIOD_PS = 10000
+MAC_EDGE_PS = 730
+
+
+def mac_edge_cycle(cycle):
+    """First cycle from cycle on that holds a clk_mac edge."""
+    edge = MAC_EDGE_PS
+    while edge < cycle * CORE_PERIOD_PS:
+        edge += MAC_PERIOD_PS
+    return edge // CORE_PERIOD_PS
+
 
 # ----------------------------------------------------------------------------
 # Case builder
@@ -50,16 +65,18 @@ class Case:
         self.sigma = SIGMA
 
     def packet(self, cycle, cfg):
-        self.packets.append((cycle, cfg.words()))
+        """Packet whose last beat falls in the first cycle from cycle on with a clk_mac edge."""
+        self.packets.append((mac_edge_cycle(cycle), cfg.words()))
 
     def gap(self, cycles):
         self.cursor += cycles
 
     def transmit(self, symbol_bits, sf, channel, marks, lead=6, trail=12, frac=None, cs_high=True,
-                 cut_symbols=None, cut_chips=None, hold=0, code=0x1308, at=None):
+                 cut_symbols=None, cut_chips=None, hold=0, code=0x1308, at=None, fade=None):
         """Send symbols at the cursor (or at cycle at); marks are (symbol index, frame record).
 
         hold keeps smp_cs high for that many cycles without smp_valid after the trail.
+        fade is (first symbol, symbols, depth): the signal drops by depth over those symbols.
         """
         chips = spread(symbol_bits, sf, code)
         start = self.cursor + lead if at is None else at
@@ -74,6 +91,11 @@ class Case:
         last_sample = start_sample + 2 * (chips.size - 1) * chip_period
         end = int(np.floor(last_sample)) // 8 + 1 + trail
         self.items.append((chips, start_sample, channel))
+        if fade is not None:
+            first, count, depth = fade
+            faded = np.zeros(chips.size, dtype=np.complex128)
+            faded[first * sf:(first + count) * sf] = -depth * chips[first * sf:(first + count) * sf]
+            self.items.append((faded, start_sample, channel))
         if cs_high:
             if self.windows and self.windows[-1][1] == start - lead:
                 self.windows[-1] = (self.windows[-1][0], end)
@@ -172,6 +194,7 @@ def write_case(case, stream, out_dir, fingers):
         handle.write("cycles %d\n" % case.total)
         handle.write("frames %d\n" % len(case.frames))
         handle.write("fingers %d\n" % fingers)
+        handle.write("mac_edge_ns %.3f\n" % (MAC_EDGE_PS / 1000.0))
         for index, frame in enumerate(case.frames):
             handle.write("frame%d_start %d\n" % (index, frame["start"]))
             handle.write("frame%d_len %d\n" % (index, frame["len"]))
@@ -318,6 +341,33 @@ def case_config():
     return case
 
 
+def case_fade():
+    case = Case("fade", 115, "SF 4 capture, deep fade in the payload")
+    case.packet(10, sf4_config(capture=1))
+    case.gap(300)
+    case.frame(64, 4, mild_channel(case.rng), fade=(528 + 400, 60, 0.95), expect="crc_error")
+    case.gap(600)
+    case.extra["capture"] = 1
+    return case
+
+
+def case_capstall():
+    case = Case("capstall", 116, "SF 4 capture, MAC held off until a frame overflows ahead of its length")
+    case.packet(10, sf4_config(capture=1))
+    case.gap(300)
+    # Capture frames of 2L + 15 words leave seven words of the buffer free
+    # for the fourth frame, which fills it with soft decisions long before
+    # its length is decoded. The fifth is dropped, the sixth delivered.
+    for length in (64, 96, 70, 100, 50):
+        case.frame(length, 4, mild_channel(case.rng))
+        case.gap(200)
+    case.extra["ready_low"] = "%d %d" % (0, case.cursor)
+    case.frame(40, 4, mild_channel(case.rng))
+    case.gap(600)
+    case.extra["capture"] = 1
+    return case
+
+
 def case_traffic():
     case = Case("traffic", 110, "SF 4 traffic of 64 to 512 bytes")
     case.packet(10, sf4_config())
@@ -342,6 +392,43 @@ def case_cfgsearch():
     return case
 
 
+def case_cfgedge():
+    """Sets pending in the cycle of an SFD and in the cycle after it."""
+    latency = bbrx_model.CFG_LATENCY
+    lead = 0
+    while True:
+        case = Case("cfgedge", 114, "SF 4 sets pending with the SFD of one frame and a cycle after that of the next")
+        case.packet(10, sf4_config())
+        case.gap(300 + lead)
+        case.frame(32, 4, mild_channel(case.rng), expect="lost")
+        sfd = case.receive()[-1]["start"] - 1
+        if mac_edge_cycle(sfd - latency) == sfd - latency:
+            break
+        lead += 1
+
+    # A set pending with the SFD restarts the search, and the frame is lost
+    case.packet(sfd - latency, sf4_config())
+    case.gap(400)
+    start = case.cursor
+    while True:
+        case.cursor = start
+        case.frame(32, 4, mild_channel(case.rng))
+        sfd = case.receive()[-1]["start"] - 1
+        if mac_edge_cycle(sfd + 1 - latency) == sfd + 1 - latency:
+            break
+        case.items.pop()
+        case.windows.pop()
+        case.frames.pop()
+        start += 1
+
+    # One cycle later the frame is received, and the set waits for its end
+    case.packet(sfd + 1 - latency, sf8_config())
+    case.gap(400)
+    case.frame(32, 8, mild_channel(case.rng))
+    case.gap(600)
+    return case
+
+
 def case_ends():
     case = Case("ends", 112, "SF 16 capture, frames of one and of 301 coded symbols, sets out of range")
     case.packet(10, Config(capture=1))
@@ -356,9 +443,9 @@ def case_ends():
     case.packet(case.cursor - 200, Config(capture=0, soft_shift=14))
     case.packet(case.cursor - 100, Config(capture=0, sf_sel=3))
     case.frame(32, 16, mild_channel(case.rng))
-    # The core copies a packet eight or nine cycles after the cycle given for
-    # it, so this set arrives in the frame's first cycles of data, ahead of
-    # its first coded symbol, and waits for the frame's end.
+    # The set is pending five cycles after the packet's last beat, in the
+    # frame's first cycles of data, ahead of its first coded symbol, and
+    # waits for the frame's end.
     case.packet(case.receive()[-1]["start"] - 5, Config(capture=0))
     case.gap(200)
     case.frame(32, 16, mild_channel(case.rng))
@@ -394,8 +481,11 @@ CASES = {
     "b2b": case_b2b,
     "errors": case_errors,
     "config": case_config,
+    "fade": case_fade,
+    "capstall": case_capstall,
     "traffic": case_traffic,
     "cfgsearch": case_cfgsearch,
+    "cfgedge": case_cfgedge,
     "ends": case_ends,
     "stall": case_stall,
 }

@@ -19,6 +19,7 @@ module bbrx_tb;
   localparam int  FRAME_FLUSH    = 600;
   localparam int  SWEEP_CYCLES   = 14;
   localparam int  LONGEST_WORDS  = 129;
+  localparam int  PHASE_CYCLES   = 125;
 
   localparam logic [95:0] DEFAULT_SET = {32'h0000_01E0, 32'h0008_4243, 32'h1308_0002};
 
@@ -184,18 +185,26 @@ module bbrx_tb;
   // Cycle count
   // ==========================================================================
 
-  longint core_total = 0;
-  longint case_base  = 0;
-  longint deadline   = 0;
+  longint  core_total = 0;
+  longint  case_base  = 0;
+  longint  deadline   = 0;
+  realtime core_edge  = 0.0;
+  realtime case_edge  = 0.0;
 
   always @(posedge clk_core) begin
     core_total <= core_total + 1;
+    core_edge = $realtime;
   end
 
   // Cycle of the sample word now on the bus, counted from the first line of
   // the case
   function automatic longint rel_cycle();
     return core_total - case_base;
+  endfunction
+
+  // Cycle that holds a later time, from the clk_core edge last seen
+  function automatic longint cycle_at(realtime when);
+    return rel_cycle() + longint'($floor((when - core_edge) / period_ns));
   endfunction
 
   initial begin
@@ -212,8 +221,12 @@ module bbrx_tb;
   // Case files
   // ==========================================================================
 
+  // A case's packet gives the cycle of its last beat, and the bench starts
+  // it three clk_mac edges ahead. A packet offered by a scenario has no
+  // cycle and starts at once.
   typedef struct {
     longint      cycle;
+    bit          timed;
     logic [95:0] words;
   } packet_t;
 
@@ -285,6 +298,7 @@ module bbrx_tb;
         break;
       end
       packet.cycle = cycle;
+      packet.timed = 1'b1;
       packet.words = {w2, w1, w0};
       case_packets.push_back(packet);
     end
@@ -471,6 +485,10 @@ module bbrx_tb;
 
     if (rst_mac_n && cfg_tvalid && s_cfg_ready) begin
       if (cfg_beat == 2) begin
+        if (cfg_current.timed && rel_cycle() != cfg_current.cycle) begin
+          fail($sformatf("case %s: packet's last beat in cycle %0d, the case gives %0d",
+                         u_tally.case_name, rel_cycle(), cfg_current.cycle));
+        end
         cfg_beat = -1;
         cfg_packets++;
         cfg_stall = 0;
@@ -484,7 +502,9 @@ module bbrx_tb;
     if (!rst_mac_n) begin
       cfg_beat = -1;
       cfg_stall = -1;
-    end else if (cfg_beat < 0 && cfg_queue.size() > 0 && rel_cycle() >= cfg_queue[0].cycle) begin
+    end else if (cfg_beat < 0 && cfg_queue.size() > 0
+                 && (cfg_queue[0].timed ? cycle_at($realtime - 1.0 + 3.0 * MAC_PERIOD_NS) : rel_cycle())
+                    >= cfg_queue[0].cycle) begin
       cfg_current = cfg_queue.pop_front();
       cfg_beat = 0;
     end
@@ -517,6 +537,7 @@ module bbrx_tb;
   task automatic offer_set(logic [95:0] words);
     packet_t packet;
     packet.cycle = 0;
+    packet.timed = 1'b0;
     packet.words = words;
     cfg_queue.push_back(packet);
   endtask
@@ -616,11 +637,12 @@ module bbrx_tb;
   // Case runner
   // ==========================================================================
 
-  localparam int SC_NONE         = 0;
-  localparam int SC_CORE_RESET   = 1;
-  localparam int SC_BACKPRESSURE = 2;
-  localparam int SC_RESET_MAC    = 3;
-  localparam int SC_RESET_CORE   = 4;
+  localparam int SC_NONE          = 0;
+  localparam int SC_CORE_RESET    = 1;
+  localparam int SC_BACKPRESSURE  = 2;
+  localparam int SC_RESET_MAC     = 3;
+  localparam int SC_RESET_CORE    = 4;
+  localparam int SC_CAPTURE_STALL = 5;
 
   int  seed = 1;
   bit  need_recovery = 1'b0;
@@ -655,6 +677,23 @@ module bbrx_tb;
     end
   endtask
 
+  task automatic check_phase(string name);
+    realtime expected;
+    realtime offset;
+
+    if (!meta_text.exists("mac_edge_ns")) begin
+      return;
+    end
+    expected = meta_text["mac_edge_ns"].atoreal();
+    @(posedge clk_mac);
+    offset = $realtime - case_edge;
+    offset = offset - MAC_PERIOD_NS * $floor(offset / MAC_PERIOD_NS);
+    if (offset < expected - 0.001 || offset > expected + 0.001) begin
+      fail($sformatf("case %s: clk_mac edges %0.3f ns after the case's first clk_core edge, modulo the clk_mac period, the case assumes %0.3f ns",
+                     name, offset, expected));
+    end
+  endtask
+
   task automatic run_case(string name, bit strict, int scenario, int stop_frame);
     longint cycles;
     longint stop_cycle;
@@ -662,12 +701,21 @@ module bbrx_tb;
     load_meta(name);
     stop_cycle = stop_frame >= 0 && meta_frames() > stop_frame + 1 ? frame_end(stop_frame) + FRAME_FLUSH : -1;
     u_tally.load(name, strict);
+    u_tally.capture = meta_value("capture", 0) != 0;
     need_recovery = 1'b0;
     require_last = -1;
 
+    // Both clocks repeat their phase every PHASE_CYCLES cycles, so a case
+    // that starts at such a cycle finds its clk_mac edges where the case
+    // generator placed them
     @(posedge clk_core);
     #1;
+    while (core_total % PHASE_CYCLES != 0) begin
+      @(posedge clk_core);
+      #1;
+    end
     case_base = core_total;
+    case_edge = core_edge;
     cycles = meta_value("cycles", 2000000);
     deadline = core_total + cycles + DRAIN_LIMIT + 5000;
     load_cfg(name);
@@ -679,13 +727,15 @@ module bbrx_tb;
              u_tally.frame_head.size(), u_tally.exp_data.size(), case_packets.size());
 
     fork
+      check_phase(name);
       play_samples(name, stop_cycle);
       case (scenario)
-        SC_CORE_RESET:   scenario_core_reset();
-        SC_BACKPRESSURE: scenario_backpressure();
-        SC_RESET_MAC:    scenario_reset_mac();
-        SC_RESET_CORE:   scenario_reset_core();
-        default:         hold_ready();
+        SC_CORE_RESET:    scenario_core_reset();
+        SC_BACKPRESSURE:  scenario_backpressure();
+        SC_RESET_MAC:     scenario_reset_mac();
+        SC_RESET_CORE:    scenario_reset_core();
+        SC_CAPTURE_STALL: scenario_capture_stall();
+        default:          hold_ready();
       endcase
     join
     drain();
@@ -820,6 +870,27 @@ module bbrx_tb;
     end else if (u_tally.words < 511) begin
       fail($sformatf("case %s: %0d words delivered up to the first overflow, expected a 512-word buffer",
                      u_tally.case_name, u_tally.words));
+    end
+  endtask
+
+  // ==========================================================================
+  // Scenario: MAC backpressure in capture mode
+  // ==========================================================================
+
+  // The case holds dout_tready low until one frame overflows and the next is
+  // dropped, and every frame after must come through
+  task automatic scenario_capture_stall();
+    if (!traffic_ready(4)) begin
+      return;
+    end
+    hold_ready();
+    require_last = u_tally.frame_head.size() - 1;
+  endtask
+
+  task automatic check_capture_stall();
+    if (u_tally.overflow_frames != 1 || u_tally.dropped_sum != 1) begin
+      fail($sformatf("case %s: %0d overflow frames and %0d dropped, expected one of each",
+                     u_tally.case_name, u_tally.overflow_frames, u_tally.dropped_sum));
     end
   endtask
 
@@ -1151,8 +1222,13 @@ module bbrx_tb;
         run_case("workload", 1'b1, SC_NONE, -1);
         measure_throughput();
       end
-      "sf16", "acq", "drift_pos", "drift_neg": begin
+      "sf16", "drift_pos", "drift_neg": begin
         run_case(test_name, 1'b1, SC_NONE, -1);
+      end
+      "acq": begin
+        run_case("acq", 1'b1, SC_NONE, -1);
+        restart_all();
+        run_case("fade", 1'b1, SC_NONE, -1);
       end
       "idle": begin
         run_case("idle", 1'b1, SC_NONE, -1);
@@ -1173,10 +1249,15 @@ module bbrx_tb;
         restart_all();
         run_case("cfgsearch", 1'b1, SC_NONE, -1);
         restart_all();
+        run_case("cfgedge", 1'b1, SC_NONE, -1);
+        restart_all();
         run_case("traffic", 1'b0, SC_CORE_RESET, CORE_RESET_FRAME + 1);
       end
       "backpressure": begin
         run_case("traffic", 1'b0, SC_BACKPRESSURE, STALL_FRAMES);
+        restart_all();
+        run_case("capstall", 1'b0, SC_CAPTURE_STALL, -1);
+        check_capture_stall();
       end
       "reset_mac": begin
         run_case("traffic", 1'b0, SC_RESET_MAC, SPAN_FRAME + 2);

@@ -26,6 +26,7 @@ module frame_tally;
   // a core restart the skipped frames are not counted and frames that match no
   // model frame are allowed until the first match, if their status is not good.
   bit          strict             = 1'b1;
+  bit          capture            = 1'b0;
   bit          resync             = 1'b0;
   int          next_frame         = 0;
   int          next_word          = 0;
@@ -174,7 +175,9 @@ module frame_tally;
   endfunction
 
   // First model frame from next_frame on that the received frame equals, or
-  // that it is a prefix of when cut by an overflow, or -1
+  // that it is a prefix of when cut by an overflow, or -1. In capture mode
+  // the buffer can fill before the length is decoded, and the overflow
+  // status then gives length 0.
   function automatic int match_frame();
     int          count;
     logic [31:0] status;
@@ -186,7 +189,7 @@ module frame_tally;
     for (int j = next_frame; j < frame_head.size(); j++) begin
       expected = exp_status(j);
       if (status[18] && !expected[18]) begin
-        same = count <= payload_words(j) && status[15:0] == expected[15:0]
+        same = count <= payload_words(j) && (status[15:0] == expected[15:0] || (capture && status[15:0] == 16'h0))
                && status[17:16] == 2'b00 && status[23:19] == 5'd0;
       end else begin
         same = count == payload_words(j) && status[23:0] == expected[23:0];
