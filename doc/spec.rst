@@ -610,6 +610,98 @@ searcher is gated outside search, the mid-chip lane is kept only for finger
 0's early-late pair, delay-line rows load one in four cycles, and datapath
 words are no wider than the model needs.
 
+10.1 Power budget
+-----------------
+
+Power is counted for the standard cells at the typical corner (1.20 V,
+25 °C), with the activity of the bench's ``workload`` run as full load and
+of its ``sf16`` run for SF 16. Each unit includes the clock-tree branch
+below its own gates and the gate cells. The clock trunk feeds the gates and
+the ungated flops. The activity comes from a zero-delay simulation of the
+netlist and holds no glitches, so glitch power in the multiplier and adder
+trees comes on top of every figure in this section.
+
+The power of each unit in the routed block of run trial-6 is given in the
+following table, in mW, with extracted wires. Logic is the combinational
+cells in the input cones of the unit's registers.
+
+=============================== ===== ===== ===== ===== ===== ===== ===== ===== =====
+                                       SF 4                   SF 16
+------------------------------- ----- ----------------------- -----------------------
+Unit                            Flops Clock  Regs Logic   Sum Clock  Regs Logic   Sum
+=============================== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Interpolator                      440  1.34  3.99  2.22  7.55  1.44  4.24  2.36  8.03
+Derotator                         384  1.29  3.00  2.83  7.12  1.39  3.23  3.20  7.81
+NCO                                45  0.17  0.21  0.04  0.43  0.18  0.23  0.01  0.42
+Delay line                        477  0.51  1.85  0.04  2.40  0.55  1.99  0.07  2.62
+Fingers, window and despread      273  0.67  2.07  2.67  5.41  0.64  1.95  2.93  5.52
+Early-late pair                   148  0.51  1.18  1.29  2.98  0.47  1.08  1.48  3.04
+Fingers, operands and estimates   240  0.76  1.55  1.21  3.53  0.38  0.78  0.78  1.94
+Combiner and phase detector       341  1.14  2.30  4.71  8.14  0.53  1.05  2.31  3.89
+Searcher                          302  0.03  0.11  0.13  0.27  0.02  0.10  0.04  0.16
+Loop filters                      120  0.51  0.79  0.29  1.58  0.16  0.27  0.12  0.55
+Viterbi decoder                  2467  4.11  7.78  2.88 14.77  1.19  2.38  0.81  4.38
+Output stage                      957  0.49  1.23  0.07  1.79  0.19  0.79  0.02  1.00
+Control and configuration         260  0.32  0.77  0.16  1.25  0.16  0.59  0.10  0.85
+Clock trunk                            4.69              4.69  4.67              4.67
+------------------------------- ----- ----- ----- ----- ----- ----- ----- ----- -----
+Total                            6454                   61.90                   44.86
+=============================== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The chip-rate units do the same work at every spreading factor. They take
+about 6% more in the ``sf16`` run than at full load, because the
+``workload`` run has more cycles without a sample word (12.5% of its cycles
+against 5.8%). Their flops are clocked with every sample word, and a flop's
+clock pin alone takes 0.011 to 0.021 pJ an edge (``sg13g2_sdfrbpq_1``,
+typical Liberty), 3 to 6 µW at 133 MHz. Clock pins are therefore most of the
+flop power of these units, and removing a flop saves more than narrowing the
+logic in front of it.
+
+The finger operands and estimates take 55% of their full-load power at
+SF 16 and the combiner 48%, instead of about 25%. Their registers load two
+or three times per symbol, and the combiner's partial-product trees see each
+symbol arrive and then return to zero.
+
+The targets that bring SF 16 to 55% of full load are given in the following
+table, in mW. Full load falls, and no unit may rise above its trial-6 figure
+at SF 4.
+
+=============================== ====== ====== ====== ====== =======
+                                  SF 4         SF 16        SF 16 /
+------------------------------- ------------- ------------- -------
+Unit                               Now Target    Now Target    SF 4
+=============================== ====== ====== ====== ====== =======
+Interpolator                      7.55   3.50   8.03   3.70    106%
+Derotator                         7.12   3.30   7.81   3.50    106%
+NCO                               0.43   0.40   0.42   0.40    100%
+Delay line                        2.40   1.30   2.62   1.40    108%
+Fingers, window and despread      5.41   2.50   5.52   2.65    106%
+Early-late pair                   2.98   1.30   3.04   1.35    104%
+------------------------------- ------ ------ ------ ------ -------
+Chip-rate units                  25.89  12.30  27.43  13.00    106%
+------------------------------- ------ ------ ------ ------ -------
+Fingers, operands and estimates   3.53   3.53   1.94   0.95     27%
+Combiner and phase detector       8.14   8.14   3.89   2.20     27%
+Searcher                          0.27   0.27   0.16   0.16     60%
+Loop filters                      1.58   1.58   0.55   0.50     32%
+Viterbi decoder                  14.77  14.77   4.38   4.00     27%
+Output stage                      1.79   1.79   1.00   0.80     45%
+Control and configuration         1.25   1.25   0.85   0.80     64%
+------------------------------- ------ ------ ------ ------ -------
+Symbol-rate units and control    31.33  31.33  12.77   9.41     30%
+------------------------------- ------ ------ ------ ------ -------
+Clock trunk                       4.69   3.50   4.67   3.50    100%
+------------------------------- ------ ------ ------ ------ -------
+Total                            61.90  47.13  44.86  25.91   55.0%
+=============================== ====== ====== ====== ====== =======
+
+A symbol-rate unit meets its target when its registers load once per symbol
+and hold in every other cycle. That alone brings SF 16 to about 67% of full
+load. The rest needs the chip-rate units at half of their trial-6 power and
+the clock trunk at 3.5 mW. A saving in a chip-rate unit lowers full load as
+well, so each mW saved there lowers the SF 16 figure by only 0.45 mW against
+the 55% line.
+
 11 Verification
 ===============
 
