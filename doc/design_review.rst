@@ -161,3 +161,69 @@ result column names the run that last exercised the case.
        only 24 cycles after ``smp_cs`` falls.
      - bench ``errors`` (isolated frame)
      - pass, commit d61599b
+
+2 Change reviews
+================
+
+A change to the architecture of the symbol-rate or chip-rate datapath is
+reviewed before its RTL by a reviewer who has only the specification and a
+one-page description of the change. The review of the first SF 16 power
+attempt (operand, estimate and decision registers of the fingers and the
+combiner loaded once per symbol, ``runs/power_sf16.rst``) gave the
+findings in the following table. The change was measured at synthesis
+level and is not part of release 1.0, so every condition below is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Test that exposes it
+     - Status
+   * - C1
+     - high
+     - The combiner's digit and estimate copies of a finger that a later
+       search leaves off keep the last symbol of the earlier frame and bias
+       every Re Z.
+     - Back-to-back frames where the second channel has fewer paths, at
+       SF 4, 8 and 16, in capture mode and after a search restart.
+     - open
+   * - C2
+     - high
+     - At SF 4 a cycle without a sample word leaves a gap between symbols.
+       If the copy multiplexer follows the spreading factor instead of
+       ``mrc_valid``, the copies take a second update in the gap.
+     - SF 4 frames with gaps of one and several cycles at every phase, and
+       an assertion that both copies equal the chosen estimate outside an
+       update.
+     - open
+   * - C3
+     - medium
+     - The change assumes that every finger that is on has ``mrc_valid`` in
+       the cycle of finger 0, which whole-chip tap moves may break.
+     - Assertion ``mrc_valid[f]`` implies ``mrc_valid[0]``, with 20 ppm
+       drift at SF 16 on the longest frame.
+     - open
+   * - C4
+     - medium
+     - The estimate copies sit behind a new multiplexer on the decision
+       loop, which missed setup by 0.057 ns in trial-6.
+     - Routed slack on the decision and estimate loops no worse than
+       trial-6.
+     - open
+   * - C5
+     - medium
+     - Sections 5.4 and 10.1 of the specification describe the write-back
+       that the change removes.
+     - Review of the amended text.
+     - open
+   * - C6
+     - low
+     - A placement cancelled by ``search_start`` in its own cycle, reset
+       values of the held copies, and the saving at full load are not
+       shown.
+     - A set pending in the ``search_done`` cycle, a core reset in track,
+       and power on the routed netlist.
+     - open
