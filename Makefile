@@ -57,8 +57,10 @@ PLACE_INPUTS     = flow/config.mk flow/scripts/post_global_place.tcl flow/script
 CTS_INPUTS       = flow/config.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 GRT_INPUTS       = flow/config.mk flow/scripts/pre_global_route.tcl
 ROUTE_INPUTS     = flow/config.mk
-ECO_INPUTS       = flow/config.mk flow/scripts/eco.tcl
-VIEW_INPUTS      = flow/config.mk flow/constraints/bbrx_func.sdc flow/scripts/write_views.sh flow/scripts/write_views.tcl
+ECO_INPUTS       = flow/config.mk $(addprefix flow/scripts/,eco.sh eco_extract.tcl eco_repair.tcl pre_global_route.tcl)
+VIEW_INPUTS      = flow/config.mk flow/constraints/bbrx_func.sdc flow/constraints/bbrx_shift.sdc \
+                   $(addprefix flow/scripts/,write_views.sh write_views.tcl views_sdc.py views_readback.sh \
+                     views_lef.tcl views_lef.py views_gds.py views_liberty.tcl views_compare.py)
 
 .PHONY: all sim netlist synth floorplan place cts grt route eco final views signoff check ci clean
 
@@ -98,16 +100,15 @@ route: grt
 	@$(STAGE) $(STAMPS)/route "" $(STAMPS)/grt $(ROUTE_INPUTS) -- \
 	  $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-final: route
-	@$(STAGE) $(STAMPS)/final "" $(STAMPS)/route $(ROUTE_INPUTS) -- \
-	  $(ORFS) do-finish do-gds
-
-# Repair on the extracted routed block, written beside the final database.
-# Not in the chain to final: its routing lacked the minimum-area patches
-# (run trial-6).
+# Repair on the extracted routed block, in two rounds; the result replaces
+# 5_route.odb, which the finishing steps read.
 eco: route
 	@$(STAGE) $(STAMPS)/eco "" $(STAMPS)/route $(ECO_INPUTS) -- \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	  flow/scripts/eco.sh $(RESULTS) '$(ORFS_ROUTE)'
+
+final: eco
+	@$(STAGE) $(STAMPS)/final "" $(STAMPS)/eco $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-finish do-gds
 
 # Each timing view is written in a session of its own, so that the fast view
 # never carries the slow corner's clock-to-output.
@@ -139,10 +140,18 @@ signoff: views
 # ----------------------------------------------------------------------------
 
 # Function checks on the sources, the flow through placement, the early
-# constraint checks on the placed database and the floorplan check
+# constraint checks on the placed database and the floorplan check. The
+# function checks run beside synthesis and placement, which take most of
+# their time on one core.
 ci:
-	signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
-	$(MAKE) place
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci \
+	  > build/signoff/ci.log 2>&1 & checks=$$!; \
+	$(MAKE) place || status=1; \
+	wait $$checks || status=1; \
+	cat build/signoff/ci.log; \
+	exit $$status
 	signoff run signoff/bbrx.toml --early $(RESULTS)/3_place.odb -j 4
 	$(CHECK_FLOORPLAN)
 
