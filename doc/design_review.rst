@@ -134,7 +134,8 @@ result column names the run that last exercised the case.
        since neither idle nor a frame end comes.
      - A pending set is also applied in search and track, and the search
        restarts with it.
-     - bench ``config`` (``cfgsearch`` and a core reset under traffic)
+     - bench ``config`` (``cfgsearch``, ``cfgedge`` and a core reset under
+       traffic)
      - pass, commit d61599b
    * - S2
      - medium
@@ -144,7 +145,7 @@ result column names the run that last exercised the case.
        synchronous clear; pointer and toggle synchronizers are one flop
        deeper than the foreign-reset synchronizers.
      - bench ``reset_mac``, ``reset_core``; sign-off ``crossings``
-     - bench pass; crossings not run
+     - bench pass; sign-off ``crossings`` 8 of 8 (trial-6)
    * - S3
      - medium
      - A frame that starts during a long MAC reset loses its first words and

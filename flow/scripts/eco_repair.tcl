@@ -137,14 +137,19 @@ foreach net [$block getNets] {
   }
 }
 
-# The detailed router left clock trunk nets open when it routed them again
-# here under their non-default rule (3 opens and 7 minimum-area shapes in
-# the sign-off routing check of s10), so a trunk net that is routed again
-# takes the default rule.
+# The detailed router left clock trunk nets open when it routed them here
+# under their non-default rule (3 opens and 7 minimum-area shapes in the
+# sign-off routing check of s10), and a later round stopped on the broken
+# wires (checkConnectivity on clk_core in s10b). Every trunk net therefore
+# loses its rule and its wires, and is routed again with the default rule.
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] eq "NULL"} {
-    utl::info FLW 955 "ECO: [$net getName] routed again without its non-default rule"
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
     $net setNonDefaultRule NULL
+    utl::info FLW 955 "ECO: [$net getName] routed again without its non-default rule"
   }
 }
 utl::info FLW 954 "ECO: wires of $destroyed nets removed ($::env(ECO_ROUTE) round)"
