@@ -127,12 +127,17 @@ check: place
 	$(CHECK_FLOORPLAN) | tee build/reports/check_floorplan_$(VARIANT).txt
 
 # The whole block from the sources, then sign-off and the project's own
-# checks; both run even when the other fails.
+# checks side by side; both run to the end even when the other fails. The
+# own checks extract the block themselves.
 signoff: views
 	$(CHECK_FLOORPLAN)
+	@mkdir -p build/checks
 	status=0; \
+	BBRX_RESULTS=$(abspath $(RESULTS)) CHECK_LOGS=$(abspath build/checks) \
+	  bash scripts/own_checks.sh > build/checks/summary.log 2>&1 & own=$$!; \
 	signoff run signoff/bbrx.toml -j 4 --out build/signoff/full || status=1; \
-	BBRX_RESULTS=$(abspath $(RESULTS)) CHECK_LOGS=$(abspath build/checks) bash scripts/own_checks.sh || status=1; \
+	wait $$own || status=1; \
+	cat build/checks/summary.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -1,16 +1,17 @@
 name,figure,value
 bbrx,bench_decoded_bits_per_kcycle,500
 bbrx,bench_symbols_per_kcycle,1000
-bbrx,cell_area_um2,983940
+bbrx,cell_area_um2,984370
 bbrx,core_area_um2,2.32378e+06
+bbrx,decoded_mbps,66.4894
 bbrx,die_area_um2,2.43792e+06
 bbrx,excepted_endpoints,12110
 bbrx,exceptions,14
-bbrx,hold_slack_ns,-0.124785
+bbrx,hold_slack_ns,0.019125
 bbrx,max_delays_ns,7.52
 bbrx,period_ns,7.52
-bbrx,power_mw,63.6315
-bbrx,setup_slack_ns,-0.056696
+bbrx,power_mw,63.4731
+bbrx,setup_slack_ns,0.049615
 bbrx,synth_cells,103766
 bbrx,timed_endpoints,38797
-bbrx,wire_length_um,3.09388e+06
+bbrx,wire_length_um,3.09188e+06
