@@ -12,8 +12,7 @@ BBRX Baseband Receiver: Integration
 BBRX is delivered as a flat hard macro on IHP SG13G2 with six SRAMs inside.
 It runs ``clk_core`` at 7.52 ns and ``clk_mac`` at 10.0 ns, takes its supply
 on TopMetal1 straps and leaves TopMetal2 to the chip. Figures marked with a
-run come from the block of record, run trial-6 (layout s9n), and will be
-replaced by those of the release run.
+run come from the release run of release 1.0 (trial-7, commit a3af8a7).
 
 ``make views`` writes the hand-off views below from the final routed
 database into ``build/views`` and reads each of them back. None of them is
@@ -47,7 +46,7 @@ leave out fill cells and keep the antenna diodes.
 The die is 1,848.00 × 1,319.22 µm. Signal pins are 0.20 µm wide and reach
 0.72 µm into the block on Metal2 (north and south edges) or Metal3 (east
 and west edges). The pin map below was generated from the abstract by
-``flow/scripts/views_pins.py`` (run trial-6, s9n).
+``flow/scripts/views_pins.py`` (release run).
 
 ===== ==================== ====== ===== =====================
 Edge  Pins                 Layer  Count Position (µm)
@@ -102,9 +101,9 @@ the block's. Its straps over the block must run east-west, 10 µm wide, with
 a VDD strap at least every 150 µm starting 50 µm above the block's south
 edge, and a VSS strap 75 µm above each VDD strap. The block's static drop
 was analysed with feed points at exactly these crossings (216 on VDD, 192
-on VSS). With the workload's activity it is 0.11% of VDD (1.32 mV) on VDD
-and 0.10% (1.17 mV) on VSS, against the limit of 3% (run trial-6, s9n), so
-the block takes 3.7% and 3.3% of that limit. The chip's own drop down to
+on VSS). With the workload's activity it is 0.109% of VDD (1.31 mV) on VDD
+and 0.098% (1.17 mV) on VSS, against the limit of 3% (release run), so
+the block takes 3.6% and 3.3% of that limit. The chip's own drop down to
 TopMetal2 adds to it.
 
 TopMetal2 over the block belongs to the chip, and the block draws no shape
@@ -125,17 +124,17 @@ top must define ``clk_core`` at the block's pin as the divided clock
 itself, so that the block's port budgets stay valid. The insertion delays
 from the clock pins to the registers and SRAM clock pins are listed in the
 following table. Minimum and maximum are the models' clock-tree arcs,
-without derating (views of run trial-6, s9n). The mean over the registers
-is the sign-off figure (run trial-6, s9n), which counts from the assumed
-``sg13g2_buf_4`` driver of the clock pin and can therefore exceed the
-models' maximum.
+without derating (views of the release run, trial-7, commit a3af8a7). The
+mean over the registers is the sign-off figure (the release run), which
+counts from the assumed ``sg13g2_buf_4`` driver of the clock pin and can
+therefore exceed the models' maximum.
 
 =========== ================ ======= ======= =======
 Clock       Corner           Min     Max     Mean
 =========== ================ ======= ======= =======
-clk_core    slow_1p08V_125C  1.59 ns 2.46 ns 2.07 ns
-clk_core    fast_1p32V_m40C  0.67 ns 1.09 ns 0.84 ns
-clk_mac     slow_1p08V_125C  0.66 ns 0.81 ns 0.94 ns
+clk_core    slow_1p08V_125C  1.61 ns 2.07 ns 2.07 ns
+clk_core    fast_1p32V_m40C  0.67 ns 0.94 ns 0.84 ns
+clk_mac     slow_1p08V_125C  0.65 ns 0.81 ns 0.94 ns
 clk_mac     fast_1p32V_m40C  0.29 ns 0.35 ns 0.37 ns
 =========== ================ ======= ======= =======
 
@@ -155,11 +154,11 @@ chip's clock uncertainty.
 ================ ================================ ===========================
 Corner           Stable from                      Stable until
 ================ ================================ ===========================
-slow_1p08V_125C  0.84 ns before the rising edge   1.62 ns after the edge
+slow_1p08V_125C  0.83 ns before the rising edge   1.63 ns after the edge
 fast_1p32V_m40C  0.26 ns before the rising edge   0.66 ns after the edge
 ================ ================================ ===========================
 
-The samples may therefore change only between 1.62 and 6.68 ns after the
+The samples may therefore change only between 1.63 and 6.69 ns after the
 rising edge at the slow corner, and between 0.66 and 7.26 ns at the fast
 corner. Both intervals contain the falling edge of ``clk_core`` (3.76 ns).
 A launch register in the ADC clocked on the falling edge at the block's
@@ -251,25 +250,27 @@ gate open. In functional mode both are low and ``scan_out`` is low.
 The standard-cell power of the block is listed in the following table
 (SRAMs excluded). It was measured on the final netlist at the typical
 corner with extracted wires and the activity of a gate-level run of the
-block's testbench (run trial-6, s9n).
+block's testbench (release run).
 
 ============================ ========== ===============
 Load                         Power      Share of full
 ============================ ========== ===============
-Full load, SF 4              61.90 mW   100%
-SF 16                        44.86 mW   72.47%
-Idle                         8.10 mW    13.08%
+Full load, SF 4              61.76 mW   100%
+SF 16                        44.79 mW   72.53%
+Idle                         8.15 mW    13.20%
 ============================ ========== ===============
 
-Sign-off gives 63.63 mW for the whole block under the workload at the
-typical corner, the six SRAMs taking 2.85 mW of it (run trial-6, s9n).
+Sign-off gives 63.47 mW for the whole block under the workload at the
+typical corner, the six SRAMs taking 2.83 mW of it (release run). SF 16
+exceeds the specification's 55% of full load, and the item is open
+(``signoff/pending``).
 
 8 Read-back of the views
 ========================
 
 Each view is read back by the tool the chip integration would use, and
 ``make views`` fails when one is missing or out of tolerance. The checks
-are listed in the following table (views of run trial-6, s9n).
+are listed in the following table (views of the release run).
 
 =========== ============================= =============================================================
 View        Tool                          Check and result
@@ -313,12 +314,11 @@ outputs.
 9 What was run and what was not
 ===============================
 
-Sign-off of run trial-6 (s9n) read the layout flat with the SRAMs as the
+Sign-off of the release run read the layout flat with the SRAMs as the
 kit's black boxes in DRC and LVS, so their insides were not checked, and
-density was not checked. DRC (862 rules), LVS and the antenna check are
-clean. In s9n, timing at the slow corner misses setup by 0.057 ns on one
-endpoint and hold by 0.125 ns on four, two SRAM input pins exceed the slew
-limit, and five register outputs exceed the capacitance limit.
+density was not checked. DRC (862 rules), LVS, the antenna and routing
+checks are clean, and timing passes in both modes at every corner (setup
++0.050 ns at the slow corner, hold +0.019 ns at the fast corner).
 
 The views were read back as in section 8. No chip top was built with the
 views, so routing to the pins, the TopVia2 joins, the antenna diodes at the

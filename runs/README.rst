@@ -10,7 +10,9 @@ BBRX Runs
 ===========
 
 ``runs/signoff.csv`` holds the main figures of the routed block as
-written by ``signoff run signoff/bbrx.toml --record`` (run trial-6, a partial run of the figure groups); the
+written by ``signoff run signoff/bbrx.toml --record`` (run trial-7, the
+full run on variant s10c, whose database the release run repeated bit for
+bit); the
 sign-off check ``record`` holds later runs to it. Each run of the flow that
 decided something is listed in the following table, with the stage it reached and its figures at the slow corner (setup)
 and fast corner (hold). Records of the runs follow in this folder.
@@ -118,3 +120,14 @@ and fast corner (hold). Records of the runs follow in this folder.
      - 0 router markers, routing check clean
      - 1,378,430 incl. SRAMs, 59% after routing
      - ``trial_6.rst``
+   * - trial-7
+     - 1a611d9 RTL, flow of 269a68a (variants s10 to s10c, release run at
+       a3af8a7)
+     - routed, ECO, GDS, views, full sign-off: SIGNOFF PASS
+     - +0.050
+     - 0.00
+     - +0.019 (fast), +0.130 (slow)
+     - 0
+     - 0 router markers, DRC and routing checks clean
+     - 1,378,860 incl. SRAMs, 59.3% after routing
+     - ``trial_7.rst``

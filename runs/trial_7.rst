@@ -149,4 +149,87 @@ s10     first round routes every net,       setup +0.133 ns, hold −0.028 ns (5
 s10b    every round only changed nets       after round 1: setup +0.124 ns, hold +0.014 ns, 1 slew
                                             pin behind a delay cell; round 2 stopped in detailed
                                             routing on the trunk nets (checkConnectivity)
+s10c    as s10b, trunk nets without their   three rounds, the third with nothing to repair; full
+        rule, delay cells over a limit      sign-off run with ``--record``: SIGNOFF PASS, 29 checks
+        made buffers (269a68a)              pass; ``runs/signoff.csv`` written from it
 ======= =================================== ==========================================================
+
+The rounds of s10c, each read on its own extraction:
+
+.. code-block:: text
+
+   before the repair: setup -0.057 ns, hold -0.125 ns, 7 slew and capacitance pins over, clock 0.416 ns over
+   before the repair: setup 0.124 ns, hold 0.018 ns, 0 slew and capacitance pins over, clock 0.007 ns over
+   before the repair: setup 0.050 ns, hold 0.019 ns, 0 slew and capacitance pins over, clock 0.000 ns over
+   [INFO FLW-0953] ECO: nothing to repair
+
+Round 1 sized ten clock buffers and seven drivers for slew and capacitance
+(three survivor read registers to ``sg13g2_sdfrbpq_2``, a delay cell to
+``sg13g2_buf_2``, two inverters and a buffer), and added seven hold
+buffers. Of the 87 nets that changed, 41 had wires, which were removed,
+among them the four trunk nets (``clk_core``, ``net18636``,
+``clknet_0_clk_core``, ``delaynet_70_clk_core``). Round 2 sized one clock
+buffer and added hold buffers (11 new or resized cells, 24 nets changed,
+2 of them with wires).
+
+Release run
+===========
+
+The release run was made in a clean checkout with an empty ``build/``, as
+``.ci/run`` starts, with an empty ``HOME``:
+
+============ ======== ===================================================
+Command      Commit   Result
+============ ======== ===================================================
+make route   775377d  every stage from synthesis; the routed database is
+                      bit-identical to s9n's (same SHA-1 for
+                      ``3_place.odb`` and ``5_3_fillcell.odb``)
+make final   269a68a  ECO stage and finishing; the rounds repeat those
+                      of s10c figure for figure
+make views   269a68a  views written and read back: "every view read back
+                      and within tolerance"
+make signoff a3af8a7  every stage up to date; the sign-off run and the
+                      own checks
+============ ======== ===================================================
+
+The commits between 775377d and a3af8a7 change the ECO scripts (before the
+ECO stage ran), the Makefile's ``signoff`` and ``ci`` targets, the
+records, ``runs/signoff.csv`` and ``signoff/pending``. No input of a stage
+that had been built changed, and the stage script reran nothing, since it
+compares the content of each input. The run was split this way to start
+the long stages while the ECO stage was still being tried on s10b and
+s10c. Its results follow.
+
+Timing exceptions
+=================
+
+Each mode's constraints hold six path exceptions, and the case analysis on
+``scan_en`` and ``test_mode`` brings the count to 14. The endpoints that
+each exception covers, from the sign-off tool's audit at the slow corner,
+are listed in the following table.
+
+===== ============================================== ============= =========
+Mode  Exception                                      Between       Endpoints
+===== ============================================== ============= =========
+func  ``set_max_delay 7.52`` from the reset ports    port, clocks  6
+func  ``set_false_path -hold`` from the reset ports  port, clocks  6
+func  ``set_max_delay 7.52`` clk_core to clk_mac     two clocks    13
+func  ``set_max_delay 7.52`` clk_mac to clk_core     two clocks    64
+func  ``set_false_path -hold`` clk_core to clk_mac   two clocks    13
+func  ``set_false_path -hold`` clk_mac to clk_core   two clocks    64
+shift ``set_max_delay 7.52`` from the reset ports    port, clocks  5,897
+shift ``set_false_path -hold`` from the reset ports  port, clocks  5,897
+shift ``set_max_delay 7.52`` clk_core to clk_mac     two clocks    12
+shift ``set_max_delay 7.52`` clk_mac to clk_core     two clocks    63
+shift ``set_false_path -hold`` clk_core to clk_mac   two clocks    12
+shift ``set_false_path -hold`` clk_mac to clk_core   two clocks    63
+===== ============================================== ============= =========
+
+The sum is 166 endpoints in func and 11,944 in shift, the 12,110 of the
+38,797 timed endpoints that sign-off reports. In shift mode ``test_mode``
+routes the reset ports straight to every flop's reset pin, so the reset
+exceptions reach 5,897 flops there and only the six synchronizer flops in
+func. Every cross-clock exception starts and ends in different clocks, and
+the reset exceptions start at a port. The audit's lists of paths inside
+one clock that an exception changes are empty in both modes, so no
+exception covers a path inside one clock.
