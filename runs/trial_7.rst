@@ -233,3 +233,159 @@ func. Every cross-clock exception starts and ends in different clocks, and
 the reset exceptions start at a port. The audit's lists of paths inside
 one clock that an exception changes are empty in both modes, so no
 exception covers a path inside one clock.
+
+Bench and mutants
+=================
+
+The configuration latency was settled at five ``clk_core`` cycles from the
+cycle that holds the packet's last beat (the specification, section 8), as
+the RTL does it, and the model was changed from its former 30 cycles after
+the packet's start. Three cases were added inside existing runs, since all
+twelve runs are in use: ``cfgedge`` (in ``config``) makes a set pending in
+the cycle of an SFD and one cycle after another, so a latency of four or
+six cycles changes the output; ``fade`` (in ``acq``) drives symbols near
+zero after estimate updates; ``capstall`` (in ``backpressure``) overflows
+the buffer in capture mode before the frame length is decoded. Every
+earlier case gave identical expected files.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed      lines 97.2%, branches 95.7%
+   PASS  mutants      2 of 2 items passed      29 of 30, control 19 of 20
+           note: survivor 23 (all): rtl/vit_fifo.sv:73: u_vit.u_fifo.rd_ptr[0] stuck at 0
+           note: survivor 94 (control): rtl/vit_fifo.sv:87: u_vit.u_bmu.next_first stuck at 0
+
+Mutants 102 (``last_neg`` stuck at 1) and 109 (capture-mode overflow
+length) are now caught, by ``fade`` and ``capstall``. Two survive:
+
+* 94 is taken as equivalent. ``next_first`` matters only when the FIFO's
+  head is not a frame's last symbol while the next entry is a new frame's
+  first. ``rx_ctrl`` marks a frame's last symbol before the next frame's
+  first can arrive, and moves the mark onto the newest entry when that
+  symbol is dropped on a full FIFO, so the entry ahead of a first symbol
+  is always marked last. This rests on reading the RTL of both modules; it
+  was not proved.
+* 23 matters only when a one-symbol pop leaves entries behind it, that is
+  with two frames in the FIFO at once. That needs a second frame's first
+  symbol within one decoder pad (at most 254 cycles) of the previous
+  frame's end, with a carrier loss between, which a 512-symbol preamble
+  does not allow. No case was written, and the model does not simulate
+  FIFO overflow.
+
+Results
+=======
+
+``make signoff`` of the release run took 3,740 s, with the own checks
+beside the sign-off run. Its output, with long lines cut:
+
+.. code-block:: text
+
+   signoff 1.6d: bbrx (block, ihp-sg13g2); logs in build/signoff/full
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  structure    6 of 6 items passed, 19 s
+   PASS  crossings    8 of 8 items passed, 51 s
+           note: crossings inside RM_IHPSG13_2P_256x32_c2_bm_bist, which takes unrelated clocks, are not seen
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] nam...
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  equiv        6 of 6 items passed, 71 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  grid         7 of 7 items passed, 197 s
+   PASS  placement    3 of 3 items passed, 202 s
+   PASS  antenna      1 of 1 items passed, 243 s
+   PASS  parasitics   3 of 3 items passed, 259 s
+   PASS  electrical   19 of 19 items passed, 260 s
+           note: antenna diodes count as capacitance, and not as fanout
+   PASS  slack        39 of 39 items passed, 261 s
+   PASS  corners      12 of 12 items passed, 261 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  bench        16 of 16 items passed, 296 s
+   PASS  lvs          11 of 11 items passed, 571 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_b...
+   PASS  routing      6 of 6 items passed, 644 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+   PASS  power        4 of 4 items passed, 1318 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  macros       11 of 11 items passed, 1323 s
+   PASS  coverage     3 of 3 items passed, 1486 s
+           note: 2 points in constant functions, or in code that constants switch off, are not counted
+           note: lines: 97.2% by the design's own bench alone, which is what binds at a release
+           note: branches: 95.7% by the design's own bench alone, which is what binds at a release
+   PASS  rtl          7 of 7 items passed, 1668 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+           note: not a full proof: 58 of 21531 compare points rest on 20000 random cycles (u_fe.u_nco.phase[18...
+   PASS  clocks       16 of 16 items passed, 2236 s
+   PASS  constrained  19 of 19 items passed, 2236 s
+           note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_mac_n
+   PASS  sdc          23 of 23 items passed, 2236 s
+   PASS  exceptions   3 of 3 items passed, 2236 s
+   PASS  ir           2 of 2 items passed, 2462 s
+           note: static, with ideal supplies: VDD at the 216 points of power.sources; VSS at the 192 points of...
+   PASS  gatesim      24 of 24 items passed, 2545 s
+   PASS  mutants      2 of 2 items passed, 2795 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 23 (all): rtl/vit_fifo.sv:73: u_vit.u_fifo.rd_ptr[0] stuck at 0 (Yosys's $aldff, pin...
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 94 (control): rtl/vit_fifo.sv:87: u_vit.u_bmu.next_first stuck at 0
+   PASS  drc          3 of 3 items passed, 3729 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_b...
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_symbols_per_kcycle=1000 bench_decoded_bits_per_kcycle=500 synth_cells=1.0377e+05 die_area_um...
+   SIGNOFF PASS bbrx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   clock_tree   PASS  CLOCK TREE PASS: insertion delay 2.419 ns, skew 0.481 ns over 6229 sinks
+   gating       PASS  GATING PASS: 92.67 % of flops are gated
+   scan_shift   PASS  SCAN PASS: 8 chains shift exactly their lengths (231 to 889 flops, 6454 in all)
+   power        FAIL  POWER FAIL: sf16 is 72.53% of full load, over 55%, C + K is 55.38% of full load, over 40%
+   tm2          PASS  TM2 PASS: no TopMetal2 in the block
+   reset_x      PASS  RESET_X PASS
+   OWN CHECKS FAIL: power (logs in /var/cache/bbrx/release/main/build/checks)
+   make: *** [Makefile:135: signoff] Error 1
+   MAKE SIGNOFF EXIT 2 after 3740 s
+
+Sign-off passes every check, and the ``record`` check finds all 18 figures
+within 2% of ``runs/signoff.csv``, which the full run of s10c wrote. The
+lock check has nothing to compare in a checkout without the shared lock
+folder; the full run of s10c in the working tree passed it. ``make
+signoff`` exits non-zero because the own power check fails.
+
+The figures before and after this run are listed in the following table.
+
+=============================== ============================ ============================
+Figure                          Trial-6 (s9n)                Release run
+=============================== ============================ ============================
+clk_core setup, slow            −0.057 ns, 1 endpoint        +0.050 ns
+Hold, slow / typical / fast     −0.125 / −0.096 / −0.093 ns  +0.130 / +0.071 / +0.019 ns
+Slew pins over                  2                            0
+Capacitance pins over           5                            0
+Routing check of the ECO        8,664 minimum-area shapes    pass
+Insertion delay, skew (own)     2.811 ns, 0.918 ns           2.419 ns, 0.481 ns
+Full load, typical              61.90 mW                     61.76 mW
+Idle / full load                13.08%                       13.20%
+SF 16 / full load               72.47%                       72.53% (open)
+C + K / full load               55.35%                       55.38% (open)
+Mutants, all / control          29 of 30 / 17 of 20          29 of 30 / 19 of 20
+=============================== ============================ ============================
+
+Not checked
+===========
+
+The SRAMs are black boxes in DRC and LVS, and density was not checked. The
+netlist proof against the RTL leaves 58 of 21,531 compare points (the
+NCO's top phase bits among them) to 20,000 random cycles, and both proofs
+compare only with ``scan_en`` and ``test_mode`` low. Power comes from a
+simulation without cell delays, so glitch power is left out. The views
+were read back, but no chip top was built with them. The clock-tree
+attempts were judged on global routes, which read the s9n tree's skew
+0.23 ns lower than its extraction, so their figures rank the attempts but
+are not sign-off figures.
