@@ -133,6 +133,29 @@ specification's limits. On s9n:
 The buffers driving the long nets were made larger, and nothing was
 balanced with delay.
 
+The latency of each part of the release run's tree, against the plan's
+1.0 ns of trunk, 0.3 ns of clock gate and 1.0 ns of branch, is given in the
+following table (slow corner, sign-off's SPEF, the 163 clock gates of
+clk_core; measured with a short OpenSTA script that is not kept in the
+repository).
+
+====================== ========== ================
+Part                   Plan       Release run
+====================== ========== ================
+Port to gate ``CLK``   1.0 ns     1.363 to 1.905 ns
+Gate ``CLK`` to        0.3 ns     0.171 to 0.282 ns
+``GCLK``
+Gate ``GCLK`` to       1.0 ns     0.251 to 0.496 ns
+register
+Port to register       2.3 ns     1.938 to 2.419 ns
+====================== ========== ================
+
+The trunk takes about 0.9 ns more than planned, since the tree builder
+hangs each clock gate on a leaf of an H-tree over the whole core, and the
+branches below the gates, cloned to at most 48 registers, take less than
+half of their share. The trunk keeps no non-default rule: the ECO stage
+routes its four nets again with the default rule (section ECO stage).
+
 Trial variants
 ==============
 
