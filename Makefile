@@ -6,6 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 VARIANT   ?= base
 
+# The flow and the own checks read both from the environment, so the
+# defaults must reach them when the caller has neither set.
+export FLOW_HOME PDK_ROOT
+
 SHELL      := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
