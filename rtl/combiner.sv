@@ -14,7 +14,6 @@ module combiner
   input  logic                       mrc_valid,
   input  logic [NUM_FINGERS-1:0]     operand_en,
   input  logic [24*NUM_FINGERS-1:0]  digits_next,
-  input  logic [NUM_FINGERS-1:0]     est_en,
   input  logic [16*NUM_FINGERS-1:0]  h_next_pos,
   input  logic [16*NUM_FINGERS-1:0]  h_next_neg,
   input  logic [88*NUM_FINGERS-1:0]  parts_im,
@@ -158,27 +157,22 @@ module combiner
   // --------------------------------------------------------------------------
 
   // The top bits of both estimates and the Booth digits of every finger are
-  // registered here as well, loaded in the same cycles as the fingers' own,
-  // so that the loop from these registers through the trees back to the
-  // decision stays inside the combiner.
+  // registered here as well, so that the loop from these registers through
+  // the trees back to the decision stays inside the combiner. They load with
+  // the finger's operands, once per symbol and at placement. The estimate
+  // copies then take both new candidates when an update falls in the same
+  // cycle (back-to-back symbols at SF 4), zero at placement, and otherwise
+  // the chosen estimate in both.
   logic [15:0]             h_pos       [NUM_FINGERS];
   logic [15:0]             h_neg       [NUM_FINGERS];
   logic [23:0]             digits_pos  [NUM_FINGERS];
   logic [23:0]             digits_neg  [NUM_FINGERS];
   logic [8*NUM_FINGERS-1:0] negations;
-  logic [NUM_FINGERS-1:0]  gclk_h;
   logic [NUM_FINGERS-1:0]  gclk_digits;
   logic [88*NUM_FINGERS-1:0] parts_re_pos;
   logic [88*NUM_FINGERS-1:0] parts_re_neg;
 
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_operand
-    clock_gate u_gate_h (
-      .clk     (clk),
-      .en      (est_en[f]),
-      .scan_en (scan_en),
-      .gclk    (gclk_h[f])
-    );
-
     clock_gate u_gate_digits (
       .clk     (clk),
       .en      (operand_en[f]),
@@ -194,7 +188,7 @@ module combiner
       end
     end
 
-    always_ff @(posedge gclk_h[f] or negedge rst_n) begin
+    always_ff @(posedge gclk_digits[f] or negedge rst_n) begin
       if (!rst_n) begin
         h_pos[f] <= '0;
         h_neg[f] <= '0;
@@ -273,14 +267,15 @@ module combiner
   assign sign_neg = pair_re_neg[19] ^ pair_re_neg[39] ^ block_sum_carry(block_gen_neg, block_prop_neg);
   assign decide_neg = last_neg ? sign_neg : sign_pos;
 
-  // The decision registers load in every cycle with an operand, which covers
-  // each cycle after an estimate update. They sit behind a gate like the
-  // operand registers, so that both ends of the loop are clocked alike.
+  // The decision registers load only with a symbol in the MRC stage, so that
+  // between symbols they keep the fingers' estimate selects on the chosen
+  // value. They sit behind a gate like the operand registers, so that both
+  // ends of the loop are clocked alike.
   logic gclk_decision;
 
   clock_gate u_gate_decision (
     .clk     (clk),
-    .en      (|operand_en),
+    .en      (mrc_valid),
     .scan_en (scan_en),
     .gclk    (gclk_decision)
   );

@@ -29,7 +29,6 @@ module finger
   output logic                mrc_valid,
   output logic                operand_en,
   output logic [23:0]         digits_next,
-  output logic                est_en,
   output logic [15:0]         h_next_pos,
   output logic [15:0]         h_next_neg,
   output logic [87:0]         parts_im
@@ -255,8 +254,9 @@ module finger
     end
   endfunction
 
-  // The operand returns to zero after its symbol, so a finger without a
-  // symbol in the MRC stage presents p = 0 with no select in the loop path.
+  // The operands hold from one symbol to the next, so the trees behind them
+  // see one change per symbol. A placement clears them, so a finger that is
+  // placed off adds zero to Z.
   logic              gclk_operand;
   logic signed [7:0] op_i;
   logic signed [7:0] op_q;
@@ -272,7 +272,7 @@ module finger
 
   // The combiner keeps its own copy of the digits for the real part, loaded
   // in the same cycles as these registers
-  assign operand_en  = y_valid | mrc_valid;
+  assign operand_en  = y_valid | place;
   assign digits_next = y_valid ? {booth_digits(y8_q), booth_digits(y8_i)} : 24'd0;
 
   always_ff @(posedge gclk_operand or negedge rst_n) begin
@@ -308,9 +308,9 @@ module finger
 
   // H is held as the two values that the previous decision can give it, so
   // the combiner forms the real part for each from its own copies of their
-  // top bits, and the decision only picks between two signs. The cycle after
-  // an update folds both onto the chosen value, because a finger without a
-  // symbol keeps its estimate while later decisions change.
+  // top bits, and the decision only picks between two signs. The decision
+  // registers load only with a symbol in the MRC stage, so between symbols
+  // the select gives the chosen value and both candidates stay as they are.
   function automatic logic signed [11:0] update(input logic signed [11:0] est,
                                                 input logic signed [7:0]  y8,
                                                 input logic               neg);
@@ -339,20 +339,13 @@ module finger
   logic signed [11:0] next_pos_q;
   logic signed [11:0] next_neg_i;
   logic signed [11:0] next_neg_q;
-  logic               fresh;
+  logic               est_en;
   logic               gclk_est;
 
   assign est_i = last_neg ? est_neg_i : est_pos_i;
   assign est_q = last_neg ? est_neg_q : est_pos_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fresh <= 1'b0;
-    end else begin
-      fresh <= mrc_valid;
-    end
-  end
-
+  // Outside an update only the combiner's copies take the chosen value
   always_comb begin
     if (place) begin
       next_pos_i = '0;
@@ -372,7 +365,7 @@ module finger
     end
   end
 
-  assign est_en   = mrc_valid | fresh | place;
+  assign est_en     = mrc_valid | place;
   assign h_next_pos = {next_pos_q[11:4], next_pos_i[11:4]};
   assign h_next_neg = {next_neg_q[11:4], next_neg_i[11:4]};
 

@@ -123,7 +123,6 @@ module rake #(
   logic [NUM_FINGERS-1:0]     mrc_valid;
   logic [NUM_FINGERS-1:0]     operand_en;
   logic [24*NUM_FINGERS-1:0]  digits_next;
-  logic [NUM_FINGERS-1:0]     est_en;
   logic [16*NUM_FINGERS-1:0]  h_next_pos;
   logic [16*NUM_FINGERS-1:0]  h_next_neg;
   logic [88*NUM_FINGERS-1:0]  parts_im;
@@ -155,7 +154,6 @@ module rake #(
       .mrc_valid    (mrc_valid[f]),
       .operand_en   (operand_en[f]),
       .digits_next  (digits_next[24*f +: 24]),
-      .est_en       (est_en[f]),
       .h_next_pos   (h_next_pos[16*f +: 16]),
       .h_next_neg   (h_next_neg[16*f +: 16]),
       .parts_im     (parts_im[88*f +: 88])
@@ -194,7 +192,6 @@ module rake #(
     .mrc_valid      (mrc_valid[0]),
     .operand_en     (operand_en),
     .digits_next    (digits_next),
-    .est_en         (est_en),
     .h_next_pos     (h_next_pos),
     .h_next_neg     (h_next_neg),
     .parts_im       (parts_im),
@@ -216,5 +213,50 @@ module rake #(
     .pd_valid       (pd_valid),
     .pd_err         (pd_err)
   );
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The combiner's decision gate and its operand copies rely on every finger
+  // with a symbol in the MRC stage sharing finger 0's mrc_valid
+  for (genvar f = 1; f < NUM_FINGERS; f++) begin : g_check_valid
+    valid_with_finger_0 : assert property (@(posedge clk) disable iff (!rst_n)
+      mrc_valid[f] -> mrc_valid[0]);
+  end
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_check
+    // Digit copies
+    copies_match_operands : assert property (@(posedge clk) disable iff (!rst_n)
+      (u_combiner.digits_pos[f] == {g_finger[f].u_finger.digits_q, g_finger[f].u_finger.digits_i})
+      && (u_combiner.digits_neg[f] == {g_finger[f].u_finger.digits_q, g_finger[f].u_finger.digits_i}));
+
+    // Placement
+    placement_clears : assert property (@(posedge clk) disable iff (!rst_n)
+      $past(place) -> (g_finger[f].u_finger.op_i == '0) && (g_finger[f].u_finger.op_q == '0)
+                      && (g_finger[f].u_finger.digits_i == '0) && (g_finger[f].u_finger.digits_q == '0)
+                      && (g_finger[f].u_finger.est_pos_i == '0) && (g_finger[f].u_finger.est_pos_q == '0)
+                      && (g_finger[f].u_finger.est_neg_i == '0) && (g_finger[f].u_finger.est_neg_q == '0)
+                      && (u_combiner.digits_pos[f] == '0) && (u_combiner.digits_neg[f] == '0)
+                      && (u_combiner.h_pos[f] == '0) && (u_combiner.h_neg[f] == '0)
+                      && (u_combiner.negations[8*f +: 8] == '0));
+
+    // A finger without a symbol in an MRC cycle adds zero to Z
+    off_finger_adds_zero : assert property (@(posedge clk) disable iff (!rst_n)
+      (mrc_valid[0] && !mrc_valid[f]) -> (u_combiner.digits_pos[f] == '0) && (u_combiner.digits_neg[f] == '0));
+
+    // Estimate copies in the MRC cycle. Both hold the chosen estimate, unless
+    // their load fell in the update of the symbol before (back-to-back
+    // symbols at SF 4), which gives them the two new candidates.
+    copies_hold_chosen : assert property (@(posedge clk) disable iff (!rst_n)
+      (mrc_valid[f] && !$past(mrc_valid[f]))
+      -> (u_combiner.h_pos[f] == {g_finger[f].u_finger.est_q[11:4], g_finger[f].u_finger.est_i[11:4]})
+         && (u_combiner.h_neg[f] == {g_finger[f].u_finger.est_q[11:4], g_finger[f].u_finger.est_i[11:4]}));
+
+    copies_hold_candidates : assert property (@(posedge clk) disable iff (!rst_n)
+      (mrc_valid[f] && $past(mrc_valid[f]))
+      -> (u_combiner.h_pos[f] == {g_finger[f].u_finger.est_pos_q[11:4], g_finger[f].u_finger.est_pos_i[11:4]})
+         && (u_combiner.h_neg[f] == {g_finger[f].u_finger.est_neg_q[11:4], g_finger[f].u_finger.est_neg_i[11:4]}));
+  end
 
 endmodule
