@@ -94,7 +94,9 @@ next state is (b << 5) | (s >> 1). The encoder starts in state 0.
 
 The receiver control ``rx_ctrl`` has the states idle, search, track and data.
 The decoder flushes the end of a frame on its own while the next preamble is
-searched.
+searched. After a bad length the rest of the frame is still on the air and
+no preamble comes ahead of the next SFD, so the receiver waits in idle for
+256 cycles, which covers the decoder's pad of at most 254 cycles.
 
 ======== ===================================================================== =================================================
 State    Action                                                                Leaves for
@@ -104,8 +106,8 @@ search   searcher runs its passes, then places the fingers                     t
                                                                                idle when ``smp_cs`` falls
 track    fingers, channel estimates and both loops run; SFD is hunted          data on the SFD, search after 1,024 symbols
                                                                                without it, idle when ``smp_cs`` falls
-data     soft decisions go to the decoder and, in capture mode, to the         search at the frame's end or on a bad length,
-         output stage                                                          idle after a carrier loss
+data     soft decisions go to the decoder and, in capture mode, to the         search at the frame's end, idle on a bad length
+         output stage                                                          or after a carrier loss
 ======== ===================================================================== =================================================
 
 A configuration set is pending five cycles after its packet's last beat
@@ -152,10 +154,13 @@ below takes effect at the end of the cycle named.
   holds for every entry: from idle when ``smp_cs`` is seen high, after a
   search without a path (from the cycle of ``search_done``), on a pending set
   in search or track, after 1,024 track symbols without the SFD (from the
-  cycle of the 1,024th symbol), and at the end of a frame (from the cycle of
-  its last symbol).
+  cycle of the 1,024th symbol), at the end of a frame (from the cycle of
+  its last symbol), and 256 cycles after a bad length (from cycle b + 256,
+  where b is the cycle in which the length is reported, if ``smp_cs`` is
+  seen high then, else when it is).
 * Entry to idle: in search or track, the cycle in which ``smp_cs`` is seen
-  low. The first cycle of idle carries ``rake_stop``.
+  low, and in data the cycle in which a bad length is reported. The first
+  cycle of idle carries ``rake_stop``.
 * In search and track, ``smp_cs`` seen low takes precedence over a pending
   set, and a pending set over ``search_done`` and the SFD.
 * Track starts after the cycle of ``search_done`` with a path found. Its
@@ -314,8 +319,8 @@ At SF 4 a symbol can follow in the next cycle, so the product, the sum over
 the fingers, the decision and the update of H share one cycle. The RTL holds
 H_f as the two values that the previous decision can give it, and the
 combiner forms Re Z for both in two carry-save trees. The previous decision
-then only selects one of the two signs, and the selected H_f is written back
-to both registers in the cycle after the update.
+then only selects one of the two signs. The decision is held until the next
+symbol, so between symbols the same select gives the chosen H_f.
 
 5.5 Early-late pair
 -------------------
@@ -468,7 +473,11 @@ decisions +7, to the end of the bank that holds the last step and through one
 more bank. It then runs that period's traceback on its own, so the last bank
 is decoded. Only bits of the frame's own steps are passed on. The next frame
 starts in the bank after the pad. The pad and its traceback take at most 384
-cycles, which the 512-symbol minimum preamble covers at every SF.
+cycles, which the 512-symbol minimum preamble covers at every SF. The pad
+steps alone take at most 254 cycles, and the FIFO is not read during them,
+so no frame may start before they end (section 2.2). After a core reset the
+pad is a single step, written to the last row of bank 0, whose restart sets
+the start metrics, and the first frame starts in bank 1.
 
 7 Output stage
 ==============
@@ -574,6 +583,12 @@ alone              the reset as seen on ``clk_core``, without a status word, and
 Both               restart                                                          restart
 ================== ================================================================ ================================================================
 
+After a core reset the receiver searches with the default configuration,
+and the decoder takes coded symbols from the cycle after the core leaves
+reset, since its reset pad is a single step that sets the start metrics. A
+frame whose SFD is found is decoded in full, however soon after the release
+it comes.
+
 Words written before a MAC reset and not yet read are lost without being
 counted. After its own reset a domain treats the other as in reset for two
 more cycles, so a reset of both domains sends no core-reset word.
@@ -614,10 +629,19 @@ words are no wider than the model needs.
 -----------------
 
 Power is counted for the standard cells at the typical corner (1.20 V,
-25 °C), with the activity of the bench's ``workload`` run as full load and
-of its ``sf16`` run for SF 16. Each unit includes the clock-tree branch
-below its own gates and the gate cells. The clock trunk feeds the gates and
-the ungated flops. The activity comes from a zero-delay simulation of the
+25 °C), with the activity of the bench's ``workload`` run as full load, of
+its ``sf16`` run for SF 16 and of its ``idle`` run for idle. Each run is
+read over a window that the testbench prints (``FIGURE`` lines
+``workload_window_start_ns`` and ``_end_ns``, and likewise ``sf16_`` and
+``idle_``): the payload of a frame in a sustained stream, from 1,024 cycles
+after its first coded symbol to 128 cycles before its last, in the
+``workload`` and ``sf16`` runs, and 2,800 cycles with the receiver armed
+and ``smp_valid`` and ``smp_cs`` low in the ``idle`` run. The testbench
+checks every cycle of each window. The limits apply to the window figures,
+and the whole-run figures are reported beside them.
+
+Each unit includes the clock-tree branch below its own gates and the gate
+cells. The clock trunk feeds the gates and the ungated flops. The activity comes from a zero-delay simulation of the
 netlist and holds no glitches, so glitch power in the multiplier and adder
 trees comes on top of every figure in this section.
 
@@ -658,9 +682,11 @@ flop power of these units, and removing a flop saves more than narrowing the
 logic in front of it.
 
 The finger operands and estimates take 55% of their full-load power at
-SF 16 and the combiner 48%, instead of about 25%. Their registers load two
-or three times per symbol, and the combiner's partial-product trees see each
-symbol arrive and then return to zero.
+SF 16 and the combiner 48%, instead of about 25%. In the RTL of trial-6 their
+registers loaded two or three times per symbol, and the combiner's
+partial-product trees saw each symbol arrive and then return to zero. The
+symbol-rate registers of the fingers and the combiner load once per symbol
+and hold in every other cycle.
 
 The targets that bring SF 16 to 55% of full load are given in the following
 table, in mW. Full load falls, and no unit may rise above its trial-6 figure

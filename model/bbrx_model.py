@@ -48,6 +48,7 @@ PLACE_DELAY = 24
 PASS_ADVANCES = 32
 CFG_LATENCY = 5
 LEN_LATENCY = 152
+BAD_LENGTH_HOLD = 255
 
 IDLE, SEARCH, TRACK, DATA = 0, 1, 2, 3
 STATE_NAMES = ("idle", "search", "track", "data")
@@ -329,6 +330,7 @@ class Receiver:
 
         # control
         self.state = IDLE
+        self.hold = 0
         self.cs_reg = 0
         self.search_start_next = False
         self.rake_stop_next = False
@@ -424,7 +426,9 @@ class Receiver:
         next_state = state
         enter_search = False
         if state == IDLE:
-            if cs_seen:
+            if self.hold:
+                self.hold -= 1
+            elif cs_seen:
                 enter_search = True
         elif state == SEARCH:
             if not cs_seen:
@@ -499,6 +503,11 @@ class Receiver:
                 tr.write("ctl", c, "frame_end", end, len(frame["softs"]))
                 if end == "loss":
                     next_state = IDLE
+                elif end == "length":
+                    # the rest of the frame is on the air with no preamble
+                    # ahead of the next SFD: wait out the decoder's pad
+                    next_state = IDLE
+                    self.hold = BAD_LENGTH_HOLD
                 else:
                     enter_search = True
         if enter_search:

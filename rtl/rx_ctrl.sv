@@ -62,6 +62,7 @@ module rx_ctrl
   logic [4:0]  loss_count;
   logic        drain_on;
   logic [2:0]  drain_count;
+  logic [7:0]  hold_count;
 
   logic [14:0] sfd;
   logic [10:0] trk_count;
@@ -143,7 +144,7 @@ module rx_ctrl
 
     case (state)
       ST_IDLE: begin
-        to_search = cs_seen;
+        to_search = cs_seen & (hold_count == 8'd0);
       end
 
       ST_SEARCH: begin
@@ -170,10 +171,14 @@ module rx_ctrl
         end
       end
 
+      // A bad length leaves the rest of the frame on the air with no preamble
+      // ahead of the next SFD, so the receiver waits in idle until the
+      // decoder's pad is over, since a frame found during the pad would
+      // overflow the decoder's FIFO.
       default: begin
-        if (end_by_count | end_by_len | len_bad) begin
+        if (end_by_count | end_by_len) begin
           to_search = 1'b1;
-        end else if (carrier_loss) begin
+        end else if (len_bad | carrier_loss) begin
           to_idle = 1'b1;
         end
       end
@@ -211,6 +216,7 @@ module rx_ctrl
       loss_count  <= 5'd0;
       drain_on    <= 1'b0;
       drain_count <= 3'd0;
+      hold_count  <= 8'd0;
     end else begin
       state       <= state_next;
       cs_seen     <= smp_cs;
@@ -237,6 +243,13 @@ module rx_ctrl
 
       if (state_next != ST_DATA) begin
         loss_armed <= 1'b0;
+      end
+
+      // Idle after a bad length
+      if (len_bad) begin
+        hold_count <= 8'd255;
+      end else if (hold_count != 8'd0) begin
+        hold_count <= hold_count - 8'd1;
       end
     end
   end

@@ -76,12 +76,14 @@ module vit_bmu (
     end
   end
 
-  // Reset enters the pad for one bank, which leaves the start metrics for
-  // the first frame without a reset value in the gated metric registers.
+  // Reset enters the last pad step, whose restart sets the start metrics
+  // that the gated metric registers have no reset value for. A whole pad
+  // bank here kept the FIFO from draining for 128 cycles, and a frame found
+  // that soon after the release lost symbols to the full FIFO.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= PAD;
-      row        <= '0;
+      row        <= 6'd63;
       pad_second <= 1'b1;
     end else begin
       if (issue) begin

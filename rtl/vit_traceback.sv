@@ -83,20 +83,31 @@ module vit_traceback (
 
   always_ff @(posedge clk_write or negedge rst_n) begin
     if (!rst_n) begin
-      wr_row  <= '0;
-      wr_bank <= '0;
       for (int b = 0; b < BANKS; b++) begin
         steps[b] <= '0;
       end
     end else begin
-      wr_row <= wr_row + 6'd1;
-      if (wr_row == 6'd63) begin
-        wr_bank <= wr_bank + 2'd1;
-      end
       if (wr_row == 6'd0) begin
         steps[wr_bank] <= row_pad ? 7'd0 : 7'd1;
       end else if (!row_pad) begin
         steps[wr_bank] <= 7'(wr_row) + 7'd1;
+      end
+    end
+  end
+
+  // The write position leaves reset on the last row of bank 0, where the
+  // sequencer's single reset pad step lands. It is clocked without the gate
+  // because a simulator applies an asynchronous reset only on a clock edge
+  // or a falling reset, and a gated register sees neither during the reset
+  // at power-up, so it would start at zero instead of its reset value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_row  <= 6'd63;
+      wr_bank <= '0;
+    end else if (row_valid) begin
+      wr_row <= wr_row + 6'd1;
+      if (wr_row == 6'd63) begin
+        wr_bank <= wr_bank + 2'd1;
       end
     end
   end
