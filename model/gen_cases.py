@@ -13,6 +13,7 @@ each stimulus to produce the expected words.
 import argparse
 import os
 import sys
+import tempfile
 
 import numpy as np
 
@@ -44,6 +45,29 @@ def mac_edge_cycle(cycle):
     return edge // CORE_PERIOD_PS
 
 
+# The bench holds a core reset for RESET_EDGES clk_mac edges and moves the
+# pin half a nanosecond after an edge. Both moves must fall clear of the
+# clk_core edges, so that the cycle of each is certain. The seventh clk_mac
+# edge after the release is the first that can carry a packet's last beat.
+RESET_EDGES = 16
+RESET_DELAY_PS = 500
+RESET_CLEAR_PS = 2000
+RESEND_EDGES = 7
+
+
+def reset_cycles(cycle):
+    """Cycles of the assertion and the release of a core reset asserted from cycle on,
+    and the first cycle that can hold the last beat of a packet after it."""
+    edge = MAC_EDGE_PS
+    while True:
+        if edge >= cycle * CORE_PERIOD_PS:
+            moves = [edge + RESET_DELAY_PS, edge + RESET_EDGES * MAC_PERIOD_PS + RESET_DELAY_PS]
+            if all(RESET_CLEAR_PS <= t % CORE_PERIOD_PS <= CORE_PERIOD_PS - RESET_CLEAR_PS for t in moves):
+                resend = edge + (RESET_EDGES + RESEND_EDGES) * MAC_PERIOD_PS
+                return moves[0] // CORE_PERIOD_PS, moves[1] // CORE_PERIOD_PS, resend // CORE_PERIOD_PS
+        edge += MAC_PERIOD_PS
+
+
 # ----------------------------------------------------------------------------
 # Case builder
 # ----------------------------------------------------------------------------
@@ -63,6 +87,8 @@ class Case:
         self.extra = {}
         self.amplitude = AMPLITUDE
         self.sigma = SIGMA
+        self.resets = []
+        self.gaps = []
 
     def packet(self, cycle, cfg):
         """Packet whose last beat falls in the first cycle from cycle on with a clk_mac edge."""
@@ -144,7 +170,7 @@ class Case:
         self.total = total
         return stream
 
-    def receive(self):
+    def receive(self, trace_dir=None):
         """Frames that the model receives from the case as built so far."""
         stream = self.build(self.cursor)
         i_samples, q_samples = stream.quantize()
@@ -152,8 +178,42 @@ class Case:
         cs = stream.cs.tolist()
         cycles = [(valid[t], cs[t], list(zip(i_samples[t].tolist(), q_samples[t].tolist())))
                   for t in range(self.total)]
-        _, rx = bbrx_model.run(cycles, self.packets, FINGERS)
+        _, rx = bbrx_model.run(cycles, self.packets, FINGERS, trace_dir)
         return rx.frames
+
+    def placements(self):
+        """Cycle and number of fingers placed of every search that finds a path."""
+        found = []
+        with tempfile.TemporaryDirectory() as directory:
+            self.receive(directory)
+            with open(os.path.join(directory, "ctl.trace")) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if fields[1:4] == ["search_done", "found", "1"]:
+                        found.append((int(fields[0]), fields.count("on")))
+        return found
+
+    def stretch(self, valid, cs, words):
+        """Insert the cycles without a sample word that self.gaps gives.
+
+        Each gap is (cycle, length) in the time of the stream without gaps.
+        smp_cs keeps its value, and the bus carries a random word that the
+        receiver must ignore.
+        """
+        for cycle, length in sorted(self.gaps, reverse=True):
+            valid[cycle:cycle] = [0] * length
+            cs[cycle:cycle] = [cs[cycle]] * length
+            words[cycle:cycle] = [self.rng.bytes(12).hex() for _ in range(length)]
+
+        def moved(cycle):
+            return cycle + sum(length for first, length in self.gaps if first < cycle)
+
+        for frame in self.frames:
+            frame["start"] = moved(frame["start"])
+            frame["end"] = moved(frame["end"])
+        self.packets = [(mac_edge_cycle(moved(cycle)), packet) for cycle, packet in self.packets]
+        self.total = len(valid)
+        return valid, cs, words
 
 
 def write_case(case, stream, out_dir, fingers):
@@ -161,6 +221,8 @@ def write_case(case, stream, out_dir, fingers):
     words = pack_words(i_samples, q_samples)
     valid = stream.valid.tolist()
     cs = stream.cs.tolist()
+    if case.gaps:
+        valid, cs, words = case.stretch(valid, cs, words)
     base = os.path.join(out_dir, case.name)
 
     with open(base + ".smp", "w") as handle:
@@ -182,7 +244,11 @@ def write_case(case, stream, out_dir, fingers):
             handle.write("%d %08x %08x %08x\n" % (cycle, *packet))
 
     cycles = bbrx_model.read_smp(base + ".smp")
-    out, rx = bbrx_model.run(cycles, bbrx_model.read_cfg(base + ".cfg"), fingers)
+    packets = bbrx_model.read_cfg(base + ".cfg")
+    if case.resets:
+        out, rx = run_segments(case, list(cycles), packets, fingers)
+    else:
+        out, rx = bbrx_model.run(cycles, packets, fingers)
     with open(base + ".exp", "w") as handle:
         handle.write(HEADER + "\n")
         handle.write("# tuser tlast data\n")
@@ -209,6 +275,80 @@ def write_case(case, stream, out_dir, fingers):
 
 
 # ----------------------------------------------------------------------------
+# Core resets
+# ----------------------------------------------------------------------------
+
+# A frame's last words leave the decoder within this many cycles of its end
+DELIVERY_CYCLES = 1000
+
+
+class Received:
+    def __init__(self):
+        self.frames = []
+
+
+def frame_words(out):
+    """Output words split into frames at each status word."""
+    frames = [[]]
+    for word in out:
+        frames[-1].append(word)
+        if word[1]:
+            frames.append([])
+    return frames[:-1]
+
+
+def run_segments(case, cycles, packets, fingers):
+    """Model output of a case with core resets.
+
+    The receiver restarts from its reset state with the word of cycle
+    release + 2, the first that the core takes after the release. A frame
+    belongs to the segment in which its data starts. A frame that ends long
+    enough before the next reset must be delivered whole, and one that the
+    reset cuts leaves a head of its words. A frame between the two is an
+    error of the case.
+    """
+    asserts = [first for first, _ in case.resets] + [len(cycles)]
+    begins = [0] + [release + 2 for _, release in case.resets]
+    for cycle, _ in packets:
+        for first, release in case.resets:
+            if first - bbrx_model.CFG_LATENCY <= cycle < release + 2:
+                raise RuntimeError("%s: packet at cycle %d meets the core reset at %d" % (case.name, cycle, first))
+    out = []
+    received = Received()
+    for segment, begin in enumerate(begins):
+        stop = asserts[segment]
+        until = asserts[segment + 1] if segment + 1 < len(asserts) else len(cycles)
+        own = [(cycle - begin, words) for cycle, words in packets if begin <= cycle < stop]
+        words, rx = bbrx_model.run(cycles[begin:until], own, fingers)
+        sent = [frame for frame in rx.frames if frame["status"] is not None]
+        for frame, chunk in zip(sent, frame_words(words)):
+            frame["start"] += begin
+            frame["end_cycle"] += begin
+            if frame["start"] >= stop:
+                continue
+            if frame["end_cycle"] + DELIVERY_CYCLES < stop or stop == len(cycles):
+                frame["need"] = 1
+            elif stop < len(cycles) and frame["start"] < stop <= frame["end_cycle"]:
+                frame["need"] = 0
+            else:
+                raise RuntimeError("%s: frame from cycle %d ends at %d, too close to the reset at %d"
+                                   % (case.name, frame["start"], frame["end_cycle"], stop))
+            frame["segment"] = segment
+            received.frames.append(frame)
+            out += chunk
+    for index, frame in enumerate(received.frames):
+        case.extra["model%d_need" % index] = frame["need"]
+
+    # The frame whose SFD the offset places after each release
+    for index, (_, release) in enumerate(case.resets):
+        first = release + case.extra["core_reset%d_offset" % index]
+        found = [j for j, frame in enumerate(received.frames)
+                 if frame["segment"] == index + 1 and first < frame["start"] <= first + 16 * frame["sf"]]
+        case.extra["core_reset%d_frame" % index] = found[0] if found else -1
+    return out, received
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -229,6 +369,16 @@ def random_gain(rng, magnitude):
 def mild_channel(rng, ppm=0.0, cfo_hz=0.0):
     return Channel(taps=((0.0, 1.0), (1.0, random_gain(rng, 0.35)), (2.5, random_gain(rng, 0.2))),
                    phase=rng.uniform(0, 2 * np.pi), ppm=ppm, cfo_hz=cfo_hz)
+
+
+def payload_window(frame):
+    """Cycles of a frame's payload with every unit at work: from 1,024 cycles
+    after its first coded symbol, when the decoder's traceback has started,
+    to 128 cycles before its last."""
+    symbol = frame["sf"] // 4
+    first = frame["start"] + 528 * symbol + 1024
+    last = frame["start"] + (528 + 108 + 16 * frame["len"]) * symbol - 128
+    return first, last
 
 
 def case_workload():
@@ -253,6 +403,8 @@ def case_workload():
     case.gap(600)
     case.extra["throughput_frames"] = "0 1"
     case.extra["throughput_period"] = 125
+    case.extra["power_window"] = "%d %d" % payload_window(case.frames[1])
+    case.extra["power_window_valid"] = 1
     return case
 
 
@@ -262,12 +414,16 @@ def case_sf16():
     case.frame(100, 16, mild_channel(case.rng), trail=0)
     case.frame(100, 16, mild_channel(case.rng), lead=0)
     case.gap(600)
+    case.extra["power_window"] = "%d %d" % payload_window(case.frames[0])
+    case.extra["power_window_valid"] = 1
     return case
 
 
 def case_idle():
     case = Case("idle", 103, "smp_cs and smp_valid low after reset")
     case.gap(3000)
+    case.extra["power_window"] = "%d %d" % (100, 2900)
+    case.extra["power_window_valid"] = 0
     return case
 
 
@@ -314,9 +470,13 @@ def case_errors():
     case.gap(300)
     case.frame(64, 4, mild_channel(case.rng), crc_flip_bit=100, expect="crc_error")
     case.gap(300)
-    case.bad_length_then_frame(20, 1200, 32, 4, mild_channel(case.rng))
+    # After a bad length the receiver waits in idle for the decoder's pad.
+    # The zero bits after the first header leave the next frame's SFD inside
+    # the first 1,024 track symbols, and those after the second run the track
+    # out once, well ahead of the SFD.
+    case.bad_length_then_frame(20, 400, 32, 4, mild_channel(case.rng))
     case.gap(300)
-    case.bad_length_then_frame(600, 1200, 32, 4, mild_channel(case.rng))
+    case.bad_length_then_frame(600, 1800, 32, 4, mild_channel(case.rng))
     case.gap(300)
     echo = Channel(taps=((0.0, 1.0), (2.0, random_gain(case.rng, 0.3))), phase=0.4)
     case.frame(64, 4, echo, cut_symbols=512 + 16 + 701, trail=0, expect="carrier_loss")
@@ -471,6 +631,212 @@ def case_stall():
     return case
 
 
+# SFD offsets, in cycles from the release of the core reset to the frame's
+# first coded symbol. The receiver cannot have found the path and counted 16
+# track symbols by an SFD earlier than 80 cycles at SF 4, 96 at SF 8 and
+# about 152 at SF 16, and the frame is then lost.
+SWEEP_OFFSETS = {
+    4: (0, 16, 40, 64, 78, 79, 80, 81, 82, 84, 88, 92, 100, 108, 112, 116, 128, 160, 200, 250, 300),
+    8: (0, 94, 96, 98, 100, 104, 116, 128, 200),
+    16: (0, 148, 152, 156, 160, 200, 300),
+}
+
+
+# A core reset in track, with the SFD after the release at these offsets
+TRACK_OFFSETS = {4: 100, 16: 200}
+
+
+def sweep_frame(case, sf, offset):
+    """A frame cut by a core reset in its payload, then a frame with its SFD at offset after the release.
+
+    The first frame's payload ends in zero bytes, whose coded symbols are
+    those of a preamble, so its own transmission carries the second frame's
+    preamble and goes on through the reset. The second frame's SFD then
+    replaces the rest of the first frame.
+    """
+    head = 16
+    length = 96
+    reset_symbol = 840
+    # A strong first path, sampled near the chip peak, is found by the
+    # first search pass, which gives the receiver its earliest data
+    channel = Channel(taps=((0.0, 1.0), (1.0, random_gain(case.rng, 0.3))), phase=case.rng.uniform(0, 2 * np.pi))
+    frac = 2.0 * float(case.rng.integers(0, 4)) + float(case.rng.uniform(-0.25, 0.25))
+    start = case.cursor + 6
+    start_sample = 8 * start + frac
+
+    def symbol_cycle(index):
+        return int(np.ceil(start_sample + 2 * index * sf)) // 8
+
+    payload = case.rng.integers(0, 256, head).tolist() + [0] * (length - head)
+    first = frame_symbol_bits(payload)
+    data = symbol_cycle(528)
+    assert_cycle, release, resend = reset_cycles(data + reset_symbol * sf // 4)
+    coded = 0
+    while symbol_cycle(528 + coded + 16) < release + offset:
+        coded += 1
+    zero_from = 2 * (16 + 8 * head + 6)
+    if coded - zero_from < 512 or coded > 2 * (16 + 8 * length):
+        raise RuntimeError("%s: offset %d leaves no preamble of zero bytes" % (case.name, offset))
+    second = frame_symbol_bits(case.rng.integers(0, 256, 32).tolist(), preamble=0)
+    cut = {"len": length, "sf": sf, "expect": "cut", "symbols": []}
+    whole = {"len": 32, "sf": sf, "expect": "ok", "symbols": second[16:]}
+    case.transmit(first[:528 + coded] + second, sf, channel, [(0, cut), (528 + coded, whole)], frac=frac, at=start)
+    add_reset(case, assert_cycle, release, sf, symbol_cycle(528 + coded + 16) - release, "data")
+    return resend
+
+
+def track_reset_frame(case, sf, offset):
+    """A core reset in track, late in a preamble, then the frame's SFD at offset after the release."""
+    reset_symbol = 500
+    channel = three_paths(case.rng)
+    start = case.cursor + 6
+    start_sample = 8 * start + 2.0
+
+    def symbol_cycle(index):
+        return int(np.ceil(start_sample + 2 * index * sf)) // 8
+
+    assert_cycle, release, resend = reset_cycles(symbol_cycle(reset_symbol))
+    preamble = 512
+    while symbol_cycle(preamble + 16) < release + offset:
+        preamble += 1
+    if symbol_cycle(preamble + 16) - release > offset + sf // 4:
+        raise RuntimeError("%s: offset %d comes before the end of a 512-symbol preamble" % (case.name, offset))
+    case.frame(32, sf, channel, preamble=preamble, frac=2.0, at=start)
+    add_reset(case, assert_cycle, release, sf, symbol_cycle(preamble + 16) - release, "track")
+    return resend
+
+
+def add_reset(case, assert_cycle, release, sf, offset, state):
+    index = len(case.resets)
+    case.resets.append((assert_cycle, release))
+    case.extra["core_reset%d" % index] = "%d %d" % (assert_cycle, release)
+    case.extra["core_reset%d_sf" % index] = sf
+    case.extra["core_reset%d_offset" % index] = offset
+    case.extra["core_reset%d_state" % index] = state
+
+
+def case_coresweep():
+    case = Case("coresweep", 117, "core resets in a payload, then SFDs 0 to 300 cycles after the release, SF 4, 8 and 16")
+    configs = {4: sf4_config(), 8: sf8_config(), 16: Config()}
+    case.packet(10, configs[4])
+    case.gap(300)
+    for sf in (4, 8, 16):
+        if sf != 4:
+            case.packet(case.cursor + 20, configs[sf])
+            case.gap(100)
+        # The MAC sends its set again as soon as the core has left reset
+        for offset in SWEEP_OFFSETS[sf]:
+            resend = sweep_frame(case, sf, offset)
+            if sf != 16:
+                case.packet(resend, configs[sf])
+            case.gap(100)
+        if sf != 8:
+            case.gap(500)
+            resend = track_reset_frame(case, sf, TRACK_OFFSETS[sf])
+            if sf != 16:
+                case.packet(resend, configs[sf])
+            case.gap(100)
+    case.gap(600)
+    case.extra["core_resets"] = len(case.resets)
+    return case
+
+
+# The first path's carrier lies midway between I and Q, so that neither sign
+# of a chip is left to the noise in the searcher's correlators
+def quarter_phase(rng):
+    return np.pi / 4 + np.pi / 2 * int(rng.integers(0, 4))
+
+
+def three_paths(rng):
+    return Channel(taps=((0.0, 1.0), (1.0, random_gain(rng, 0.6)), (2.0, random_gain(rng, 0.6))),
+                   phase=quarter_phase(rng))
+
+
+def one_path(rng):
+    return Channel(taps=((0.0, 1.0),), phase=quarter_phase(rng))
+
+
+def case_fewpaths():
+    """Frames with fewer paths than the frame before, at SF 4, 8 and 16 in capture mode.
+
+    Each spreading factor has a frame of three paths followed back to back by
+    one of a single path, and another pair with searches that find nothing
+    in between. The single-path frames use a code whose autocorrelation is
+    zero at every shift that the placement could take, so that the sidelobes
+    of the default code take no finger. Each code is sent during the data of
+    the frame before. The set for the last frame is sent again and falls due
+    in the cycle of its placement, which the search then restarts.
+    """
+    case = Case("fewpaths", 119, "SF 4, 8 and 16 capture, three paths then one, back to back and after search restarts")
+    latency = bbrx_model.CFG_LATENCY
+    full = {4: sf4_config(capture=1), 8: sf8_config(capture=1), 16: Config(capture=1)}
+    single = {sf: Config(**dict(vars(cfg), code=0x0897)) for sf, cfg in full.items()}
+
+    def data_start(sf):
+        return case.frames[-1]["start"] + 528 * sf // 4
+
+    case.packet(10, full[4])
+    case.gap(300)
+    for sf in (4, 8, 16):
+        if sf != 4:
+            case.packet(case.cursor + 20, full[sf])
+            case.gap(100)
+        case.frame(32, sf, three_paths(case.rng), trail=0, frac=2.0)
+        case.packet(data_start(sf) + 50, single[sf])
+        case.frame(32, sf, one_path(case.rng), lead=0, frac=2.0)
+        case.gap(100)
+        case.packet(case.cursor - 80, full[sf])
+        case.frame(32, sf, three_paths(case.rng), trail=0, frac=2.0)
+        case.packet(data_start(sf) + 50, single[sf])
+        noise_end = case.cursor + 300
+        case.windows[-1] = (case.windows[-1][0], noise_end)
+        case.cursor = noise_end
+        start = case.cursor
+        while True:
+            case.cursor = start
+            case.frame(32, sf, one_path(case.rng), lead=0, frac=2.0)
+            done = [cycle for cycle, _ in case.placements() if cycle > start]
+            if done and mac_edge_cycle(done[0] - latency) == done[0] - latency:
+                break
+            case.items.pop()
+            case.windows[-1] = (case.windows[-1][0], start)
+            case.frames.pop()
+            start += 1
+        case.packet(done[0] - latency, single[sf])
+        case.gap(100)
+    case.gap(600)
+
+    # Per spreading factor: three paths, one, three, then one placed twice
+    # because the first placement is cancelled
+    fingers = [count for _, count in case.placements()]
+    more = fingers[0::5] + fingers[2::5]
+    fewer = fingers[1::5] + fingers[3::5] + fingers[4::5]
+    if len(fingers) != 15 or min(more) < FINGERS or max(fewer) >= FINGERS:
+        raise RuntimeError("%s: fingers placed %s, expected fewer in every second frame" % (case.name, fingers))
+    case.extra["capture"] = 1
+    return case
+
+
+def case_gaps():
+    """SF 4 frames with cycles without a sample word at every phase.
+
+    At SF 4 a symbol takes one cycle, so the phase of a gap is taken against
+    the delay line's row, one of four, and the decoder's pairing of symbols.
+    """
+    case = Case("gaps", 118, "SF 4 capture, gaps of one to nine cycles without a sample word")
+    case.packet(10, sf4_config(capture=1))
+    case.gap(300)
+    for spacing, lengths in ((29, (1,)), (31, (2, 3, 4, 6, 9))):
+        case.frame(64, 4, mild_channel(case.rng))
+        first, last = case.windows[-1]
+        for index, cycle in enumerate(range(first + 20, last - 20, spacing)):
+            case.gaps.append((cycle, lengths[index % len(lengths)]))
+        case.gap(200)
+    case.gap(600)
+    case.extra["capture"] = 1
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "sf16": case_sf16,
@@ -488,6 +854,9 @@ CASES = {
     "cfgedge": case_cfgedge,
     "ends": case_ends,
     "stall": case_stall,
+    "coresweep": case_coresweep,
+    "gaps": case_gaps,
+    "fewpaths": case_fewpaths,
 }
 
 

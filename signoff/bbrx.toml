@@ -108,12 +108,17 @@ reason = "staged configuration, held until the core has copied it after the sync
 # Extra bench
 # ----------------------------------------------------------------------------
 
-# The ACS hold checker reaches inside the decoder, so it is bound only into
-# this copy of the bench, which coverage and mutants run at SF 4, 8 and 16.
+# The hold checkers of the ACS array and the rake and the decoder FIFO's
+# checks reach inside the design, so they are bound only into this copy of
+# the bench. It takes every run of the main bench, which covers SF 4, 8
+# (acq, config) and 16.
 [[extra_bench]]
 top      = "bbrx_tb"
-files    = ["tb/axis_check.sv", "tb/frame_tally.sv", "tb/bbrx_tb.sv", "tb/acs_hold_check.sv"]
-plusargs = ["+test=workload", "+test=acq", "+test=sf16"]
+files    = ["tb/axis_check.sv", "tb/frame_tally.sv", "tb/bbrx_tb.sv",
+            "tb/acs_hold_check.sv", "tb/rake_hold_check.sv", "tb/fifo_check.sv"]
+plusargs = ["+test=workload", "+test=sf16", "+test=idle", "+test=acq",
+            "+test=drift_pos", "+test=drift_neg", "+test=b2b", "+test=errors",
+            "+test=config", "+test=backpressure", "+test=reset_mac", "+test=reset_core"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -643,6 +643,7 @@ module bbrx_tb;
   localparam int SC_RESET_MAC     = 3;
   localparam int SC_RESET_CORE    = 4;
   localparam int SC_CAPTURE_STALL = 5;
+  localparam int SC_CORE_SWEEP    = 6;
 
   int  seed = 1;
   bit  need_recovery = 1'b0;
@@ -694,6 +695,42 @@ module bbrx_tb;
     end
   endtask
 
+  // A case may give the span of cycles "power_window FIRST LAST" over which
+  // power is read, with smp_valid high in every cycle of a sustained stream,
+  // or low with smp_cs low and both resets released when idle. The span is
+  // printed in ns of simulation time, start inclusive and end exclusive.
+  task automatic power_window(string name);
+    longint first;
+    longint last;
+    bit     busy;
+    int     wrong;
+
+    if (!meta.exists("power_window_first")) begin
+      return;
+    end
+    first = meta["power_window_first"];
+    last  = meta["power_window_second"];
+    busy  = meta_value("power_window_valid", 1) != 0;
+    wrong = 0;
+
+    // At the falling edge the bus holds the word of the cycle counted
+    do begin
+      @(negedge clk_core);
+    end while (rel_cycle() < first);
+    while (rel_cycle() < last) begin
+      if (busy ? smp_valid !== 1'b1 : (smp_valid !== 1'b0 || smp_cs !== 1'b0 || !rst_core_n || !rst_mac_n)) begin
+        wrong++;
+      end
+      @(negedge clk_core);
+    end
+    if (wrong > 0) begin
+      fail($sformatf("case %s: %0d cycles of the power window from cycle %0d to %0d are not %s",
+                     name, wrong, first, last, busy ? "a sustained stream" : "idle"));
+    end
+    $display("FIGURE %s_window_start_ns %0.3f", name, case_edge + real'(first) * period_ns);
+    $display("FIGURE %s_window_end_ns %0.3f", name, case_edge + real'(last) * period_ns);
+  endtask
+
   task automatic run_case(string name, bit strict, int scenario, int stop_frame);
     longint cycles;
     longint stop_cycle;
@@ -728,6 +765,7 @@ module bbrx_tb;
 
     fork
       check_phase(name);
+      power_window(name);
       play_samples(name, stop_cycle);
       case (scenario)
         SC_CORE_RESET:    scenario_core_reset();
@@ -735,6 +773,7 @@ module bbrx_tb;
         SC_RESET_MAC:     scenario_reset_mac();
         SC_RESET_CORE:    scenario_reset_core();
         SC_CAPTURE_STALL: scenario_capture_stall();
+        SC_CORE_SWEEP:    scenario_core_sweep();
         default:          hold_ready();
       endcase
     join
@@ -1018,6 +1057,79 @@ module bbrx_tb;
   endtask
 
   // ==========================================================================
+  // Scenario: core resets in a payload, the next SFD at a sweep of offsets
+  // ==========================================================================
+
+  // Each reset is asserted and released half a nanosecond after the clk_mac
+  // edges that the case gives, so that the model restarts the receiver in
+  // the same cycle as the core. The words of the cut frame before the
+  // core-reset word must be a model frame's head, and every frame that the
+  // model completes between two resets must be delivered.
+  task automatic scenario_core_sweep();
+    int     count;
+    longint assert_cycle;
+    longint release_cycle;
+
+    count = int'(meta_value("core_resets", 0));
+    if (count == 0) begin
+      fail($sformatf("case %s: no core resets in the case", u_tally.case_name));
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      assert_cycle  = meta_value($sformatf("core_reset%0d_first", i), 0);
+      release_cycle = meta_value($sformatf("core_reset%0d_second", i), 0);
+      wait_core(assert_cycle - 2);
+      do begin
+        @(posedge clk_mac);
+      end while (rel_cycle() < assert_cycle);
+      #0.5;
+      if (rel_cycle() != assert_cycle) begin
+        fail($sformatf("case %s: core reset %0d asserted in cycle %0d, the case gives %0d",
+                       u_tally.case_name, i, rel_cycle(), assert_cycle));
+      end
+      rst_core_n = 1'b0;
+      u_tally.expect_core_reset();
+      repeat (RESET_CYCLES - 1) begin
+        @(posedge clk_mac);
+      end
+      if (!reset_word_seen) begin
+        fail($sformatf("case %s: no core-reset word before the release of core reset %0d",
+                       u_tally.case_name, i));
+      end
+      @(posedge clk_mac);
+      #0.5;
+      if (rel_cycle() != release_cycle) begin
+        fail($sformatf("case %s: core reset %0d released in cycle %0d, the case gives %0d",
+                       u_tally.case_name, i, rel_cycle(), release_cycle));
+      end
+      rst_core_n = 1'b1;
+      after_release = 1'b1;
+    end
+  endtask
+
+  task automatic check_core_sweep();
+    int frame;
+
+    for (int j = 0; j < u_tally.frame_head.size(); j++) begin
+      if (meta_value($sformatf("model%0d_need", j), 1) != 0 && u_tally.status_cycle[j] < 0) begin
+        fail($sformatf("case %s: model frame %0d was not delivered", u_tally.case_name, j));
+      end
+    end
+    if (u_tally.spurious_frames != 0) begin
+      fail($sformatf("case %s: %0d frames that no model frame gives", u_tally.case_name, u_tally.spurious_frames));
+    end
+    for (int i = 0; i < meta_value("core_resets", 0); i++) begin
+      frame = int'(meta_value($sformatf("core_reset%0d_frame", i), -1));
+      $display("CORE_SWEEP reset %0d in %s, SF %0d, SFD %0d cycles after the release: %s", i,
+               meta_text[$sformatf("core_reset%0d_state", i)], meta_value($sformatf("core_reset%0d_sf", i), 0),
+               meta_value($sformatf("core_reset%0d_offset", i), 0),
+               frame < 0 ? "frame lost in the model" :
+               $sformatf("model frame %0d, status %08h at cycle %0d", frame, u_tally.exp_status(frame),
+                         u_tally.status_cycle[frame]));
+    end
+  endtask
+
+  // ==========================================================================
   // Reset release, synchronized and in test mode
   // ==========================================================================
 
@@ -1229,6 +1341,8 @@ module bbrx_tb;
         run_case("acq", 1'b1, SC_NONE, -1);
         restart_all();
         run_case("fade", 1'b1, SC_NONE, -1);
+        restart_all();
+        run_case("fewpaths", 1'b1, SC_NONE, -1);
       end
       "idle": begin
         run_case("idle", 1'b1, SC_NONE, -1);
@@ -1238,6 +1352,8 @@ module bbrx_tb;
         run_case("b2b", 1'b1, SC_NONE, -1);
         restart_all();
         run_case("stall", 1'b1, SC_NONE, -1);
+        restart_all();
+        run_case("gaps", 1'b1, SC_NONE, -1);
       end
       "errors": begin
         run_case("errors", 1'b1, SC_NONE, -1);
@@ -1265,6 +1381,9 @@ module bbrx_tb;
       "reset_core": begin
         run_case("traffic", 1'b0, SC_RESET_CORE, -1);
         $display("RESET_CORE first-cycle sample words after a core reset: %0d", first_cycle_samples);
+        restart_all();
+        run_case("coresweep", 1'b0, SC_CORE_SWEEP, -1);
+        check_core_sweep();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
