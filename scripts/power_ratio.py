@@ -11,10 +11,16 @@
 # flat netlist whose names hold a slash: read_saif cannot parse those names,
 # and read_vcd can. OpenROAD reads the dump with the extracted typical SPEF
 # and reports power with report_power.
+#
+# Each run is measured twice: over the whole run, and over the window that
+# the bench gives in its FIGURE lines <run>_window_start_ns and
+# <run>_window_end_ns. The limits apply to the window figures.
 
 import argparse
 import collections
+import concurrent.futures
 import fnmatch
+import itertools
 import json
 import os
 import re
@@ -22,6 +28,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import threading
 
 try:
     import odb
@@ -59,16 +66,47 @@ endmodule
 CHIP_RATE = ["u_fe/*", "u_rake/u_delay_line/*", "u_rake/g_finger*/u_finger/y_[iq]*"]
 
 
+# Simulations and power sessions share this many processes
+PROCESSES = 4
+
+
+class Failure(Exception):
+    pass
+
+
 def fail(message):
-    print(f"POWER FAIL: {message}")
-    sys.exit(1)
+    raise Failure(message)
+
+
+# Processes still running are killed on the first failure
+running = set()
+running_lock = threading.Lock()
+stopping = threading.Event()
 
 
 def run(command, timeout, **options):
+    with running_lock:
+        if stopping.is_set():
+            fail("stopped after an earlier failure")
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True, **options)
+        running.add(process)
     try:
-        return subprocess.run(command, capture_output=True, text=True, timeout=timeout, **options)
+        stdout, stderr = process.communicate(timeout=timeout)
     except subprocess.TimeoutExpired:
+        process.kill()
+        process.communicate()
         fail(f"timed out after {timeout} s: {' '.join(command[:3])} ...")
+    finally:
+        with running_lock:
+            running.discard(process)
+    return subprocess.CompletedProcess(command, process.returncode, stdout, stderr)
+
+
+def stop_all():
+    with running_lock:
+        stopping.set()
+        for process in running:
+            process.kill()
 
 
 # ----------------------------------------------------------------------------
@@ -172,21 +210,35 @@ def classify(args):
 # Gate-level runs
 # ----------------------------------------------------------------------------
 
+# With window plusargs the dump opens at the window's start and the run ends
+# at its end. Verilator ignores $dumpoff and $dumpon.
 WRAPPER = """`timescale 1ns/1ps
 module power_dump;
   {top} bench ();
   string file;
+  real   start_ns;
+  real   end_ns;
   initial begin
     if ($value$plusargs("dump=%s", file)) begin
       $dumpfile(file);
-      $dumpvars(0, bench.dut);
+      if ($value$plusargs("window_start_ns=%f", start_ns) && $value$plusargs("window_end_ns=%f", end_ns)) begin
+        #(start_ns);
+        $dumpvars(0, bench.dut);
+        #(end_ns - start_ns);
+        $display("{marker} %0.3f", $realtime);
+        $finish;
+      end else begin
+        $dumpvars(0, bench.dut);
+      end
     end
   end
 endmodule
 """
 
+WINDOW_END = "POWER_DUMP window closed at"
 
-def simulate(args, design, macros, workdir):
+
+def build(args, design, macros, workdir):
     bench = design["bench"]
     files = [os.path.join(ROOT, name) for name in bench["files"]]
     memories = []
@@ -209,7 +261,7 @@ def simulate(args, design, macros, workdir):
     with open(models, "a") as handle:
         handle.write(GATE_MODELS)
     with open(os.path.join(workdir, "power_dump.sv"), "w") as handle:
-        handle.write(WRAPPER.format(top=bench["top"]))
+        handle.write(WRAPPER.format(top=bench["top"], marker=WINDOW_END))
 
     # The memory arrays would fill the dump
     config = os.path.join(workdir, "trace.vlt")
@@ -217,32 +269,126 @@ def simulate(args, design, macros, workdir):
         handle.write("`verilator_config\n")
         for path in memories:
             handle.write(f"tracing_off -file \"{path}\"\n")
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--trace-saif" if args.dump == "saif" else "--trace",
-               "--trace-underscore",
+    command = ["verilator", "--binary", "--timing", "-j", str(PROCESSES),
+               "--trace-saif" if args.dump == "saif" else "--trace", "--trace-underscore",
                "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", "power_dump",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--Mdir", os.path.join(workdir, "obj"),
                *[f"-I{os.path.join(ROOT, name)}" for name in bench.get("inc", [])],
                config, models, *memories, args.netlist, *files, os.path.join(workdir, "power_dump.sv")]
-    build = run(command, args.timeout, cwd=workdir)
-    if build.returncode:
-        fail(f"verilator build failed:\n{build.stderr[-3000:]}")
-    dumps = {}
-    for test in args.tests:
-        dump = os.path.join(workdir, f"{test}.{args.dump}")
-        result = run([os.path.join(workdir, "obj", "Vpower_dump"), f"+test={test}", f"+period_ns={args.period_ns}",
-                      f"+dump={dump}"], args.timeout, cwd=ROOT)
-        log = os.path.join(workdir, f"{test}.log")
-        open(log, "w").write(result.stdout + result.stderr)
-        # Verilator's own report lines after $finish start with "- "
-        lines = [line for line in result.stdout.strip().splitlines() if not line.startswith("- ")]
-        if result.returncode or not lines or lines[-1].strip() != "BENCH PASS" or "BENCH FAIL" in result.stdout:
-            fail(f"gate-level run {test} did not pass; see {log}")
-        if not os.path.isfile(dump) or os.path.getsize(dump) == 0:
-            fail(f"run {test} wrote no {args.dump.upper()}")
-        if args.dump == "vcd":
-            drop_reals(dump)
-        dumps[test] = dump
-    return dumps
+    result = run(command, args.timeout, cwd=workdir)
+    if result.returncode:
+        fail(f"verilator build failed:\n{result.stderr[-3000:]}")
+    return os.path.join(workdir, "obj", "Vpower_dump")
+
+
+def bench_run(args, binary, workdir, test, name, dump, window=None):
+    """One gate-level run; gives its output lines without Verilator's own and the log."""
+    command = [binary, f"+test={test}", f"+period_ns={args.period_ns}", f"+dump={dump}"]
+    if window:
+        command += [f"+window_start_ns={window[0]}", f"+window_end_ns={window[1]}"]
+    if os.path.exists(dump):
+        os.remove(dump)
+    result = run(command, args.timeout, cwd=ROOT)
+    log = os.path.join(workdir, f"{name}.log")
+    open(log, "w").write(result.stdout + result.stderr)
+    # Verilator's own report lines after $finish start with "- "
+    lines = [line.strip() for line in result.stdout.strip().splitlines() if not line.startswith("- ")]
+    if result.returncode:
+        fail(f"gate-level run {name} ended with code {result.returncode}; see {log}")
+    if not os.path.isfile(dump) or os.path.getsize(dump) == 0:
+        fail(f"run {name} wrote no {args.dump.upper()}")
+    return lines, log
+
+
+def window_of(test, lines, log):
+    """Start and end of the run's window in ns, as the bench printed them."""
+    window = []
+    for edge in ("start", "end"):
+        figure = f"{test}_window_{edge}_ns"
+        values = [line.split()[2] for line in lines if re.fullmatch(rf"FIGURE {figure}\s+\S+", line)]
+        if len(values) != 1:
+            fail(f"run {test} printed {len(values)} FIGURE {figure} lines, not one; see {log}")
+        try:
+            float(values[0])
+        except ValueError:
+            fail(f"run {test}: FIGURE {figure} {values[0]} is no number")
+        window.append(values[0])
+    if not 0 <= float(window[0]) < float(window[1]):
+        fail(f"run {test}: window {window[0]} to {window[1]} ns is empty")
+    return window
+
+
+def window_run(args, binary, workdir, test, name, dump, window, reference):
+    """A run that dumps only the window; it must repeat the whole run up to there."""
+    lines, log = bench_run(args, binary, workdir, test, name, dump, window)
+    closed = [line for line in lines if line.startswith(WINDOW_END)]
+    if len(closed) != 1:
+        fail(f"run {name} ended before its window closed; see {log}")
+    lines.remove(closed[0])
+    if lines != reference[:len(lines)]:
+        fail(f"run {name} differs from the whole run {test}; see {log}")
+
+
+def measure(args, binary, libs, workdir, test, jobs):
+    """Power of one bench run, over the whole run and over its window."""
+    dump = os.path.join(workdir, f"{test}.{args.dump}")
+    lines, log = jobs.submit(bench_run, args, binary, workdir, test, test, dump).result()
+    if not lines or lines[-1] != "BENCH PASS" or any(line.startswith("BENCH FAIL") for line in lines):
+        fail(f"gate-level run {test} did not pass; see {log}")
+    window = window_of(test, lines, log)
+    if args.dump == "vcd":
+        drop_reals(dump)
+    whole = jobs.submit(power, args, test, dump, libs, workdir, args.split)
+
+    # The dump opens and closes 1 ps ahead of the window's edges, so that the
+    # transitions at its start are counted and those at its end are not.
+    edges = [f"{max(float(time) - 0.001, 0.0):.6f}" for time in window]
+
+    # read_vcd counts from the first time in the file and takes the first
+    # values as no transition. Verilator's SAIF counts from time 0 with every
+    # net low until the dump opens, so a dump opened and closed at the
+    # window's start is taken away from one that closes at its end.
+    windowed = os.path.join(workdir, f"{test}.window.{args.dump}")
+    if args.dump == "vcd":
+        jobs.submit(window_run, args, binary, workdir, test, f"{test}.window", windowed, edges, lines).result()
+        drop_reals(windowed)
+    else:
+        closing = os.path.join(workdir, f"{test}.end.saif")
+        opening = os.path.join(workdir, f"{test}.start.saif")
+        runs = [jobs.submit(window_run, args, binary, workdir, test, f"{test}.end", closing, edges, lines),
+                jobs.submit(window_run, args, binary, workdir, test, f"{test}.start", opening, [edges[0]] * 2, lines)]
+        for job in runs:
+            job.result()
+        subtract_saif(closing, opening, windowed, float(window[1]) - float(window[0]))
+    in_window = jobs.submit(power, args, f"{test}.window", windowed, libs, workdir, args.split)
+    return window, whole.result(), in_window.result()
+
+
+SAIF_COUNT = re.compile(r"\((DURATION|T0|T1|TZ|TX|TB|TC) (\d+)\)")
+UNITS_S = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
+
+
+def subtract_saif(later, earlier, target, span_ns):
+    """Activity between two SAIF dumps of one run, net by net."""
+    scale = None
+    with open(later, errors="replace") as first, open(earlier, errors="replace") as second, open(target, "w") as out:
+        for upper, lower in itertools.zip_longest(first, second):
+            if upper is None or lower is None or SAIF_COUNT.sub("", upper) != SAIF_COUNT.sub("", lower):
+                fail(f"{later} and {earlier} do not list the same nets")
+            timescale = re.search(r"\(TIMESCALE\s*(\d+)\s*(\w+)\)", upper)
+            if timescale:
+                scale = int(timescale[1]) * UNITS_S[timescale[2]]
+            counts = iter(SAIF_COUNT.findall(lower))
+
+            def difference(match):
+                value = int(match[2]) - int(next(counts)[1])
+                if value < 0:
+                    fail(f"{later} holds less than {earlier}: {upper.strip()}")
+                if match[1] == "DURATION" and (scale is None or abs(value * scale - span_ns * 1e-9) > 1.5 * scale):
+                    fail(f"{target} lasts {value} units against a window of {span_ns} ns")
+                return f"({match[1]} {value})"
+
+            out.write(SAIF_COUNT.sub(difference, upper))
 
 
 def drop_reals(path):
@@ -375,6 +521,17 @@ def units(table, found):
     return rows
 
 
+SCOPES = ("whole", "window")
+
+
+def classes(args, target, workdir):
+    command = ["openroad", "-python", "-exit", os.path.abspath(__file__), "--classify-to", target,
+               "--odb", args.odb, "--liberty", args.liberty]
+    result = run(command, args.timeout, cwd=workdir)
+    if result.returncode or not os.path.isfile(target):
+        fail(f"clock classes failed:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default=os.path.join(RESULTS, "6_final.odb"))
@@ -444,63 +601,102 @@ def main():
     if args.dump == "auto":
         with open(args.netlist, errors="replace") as handle:
             args.dump = "vcd" if any(re.search(r"\\[^\s/]*/", line) for line in handle) else "saif"
-    dumps = simulate(args, design, macros, workdir)
-    figures, shares, tables = {}, {}, {}
+    binary = build(args, design, macros, workdir)
+
+    # Each run's chain of simulations and power sessions is a thread. The
+    # processes themselves come from one pool.
+    jobs = concurrent.futures.ThreadPoolExecutor(PROCESSES)
+    chains = concurrent.futures.ThreadPoolExecutor(len(args.tests))
+    classified = os.path.join(workdir, "classes.json")
+    pending = {chains.submit(measure, args, binary, libs, workdir, test, jobs): test for test in args.tests}
+    if args.split:
+        pending[jobs.submit(classes, args, classified, workdir)] = "classes"
+    done, _ = concurrent.futures.wait(pending, return_when=concurrent.futures.FIRST_EXCEPTION)
+    if any(job.exception() for job in done):
+        stop_all()
+    chains.shutdown(cancel_futures=True)
+    jobs.shutdown(cancel_futures=True)
+    for job in done:
+        job.result()
+    results = {test: job.result() for job, test in pending.items() if test != "classes"}
+
+    # Standard cells only: the macro and pad rows are left out
+    windows, figures, shares, tables = {}, {}, {}, {}
     for test in args.tests:
-        groups, shares[test], tables[test] = power(args, test, dumps[test], libs, workdir, args.split)
-        # Standard cells only: the macro and pad rows are left out
-        figures[test] = groups["Total"][3] - groups["Macro"][3] - groups["Pad"][3]
+        windows[test] = results[test][0]
+        for scope, (groups, share, table) in zip(SCOPES, results[test][1:]):
+            figures[scope, test] = groups["Total"][3] - groups["Macro"][3] - groups["Pad"][3]
+            shares[scope, test] = share
+            tables[scope, test] = table
 
     print(f"netlist             {args.netlist}")
     print(f"parasitics          {args.spef}")
     print(f"activity            {args.dump.upper()} of the bench runs")
-    print(f"{'run':12s} {'cells mW':>10s} {'annotated':>10s}")
+    print(f"\n{'':12s} {'whole run':>21s} {'window':>21s}")
+    print(f"{'run':12s} {'cells mW':>10s} {'annotated':>10s} {'cells mW':>10s} {'annotated':>10s}   window ns")
     for test in args.tests:
-        print(f"{test:12s} {1e3 * figures[test]:10.4f} {100 * shares[test]:9.1f}%")
-    misses = [f"{test} activity covers {100 * shares[test]:.1f}% of pins" for test in args.tests
-              if shares[test] < args.min_annotated]
-    full = figures.get("workload")
-    if not full:
+        print(f"{test:12s} {1e3 * figures['whole', test]:10.4f} {100 * shares['whole', test]:9.1f}% "
+              f"{1e3 * figures['window', test]:10.4f} {100 * shares['window', test]:9.1f}%   "
+              f"{windows[test][0]} to {windows[test][1]}")
+    misses = [f"{test} activity ({scope}) covers {100 * shares[scope, test]:.1f}% of pins"
+              for (scope, test) in shares if shares[scope, test] < args.min_annotated]
+    if not figures.get(("whole", "workload")) or not figures.get(("window", "workload")):
         fail("no full-load (workload) figure")
+    print(f"\n{'':22s} {'whole':>8s} {'window':>8s} {'limit':>7s}")
     for test, limit in (("idle", args.max_idle), ("sf16", args.max_sf16)):
-        if test in figures:
-            ratio = figures[test] / full
-            print(f"{test + ' / workload':22s} {100 * ratio:6.2f} %   limit {100 * limit:.0f} %")
-            if ratio > limit:
-                misses.append(f"{test} is {100 * ratio:.2f}% of full load, over {100 * limit:.0f}%")
+        if test in args.tests:
+            whole, window = (figures[scope, test] / figures[scope, "workload"] for scope in SCOPES)
+            print(f"{test + ' / workload':22s} {100 * whole:6.2f} % {100 * window:6.2f} % {100 * limit:5.0f} %")
+            if window > limit:
+                misses.append(f"{test} is {100 * window:.2f}% of full load in the window, over {100 * limit:.0f}%")
+    print("The limits apply to the window figures.")
 
     if args.split:
-        classified = os.path.join(workdir, "classes.json")
-        result = run(["openroad", "-python", "-exit", os.path.abspath(__file__), "--classify-to", classified,
-                      "--odb", args.odb, "--liberty", args.liberty], args.timeout, cwd=workdir)
-        if result.returncode or not os.path.isfile(classified):
-            fail(f"clock classes failed:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
-        parts = split(tables[args.tests[0]], json.load(open(classified)), args.chip_rate.split(","))
-        whole = parts["C"] + parts["K"] + parts["S"]
-        if abs(whole - figures[args.tests[0]]) > 0.01 * figures[args.tests[0]]:
-            fail(f"instance rows add up to {1e3 * whole:.4f} mW against {1e3 * figures[args.tests[0]]:.4f} mW")
+        found = json.load(open(classified))
+        parts = {}
+        for scope in SCOPES:
+            parts[scope] = split(tables[scope, args.tests[0]], found, args.chip_rate.split(","))
+            total = parts[scope]["C"] + parts[scope]["K"] + parts[scope]["S"]
+            if abs(total - figures[scope, args.tests[0]]) > 0.01 * figures[scope, args.tests[0]]:
+                fail(f"instance rows ({scope}) add up to {1e3 * total:.4f} mW "
+                     f"against {1e3 * figures[scope, args.tests[0]]:.4f} mW")
+            parts[scope]["sum"] = total
         print(f"\nSplit of {args.tests[0]} standard-cell power (the specification, section 10)")
+        print(f"  {'':6s}" + "".join(f"{label:>24s}" for label in ("whole run", "window")))
         for part, meaning in (("C", "chip-rate logic"), ("K", "clock tree, gate pins, ungated flops, leakage"),
                               ("S", "the rest")):
-            print(f"  {part}  {1e3 * parts[part]:10.4f} mW  {100 * parts[part] / whole:6.2f} %   {meaning}")
-        print(f"  C + K               {100 * (parts['C'] + parts['K']) / whole:6.2f} %   limit 40 %")
-        print(f"  C + K + S/4         {100 * (parts['C'] + parts['K'] + parts['S'] / 4) / whole:6.2f} %   "
-              "estimate of SF 16")
-        print(f"  macros  {1e3 * parts['macro']:10.4f} mW   not in the split")
-        print(f"  S holds {1e3 * parts['unowned']:.4f} mW of cells that no register or macro owns")
-        found = json.load(open(classified))
-        table = {test: units(tables[test], found) for test in args.tests}
-        labels = sorted(table[args.tests[0]], key=lambda label: -table[args.tests[0]][label])
+            cells = [(1e3 * parts[scope][part], 100 * parts[scope][part] / parts[scope]["sum"]) for scope in SCOPES]
+            print(f"  {part:6s}" + "".join(f"  {value:10.4f} mW {share:6.2f} %" for value, share in cells) + f"   {meaning}")
+        ck = {scope: (parts[scope]["C"] + parts[scope]["K"]) / parts[scope]["sum"] for scope in SCOPES}
+        estimate = {scope: ck[scope] + parts[scope]["S"] / parts[scope]["sum"] / 4 for scope in SCOPES}
+        print(f"  {'C + K':6s}" + "".join(f"{100 * ck[scope]:22.2f} %" for scope in SCOPES) + "   limit 40 %")
+        print(f"  {'+ S/4':6s}" + "".join(f"{100 * estimate[scope]:22.2f} %" for scope in SCOPES)
+              + "   C + K + S/4, estimate of SF 16")
+        print("  macros" + "".join(f"  {1e3 * parts[scope]['macro']:10.4f} mW {'':8s}" for scope in SCOPES)
+              + "   not in the split")
+        print(f"  S holds {1e3 * parts['whole']['unowned']:.4f} mW (whole run) and "
+              f"{1e3 * parts['window']['unowned']:.4f} mW (window) of cells that no register or macro owns")
+
+        table = {(scope, test): units(tables[scope, test], found) for scope, test in tables}
+        columns = [(scope, test) for scope in SCOPES for test in args.tests]
+        labels = sorted(table[columns[0]], key=lambda label: -table[columns[0]][label])
         print("\nStandard-cell power by unit, mW (cells owned through their register's input cone)")
-        print(f"  {'unit':38s}" + "".join(f"{test:>10s}" for test in args.tests))
+        print(f"  {'':38s}{'whole run':>{10 * len(args.tests)}s}{'window':>{10 * len(args.tests)}s}")
+        print(f"  {'unit':38s}" + "".join(f"{test:>10s}" for _, test in columns))
         for label in labels:
-            print(f"  {label:38s}" + "".join(f"{1e3 * table[test][label]:10.3f}" for test in args.tests))
-        if parts["C"] + parts["K"] > 0.40 * whole:
-            misses.append(f"C + K is {100 * (parts['C'] + parts['K']) / whole:.2f}% of full load, over 40%")
+            print(f"  {label:38s}" + "".join(f"{1e3 * table[column][label]:10.3f}" for column in columns))
+        if ck["window"] > 0.40:
+            misses.append(f"C + K is {100 * ck['window']:.2f}% of full load in the window, over 40%")
 
     if misses:
         fail(", ".join(misses))
-    print("POWER PASS: " + ", ".join(f"{test} {100 * figures[test] / full:.2f}%" for test in args.tests if test != "workload"))
+    print("POWER PASS: " + ", ".join(f"{test} {100 * figures['window', test] / figures['window', 'workload']:.2f}%"
+                                     for test in args.tests if test != "workload") + " of full load in the windows")
 
 
-main()
+try:
+    main()
+except Failure as failure:
+    stop_all()
+    print(f"POWER FAIL: {failure}")
+    sys.exit(1)
