@@ -137,19 +137,18 @@ foreach net [$block getNets] {
   }
 }
 
-# The detailed router left clock trunk nets open when it routed them here
-# under their non-default rule (3 opens and 7 minimum-area shapes in the
-# sign-off routing check of s10), and a later round stopped on the broken
-# wires (checkConnectivity on clk_core in s10b). Every trunk net therefore
-# loses its rule and its wires, and is routed again with the default rule.
+# Trunk nets lose their wires in every round and keep their rule. The
+# detailed router breaks the wide wires of a trunk net that it reads back
+# and partly rips up: a long segment is lost and a one-point stub is left
+# (3 opens and 7 minimum-area shapes in s10, checkConnectivity on clk_core
+# in s10b). Routed from nothing under the rule, the trunk comes out whole.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
-    $net setNonDefaultRule NULL
-    utl::info FLW 955 "ECO: [$net getName] routed again without its non-default rule"
+    utl::info FLW 955 "ECO: [$net getName] routed again under [[$net getNonDefaultRule] getName]"
   }
 }
 utl::info FLW 954 "ECO: wires of $destroyed nets removed ($::env(ECO_ROUTE) round)"
@@ -165,8 +164,15 @@ global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_SPEF)_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
+# Each repeat routes the trunk again from nothing too, since a repeat that
+# read back its wide wires could break them as above.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_SPEF)_antennas.log
