@@ -1,6 +1,12 @@
 name,figure,value
 bbrx,bench_decoded_bits_per_kcycle,500
+bbrx,bench_idle_window_end_ns,22744.2
+bbrx,bench_idle_window_start_ns,1688.24
+bbrx,bench_sf16_window_end_ns,68789.2
+bbrx,bench_sf16_window_start_ns,26075.6
 bbrx,bench_symbols_per_kcycle,1000
+bbrx,bench_workload_window_end_ns,77738
+bbrx,bench_workload_window_start_ns,32648.1
 bbrx,cell_area_um2,984370
 bbrx,core_area_um2,2.32378e+06
 bbrx,decoded_mbps,66.4894
