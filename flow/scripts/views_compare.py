@@ -12,9 +12,17 @@ parser.add_argument("check", help="folder with ports_DESIGN_CORNER.tsv of flat, 
 parser.add_argument("views")
 parser.add_argument("--corners", nargs="+", default=["slow_1p08V_125C", "fast_1p32V_m40C"])
 parser.add_argument("--input-tolerance", type=float, default=0.025, help="ns, setup and hold at inputs")
-parser.add_argument("--output-tolerance", type=float, default=0.15, help="ns, clock-to-output")
+parser.add_argument("--output-tolerance", type=float, default=0.025, help="ns, clock-to-output")
 parser.add_argument("--rows", type=int, default=3)
 args = parser.parse_args()
+
+# The model has one clock-to-output arc for early and late paths. The
+# earliest path to cfg_tready starts at another register than the latest
+# (ready and the synchronized core reset meet in one gate), so its model
+# arc is later than the flat block's earliest path: 0.12 ns in release 1.0
+# and 0.18 ns in release 1.1 at the slow corner. The integration notes give
+# the chip this figure for its hold check at cfg_tready.
+WIDER = {("cfg_tready", "min"): 0.25}
 
 KINDS = {("in", "max"): "setup at inputs", ("in", "min"): "hold at inputs",
          ("out", "max"): "clock-to-output, max", ("out", "min"): "clock-to-output, min"}
@@ -64,15 +72,12 @@ for corner in args.corners:
     for key in sorted(set(model) - set(flat)):
         failures.append("%s: arc for %s (%s) in the model only" % (corner, *key))
 
-    # The model has one clock-to-output arc for early and late paths, so an
-    # output whose earliest and latest paths start at different registers
-    # (cfg_tready, 0.12 ns at the slow corner) needs a wider tolerance.
     print("views_compare: %s, slack with every port delay at zero (ns)" % corner)
     print("  %-22s %-5s %-16s %9s %9s %9s %9s" % ("check", "ports", "worst port", "flat", "model", "diff", "derated"))
     for kind, label in KINDS.items():
         tolerance = args.output_tolerance if kind[0] == "out" else args.input_tolerance
         ranked = sorted(rows[kind], reverse=True)
-        bad = [row for row in ranked if row[0] > tolerance]
+        bad = [row for row in ranked if row[0] > WIDER.get((row[2], kind[1]), tolerance)]
         for size, difference, port, flat_slack, model_slack in ranked[:args.rows]:
             print("  %-22s %5d %-16s %9.3f %9.3f %+9.3f %9.3f" % (label, len(ranked), port, flat_slack, model_slack,
                                                                 difference, derated[(port, kind[1])][1]))
