@@ -171,12 +171,14 @@ reviewed before its RTL by a reviewer who has only the specification and a
 one-page description of the change. The review of the first SF 16 power
 attempt (operand, estimate and decision registers of the fingers and the
 combiner loaded once per symbol, ``runs/power_sf16.rst``) gave the
-findings in the following table. The change was measured at synthesis
-level and is not part of release 1.0, so every condition below is open.
+findings in the following table. The change is part of release 1.1
+(``runs/trial_8.rst``). The RTL assertions named below sit in ``rake``,
+and the extra bench binds the hold checker of the fingers and the combiner
+(``tb/rake_hold_check.sv``) into every run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 40 30 17
+   :widths: 5 8 30 27 30
 
    * - ID
      - Severity
@@ -190,7 +192,12 @@ level and is not part of release 1.0, so every condition below is open.
        every Re Z.
      - Back-to-back frames where the second channel has fewer paths, at
        SF 4, 8 and 16, in capture mode and after a search restart.
-     - open
+     - closed. Every placement clears the operands, the estimates and the
+       combiner's copies of each finger, on or off. Case ``fewpaths`` (run
+       ``acq``: 3 then 1 finger at SF 4, 3 then 2 at SF 8 and 16, back to
+       back and after 300 cycles of failed searches); assertions
+       ``placement_clears``, ``copies_match_operands`` and
+       ``off_finger_adds_zero``, each seen to fire on a broken copy.
    * - C2
      - high
      - At SF 4 a cycle without a sample word leaves a gap between symbols.
@@ -199,27 +206,36 @@ level and is not part of release 1.0, so every condition below is open.
      - SF 4 frames with gaps of one and several cycles at every phase, and
        an assertion that both copies equal the chosen estimate outside an
        update.
-     - open
+     - closed. The copies take the finger's next estimate, selected by
+       ``place`` and ``mrc_valid``. Case ``gaps`` (run ``b2b``: gaps of 1,
+       2, 3, 4, 6 and 9 cycles at every phase of the delay-line row and the
+       decoder pairing); assertions ``copies_hold_chosen`` and
+       ``copies_hold_candidates``, which fired on a copy whose multiplexer
+       follows the spreading factor.
    * - C3
      - medium
      - The change assumes that every finger that is on has ``mrc_valid`` in
        the cycle of finger 0, which whole-chip tap moves may break.
      - Assertion ``mrc_valid[f]`` implies ``mrc_valid[0]``, with 20 ppm
        drift at SF 16 on the longest frame.
-     - open
+     - closed. Assertion ``valid_with_finger_0`` holds in every run,
+       among them ``drift_pos`` and ``drift_neg`` (512 bytes at SF 16,
+       ±20 ppm, 22 and 39 tap moves).
    * - C4
      - medium
      - The estimate copies sit behind a new multiplexer on the decision
        loop, which missed setup by 0.057 ns in trial-6.
      - Routed slack on the decision and estimate loops no worse than
        trial-6.
-     - open
+     - See ``runs/trial_8.rst``, routed slack of both loops in the release
+       run.
    * - C5
      - medium
      - Sections 5.4 and 10.1 of the specification describe the write-back
        that the change removes.
      - Review of the amended text.
-     - open
+     - closed. Section 5.4 states that the decision holds until the next
+       symbol, and section 10.1 that the registers load once per symbol.
    * - C6
      - low
      - A placement cancelled by ``search_start`` in its own cycle, reset
@@ -227,4 +243,55 @@ level and is not part of release 1.0, so every condition below is open.
        shown.
      - A set pending in the ``search_done`` cycle, a core reset in track,
        and power on the routed netlist.
-     - open
+     - closed for the cases. ``fewpaths`` makes a set pending in the
+       ``search_done`` cycle of a placement, and ``coresweep`` resets the
+       core in track at SF 4 and 16. Every copy resets to zero like its
+       source. Power on the routed block in ``runs/trial_8.rst``.
+
+3 Findings of the release 1.0 review
+=====================================
+
+The review of release 1.0 gave two functional items, which release 1.1
+closes. Both were found by the bench's core-reset sweep (case
+``coresweep``) and shown on release 1.0's RTL before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 27 16 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - F1
+     - high
+     - The decoder reset into a whole pad bank and read no symbol for 128
+       cycles. A frame whose SFD was found up to 112 cycles after a core
+       reset's release lost symbols to the full FIFO and closed with a
+       length error or carrier loss (SF 4 offsets 80 to 108, SF 8 offsets
+       97 to 104).
+     - The decoder resets into the pad's last step, whose restart sets the
+       start metrics, and the first frame starts in bank 1.
+     - bench ``reset_core`` (case ``coresweep``, 37 resets at SF 4, 8 and
+       16)
+     - pass, release run of trial-8
+   * - F2
+     - high
+     - After a bad length the frame's rest stays on the air, and a false
+       SFD found 90 to 135 cycles later started a frame inside the
+       decoder's pad, which does not read the FIFO. Symbols were dropped.
+     - The receiver waits in idle for 256 cycles after a bad length, in
+       the model and the RTL (the specification, section 2.2).
+     - bench ``reset_core`` and ``errors``; the FIFO checks
+       (``tb/fifo_check.sv``) count dropped symbols in every run
+     - pass, release run of trial-8
+   * - F3
+     - medium
+     - Registers of the fingers and the combiner loaded two or three times
+       per symbol, against the requirement that operands hold still in
+       empty cycles.
+     - Change 1 of the SF 16 record (section 2).
+     - extra bench, hold checker of the fingers and the combiner
+     - pass, release run of trial-8

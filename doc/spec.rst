@@ -752,6 +752,15 @@ crossing move the result:
 
 The ``workload`` run has no chip-rate offset.
 
+A second copy of the bench binds checkers into the design and takes every
+run of the first. The hold checkers of the ACS array and of the fingers
+and the combiner fail when a register group changes, or its clock gate
+pulses, after a cycle without its reason (a step, a symbol, an update or
+a placement). The checks of the decoder FIFO fail when a frame's first
+symbol enters a FIFO that is not empty, when a symbol enters behind one
+marked last, or when a single pop leaves entries behind, and they count
+dropped symbols.
+
 12 Unit interfaces
 ==================
 
