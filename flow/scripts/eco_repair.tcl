@@ -140,18 +140,22 @@ foreach net [$block getNets] {
   }
 }
 
-# Trunk nets lose their wires in every round and keep their rule. The
-# detailed router breaks the wide wires of a trunk net that it reads back
-# and partly rips up: a long segment is lost and a one-point stub is left
-# (3 opens and 7 minimum-area shapes in s10, checkConnectivity on clk_core
-# in s10b). Routed from nothing under the rule, the trunk comes out whole.
+# Trunk nets lose their rule and their wires in the first round and are
+# routed again with the default rule. The detailed router breaks the wide
+# wires of a trunk net that it reads back and partly rips up: a long segment
+# is lost and a one-point stub is left (3 opens and 7 minimum-area shapes in
+# s10, checkConnectivity on clk_core in s10b). Routed from nothing in every
+# round under the rule, the trunk came out whole, but each new route moved
+# the clock arrivals, and the decision loop lost 0.11 to 0.17 ns after every
+# round of trial-8, so that the rounds did not converge.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
-    utl::info FLW 955 "ECO: [$net getName] routed again under [[$net getNonDefaultRule] getName]"
+    $net setNonDefaultRule NULL
+    utl::info FLW 955 "ECO: [$net getName] routed again without its non-default rule"
   }
 }
 utl::info FLW 954 "ECO: wires of $destroyed nets removed ($::env(ECO_ROUTE) round)"
@@ -167,15 +171,8 @@ global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_SPEF)_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
-# Each repeat routes the trunk again from nothing too, since a repeat that
-# read back its wide wires could break them as above.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_SPEF)_antennas.log
