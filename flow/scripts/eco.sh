@@ -44,9 +44,11 @@ repair() {
 }
 
 # Each round reroutes only the nets that it changed, and a round with
-# nothing to repair ends the loop.
+# nothing to repair ends the loop. The repair reads its own changes on
+# placement estimates, which trial-8 found 0.12 to 0.16 ns optimistic on
+# the decision loop, so a round can leave a small miss for the next.
 input=5_3_fillcell.odb
-for round in 1 2 3; do
+for round in 1 2 3 4 5; do
   extract "$input" "6_0_eco$round"
   repair "$input" "6_0_eco$round" "6_0_eco$round.odb" incremental
   input=6_0_eco$round.odb

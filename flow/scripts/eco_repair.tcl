@@ -66,11 +66,11 @@ foreach net [$block getNets] {
 remove_fillers
 
 # Buffering would follow the global routes, and failed on them (RSZ-0074),
-# so setup is repaired by sizing and pin swaps. Routing the changed nets
-# and the trunk again took 0.11 to 0.16 ns back from the decision loop after
-# each round of trial-8's first release run, which ended at -0.078 ns after
-# three rounds repaired to +0.03 ns, so the margin covers that loss.
-repair_timing -setup -setup_margin 0.15 -skip_last_gasp -sequence sizeup,swap
+# so setup is repaired by sizing and pin swaps. The extraction after a
+# round read the decision loop 0.11 to 0.17 ns below what the repair had
+# left in trial-8 (-0.078 ns after three rounds repaired to +0.03 ns), so
+# the margin covers that loss.
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp -sequence sizeup,swap
 
 # Hold buffers are plain buffers: a delay cell's slow edge broke the slew
 # limit of SRAM pins, and only a buffer can be made larger afterwards.
