@@ -44,8 +44,10 @@ for file in "$rtl"/*.sv; do
 done
 
 # The RTL's constant part-selects in always_comb draw a "sorry" note about
-# sensitivity, which changes nothing here and is left out of the log
-if ! iverilog -g2012 -s reset_x_tb -o "$work/reset_x.vvp" \
+# sensitivity, which changes nothing here and is left out of the log. Icarus
+# has no concurrent assertions, so the rake's are left out; the bench runs
+# them in Verilator.
+if ! iverilog -g2012 -gsupported-assertions -s reset_x_tb -o "$work/reset_x.vvp" \
   "$root/tb/reset_x_tb.sv" \
   "${sources[@]}" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
