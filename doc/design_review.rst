@@ -227,8 +227,10 @@ and the extra bench binds the hold checker of the fingers and the combiner
        loop, which missed setup by 0.057 ns in trial-6.
      - Routed slack on the decision and estimate loops no worse than
        trial-6.
-     - See ``runs/trial_8.rst``, routed slack of both loops in the release
-       run.
+     - open. Routed slack at the slow corner (``flow/scripts/report_loops.tcl``
+       on sign-off's extraction): decision loop +0.032 ns against release
+       1.0's +0.050 ns, 0.018 ns worse; estimate loop +0.606 ns against
+       +0.693 ns. Both meet the period (run of 0b5cd4c, trial-8).
    * - C5
      - medium
      - Sections 5.4 and 10.1 of the specification describe the write-back
@@ -246,7 +248,9 @@ and the extra bench binds the hold checker of the fingers and the combiner
      - closed for the cases. ``fewpaths`` makes a set pending in the
        ``search_done`` cycle of a placement, and ``coresweep`` resets the
        core in track at SF 4 and 16. Every copy resets to zero like its
-       source. Power on the routed block in ``runs/trial_8.rst``.
+       source. On the routed block (run of 0b5cd4c) full load is 74.97 mW
+       over the window against 74.74 mW in release 1.0, and the SF 16
+       ratio 63.35% against 67.86%.
 
 3 Findings of the release 1.0 review
 =====================================
@@ -276,7 +280,7 @@ closes. Both were found by the bench's core-reset sweep (case
        start metrics, and the first frame starts in bank 1.
      - bench ``reset_core`` (case ``coresweep``, 37 resets at SF 4, 8 and
        16)
-     - pass, release run of trial-8
+     - pass, run of 0b5cd4c (trial-8)
    * - F2
      - high
      - After a bad length the frame's rest stays on the air, and a false
@@ -286,7 +290,7 @@ closes. Both were found by the bench's core-reset sweep (case
        the model and the RTL (the specification, section 2.2).
      - bench ``reset_core`` and ``errors``; the FIFO checks
        (``tb/fifo_check.sv``) count dropped symbols in every run
-     - pass, release run of trial-8
+     - pass, run of 0b5cd4c (trial-8)
    * - F3
      - medium
      - Registers of the fingers and the combiner loaded two or three times
@@ -294,4 +298,4 @@ closes. Both were found by the bench's core-reset sweep (case
        empty cycles.
      - Change 1 of the SF 16 record (section 2).
      - extra bench, hold checker of the fingers and the combiner
-     - pass, release run of trial-8
+     - pass, run of 0b5cd4c (trial-8)

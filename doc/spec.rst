@@ -645,52 +645,58 @@ cells. The clock trunk feeds the gates and the ungated flops. The activity comes
 netlist and holds no glitches, so glitch power in the multiplier and adder
 trees comes on top of every figure in this section.
 
-The power of each unit in the routed block of run trial-6 is given in the
-following table, in mW, with extracted wires. Logic is the combinational
-cells in the input cones of the unit's registers.
+The power of each unit in the routed block of run trial-8 (commit 0b5cd4c)
+is given in the following table, in mW, with extracted wires, over the
+power windows. Logic is the combinational cells in the input cones of the
+unit's registers. The table is the output of ``scripts/power_units.py`` on
+the power check of that run. Over the whole runs the same block takes
+61.84 mW at full load and 42.07 mW at SF 16, and the routed block of
+trial-6 took 61.90 and 44.86 mW.
 
 =============================== ===== ===== ===== ===== ===== ===== ===== ===== =====
-                                       SF 4                   SF 16
-------------------------------- ----- ----------------------- -----------------------
+                                                   SF 4                   SF 16
+------------------------------- ----- ----- ----- ----- ----- ----- ----- ----- -----
 Unit                            Flops Clock  Regs Logic   Sum Clock  Regs Logic   Sum
 =============================== ===== ===== ===== ===== ===== ===== ===== ===== =====
-Interpolator                      440  1.34  3.99  2.22  7.55  1.44  4.24  2.36  8.03
-Derotator                         384  1.29  3.00  2.83  7.12  1.39  3.23  3.20  7.81
-NCO                                45  0.17  0.21  0.04  0.43  0.18  0.23  0.01  0.42
-Delay line                        477  0.51  1.85  0.04  2.40  0.55  1.99  0.07  2.62
-Fingers, window and despread      273  0.67  2.07  2.67  5.41  0.64  1.95  2.93  5.52
-Early-late pair                   148  0.51  1.18  1.29  2.98  0.47  1.08  1.48  3.04
-Fingers, operands and estimates   240  0.76  1.55  1.21  3.53  0.38  0.78  0.78  1.94
-Combiner and phase detector       341  1.14  2.30  4.71  8.14  0.53  1.05  2.31  3.89
-Searcher                          302  0.03  0.11  0.13  0.27  0.02  0.10  0.04  0.16
-Loop filters                      120  0.51  0.79  0.29  1.58  0.16  0.27  0.12  0.55
-Viterbi decoder                  2467  4.11  7.78  2.88 14.77  1.19  2.38  0.81  4.38
-Output stage                      957  0.49  1.23  0.07  1.79  0.19  0.79  0.02  1.00
-Control and configuration         260  0.32  0.77  0.16  1.25  0.16  0.59  0.10  0.85
-Clock trunk                            4.69              4.69  4.67              4.67
+Interpolator                      440  1.52  4.54  2.45  8.51  1.52  4.43  2.19  8.14
+Derotator                         384  1.48  3.42  3.17  8.07  1.48  3.46  3.50  8.44
+NCO                                45  0.19  0.28  0.04  0.51  0.19  0.26  0.01  0.46
+Delay line                        477  0.59  2.19  0.02  2.80  0.59  2.15  0.06  2.80
+Fingers, window and despread      273  0.83  2.55  3.30  6.69  0.83  2.42  3.45  6.70
+Early-late pair                   149  0.60  1.42  1.60  3.62  0.51  1.17  1.64  3.31
+Fingers, operands and estimates   237  0.98  1.90  1.68  4.56  0.27  0.59  0.94  1.79
+Combiner and phase detector       341  1.41  2.89  6.02 10.31  0.39  0.82  1.50  2.71
+Searcher                          301  0.02  0.09  0.16  0.27  0.02  0.09  0.04  0.15
+Loop filters                      120  0.59  0.91  0.37  1.87  0.17  0.29  0.13  0.59
+Viterbi decoder                  2467  5.29 10.26  3.97 19.52  1.42  3.15  1.17  5.75
+Output stage                      957  0.64  1.47  0.11  2.23  0.25  0.89  0.03  1.17
+Control and configuration         268  0.34  0.92  0.21  1.47  0.18  0.70  0.09  0.97
+Clock trunk                            4.55              4.55  4.51              4.51
 ------------------------------- ----- ----- ----- ----- ----- ----- ----- ----- -----
-Total                            6454                   61.90                   44.86
+Total                            6459                   74.97                   47.49
 =============================== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-The chip-rate units do the same work at every spreading factor. They take
-about 6% more in the ``sf16`` run than at full load, because the
-``workload`` run has more cycles without a sample word (12.5% of its cycles
-against 5.8%). Their flops are clocked with every sample word, and a flop's
-clock pin alone takes 0.011 to 0.021 pJ an edge (``sg13g2_sdfrbpq_1``,
-typical Liberty), 3 to 6 µW at 133 MHz. Clock pins are therefore most of the
-flop power of these units, and removing a flop saves more than narrowing the
+The chip-rate units do the same work at every spreading factor. Over the
+windows both runs have a sample word in every cycle, and these units take
+29.85 mW at SF 16 against 30.20 mW at full load. Over the whole runs they
+took about 6% more in the ``sf16`` run, because the ``workload`` run has
+more cycles without a sample word (12.5% of its cycles against 5.8%).
+Their flops are clocked with every sample word, and a flop's clock pin
+alone takes 0.011 to 0.021 pJ an edge (``sg13g2_sdfrbpq_1``, typical
+Liberty), 3 to 6 µW at 133 MHz. Clock pins are therefore most of the flop
+power of these units, and removing a flop saves more than narrowing the
 logic in front of it.
 
-The finger operands and estimates take 55% of their full-load power at
-SF 16 and the combiner 48%, instead of about 25%. In the RTL of trial-6 their
-registers loaded two or three times per symbol, and the combiner's
-partial-product trees saw each symbol arrive and then return to zero. The
-symbol-rate registers of the fingers and the combiner load once per symbol
-and hold in every other cycle.
+In trial-6 the finger operands and estimates took 55% of their full-load
+power at SF 16 and the combiner 48%, because their registers loaded two or
+three times per symbol and the combiner's partial-product trees saw each
+symbol arrive and then return to zero. The symbol-rate registers of the
+fingers and the combiner now load once per symbol and hold in every other
+cycle, and over the windows of trial-8 they take 39% and 26%.
 
 The targets that bring SF 16 to 55% of full load are given in the following
 table, in mW. Full load falls, and no unit may rise above its trial-6 figure
-at SF 4.
+at SF 4. The columns headed Now hold trial-6's whole-run figures.
 
 =============================== ====== ====== ====== ====== =======
                                   SF 4         SF 16        SF 16 /

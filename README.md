@@ -12,29 +12,50 @@ specification is in `doc/spec.rst`, the ports and packets in
 
 ![Routed block of the release run](runs/images/bbrx_route.png)
 
-**Status: SIGNOFF PASS, with two power targets open.** Release 1.0
+**Status: release 1.0 signed off; release 1.1 not yet closed.** Release 1.0
 (commit a3af8a7, the release run of trial-7) passes all 29 `signoff`
 checks, and the project's own checks pass except the SF 16 power ratio and
-the plan's C + K share. The RTL of the freeze (1a611d9) was taken through
-the flow and a new ECO stage that repairs the routed block on its
-extraction: clk_core setup went from −0.057 ns to +0.050 ns, hold from
-−0.125 ns to +0.019 ns, the last slew and capacitance pins were cleared,
-and the clock tree from 2.811 ns of insertion delay and 0.918 ns of skew to
-2.419 ns and 0.481 ns (`runs/trial_7.rst`). SF 16 takes 72.53% of full load
-against 55%. Three RTL attempts reached 65.0% at best at synthesis level
-(`runs/power_sf16.rst`), and the item stands open in `signoff/pending`.
+the plan's C + K share (`runs/trial_7.rst`). The review of release 1.0
+found two decoder faults and a missed requirement, which the RTL of
+release 1.1 fixes (`runs/trial_8.rst`):
+
+* After a core reset the decoder read no symbol for 128 cycles, so a frame
+  found within about 112 cycles of the release lost symbols in the
+  decoder FIFO (case `coresweep`, failing on release 1.0). The decoder now
+  resets into a single pad step.
+* After a bad length, a false SFD in the rest of the frame could start a
+  frame inside the decoder's pad and lose symbols. The receiver now waits
+  in idle for 256 cycles after a bad length (the specification, section
+  2.2).
+* The finger operands, estimates and the combiner's copies and decisions
+  loaded two or three times per symbol, against the requirement that
+  operands hold still in empty cycles. They now load once per symbol
+  (change 1 of `runs/power_sf16.rst`), shown by a hold checker that fails
+  on release 1.0 in 11 of 12 runs.
+
+Release 1.1 is not signed off. Its RTL passes every bench run, coverage and
+the mutants, and its routed block passed every sign-off check that
+finished except setup on the rake's decision loop, which missed by
+0.015 ns in the run of 0c0847d. The ECO stage's own repair reads that loop
+0.12 to 0.28 ns better than the next extraction, so its rounds leave a
+small miss. The clean release run of 0b5cd4c was started and had not
+finished when this was written. The SF 16 ratio fell from 67.86% to
+63.35% of full load over the power windows (72.53% to 68.03% over the
+whole runs), still against 55%.
 
 **RTL freeze** is declared at commit 1a611d9 with the die at 1,848.00 ×
 1,319.22 µm (core 1,813.44 × 1,281.42 µm), which gives 53.8% utilization at
-the start of placement. The RTL of release 1.0 is that of the freeze. The
-SF 16 power ratio is the known reason for a later RTL change to the fingers
-and the combiner (`runs/power_sf16.rst`).
+the start of placement. The RTL of release 1.0 is that of the freeze.
+Release 1.1 changes the RTL after the freeze for the three items above,
+each commit naming the failing test or record that shows the miss
+(080e752, 621fd54).
 
 
 ## Targets
 
-The targets of the specification against the release run (trial-7, a
-clean checkout of commit a3af8a7 with an empty `build/`) are listed below.
+The targets of the specification against release 1.0's release run
+(trial-7, a clean checkout of commit a3af8a7 with an empty `build/`) are
+listed below. Release 1.1's figures follow in its own section.
 The plan's 32,000 cells was an estimate; the planned size is now the
 trial-6 count with three fingers, and no cell was added or cut for size.
 
@@ -88,12 +109,52 @@ power ratio and the plan's C + K share. The project's own checks, which
 stand beside `signoff` for what it does not measure, are
 `flow/scripts/check_floorplan.py` (floorplan and scan targets, in CI) and
 `scripts/own_checks.sh` (clock-tree insertion and skew, clock-gating share,
-power ratios, TopMetal2, scan shift through every chain, four-state reset
-simulation), which `make signoff` runs on the routed block.
-`scripts/power_ratio.py --split` also gives C, K and S and the power of
-each unit in each run. The first SF 16 attempt (operands held between
-symbols) is reviewed with six open conditions (`doc/design_review.rst`,
-section 2) and is not in release 1.0.
+power ratios over the power windows, TopMetal2, scan shift through every
+chain, four-state reset simulation), which `make signoff` runs on the
+routed block. `scripts/power_ratio.py --split` also gives C, K and S and
+the power of each unit in each run, and `scripts/power_units.py` sums them
+into the table of the specification, section 10.1.
+
+Further open items of release 1.1:
+
+* Setup closure of the rake's decision loop by the ECO stage (above).
+* The clock trunk keeps its non-default rule only up to the ECO stage. A
+  trunk routed again from nothing under its rule in every round came out
+  whole, but the rule was dropped again on a cause that a later run did
+  not bear out (`runs/trial_8.rst`, "Clock trunk rule").
+* The decoder FIFO's drop and the sequencer's unpaired and close branches
+  are no longer reached by any case, since the two fixes removed the
+  overflows that reached them (branch coverage 95.5%).
+* Mutants 23 and 94 of the decoder FIFO survive; the conditions under
+  which they change nothing are now checked in every run of the extra
+  bench (`tb/fifo_check.sv`).
+
+## Release 1.1 (candidate)
+
+Release 1.1 is to be commit 0b5cd4c. It changes from release 1.0 what the
+status above lists, adds the bench's core-reset sweep and the review cases
+of change 1, binds the hold checker of the fingers and the combiner and the
+decoder FIFO's checks into every run of the extra bench, reads power over
+the windows that the bench prints, exports the Makefile's defaults, and
+repairs the routed block with a margin of 0.2 ns in up to five ECO rounds.
+The figures below come from `make signoff` of 0b5cd4c in a checkout
+whose stages up to routing were built at 42cae8f from the same inputs
+(trial-8, `runs/trial_8.rst`); the clean run of 0b5cd4c from an empty
+`build/` had reached the same ECO rounds when this was written.
+
+| Target | Limit | Release 1.0 | 0b5cd4c | Check |
+|---|---|---|---|---|
+| clk_core setup, slow corner | WNS ≥ 0 | +0.050 ns | +0.032 ns | sign-off `slack` |
+| Hold, fast / typical / slow | WNS ≥ 0 | +0.019 / +0.071 / +0.130 ns | +0.033 / +0.079 / +0.106 ns | sign-off `slack` |
+| Decision loop, routed slack | ≥ release 1.0 (review C4) | +0.050 ns | +0.032 ns (open) | `flow/scripts/report_loops.tcl` |
+| clk_core insertion delay / skew | ≤ 2.7 / ≤ 0.6 ns | 2.419 / 0.481 ns | 2.533 / 0.511 ns | own check |
+| Flops behind clock gates | ≥ 85% | 92.67% | 92.46% | own check |
+| Idle / full load, windows | ≤ 15% | 10.03% | 9.79% (7.34 of 74.97 mW) | own check |
+| SF 16 / full load, windows | ≤ 55% | 67.86% | 63.35% (47.49 of 74.97 mW, open) | own check |
+| SF 16 / full load, whole runs | | 72.53% | 68.03% (42.07 of 61.84 mW) | own check |
+| C + K of full load, window (plan) | ≤ 40% | 53.06% | 52.78% (open) | own check |
+| Hold checker of fingers and combiner | no change in a held cycle | fails in 11 of 12 runs | 0 in every run | extra bench |
+| Decoder FIFO, symbols dropped | 0 | 4 to 106 per frame in `coresweep` | 0 in every run | extra bench |
 
 ## Release 1.0
 
