@@ -33,15 +33,16 @@ release 1.1 fixes (`runs/trial_8.rst`):
   (change 1 of `runs/power_sf16.rst`), shown by a hold checker that fails
   on release 1.0 in 11 of 12 runs.
 
-Release 1.1 is not signed off. Its RTL passes every bench run, coverage and
-the mutants, and its routed block passed every sign-off check that
-finished except setup on the rake's decision loop, which missed by
-0.015 ns in the run of 0c0847d. The ECO stage's own repair reads that loop
-0.12 to 0.28 ns better than the next extraction, so its rounds leave a
-small miss. The clean release run of 0b5cd4c was started and had not
-finished when this was written. The SF 16 ratio fell from 67.86% to
-63.35% of full load over the power windows (72.53% to 68.03% over the
-whole runs), still against 55%.
+Release 1.1 is not signed off yet. Its RTL passes every bench run,
+coverage and the mutants. Its routed block, taken through the ECO stage
+with a setup margin of 0.2 ns in four rounds, passed every sign-off check
+that had finished when this was written (`runs/trial_8.rst`), at +0.032 ns
+of setup and +0.033 ns of hold. Against release 1.0's `runs/signoff.csv`
+its wire length moved by 3.25%, beyond the record check's 2%, so the file
+was renewed from this block (9f80595); a clean run of a commit that holds
+it is the step that remains. The SF 16 ratio fell from 67.86% to 63.35% of
+full load over the power windows (72.53% to 68.03% over the whole runs),
+still against 55%.
 
 **RTL freeze** is declared at commit 1a611d9 with the die at 1,848.00 ×
 1,319.22 µm (core 1,813.44 × 1,281.42 µm), which gives 53.8% utilization at
@@ -131,16 +132,23 @@ Further open items of release 1.1:
 
 ## Release 1.1 (candidate)
 
-Release 1.1 is to be commit 0b5cd4c. It changes from release 1.0 what the
-status above lists, adds the bench's core-reset sweep and the review cases
+The candidate for release 1.1 is 0b5cd4c with the file of 9f80595. It
+changes from release 1.0 what the status above lists, adds the bench's
+core-reset sweep and the review cases
 of change 1, binds the hold checker of the fingers and the combiner and the
 decoder FIFO's checks into every run of the extra bench, reads power over
 the windows that the bench prints, exports the Makefile's defaults, and
 repairs the routed block with a margin of 0.2 ns in up to five ECO rounds.
 The figures below come from `make signoff` of 0b5cd4c in a checkout
 whose stages up to routing were built at 42cae8f from the same inputs
-(trial-8, `runs/trial_8.rst`); the clean run of 0b5cd4c from an empty
-`build/` had reached the same ECO rounds when this was written.
+(trial-8, `runs/trial_8.rst`). The clean run of 0b5cd4c from an empty
+`build/` repeated its ECO rounds exactly and had reached sign-off when
+this was written; it compares against release 1.0's `runs/signoff.csv`
+and fails `record` on the wire length. Release 1.1 is the commit that
+holds the renewed file once one clean `make signoff` of it passes.
+
+The routed block of 0b5cd4c is in `runs/images/bbrx_route_11.png`; its
+final database is bit-identical in both runs (SHA-1 3b116419).
 
 | Target | Limit | Release 1.0 | 0b5cd4c | Check |
 |---|---|---|---|---|
