@@ -10,9 +10,9 @@ BBRX Runs
 ===========
 
 ``runs/signoff.csv`` holds the main figures of the routed block as
-written by ``signoff run signoff/bbrx.toml --record`` (run trial-7, the
-full run on variant s10c, whose database the release run repeated bit for
-bit); the
+written by ``signoff run signoff/bbrx.toml --record`` (run trial-8, on
+the checks that give the main figures, on the block of 0b5cd4c, whose
+database the clean run repeated bit for bit); the
 sign-off check ``record`` holds later runs to it. Each run of the flow that
 decided something is listed in the following table, with the stage it reached and its figures at the slow corner (setup)
 and fast corner (hold). Records of the runs follow in this folder.
@@ -131,3 +131,15 @@ and fast corner (hold). Records of the runs follow in this folder.
      - 0 router markers, DRC and routing checks clean
      - 1,378,860 incl. SRAMs, 59.3% after routing
      - ``trial_7.rst``
+   * - trial-8
+     - 0b5cd4c (RTL of change 1 and the decoder fixes), earlier attempts
+       at 42cae8f, dfa173c, 5e41363, 0c0847d
+     - routed, ECO, GDS, views, sign-off: every finished check passes but
+       ``record`` against release 1.0's file (wire length +3.25%)
+     - +0.032
+     - 0.00
+     - +0.033 (fast), +0.106 (slow)
+     - 0
+     - routing check clean, DRC see ``trial_8.rst``
+     - 982,773 standard cells
+     - ``trial_8.rst``

@@ -402,3 +402,21 @@ took 73 minutes from the sources to the views and had reached sign-off
 when this record was written. It compares against the
 old file and will fail ``record``. A clean run of a commit that holds the
 renewed file is the step that remains before release 1.1.
+
+Not checked
+===========
+
+* No clean run of a commit that holds the renewed ``runs/signoff.csv``
+  was made, so release 1.1 is not signed off.
+* The trunk under its rule through the whole ECO stage was seen in the
+  rounds of dfa173c and 5e41363, but sign-off's routing check never read
+  such a block.
+* Global-route estimates for the nets that the ECO repair changes were not
+  tried against the placement estimates that read the decision loop too
+  well.
+* The two-frame case of the decoder FIFO (a false frame ending by carrier
+  loss inside another frame's pad) is not produced by any run; the FIFO
+  checks would fail on it.
+* The ``errors`` case was lengthened for the new wait after a bad length;
+  its frames after both bad lengths are received again, and no case
+  measures how often a real frame is missed during the wait.
