@@ -368,6 +368,23 @@ following sign-off lines, long lines cut:
    PASS  bench        16 of 16 items passed, 1603 s
    PASS  macros       11 of 11 items passed, 2362 s
    PASS  coverage     3 of 3 items passed, 2367 s
+           note: lines: 97.2% ..., branches: 95.5% by the design's own bench alone
+   PASS  constrained  19 of 19 items passed, 2414 s
+   PASS  clocks       16 of 16 items passed, 2414 s
+   PASS  exceptions   3 of 3 items passed, 2414 s
+   PASS  sdc          23 of 23 items passed, 2414 s
+   PASS  ir           2 of 2 items passed, 2535 s
+   PASS  gatesim      24 of 24 items passed, 2611 s
+   PASS  rtl          7 of 7 items passed, 2636 s
+           note: not a full proof: 67 of 21546 compare points rest on 20000 random cycles (u_fe.u_nco...
+   PASS  mutants      2 of 2 items passed, 2919 s
+           note: all: 96.7% ..., survivor 23; control: 95.0% ..., survivor 94
+   PASS  drc          3 of 3 items passed, 3376 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS bbrx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    clock_tree   PASS  CLOCK TREE PASS: insertion delay 2.533 ns, skew 0.511 ns over 6234 sinks
    gating       PASS  GATING PASS: 92.46 % of flops are gated
    scan_shift   PASS  SCAN PASS: 8 chains shift exactly their lengths (231 to 890 flops, 6459 in all)
@@ -391,8 +408,11 @@ Against release 1.0's ``runs/signoff.csv`` the wire length moved by
 0b5cd4c fails ``record``. The file was renewed from this block with
 ``signoff run --record`` on the checks that give the main figures
 (9f80595). While that ran, the run above was still going, and its own
-``record`` check, at the end, read the renewed file; it therefore shows
-nothing about the change from release 1.0.
+``record`` check, at the end, read the renewed file; its SIGNOFF PASS
+therefore shows nothing about the change from release 1.0, and it is not
+a release run: its stages up to routing came from 42cae8f and its record
+file changed during the run. The run took 89 minutes from the ECO stage
+to the verdict.
 
 The clean run of 0b5cd4c from an empty ``build/`` repeated the ECO rounds
 of the table above exactly and wrote a final database bit-identical to

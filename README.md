@@ -35,9 +35,11 @@ release 1.1 fixes (`runs/trial_8.rst`):
 
 Release 1.1 is not signed off yet. Its RTL passes every bench run,
 coverage and the mutants. Its routed block, taken through the ECO stage
-with a setup margin of 0.2 ns in four rounds, passed every sign-off check
-that had finished when this was written (`runs/trial_8.rst`), at +0.032 ns
-of setup and +0.033 ns of hold. Against release 1.0's `runs/signoff.csv`
+with a setup margin of 0.2 ns in four rounds, passed all 29 sign-off
+checks in a run on the routed block reused from 42cae8f
+(`runs/trial_8.rst`), at +0.032 ns of setup and +0.033 ns of hold; that
+run's record check read a file renewed while it ran, so it is not a
+release run. Against release 1.0's `runs/signoff.csv`
 its wire length moved by 3.25%, beyond the record check's 2%, so the file
 was renewed from this block (9f80595); a clean run of a commit that holds
 it is the step that remains. The SF 16 ratio fell from 67.86% to 63.35% of
