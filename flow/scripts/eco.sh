@@ -17,6 +17,13 @@ here=$(cd "$(dirname "$0")" && pwd)
 export BBRX_CLOCK_LATEST=2.6
 export BBRX_CLOCK_SKEW=0.5
 
+# The rounds go on until the extraction reads at least this setup slack.
+# The review's condition C4 holds the decision loop, the block's worst
+# path, to no less than release 1.0's routed slack of +0.050 ns, which
+# that release's figures give to the picosecond only; the target keeps
+# 0.01 ns above it.
+export BBRX_ECO_SETUP_TARGET=0.06
+
 # Extraction and repair run in separate sessions: extraction drops the
 # minimum-area patches from the wires in memory (110,470 patches in s9n,
 # 196 left), and a database written after it fails the routing check.
@@ -44,9 +51,12 @@ repair() {
 }
 
 # Each round reroutes only the nets that it changed, and a round with
-# nothing to repair ends the loop. The repair reads its own changes on
-# placement estimates, which trial-8 found 0.12 to 0.16 ns optimistic on
-# the decision loop, so a round can leave a small miss for the next.
+# nothing to repair ends the loop. The repair judges its pin swaps and
+# resized cells on estimates of wires that routing then changes, so a
+# round keeps only part of what it claims: between -0.08 and +0.08 ns of
+# the 0.12 to 0.25 ns claimed in trial-9. The loop ends after five rounds
+# with the last round's block, which need not be the best one (trial-9:
+# +0.048 ns after rounds 3 and 5, -0.034 ns after round 4).
 input=5_3_fillcell.odb
 for round in 1 2 3 4 5; do
   extract "$input" "6_0_eco$round"

@@ -32,7 +32,7 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 set clock_miss [clock_cost [clock_spread]]
 puts [format "before the repair: setup %.3f ns, hold %.3f ns, %d slew and capacitance pins over, clock %.3f ns over" \
         $setup $hold $electrical $clock_miss]
-if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && $clock_miss == 0.0} {
+if {$setup >= $::env(BBRX_ECO_SETUP_TARGET) && $hold >= 0.0 && $electrical == 0 && $clock_miss == 0.0} {
   utl::info FLW 953 "ECO: nothing to repair"
   close [open $::env(RESULTS_DIR)/$::env(ECO_OUT).clean w]
   exit 0
@@ -140,22 +140,25 @@ foreach net [$block getNets] {
   }
 }
 
-# Trunk nets lose their rule and their wires in the first round and are
-# routed again with the default rule. The detailed router breaks the wide
-# wires of a trunk net that it reads back and partly rips up: a long segment
-# is lost and a one-point stub is left (3 opens and 7 minimum-area shapes in
-# s10, checkConnectivity on clk_core in s10b). Routed from nothing in every
-# round under the rule, the trunk came out whole, but each new route moved
-# the clock arrivals, and the decision loop lost 0.11 to 0.17 ns after every
-# round of trial-8, so that the rounds did not converge.
+# Trunk nets keep their rule and lose their wires in every round and
+# before every antenna repeat, so that the detailed router routes them
+# from nothing. The router rewrites the wire of every net that it reads
+# from the database, special nets and wires of type FIXED included, and
+# breaks wide wires under the rule as it does: a long segment is lost and
+# a one-point stub is left (3 opens in s10, checkConnectivity on clk_core
+# in s10b, scratch rounds of trial-9). Routed from nothing under the rule,
+# the trunk came out whole and passed sign-off (trial-9). Each round gives
+# it a new route, which moved the latest clock arrival by up to 7 ps from
+# one round to the next.
+set trunk_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets $net
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
-    $net setNonDefaultRule NULL
-    utl::info FLW 955 "ECO: [$net getName] routed again without its non-default rule"
+    utl::info FLW 955 "ECO: [$net getName] routed again under [[$net getNonDefaultRule] getName]"
   }
 }
 utl::info FLW 954 "ECO: wires of $destroyed nets removed ($::env(ECO_ROUTE) round)"
@@ -173,6 +176,13 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_SPEF)_drc.rpt -d
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
+  # Each repeat routes the trunk from nothing too, since a repeat that
+  # read back its wide wires could break them as above.
+  foreach net $trunk_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_SPEF)_antennas.log
