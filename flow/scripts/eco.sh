@@ -53,10 +53,11 @@ repair() {
 # Each round reroutes only the nets that it changed, and a round with
 # nothing to repair ends the loop. The repair judges its pin swaps and
 # resized cells on estimates of wires that routing then changes, so a
-# round keeps only part of what it claims: between -0.08 and +0.08 ns of
-# the 0.12 to 0.25 ns claimed in trial-9. The loop ends after five rounds
-# with the last round's block, which need not be the best one (trial-9:
-# +0.048 ns after rounds 3 and 5, -0.034 ns after round 4).
+# round after the first keeps only part of what it claims: between -0.08
+# and +0.08 ns of the 0.10 to 0.25 ns claimed in trial-9. The loop ends
+# after five rounds with the last round's block, which need not be the
+# best one (trial-9: +0.048 ns after rounds 3 and 5, -0.034 ns after
+# round 4).
 input=5_3_fillcell.odb
 for round in 1 2 3 4 5; do
   extract "$input" "6_0_eco$round"

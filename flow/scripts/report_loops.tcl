@@ -42,7 +42,7 @@ foreach {loop patterns} $loops {
     exit 1
   }
   set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
-  puts [format "LOOP %-8s registers %4d  worst setup slack %.3f ns  endpoint %s" \
+  puts [format "LOOP %-8s registers %4d  worst setup slack %.4f ns  endpoint %s" \
     $loop [llength $pins] [expr {[$path slack] * 1e9}] [get_full_name [$path pin]]]
   report_checks -path_delay max -to $pins -format end -group_path_count 5
 }
