@@ -227,10 +227,14 @@ and the extra bench binds the hold checker of the fingers and the combiner
        loop, which missed setup by 0.057 ns in trial-6.
      - Routed slack on the decision and estimate loops no worse than
        trial-6.
-     - open. Routed slack at the slow corner (``flow/scripts/report_loops.tcl``
-       on sign-off's extraction): decision loop +0.032 ns against release
-       1.0's +0.050 ns, 0.018 ns worse; estimate loop +0.606 ns against
-       +0.693 ns. Both meet the period (run of 0b5cd4c, trial-8).
+     - closed by 0.3 ps. Routed slack at the slow corner
+       (``flow/scripts/report_loops.tcl`` on sign-off's extraction, four
+       decimals): decision loop +0.0499 ns in release 1.1 (f2e3b1b,
+       trial-9) against release 1.0's +0.0496 ns; the estimate loop has
+       +0.600 ns against +0.693 ns and meets the period. The run of
+       0b5cd4c (trial-8) had left the decision loop at +0.032 ns; the ECO
+       stage now goes on until 0.06 ns, in up to five rounds, and reached
+       +0.048 ns for the block.
    * - C5
      - medium
      - Sections 5.4 and 10.1 of the specification describe the write-back
@@ -257,7 +261,9 @@ and the extra bench binds the hold checker of the fingers and the combiner
 
 The review of release 1.0 gave two functional items, which release 1.1
 closes. Both were found by the bench's core-reset sweep (case
-``coresweep``) and shown on release 1.0's RTL before the fix.
+``coresweep``) and shown on release 1.0's RTL before the fix. F3 is the
+requirement that release 1.0 missed, and F4 the flow item of the trunk's
+rule.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +286,8 @@ closes. Both were found by the bench's core-reset sweep (case
        start metrics, and the first frame starts in bank 1.
      - bench ``reset_core`` (case ``coresweep``, 37 resets at SF 4, 8 and
        16)
-     - pass, run of 0b5cd4c (trial-8)
+     - pass, run of 0b5cd4c (trial-8) and release run of f2e3b1b
+       (trial-9)
    * - F2
      - high
      - After a bad length the frame's rest stays on the air, and a false
@@ -290,7 +297,8 @@ closes. Both were found by the bench's core-reset sweep (case
        the model and the RTL (the specification, section 2.2).
      - bench ``reset_core`` and ``errors``; the FIFO checks
        (``tb/fifo_check.sv``) count dropped symbols in every run
-     - pass, run of 0b5cd4c (trial-8)
+     - pass, run of 0b5cd4c (trial-8) and release run of f2e3b1b
+       (trial-9)
    * - F3
      - medium
      - Registers of the fingers and the combiner loaded two or three times
@@ -298,4 +306,19 @@ closes. Both were found by the bench's core-reset sweep (case
        empty cycles.
      - Change 1 of the SF 16 record (section 2).
      - extra bench, hold checker of the fingers and the combiner
-     - pass, run of 0b5cd4c (trial-8)
+     - pass, run of 0b5cd4c (trial-8) and release run of f2e3b1b
+       (trial-9)
+   * - F4
+     - medium
+     - The ECO stage routed the four clock trunk nets again without their
+       non-default rule, after the detailed router had left them open
+       under it.
+     - The detailed router breaks a wide wire that it reads back from the
+       database; every ECO round and antenna repeat removes the trunk's
+       wires and keeps its rule, so the trunk is routed from nothing
+       under it (f2e3b1b).
+     - sign-off ``routing``, ``lvs`` and ``drc``;
+       ``flow/scripts/report_trunk.tcl`` on the final database; own clock
+       tree check
+     - pass, release run of f2e3b1b (trial-9): rule on all four trunk
+       nets, insertion delay 2.459 ns, skew 0.496 ns

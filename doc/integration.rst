@@ -13,17 +13,17 @@ BBRX is delivered as a flat hard macro on IHP SG13G2 with six SRAMs inside.
 It runs ``clk_core`` at 7.52 ns and ``clk_mac`` at 10.0 ns, takes its supply
 on TopMetal1 straps and leaves TopMetal2 to the chip. Figures marked with a
 run come from the release run of release 1.0 (trial-7, commit a3af8a7).
-The views of commit 0b5cd4c (trial-8, the candidate for release 1.1, same
+The views of release 1.1 (commit f2e3b1b, release run of trial-9, same
 floorplan and pins) differ from them as given in the following table,
 from its read-back of the views at both corners.
 
 =============================================== ================ ================
 Figure                                          Slow             Fast
 =============================================== ================ ================
-``clk_core`` insertion delay, model min to max  1.69 to 2.17 ns  0.72 to 0.91 ns
+``clk_core`` insertion delay, model min to max  1.65 to 2.12 ns  0.71 to 0.89 ns
 ``clk_mac`` insertion delay, model min to max   0.66 to 0.78 ns  0.29 to 0.34 ns
 ``cfg_tready`` early arc, model later by        0.18 ns          0.04 ns
-Derates left out, setup (``smp_valid``)         0.21 ns          0.09 ns
+Derates left out, setup (``smp_valid``)         0.21 ns          0.08 ns
 Derates left out, hold (``cfg_tready``)         0.28 ns          0.08 ns
 =============================================== ================ ================
 
@@ -323,7 +323,7 @@ on-chip variation as margin: up to 0.21 ns of setup (``smp_valid``) and
 0.19 ns of hold (``cfg_tready``) at the slow corner, and 0.08 and 0.07 ns
 at the fast corner. The read-back allows 25 ps on inputs and outputs, and
 250 ps on the early arc of ``cfg_tready``, which was 0.18 ns in the views
-of 0b5cd4c.
+of 0b5cd4c and of release 1.1.
 
 9 What was run and what was not
 ===============================

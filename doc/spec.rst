@@ -645,13 +645,13 @@ cells. The clock trunk feeds the gates and the ungated flops. The activity comes
 netlist and holds no glitches, so glitch power in the multiplier and adder
 trees comes on top of every figure in this section.
 
-The power of each unit in the routed block of run trial-8 (commit 0b5cd4c)
-is given in the following table, in mW, with extracted wires, over the
-power windows. Logic is the combinational cells in the input cones of the
-unit's registers. The table is the output of ``scripts/power_units.py`` on
-the power check of that run. Over the whole runs the same block takes
-61.84 mW at full load and 42.07 mW at SF 16, and the routed block of
-trial-6 took 61.90 and 44.86 mW.
+The power of each unit in the routed block of release 1.1 (commit
+f2e3b1b, run trial-9) is given in the following table, in mW, with
+extracted wires, over the power windows. Logic is the combinational cells
+in the input cones of the unit's registers. The table is the output of
+``scripts/power_units.py`` on the power check of that run. Over the whole
+runs the same block takes 61.83 mW at full load and 42.06 mW at SF 16, and
+the routed block of trial-6 took 61.90 and 44.86 mW.
 
 =============================== ===== ===== ===== ===== ===== ===== ===== ===== =====
                                                    SF 4                   SF 16
@@ -668,12 +668,12 @@ Fingers, operands and estimates   237  0.98  1.90  1.68  4.56  0.27  0.59  0.94 
 Combiner and phase detector       341  1.41  2.89  6.02 10.31  0.39  0.82  1.50  2.71
 Searcher                          301  0.02  0.09  0.16  0.27  0.02  0.09  0.04  0.15
 Loop filters                      120  0.59  0.91  0.37  1.87  0.17  0.29  0.13  0.59
-Viterbi decoder                  2467  5.29 10.26  3.97 19.52  1.42  3.15  1.17  5.75
+Viterbi decoder                  2467  5.29 10.27  3.97 19.52  1.42  3.15  1.17  5.75
 Output stage                      957  0.64  1.47  0.11  2.23  0.25  0.89  0.03  1.17
 Control and configuration         268  0.34  0.92  0.21  1.47  0.18  0.70  0.09  0.97
-Clock trunk                            4.55              4.55  4.51              4.51
+Clock trunk                            4.54              4.54  4.49              4.49
 ------------------------------- ----- ----- ----- ----- ----- ----- ----- ----- -----
-Total                            6459                   74.97                   47.49
+Total                            6459                   74.96                   47.48
 =============================== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 The chip-rate units do the same work at every spreading factor. Over the
@@ -692,7 +692,7 @@ power at SF 16 and the combiner 48%, because their registers loaded two or
 three times per symbol and the combiner's partial-product trees saw each
 symbol arrive and then return to zero. The symbol-rate registers of the
 fingers and the combiner now load once per symbol and hold in every other
-cycle, and over the windows of trial-8 they take 39% and 26%.
+cycle, and over the windows of release 1.1 they take 39% and 26%.
 
 The targets that bring SF 16 to 55% of full load are given in the following
 table, in mW. Full load falls, and no unit may rise above its trial-6 figure

@@ -10,9 +10,9 @@ BBRX Runs
 ===========
 
 ``runs/signoff.csv`` holds the main figures of the routed block as
-written by ``signoff run signoff/bbrx.toml --record`` (run trial-8, on
-the checks that give the main figures, on the block of 0b5cd4c, whose
-database the clean run repeated bit for bit); the
+written by ``signoff run signoff/bbrx.toml --record`` (on the checks that
+give the main figures, in a checkout of f2e3b1b on the build of release
+1.1's release run; trial-9a's block gave the same file); the
 sign-off check ``record`` holds later runs to it. Each run of the flow that
 decided something is listed in the following table, with the stage it reached and its figures at the slow corner (setup)
 and fast corner (hold). Records of the runs follow in this folder.
@@ -135,7 +135,9 @@ and fast corner (hold). Records of the runs follow in this folder.
      - 0b5cd4c (RTL of change 1 and the decoder fixes), earlier attempts
        at 42cae8f, dfa173c, 5e41363, 0c0847d
      - routed, ECO, GDS, views, sign-off: every finished check passes but
-       ``record`` against release 1.0's file (wire length +3.25%)
+       ``record`` against release 1.0's file (wire length +3.25%); the
+       clean run of 990d9d2, which holds the renewed file, gave SIGNOFF
+       PASS with the same database
      - +0.032
      - 0.00
      - +0.033 (fast), +0.106 (slow)
@@ -143,3 +145,36 @@ and fast corner (hold). Records of the runs follow in this folder.
      - routing check clean, DRC see ``trial_8.rst``
      - 982,773 standard cells
      - ``trial_8.rst``
+   * - trial-9a
+     - f2e3b1b ECO stage (trunk routed under its rule in every round,
+       rounds to 0.06 ns) on the routed block of 0b5cd4c
+     - ECO, GDS, views, full sign-off: SIGNOFF PASS
+     - +0.048
+     - 0.00
+     - +0.033 (fast), +0.073 (slow)
+     - 0
+     - 0 router markers, DRC and routing checks clean
+     - 982,706 standard cells
+     - ``trial_9.rst``
+   * - trial-9b
+     - trunk kept out of the detailed router (not in the flow), on the
+       routed block of 0b5cd4c
+     - ECO, GDS, views; sign-off ``routing``, ``lvs``, ``drc`` and
+       ``slack`` only, all passed
+     - +0.012
+     - 0.00
+     - +0.033 (fast)
+     - 0
+     - 0 router markers in every round, DRC and routing checks clean
+     - n/a
+     - ``trial_9.rst``
+   * - release 1.1
+     - f2e3b1b, clean checkout, empty ``build/`` and ``HOME``
+     - one ``make signoff``: SIGNOFF PASS
+     - +0.048
+     - 0.00
+     - +0.033 (fast), +0.073 (slow)
+     - 0
+     - 0 router markers, DRC and routing checks clean
+     - 982,706 standard cells
+     - ``trial_9.rst``

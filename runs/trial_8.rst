@@ -423,6 +423,10 @@ when this record was written. It compares against the
 old file and will fail ``record``. A clean run of a commit that holds the
 renewed file is the step that remains before release 1.1.
 
+That run, of 990d9d2, gave SIGNOFF PASS on all 29 checks with the same
+final database (``runs/trial_9.rst``, "Starting point"). Release 1.1 is
+f2e3b1b, whose ECO stage keeps the trunk's rule (trial-9).
+
 Not checked
 ===========
 

@@ -10,80 +10,76 @@ to the MAC over AXI4-Stream through two two-port SRAMs on its own clock. The
 specification is in `doc/spec.rst`, the ports and packets in
 `doc/interface.rst`, and the integration notes in `doc/integration.rst`.
 
-![Routed block of the release run](runs/images/bbrx_route.png)
+![Routed block of release 1.1](runs/images/bbrx_route_release_1_1.png)
 
-**Status: release 1.0 signed off; release 1.1 not yet closed.** Release 1.0
-(commit a3af8a7, the release run of trial-7) passes all 29 `signoff`
-checks, and the project's own checks pass except the SF 16 power ratio and
-the plan's C + K share (`runs/trial_7.rst`). The review of release 1.0
-found two decoder faults and a missed requirement, which the RTL of
-release 1.1 fixes (`runs/trial_8.rst`):
+**Status: release 1.1 signed off.** Release 1.1 is commit f2e3b1b. One
+`make signoff` of it, from a clean checkout with an empty `build/` and an
+empty `HOME`, gave SIGNOFF PASS on all 29 `signoff` checks in 140 minutes
+(the release run of trial-9, `runs/trial_9.rst`); the project's own
+checks pass except the SF 16 power ratio and the plan's C + K share, so
+`make signoff` exits with status 2. Release 1.0 (a3af8a7) stays buildable
+(section "Release 1.0").
+
+Release 1.1 changes from release 1.0:
 
 * After a core reset the decoder read no symbol for 128 cycles, so a frame
   found within about 112 cycles of the release lost symbols in the
   decoder FIFO (case `coresweep`, failing on release 1.0). The decoder now
-  resets into a single pad step.
+  resets into a single pad step (621fd54).
 * After a bad length, a false SFD in the rest of the frame could start a
   frame inside the decoder's pad and lose symbols. The receiver now waits
   in idle for 256 cycles after a bad length (the specification, section
-  2.2).
+  2.2; 621fd54).
 * The finger operands, estimates and the combiner's copies and decisions
   loaded two or three times per symbol, against the requirement that
   operands hold still in empty cycles. They now load once per symbol
-  (change 1 of `runs/power_sf16.rst`), shown by a hold checker that fails
-  on release 1.0 in 11 of 12 runs.
-
-Release 1.1 is not signed off yet. Its RTL passes every bench run,
-coverage and the mutants. Its routed block, taken through the ECO stage
-with a setup margin of 0.2 ns in four rounds, passed all 29 sign-off
-checks in a run on the routed block reused from 42cae8f
-(`runs/trial_8.rst`), at +0.032 ns of setup and +0.033 ns of hold; that
-run's record check read a file renewed while it ran, so it is not a
-release run. Against release 1.0's `runs/signoff.csv`
-its wire length moved by 3.25%, beyond the record check's 2%, so the file
-was renewed from this block (9f80595); a clean run of a commit that holds
-it is the step that remains. The SF 16 ratio fell from 67.86% to 63.35% of
-full load over the power windows (72.53% to 68.03% over the whole runs),
-still against 55%.
+  (change 1 of `runs/power_sf16.rst`, 080e752), shown by a hold checker
+  that fails on release 1.0 in 11 of 12 runs.
+* The clock trunk keeps its non-default rule through the ECO stage, and
+  the ECO rounds go on toward 0.06 ns of setup in up to five rounds; the
+  release run ended at +0.048 ns after five (f2e3b1b, `runs/trial_9.rst`).
+* The bench prints power windows, and the power ratios are read over them
+  (the specification, section 10.1).
 
 **RTL freeze** is declared at commit 1a611d9 with the die at 1,848.00 ×
 1,319.22 µm (core 1,813.44 × 1,281.42 µm), which gives 53.8% utilization at
 the start of placement. The RTL of release 1.0 is that of the freeze.
-Release 1.1 changes the RTL after the freeze for the three items above,
-each commit naming the failing test or record that shows the miss
+Release 1.1 changes the RTL after the freeze for the first three items
+above, each commit naming the failing test or record that shows the miss
 (080e752, 621fd54).
 
 
 ## Targets
 
-The targets of the specification against release 1.0's release run
-(trial-7, a clean checkout of commit a3af8a7 with an empty `build/`) are
-listed below. Release 1.1's figures follow in its own section.
-The plan's 32,000 cells was an estimate; the planned size is now the
-trial-6 count with three fingers, and no cell was added or cut for size.
+The targets of the specification against release 1.1's release run
+(trial-9, a clean checkout of commit f2e3b1b with an empty `build/`).
+The figures of release 1.0 are in `runs/trial_7.rst` and, for the items
+that changed, in section "Release 1.1". The plan's 32,000 cells was an
+estimate; the planned size is the trial-6 count with three fingers, and no
+cell was added or cut for size.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Despread symbols per 1,000 cycles at SF 4 | ≥ 1,000 | 1,000 | bench `workload` |
 | Decoded bits per 1,000 cycles at SF 4 | ≥ 500 | 500 (66.5 Mb/s) | bench `workload` |
 | Bench runs | 12 pass | 12 pass (16 of 16 items) | sign-off `bench` |
-| RTL line and branch coverage | ≥ 90% | 97.2% lines, 95.7% branches | sign-off `coverage` |
+| RTL line and branch coverage | ≥ 90% | 97.2% lines, 95.5% branches | sign-off `coverage` |
 | Mutants caught, all modules / control | ≥ 26 of 30 / ≥ 14 of 20 | 29 of 30 / 19 of 20 | sign-off `mutants` |
-| Cells (planned size) | 52,180 logic cells with `NUM_FINGERS` = 3 | 52,195 logic cells, 6,454 flops | sign-off `size` |
-| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | +0.050 ns | sign-off `slack` |
-| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.255 ns | sign-off `slack` |
-| Hold, every corner and mode | WNS ≥ 0 | +0.019 ns (fast), +0.071 ns (typical), +0.130 ns (slow) | sign-off `slack` |
+| Cells (planned size) | 52,180 logic cells with `NUM_FINGERS` = 3 | 52,193 logic cells, 6,459 flops | sign-off `size` |
+| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | +0.048 ns | sign-off `slack` |
+| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.183 ns | sign-off `slack` |
+| Hold, every corner and mode | WNS ≥ 0 | +0.033 ns (fast), +0.074 ns (typical), +0.073 ns (slow) | sign-off `slack` |
 | Slew, capacitance and fanout | Liberty and SDC limits | no pin over | sign-off `electrical` |
-| clk_core insertion delay | ≤ 2.7 ns | 2.419 ns | own check |
-| clk_core skew | ≤ 0.6 ns | 0.481 ns | own check |
-| Flops behind clock gates | ≥ 85% | 92.67% | own check |
-| Idle power / full load | ≤ 15% | 13.20% (8.15 of 61.76 mW) | own check |
-| SF 16 power / full load | ≤ 55% | 72.53% (44.79 of 61.76 mW, open) | own check |
-| C + K of full load (plan) | ≤ 40% | 55.38% (C 25.18%, K 30.20%, open) | own check |
-| Static IR drop per rail | ≤ 3% | 0.109% VDD, 0.098% VSS | sign-off `ir` |
+| clk_core insertion delay | ≤ 2.7 ns | 2.459 ns | own check |
+| clk_core skew | ≤ 0.6 ns | 0.496 ns | own check |
+| Flops behind clock gates | ≥ 85% | 92.46% | own check |
+| Idle power / full load, windows | ≤ 15% | 9.78% (7.33 of 74.96 mW) | own check |
+| SF 16 power / full load, windows | ≤ 55% | 63.34% (47.48 of 74.96 mW, open) | own check |
+| C + K of full load, window (plan) | ≤ 40% | 52.77% (C 24.06%, K 28.71%, open) | own check |
+| Static IR drop per rail | ≤ 3% | 0.091% VDD, 0.088% VSS | sign-off `ir` |
 | DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | sign-off `drc`, `lvs` |
 | Outline | 1.4:1, 54% start | 1,848.00 × 1,319.22 µm, 53.8% start, 59.3% routed | floorplan check, sign-off `placement` |
-| Scan | 8 chains, 0 to 6 balanced | 889 flops in each of chains 0 to 6 and 231 in chain 7; shift simulation passes | floorplan check, own check |
+| Scan | 8 chains, 0 to 6 balanced | 890 flops in chains 0 to 4, 889 in chains 5 and 6, 231 in chain 7 (6,459 in all); shift simulation passes | floorplan check, own check |
 | No TopMetal2 in the block | none | none | own check |
 
 ## Building
@@ -120,51 +116,70 @@ into the table of the specification, section 10.1.
 
 Further open items of release 1.1:
 
-* Setup closure of the rake's decision loop by the ECO stage (above).
-* The clock trunk keeps its non-default rule only up to the ECO stage. A
-  trunk routed again from nothing under its rule in every round came out
-  whole, but the rule was dropped again on a cause that a later run did
-  not bear out (`runs/trial_8.rst`, "Clock trunk rule").
+* The ECO stage's rounds do not converge on setup: the repair judges its
+  pin swaps and resized cells on estimates of wires that routing then
+  changes, and a round after the first keeps between −0.08 and +0.08 ns
+  of the 0.10 to 0.25 ns that it claims. The stage ends on its fifth
+  round's block, which need not be its best, and did not reach its own
+  target of 0.06 ns in the release run (`runs/trial_9.rst`, "What the repair claims").
+* Review condition C4 is met by 0.3 ps: the decision loop's routed slack is
+  +0.0499 ns against release 1.0's +0.0496 ns.
+* The trunk is routed again in every ECO round, since the detailed router
+  breaks a trunk wire that it reads back; a method that kept the route
+  step's trunk through the rounds is recorded in `runs/trial_9.rst`
+  (trial-9b: routing, LVS, DRC and slack passed, setup +0.012 ns) and is
+  not in the flow. The trunk's latency is that of its buffer levels;
+  upper layers gained about 0.05 ns (`runs/trial_8.rst`).
 * The decoder FIFO's drop and the sequencer's unpaired and close branches
   are no longer reached by any case, since the two fixes removed the
   overflows that reached them (branch coverage 95.5%).
 * Mutants 23 and 94 of the decoder FIFO survive; the conditions under
-  which they change nothing are now checked in every run of the extra
-  bench (`tb/fifo_check.sv`).
+  which they change nothing are checked in every run of the extra bench
+  (`tb/fifo_check.sv`).
 
-## Release 1.1 (candidate)
+## Release 1.1
 
-The candidate for release 1.1 is 0b5cd4c with the file of 9f80595. It
-changes from release 1.0 what the status above lists, adds the bench's
-core-reset sweep and the review cases
-of change 1, binds the hold checker of the fingers and the combiner and the
+Release 1.1 is commit f2e3b1b. It changes from release 1.0 what the status
+above lists, adds the bench's core-reset sweep and the review cases of
+change 1, binds the hold checker of the fingers and the combiner and the
 decoder FIFO's checks into every run of the extra bench, reads power over
-the windows that the bench prints, exports the Makefile's defaults, and
-repairs the routed block with a margin of 0.2 ns in up to five ECO rounds.
-The figures below come from `make signoff` of 0b5cd4c in a checkout
-whose stages up to routing were built at 42cae8f from the same inputs
-(trial-8, `runs/trial_8.rst`). The clean run of 0b5cd4c from an empty
-`build/` repeated its ECO rounds exactly and had reached sign-off when
-this was written; it compares against release 1.0's `runs/signoff.csv`
-and fails `record` on the wire length. Release 1.1 is the commit that
-holds the renewed file once one clean `make signoff` of it passes.
+the windows that the bench prints, and exports the Makefile's defaults of
+`PDK_ROOT` and `FLOW_HOME`, so that a run with only `PATH` and an empty
+`HOME` set finds the kit. The ECO stage repairs the routed block with a
+setup margin of 0.2 ns and stops when its extraction reads 0.06 ns of
+setup or after five rounds, and routes the clock trunk under its non-default rule in
+every round (`flow/scripts/report_trunk.tcl` lists the rule on the four
+trunk nets of the final database).
 
-The routed block of 0b5cd4c is in `runs/images/bbrx_route_11.png`; its
-final database is bit-identical in both runs (SHA-1 3b116419).
+The release run was one `make signoff` of f2e3b1b in a clean checkout with
+an empty `build/`, started with only `PATH` and an empty `HOME` set; it
+took 140 minutes and exited with status 2 from the own power check. Its
+final database (SHA-1 fc352d62) is bit-identical to that of
+trial-9a, which took the routed block of 0b5cd4c through the same ECO
+stage. `runs/signoff.csv` was renewed with `signoff run --record` on the
+release run's build (the same file as from trial-9a's). The routed block
+is in `runs/images/bbrx_route_release_1_1.png` (`flow/scripts/layout_image.py`
+on its final DEF).
 
-| Target | Limit | Release 1.0 | 0b5cd4c | Check |
+| Target | Limit | Release 1.0 (a3af8a7) | Release 1.1 (f2e3b1b) | Check |
 |---|---|---|---|---|
-| clk_core setup, slow corner | WNS ≥ 0 | +0.050 ns | +0.032 ns | sign-off `slack` |
-| Hold, fast / typical / slow | WNS ≥ 0 | +0.019 / +0.071 / +0.130 ns | +0.033 / +0.079 / +0.106 ns | sign-off `slack` |
-| Decision loop, routed slack | ≥ release 1.0 (review C4) | +0.050 ns | +0.032 ns (open) | `flow/scripts/report_loops.tcl` |
-| clk_core insertion delay / skew | ≤ 2.7 / ≤ 0.6 ns | 2.419 / 0.481 ns | 2.533 / 0.511 ns | own check |
+| clk_core setup, slow corner | WNS ≥ 0 | +0.050 ns | +0.048 ns | sign-off `slack` |
+| Hold, fast / typical / slow | WNS ≥ 0 | +0.019 / +0.071 / +0.130 ns | +0.033 / +0.074 / +0.073 ns | sign-off `slack` |
+| Decision loop, routed slack | ≥ release 1.0 (review C4) | +0.0496 ns | +0.0499 ns | `flow/scripts/report_loops.tcl` |
+| Estimate loop, routed slack | ≥ 0 | +0.693 ns | +0.600 ns | `flow/scripts/report_loops.tcl` |
+| Clock trunk rule on the final database | `clock_trunk` | none (dropped in the ECO stage) | all four trunk nets | `flow/scripts/report_trunk.tcl` |
+| clk_core insertion delay / skew | ≤ 2.7 / ≤ 0.6 ns | 2.419 / 0.481 ns | 2.459 / 0.496 ns | own check |
 | Flops behind clock gates | ≥ 85% | 92.67% | 92.46% | own check |
-| Idle / full load, windows | ≤ 15% | 10.03% | 9.79% (7.34 of 74.97 mW) | own check |
-| SF 16 / full load, windows | ≤ 55% | 67.86% | 63.35% (47.49 of 74.97 mW, open) | own check |
-| SF 16 / full load, whole runs | | 72.53% | 68.03% (42.07 of 61.84 mW) | own check |
-| C + K of full load, window (plan) | ≤ 40% | 53.06% | 52.78% (open) | own check |
+| Idle / full load, windows | ≤ 15% | 10.03% | 9.78% (7.33 of 74.96 mW) | own check |
+| SF 16 / full load, windows | ≤ 55% | 67.86% (50.72 of 74.74 mW) | 63.34% (47.48 of 74.96 mW, open) | own check |
+| SF 16 / full load, whole runs | | 72.53% (44.79 of 61.76 mW) | 68.02% (42.06 of 61.83 mW) | own check |
+| C + K of full load, window (plan) | ≤ 40% | 53.06% | 52.77% (open) | own check |
 | Hold checker of fingers and combiner | no change in a held cycle | fails in 11 of 12 runs | 0 in every run | extra bench |
 | Decoder FIFO, symbols dropped | 0 | 4 to 106 per frame in `coresweep` | 0 in every run | extra bench |
+
+Release 1.0's figures over the power windows come from its routed block
+read by the new `scripts/power_ratio.py` (`runs/trial_8.rst`, "Power
+windows"); its own check read the whole runs.
 
 ## Release 1.0
 
@@ -180,5 +195,12 @@ The release run was made from a clean checkout with an empty `build/`:
 `make route` at commit 775377d, `make final` and `make views` at 269a68a,
 and `make signoff` at a3af8a7. The commits between them change no input of
 the stages already built, so every stage up to `views` was up to date at
-a3af8a7 by the content of its inputs (`runs/trial_7.rst`). The figures in
-the targets table agree with that run's output.
+a3af8a7 by the content of its inputs (`runs/trial_7.rst`). Its figures are
+in `runs/trial_7.rst` and, for the items that release 1.1 changed, in the
+table above.
+
+To rebuild release 1.0, check out a3af8a7 into a folder of its own, with
+an empty `build/`, and run `make signoff` with the kit and the flow named,
+since its Makefile does not export their defaults:
+`PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow make signoff`. That command
+was not run again for release 1.1.
