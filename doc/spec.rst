@@ -816,28 +816,28 @@ pd_valid, pd_err out   to ``front_end``
 12.3 rx_ctrl
 ------------
 
-================ ===== ====================================================================
-Signal           Dir   Function
-================ ===== ====================================================================
-smp_cs           in    carrier sense port, registered here
-smp_valid        in    sample bus port, for the drain count
-search_done,     in    from ``rake``
+==================== ===== ====================================================================
+Signal               Dir   Function
+==================== ===== ====================================================================
+smp_cs               in    carrier sense port, registered here
+smp_valid            in    sample bus port, for the drain count
+search_done,         in    from ``rake``
 search_found
-sym_valid,       in    from ``rake``
+sym_valid,           in    from ``rake``
 sym_soft, sym_neg
-len_valid        in    pulse with ``len_value [16]`` from ``out_stage``
-cfg_pending      in    a checked set is waiting
-cfg_apply        out   pulse: the pending set takes effect in the next cycle
-search_start     out   to ``rake``, the cycle after any ``cfg_apply``
-rake_stop        out   to ``rake``
-loop_clear       out   to ``front_end``, with each ``search_start``
-loop_enable      out   to ``front_end``, high in track and data
-drain            out   to ``front_end``
-cs_state [2]     out   0 idle, 1 search, 2 track, 3 data
-dsym_valid       out   pulse with ``dsym_soft [4]``: a coded symbol, after the flip
-dsym_first       out   with the frame's first coded symbol
-dsym_last        out   with the frame's last coded symbol; the count is even
-================ ===== ====================================================================
+len_valid            in    pulse with ``len_value [16]`` from ``out_stage``
+cfg_pending          in    a checked set is waiting
+cfg_apply            out   pulse: the pending set takes effect in the next cycle
+search_start         out   to ``rake``, the cycle after any ``cfg_apply``
+rake_stop            out   to ``rake``
+loop_clear           out   to ``front_end``, with each ``search_start``
+loop_enable          out   to ``front_end``, high in track and data
+drain                out   to ``front_end``
+cs_state [2]         out   0 idle, 1 search, 2 track, 3 data
+dsym_valid           out   pulse with ``dsym_soft [4]``: a coded symbol, after the flip
+dsym_first           out   with the frame's first coded symbol
+dsym_last            out   with the frame's last coded symbol; the count is even
+==================== ===== ====================================================================
 
 12.4 viterbi
 ------------
@@ -891,16 +891,16 @@ utilization at the start of placement. The figures come from the synthesis
 with three fingers and both real-part trees of the combiner (run trial-6,
 ``runs/``) and are derived in the following table.
 
-============================================== ===================
-Item                                           Value
-============================================== ===================
-Standard cells after scan replacement          860,829 µm²
-SRAMs (4 × 784.48 × 64.36 + 2 × 702.83 × 136.97) 394,490 µm²
-Core for 54%                                   2,324,665 µm²
-Core, whole sites and rows                     1,813.44 × 1,281.42 µm
-Ring margin, east and west / north and south   17.28 µm / 18.90 µm
-Die                                            1,848.00 × 1,319.22 µm (1.4008:1)
-============================================== ===================
+================================================== =================================
+Item                                               Value
+================================================== =================================
+Standard cells after scan replacement              860,829 µm²
+SRAMs (4 × 784.48 × 64.36 + 2 × 702.83 × 136.97)   394,490 µm²
+Core for 54%                                       2,324,665 µm²
+Core, whole sites and rows                         1,813.44 × 1,281.42 µm
+Ring margin, east and west / north and south       17.28 µm / 18.90 µm
+Die                                                1,848.00 × 1,319.22 µm (1.4008:1)
+================================================== =================================
 
 The margin holds the Metal5 and TopMetal1 core rings, 5 µm wide and 2 µm
 apart, 3 µm off the core.

@@ -2,9 +2,9 @@
 .. trial_2.rst : hard-limited searcher, placement and outline
 .. ============================================================================
 
-=====================================================
+======================================================
 Run trial-2: Hard-Limited Searcher, Placement, Outline
-=====================================================
+======================================================
 
 1 What was run
 ==============

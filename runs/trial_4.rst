@@ -2,9 +2,9 @@
 .. trial_4.rst : three fingers, new die, fenced bands
 .. ============================================================================
 
-==========================================
+===========================================
 Run trial-4: Three Fingers and Fenced Bands
-==========================================
+===========================================
 
 Netlist and die
 ===============

@@ -2,9 +2,9 @@
 .. trial_5.rst : first routed block and full sign-off run
 .. ============================================================================
 
-=========================================
+===========================================
 Run trial-5: Routed Block and Full Sign-off
-=========================================
+===========================================
 
 Flow
 ====

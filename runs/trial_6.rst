@@ -2,9 +2,9 @@
 .. trial_6.rst : loop inside the combiner, lighter clock tree, ECO stage
 .. ============================================================================
 
-===================================================
+====================================================
 Run trial-6: Estimate Loop, Clock Tree and ECO Stage
-===================================================
+====================================================
 
 Changes
 =======

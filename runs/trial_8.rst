@@ -285,14 +285,14 @@ open with the evidence above.
 
 With 0b5cd4c the ECO took four rounds on the same routed block:
 
-===== ======================= ============== ================================
-Round Start (extracted)       After repair   Cells resized, pins swapped
-===== ======================= ============== ================================
-1     −0.534 ns, hold −0.077  +0.189 ns      95, 139
-2     −0.095 ns, hold −0.019  +0.155 ns      24, 81
-3     −0.016 ns, hold +0.030  +0.199 ns      10, 52
+===== ======================= ============================ ===========================
+Round Start (extracted)       After repair                 Cells resized, pins swapped
+===== ======================= ============================ ===========================
+1     −0.534 ns, hold −0.077  +0.189 ns                    95, 139
+2     −0.095 ns, hold −0.019  +0.155 ns                    24, 81
+3     −0.016 ns, hold +0.030  +0.199 ns                    10, 52
 4     +0.032 ns, hold +0.033  nothing to repair (FLW-0953)
-===== ======================= ============== ================================
+===== ======================= ============================ ===========================
 
 The repair of rounds 1 and 2 stopped short of the margin on the
 searcher's correlator paths (+0.189 and +0.155 ns), not on the decision
