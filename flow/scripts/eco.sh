@@ -50,24 +50,62 @@ repair() {
   fi
 }
 
-# Each round reroutes only the nets that it changed, and a round with
-# nothing to repair ends the loop. The repair judges its pin swaps and
-# resized cells on estimates of wires that routing then changes, so a
-# round after the first keeps only part of what it claims: between -0.08
-# and +0.08 ns of the 0.10 to 0.25 ns claimed in trial-9. The loop ends
-# after five rounds with the last round's block, which need not be the
-# best one (trial-9: +0.048 ns after rounds 3 and 5, -0.034 ns after
-# round 4).
+# Each round reroutes only the nets that it changed. The repair judges its
+# pin swaps and resized cells on estimates of wires that routing then
+# changes, so a round after the first keeps only part of what it claims:
+# between -0.08 and +0.08 ns of the 0.10 to 0.25 ns claimed in trial-9,
+# where round 4 lost 0.083 ns. The block of the best round is therefore
+# kept, by extracted setup slack and then total negative slack, a round
+# with hold met ranking above one without. The loop ends at the target, at
+# the first round that does not improve on the best, or after five rounds.
+figures() {
+  if [ ! -s "$results/$1.slack" ]; then
+    echo "eco.sh: extraction $1 wrote no slack figures" >&2
+    exit 1
+  fi
+  cat "$results/$1.slack"
+}
+
+# Exit status 0 when the first figures (setup hold tns) beat the second
+better() {
+  awk -v new="$1" -v old="$2" 'BEGIN {
+    split(new, n, " "); split(old, o, " ")
+    if ((n[2] >= 0) != (o[2] >= 0)) exit !(n[2] >= 0)
+    if (n[1] != o[1]) exit !(n[1] > o[1])
+    exit !(n[3] > o[3])
+  }'
+}
+
+rounds=$results/6_0_eco_rounds.txt
 input=5_3_fillcell.odb
+extract "$input" 6_0_eco1
+best=$input
+best_figures=$(figures 6_0_eco1)
+printf '%-20s %s\n' "$input" "$best_figures" > "$rounds"
 for round in 1 2 3 4 5; do
-  extract "$input" "6_0_eco$round"
   repair "$input" "6_0_eco$round" "6_0_eco$round.odb" incremental
-  input=6_0_eco$round.odb
   if [ -f "$results/6_0_eco$round.odb.clean" ]; then
+    echo "round $round: $input is at the target, kept" >> "$rounds"
     break
   fi
+  next=6_0_eco$((round + 1))
+  if [ "$round" = 5 ]; then
+    next=6_0_eco_after5
+  fi
+  extract "6_0_eco$round.odb" "$next"
+  now=$(figures "$next")
+  printf '%-20s %s\n' "6_0_eco$round.odb" "$now" >> "$rounds"
+  if ! better "$now" "$best_figures"; then
+    echo "round $round: no improvement on $best, kept" >> "$rounds"
+    break
+  fi
+  best=6_0_eco$round.odb
+  best_figures=$now
+  input=$best
 done
-extract "$input" 6_0_eco_final
+extract "$best" 6_0_eco_final
+echo "chosen $best" >> "$rounds"
+cat "$rounds"
 
-cp "$results/$input" "$results/5_route.odb"
-rm -f "$results"/6_0_eco*.spef "$results"/6_0_eco*.clean
+cp "$results/$best" "$results/5_route.odb"
+rm -f "$results"/6_0_eco*.spef "$results"/6_0_eco*.clean "$results"/6_0_eco*.slack

@@ -36,4 +36,9 @@ puts "extracted $::env(ECO_IN)"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# Figures for the choice of the best round
+set channel [open $::env(RESULTS_DIR)/$::env(ECO_SPEF).slack w]
+puts $channel [format "%.4f %.4f %.4f" [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -max]]
+close $channel
 report_check_types -max_slew -max_capacitance -max_fanout -violators
