@@ -322,3 +322,100 @@ rule.
        tree check
      - pass, release run of f2e3b1b (trial-9): rule on all four trunk
        nets, insertion delay 2.459 ns, skew 0.496 ns
+
+4 Findings of the release 1.2 plan review
+=========================================
+
+The plan of release 1.2 (the specification, section 10.1) was reviewed
+against the power budget, the loop latencies and the slow-corner timing of
+release 1.1, with the rank inventory of run record trial-10. Its findings
+are listed in the following table. The bench and its cases are locked for
+this release, so a finding that needs a new case is covered by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 27 16 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - G1
+     - high
+     - A front-end rank taken out moves every row one cycle earlier against
+       ``rx_ctrl``, whose control comes from the ports. A delayed loop
+       correction restores both loops but not the port-to-row latency: in
+       ``cfgedge`` a set made pending in the SFD's cycle then waits for the
+       frame instead of restarting the search, and searches started from
+       the port see rows one word later.
+     - No rank comes out of the front end. Ranks are narrowed instead, at
+       the same cycles.
+     - bench, all runs, on the merged interpolator with the timing loop's
+       error delayed one cycle
+     - fails as found: ``config`` (``cfgedge`` 27 words for 19),
+       ``acq`` and ``reset_core``; release 1.2 keeps every rank
+   * - G2
+     - high
+     - A merged or narrowed rank lengthens a stage. Estimated from release
+       1.1's routed paths, every merge of two chip-rate stages leaves
+       -0.4 to -5.4 ns of slack at the slow corner.
+     - A change is taken only where its stage keeps its release 1.1
+       slack at clock-tree synthesis; the interpolator's narrower stage 1
+       (+0.04 and -0.01 ns against +0.84 ns) is not taken.
+     - slack at clock-tree synthesis of each candidate; sign-off ``slack``
+     - see trial-10
+   * - G3
+     - medium
+     - The derotator's sums in stage 1 rest on S[i + 32] = -S[i] for every
+       table entry and on the six low bits of each sum not reaching the
+       rounded value. A table entry or a bit off changes the output row.
+     - The identity was checked for all 64 entries, and the new derotator
+       was compared with release 1.1's cycle by cycle over every sample,
+       phase and quarter of one lane.
+     - unit comparison (2^20 cases, 0 mismatches; a rounding mutant gave
+       1,080,705); bench; mutants
+     - see trial-10
+   * - G4
+     - medium
+     - The zero-delay activity holds no glitches. A deeper cone (a subtract
+       ahead of the interpolator's product, the derotator's sums) may
+       glitch more and take back what the flops saved.
+     - Glitch activity of the changed cones from a timing-annotated
+       gate-level simulation, before and after.
+     - glitch estimate in trial-10
+     - see trial-10
+   * - G5
+     - medium
+     - Smaller buffers below the gates slow the branches and move insertion
+       delay, skew and hold, and the ECO's clock sizing may take them back.
+     - Trunk delay chains shortened to their former arrival; the ECO sizes
+       the clock to 2.6 ns and 0.5 ns as before.
+     - own clock tree check on extracted wires; sign-off ``slack`` at every
+       corner
+     - see trial-10
+   * - G6
+     - medium
+     - C4's margin (0.3 ps) belongs to release 1.1's block; any change
+       ahead of the ECO stage can lose it.
+     - The ECO stage keeps its best round and goes on to 0.06 ns.
+     - ``flow/scripts/report_loops.tcl`` on the release run
+     - see trial-10
+   * - G7
+     - low
+     - The ECO stage now stops at a round that does not improve and keeps
+       an earlier block, whose wires must be as clean as the last round's.
+     - The chosen block is the one that was extracted and listed in
+       ``6_0_eco_rounds.txt``; finishing reads it.
+     - sign-off ``routing``, ``drc`` and ``lvs`` on the release run; ECO
+       run on release 1.1's routed block (round 3 kept at +0.0479 ns)
+     - pass on release 1.1's block; release run see trial-10
+   * - G8
+     - low
+     - Power of a placed block with wire estimates differs from the routed
+       figure, so a candidate could be taken or dropped on the error.
+     - Every candidate is compared with the same script on release 1.1's
+       placed block (``scripts/power_placed.sh``).
+     - release 1.1's placed block: 63.67% against 63.34% routed
+     - pass

@@ -694,45 +694,65 @@ symbol arrive and then return to zero. The symbol-rate registers of the
 fingers and the combiner now load once per symbol and hold in every other
 cycle, and over the windows of release 1.1 they take 39% and 26%.
 
-The targets that bring SF 16 to 55% of full load are given in the following
-table, in mW. Full load falls, and no unit may rise above its trial-6 figure
-at SF 4. The columns headed Now hold trial-6's whole-run figures.
+The plan of release 1.2 sets the targets in the following table, in mW,
+from the ranks of each unit and their slack in release 1.1 (run record
+trial-10). They bring SF 16 to about 53% of full load, which leaves room
+for closure and for the glitch power that the zero-delay activity does not
+show. Full load may not rise, and no unit may rise at SF 4 above its
+release 1.1 figure by more than the spread of the measurement.
 
-=============================== ====== ====== ====== ====== =======
-                                  SF 4         SF 16        SF 16 /
-------------------------------- ------------- ------------- -------
-Unit                               Now Target    Now Target    SF 4
-=============================== ====== ====== ====== ====== =======
-Interpolator                      7.55   3.50   8.03   3.70    106%
-Derotator                         7.12   3.30   7.81   3.50    106%
-NCO                               0.43   0.40   0.42   0.40    100%
-Delay line                        2.40   1.30   2.62   1.40    108%
-Fingers, window and despread      5.41   2.50   5.52   2.65    106%
-Early-late pair                   2.98   1.30   3.04   1.35    104%
-------------------------------- ------ ------ ------ ------ -------
-Chip-rate units                  25.89  12.30  27.43  13.00    106%
-------------------------------- ------ ------ ------ ------ -------
-Fingers, operands and estimates   3.53   3.53   1.94   0.95     27%
-Combiner and phase detector       8.14   8.14   3.89   2.20     27%
-Searcher                          0.27   0.27   0.16   0.16     60%
-Loop filters                      1.58   1.58   0.55   0.50     32%
-Viterbi decoder                  14.77  14.77   4.38   4.00     27%
-Output stage                      1.79   1.79   1.00   0.80     45%
-Control and configuration         1.25   1.25   0.85   0.80     64%
-------------------------------- ------ ------ ------ ------ -------
-Symbol-rate units and control    31.33  31.33  12.77   9.41     30%
-------------------------------- ------ ------ ------ ------ -------
-Clock trunk                       4.69   3.50   4.67   3.50    100%
-------------------------------- ------ ------ ------ ------ -------
-Total                            61.90  47.13  44.86  25.91   55.0%
-=============================== ====== ====== ====== ====== =======
+=============================== ====== ====== ====== ======
+                                   SF 4          SF 16
+------------------------------- ------------- -------------
+Unit                               1.1 Target    1.1 Target
+=============================== ====== ====== ====== ======
+Interpolator                      8.51   5.00   8.14   5.00
+Derotator                         8.07   4.50   8.44   4.50
+NCO                               0.51   0.40   0.46   0.40
+Delay line                        2.80   2.20   2.80   2.20
+Fingers, window and despread      6.69   4.30   6.70   4.30
+Early-late pair                   3.62   2.10   3.31   2.10
+------------------------------- ------ ------ ------ ------
+Chip-rate units                  30.20  18.50  29.85  18.50
+------------------------------- ------ ------ ------ ------
+Fingers, operands and estimates   4.56   4.20   1.79   1.10
+Combiner and phase detector      10.31   9.60   2.71   2.40
+Searcher                          0.27   0.25   0.15   0.15
+Loop filters                      1.87   1.70   0.59   0.45
+Viterbi decoder                  19.52  17.90   5.75   4.00
+Output stage                      2.23   2.00   1.17   0.70
+Control and configuration         1.47   1.35   0.97   0.75
+------------------------------- ------ ------ ------ ------
+Symbol-rate units and control    40.23  37.00  13.13   9.55
+------------------------------- ------ ------ ------ ------
+Clock trunk                       4.54   3.40   4.49   3.40
+------------------------------- ------ ------ ------ ------
+Total                            74.96  58.90  47.48  31.45
+=============================== ====== ====== ====== ======
 
-A symbol-rate unit meets its target when its registers load once per symbol
-and hold in every other cycle. That alone brings SF 16 to about 67% of full
-load. The rest needs the chip-rate units at half of their trial-6 power and
-the clock trunk at 3.5 mW. A saving in a chip-rate unit lowers full load as
-well, so each mW saved there lowers the SF 16 figure by only 0.45 mW against
-the 55% line.
+The changes planned for each target are the following:
+
+1. Every unit: the clock-tree builder puts its root buffer (``sg13g2_buf_8``)
+   on every branch below a gate, where a ``sg13g2_buf_4`` drives the same
+   five to eight flops. Smaller branch buffers take about 4.5 mW at SF 4.
+2. Clock trunk: gates clustered eight at a time within 250 µm, no dummy
+   loads, delay chains of ``sg13g2_buf_4`` shortened to the arrival they
+   had, and ``sg13g2_buf_4`` above the ungated registers.
+3. Derotator: stage 1 holds the two NCO sums, with the quarter turn folded
+   into the table index, in place of four products (152 flops fewer).
+4. Interpolator: stage 1 holds the nine selected samples in place of bases
+   and differences (100 flops fewer), and its two stages merge where the
+   slow corner allows, with the fraction delayed by one cycle.
+5. Fingers and early-late pair: the window slot merges with the despread
+   sum, and the energies with the difference, where the slack allows.
+6. Symbol-rate units and control: groups that load or are clocked more
+   often than once per symbol at SF 16 sit behind gates enabled once per
+   symbol.
+
+A rank can come out of the front end only if the slow corner allows the
+longer stage and the function stays bit-exact. Both conditions are
+reviewed before the RTL (design review record, section 4), and the run
+record of trial-10 gives what each change reached.
 
 11 Verification
 ===============
