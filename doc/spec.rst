@@ -234,6 +234,13 @@ The mid-chip samples leave the derotator as 7-bit signed values after the
 registers of section 5.9 in the cycle in which the derotator's first stage
 reads the lane.
 
+The derotator forms the two sums in its first stage with the π/2 step
+folded into the table index, because S[i + 32] = −S[i] for every entry, so
+that a quarter turn only swaps and negates C and S. Only bits 13 to 6 of
+each sum are registered, since bits 5 to 0 never reach the rounded value.
+The mid-chip lanes are registered as they arrive and take their π/2 step in
+the second stage.
+
 5 Rake
 ======
 
@@ -405,7 +412,7 @@ Register                                        Cycle   Carrier     Timing
 Input register                                  t+1     1           1
 Interpolator product                            t+2
 Interpolator output y, z                        t+3     3           3
-Derotator π/2 and NCO products                  t+4
+Derotator NCO sums                              t+4
 Derotator output, row write                     t+5     5           5
 Finger window read (tap 12: age 12 to 15)       t+9     9           9
 Despread sum y, finger window register          t+10    10          10

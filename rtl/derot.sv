@@ -23,81 +23,74 @@ module derot (
 );
 
   // --------------------------------------------------------------------------
-  // Sine table, S[i] = floor(127 sin(2 pi i / 64) + 0.5)
+  // Quarter-wave tables, S[i] = floor(127 sin(2 pi i / 64) + 0.5)
   // --------------------------------------------------------------------------
 
-  function automatic logic signed [7:0] sine(input logic [5:0] index);
+  // S[i] and C[i] = S[i + 16] for i = 0 to 15. Since S[i + 32] = -S[i] for
+  // every entry, the quadrant of the phase only swaps and negates them.
+  function automatic logic [6:0] sine(input logic [3:0] index);
     case (index)
-      6'd0:   sine = 8'sd0;
-      6'd1:   sine = 8'sd12;
-      6'd2:   sine = 8'sd25;
-      6'd3:   sine = 8'sd37;
-      6'd4:   sine = 8'sd49;
-      6'd5:   sine = 8'sd60;
-      6'd6:   sine = 8'sd71;
-      6'd7:   sine = 8'sd81;
-      6'd8:   sine = 8'sd90;
-      6'd9:   sine = 8'sd98;
-      6'd10:  sine = 8'sd106;
-      6'd11:  sine = 8'sd112;
-      6'd12:  sine = 8'sd117;
-      6'd13:  sine = 8'sd122;
-      6'd14:  sine = 8'sd125;
-      6'd15:  sine = 8'sd126;
-      6'd16:  sine = 8'sd127;
-      6'd17:  sine = 8'sd126;
-      6'd18:  sine = 8'sd125;
-      6'd19:  sine = 8'sd122;
-      6'd20:  sine = 8'sd117;
-      6'd21:  sine = 8'sd112;
-      6'd22:  sine = 8'sd106;
-      6'd23:  sine = 8'sd98;
-      6'd24:  sine = 8'sd90;
-      6'd25:  sine = 8'sd81;
-      6'd26:  sine = 8'sd71;
-      6'd27:  sine = 8'sd60;
-      6'd28:  sine = 8'sd49;
-      6'd29:  sine = 8'sd37;
-      6'd30:  sine = 8'sd25;
-      6'd31:  sine = 8'sd12;
-      6'd32:  sine = 8'sd0;
-      6'd33:  sine = -8'sd12;
-      6'd34:  sine = -8'sd25;
-      6'd35:  sine = -8'sd37;
-      6'd36:  sine = -8'sd49;
-      6'd37:  sine = -8'sd60;
-      6'd38:  sine = -8'sd71;
-      6'd39:  sine = -8'sd81;
-      6'd40:  sine = -8'sd90;
-      6'd41:  sine = -8'sd98;
-      6'd42:  sine = -8'sd106;
-      6'd43:  sine = -8'sd112;
-      6'd44:  sine = -8'sd117;
-      6'd45:  sine = -8'sd122;
-      6'd46:  sine = -8'sd125;
-      6'd47:  sine = -8'sd126;
-      6'd48:  sine = -8'sd127;
-      6'd49:  sine = -8'sd126;
-      6'd50:  sine = -8'sd125;
-      6'd51:  sine = -8'sd122;
-      6'd52:  sine = -8'sd117;
-      6'd53:  sine = -8'sd112;
-      6'd54:  sine = -8'sd106;
-      6'd55:  sine = -8'sd98;
-      6'd56:  sine = -8'sd90;
-      6'd57:  sine = -8'sd81;
-      6'd58:  sine = -8'sd71;
-      6'd59:  sine = -8'sd60;
-      6'd60:  sine = -8'sd49;
-      6'd61:  sine = -8'sd37;
-      6'd62:  sine = -8'sd25;
-      6'd63:  sine = -8'sd12;
-      default: sine = 8'sd0;
+      4'd0:    sine = 7'd0;
+      4'd1:    sine = 7'd12;
+      4'd2:    sine = 7'd25;
+      4'd3:    sine = 7'd37;
+      4'd4:    sine = 7'd49;
+      4'd5:    sine = 7'd60;
+      4'd6:    sine = 7'd71;
+      4'd7:    sine = 7'd81;
+      4'd8:    sine = 7'd90;
+      4'd9:    sine = 7'd98;
+      4'd10:   sine = 7'd106;
+      4'd11:   sine = 7'd112;
+      4'd12:   sine = 7'd117;
+      4'd13:   sine = 7'd122;
+      4'd14:   sine = 7'd125;
+      default: sine = 7'd126;
+    endcase
+  endfunction
+
+  function automatic logic [6:0] cosine(input logic [3:0] index);
+    case (index)
+      4'd0:    cosine = 7'd127;
+      4'd1:    cosine = 7'd126;
+      4'd2:    cosine = 7'd125;
+      4'd3:    cosine = 7'd122;
+      4'd4:    cosine = 7'd117;
+      4'd5:    cosine = 7'd112;
+      4'd6:    cosine = 7'd106;
+      4'd7:    cosine = 7'd98;
+      4'd8:    cosine = 7'd90;
+      4'd9:    cosine = 7'd81;
+      4'd10:   cosine = 7'd71;
+      4'd11:   cosine = 7'd60;
+      4'd12:   cosine = 7'd49;
+      4'd13:   cosine = 7'd37;
+      4'd14:   cosine = 7'd25;
+      default: cosine = 7'd12;
     endcase
   endfunction
 
   // --------------------------------------------------------------------------
-  // Stage 1: NCO products and mid-chip quarter turn
+  // Radix-4 Booth terms
+  // --------------------------------------------------------------------------
+
+  // Digit of bits {b(2k+1), b(2k), b(2k-1)} as {negative, two, one}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    booth_digit[0] = bits[1] ^ bits[0];
+    booth_digit[1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    booth_digit[2] = bits[2];
+  endfunction
+
+  // Term of a digit and a table value. A negative term is the inverted
+  // magnitude, and the +1 of the negation is bit 9, added on its own.
+  function automatic logic [9:0] booth_term(input logic [2:0] digit, input logic [6:0] value);
+    logic [8:0] magnitude;
+    magnitude  = ({9{digit[0]}} & {2'b00, value}) | ({9{digit[1]}} & {1'b0, value, 1'b0});
+    booth_term = {digit[2], magnitude ^ {9{digit[2]}}};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stage 1: NCO sums
   // --------------------------------------------------------------------------
 
   logic gclk_s1;
@@ -110,75 +103,77 @@ module derot (
     .gclk    (gclk_s1)
   );
 
-  // Products of the on-time sample before its quarter turn:
-  // I*C, Q*S, Q*C and I*S
-  logic signed [12:0] prod_ic [4];
-  logic signed [12:0] prod_qs [4];
-  logic signed [12:0] prod_qc [4];
-  logic signed [12:0] prod_is [4];
-  logic signed [6:0]  mid_i   [4];
-  logic signed [6:0]  mid_q   [4];
-  logic        [1:0]  s1_quarter;
-  logic        [1:0]  s1_move;
+  // X = I*C + Q*S and Y = Q*C - I*S are taken at the phase advanced by one
+  // quarter per turn. They equal the turned sums of the on-time sample, so
+  // they are rounded as they stand. Bits 5:0 cannot change the rounded value
+  // and are not kept.
+  logic signed [7:0] sum_x [4];
+  logic signed [7:0] sum_y [4];
+  logic        [5:0] mid_i [4];
+  logic        [5:0] mid_q [4];
+  logic        [1:0] s1_quarter;
+  logic        [1:0] s1_move;
 
   for (genvar c = 0; c < 4; c++) begin : g_product
-    logic        [1:0] turn;
-    logic signed [7:0] sin_v;
-    logic signed [7:0] cos_v;
-    logic signed [5:0] on_i;
-    logic signed [5:0] on_q;
-    logic signed [6:0] zi;
-    logic signed [6:0] zq;
-    logic signed [6:0] rot_i;
-    logic signed [6:0] rot_q;
+    logic        [1:0]  turn;
+    logic        [3:0]  fine;
+    logic        [6:0]  cos_v;
+    logic        [6:0]  sin_v;
+    logic               cos_neg;
+    logic               sin_neg;
+    logic        [6:0]  on_i;
+    logic        [6:0]  on_q;
+    logic        [2:0]  digit_i  [3];
+    logic        [2:0]  digit_q  [3];
+    logic        [9:0]  term_x   [6];
+    logic        [9:0]  term_y   [6];
+    logic signed [13:0] full_x;
+    logic signed [13:0] full_y;
 
-    assign sin_v = sine(phase[6*c+5 -: 6]);
-    assign cos_v = sine(phase[6*c+5 -: 6] + 6'd16);
+    assign turn = 2'(c) + quarter + phase[6*c+5 -: 2];
+    assign fine = phase[6*c+3 -: 4];
 
-    assign on_i = y_i[6*c+5 -: 6];
-    assign on_q = y_q[6*c+5 -: 6];
+    // Quarter turn and phase quadrant together: turns 0 to 3 give (C, S),
+    // (-S, C), (-C, -S) and (S, -C)
+    assign cos_v   = turn[0] ? sine(fine) : cosine(fine);
+    assign sin_v   = turn[0] ? cosine(fine) : sine(fine);
+    assign cos_neg = turn[1] ^ turn[0];
+    assign sin_neg = turn[1];
 
-    // Mid-chip lane, multiplied by j^(-turn)
-    assign turn = 2'(c) + quarter;
-    assign zi   = 7'($signed(z_i[6*c+5 -: 6]));
-    assign zq   = 7'($signed(z_q[6*c+5 -: 6]));
+    // Booth digits of the on-time sample, a zero below bit 0
+    assign on_i = {y_i[6*c+5 -: 6], 1'b0};
+    assign on_q = {y_q[6*c+5 -: 6], 1'b0};
+
+    for (genvar k = 0; k < 3; k++) begin : g_digit
+      assign digit_i[k] = booth_digit(on_i[2*k+2 -: 3]);
+      assign digit_q[k] = booth_digit(on_q[2*k+2 -: 3]);
+
+      assign term_x[2*k]   = booth_term(digit_i[k] ^ {cos_neg, 2'b00}, cos_v);
+      assign term_x[2*k+1] = booth_term(digit_q[k] ^ {sin_neg, 2'b00}, sin_v);
+      assign term_y[2*k]   = booth_term(digit_q[k] ^ {cos_neg, 2'b00}, cos_v);
+      assign term_y[2*k+1] = booth_term(digit_i[k] ^ {~sin_neg, 2'b00}, sin_v);
+    end
 
     always_comb begin
-      case (turn)
-        2'd0: begin
-          rot_i = zi;
-          rot_q = zq;
-        end
-        2'd1: begin
-          rot_i = zq;
-          rot_q = -zi;
-        end
-        2'd2: begin
-          rot_i = -zi;
-          rot_q = -zq;
-        end
-        default: begin
-          rot_i = -zq;
-          rot_q = zi;
-        end
-      endcase
+      full_x = '0;
+      full_y = '0;
+      for (int t = 0; t < 6; t++) begin
+        full_x = full_x + ((14'($signed(term_x[t][8:0])) + 14'(term_x[t][9])) <<< (2 * (t / 2)));
+        full_y = full_y + ((14'($signed(term_y[t][8:0])) + 14'(term_y[t][9])) <<< (2 * (t / 2)));
+      end
     end
 
     always_ff @(posedge gclk_s1 or negedge rst_n) begin
       if (!rst_n) begin
-        prod_ic[c] <= '0;
-        prod_qs[c] <= '0;
-        prod_qc[c] <= '0;
-        prod_is[c] <= '0;
-        mid_i[c]   <= '0;
-        mid_q[c]   <= '0;
+        sum_x[c] <= '0;
+        sum_y[c] <= '0;
+        mid_i[c] <= '0;
+        mid_q[c] <= '0;
       end else begin
-        prod_ic[c] <= 13'(on_i) * 13'(cos_v);
-        prod_qs[c] <= 13'(on_q) * 13'(sin_v);
-        prod_qc[c] <= 13'(on_q) * 13'(cos_v);
-        prod_is[c] <= 13'(on_i) * 13'(sin_v);
-        mid_i[c]   <= rot_i;
-        mid_q[c]   <= rot_q;
+        sum_x[c] <= full_x[13:6];
+        sum_y[c] <= full_y[13:6];
+        mid_i[c] <= z_i[6*c+5 -: 6];
+        mid_q[c] <= z_q[6*c+5 -: 6];
       end
     end
   end
@@ -202,7 +197,7 @@ module derot (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: quarter turn, rounding, saturation and output row
+  // Stage 2: rounding, saturation, mid-chip quarter turn and output row
   // --------------------------------------------------------------------------
 
   logic gclk_s2;
@@ -214,52 +209,25 @@ module derot (
     .gclk    (gclk_s2)
   );
 
-  // With X = I*C + Q*S and Y = Q*C - I*S, the turns 0 to 3 give (X, Y),
-  // (Y, -X), (-X, -Y) and (-Y, X). The turn is applied ahead of the rounding
-  // so that round half up holds for the rotated value. Each negated product
-  // is inverted and its +1 joins the rounding constant.
   for (genvar c = 0; c < 4; c++) begin : g_round
-    logic        [1:0]  turn;
-    logic signed [12:0] sel_a_i;
-    logic signed [12:0] sel_b_i;
-    logic signed [12:0] sel_a_q;
-    logic signed [12:0] sel_b_q;
-    logic               neg_a_i;
-    logic               neg_b_i;
-    logic               neg_a_q;
-    logic               neg_b_q;
-    logic signed [12:0] term_a_i;
-    logic signed [12:0] term_b_i;
-    logic signed [12:0] term_a_q;
-    logic signed [12:0] term_b_q;
-    logic signed [14:0] up_i;
-    logic signed [14:0] up_q;
-    logic signed [7:0]  rnd_i;
-    logic signed [7:0]  rnd_q;
-    logic signed [6:0]  sat_i;
-    logic signed [6:0]  sat_q;
+    logic        [1:0] turn;
+    logic signed [6:0] zi;
+    logic signed [6:0] zq;
+    logic signed [6:0] rot_i;
+    logic signed [6:0] rot_q;
+    logic signed [8:0] up_i;
+    logic signed [8:0] up_q;
+    logic signed [7:0] rnd_i;
+    logic signed [7:0] rnd_q;
+    logic signed [6:0] sat_i;
+    logic signed [6:0] sat_q;
 
-    assign turn = 2'(c) + s1_quarter;
+    // (X + 64) >> 7 from bits 13:6
+    assign up_i = 9'(sum_x[c]) + 9'sd1;
+    assign up_q = 9'(sum_y[c]) + 9'sd1;
 
-    assign sel_a_i = turn[0] ? prod_qc[c] : prod_ic[c];
-    assign sel_b_i = turn[0] ? prod_is[c] : prod_qs[c];
-    assign sel_a_q = turn[0] ? prod_ic[c] : prod_qc[c];
-    assign sel_b_q = turn[0] ? prod_qs[c] : prod_is[c];
-    assign neg_a_i = turn[1];
-    assign neg_b_i = turn[1] ^ turn[0];
-    assign neg_a_q = turn[1] ^ turn[0];
-    assign neg_b_q = ~turn[1];
-
-    assign term_a_i = sel_a_i ^ {13{neg_a_i}};
-    assign term_b_i = sel_b_i ^ {13{neg_b_i}};
-    assign term_a_q = sel_a_q ^ {13{neg_a_q}};
-    assign term_b_q = sel_b_q ^ {13{neg_b_q}};
-
-    assign up_i = 15'(term_a_i) + 15'(term_b_i) + 15'd64 + 15'(neg_a_i) + 15'(neg_b_i);
-    assign up_q = 15'(term_a_q) + 15'(term_b_q) + 15'd64 + 15'(neg_a_q) + 15'(neg_b_q);
-
-    assign rnd_i = up_i[14:7];
-    assign rnd_q = up_q[14:7];
+    assign rnd_i = up_i[8:1];
+    assign rnd_q = up_q[8:1];
 
     always_comb begin
       if (rnd_i > 8'sd63) begin
@@ -281,6 +249,32 @@ module derot (
       end
     end
 
+    // Mid-chip lane, multiplied by j^(-turn)
+    assign turn = 2'(c) + s1_quarter;
+    assign zi   = 7'($signed(mid_i[c]));
+    assign zq   = 7'($signed(mid_q[c]));
+
+    always_comb begin
+      case (turn)
+        2'd0: begin
+          rot_i = zi;
+          rot_q = zq;
+        end
+        2'd1: begin
+          rot_i = zq;
+          rot_q = -zi;
+        end
+        2'd2: begin
+          rot_i = -zi;
+          rot_q = -zq;
+        end
+        default: begin
+          rot_i = -zq;
+          rot_q = zi;
+        end
+      endcase
+    end
+
     always_ff @(posedge gclk_s2 or negedge rst_n) begin
       if (!rst_n) begin
         fe_on_i[7*c+6 -: 7]  <= '0;
@@ -290,8 +284,8 @@ module derot (
       end else begin
         fe_on_i[7*c+6 -: 7]  <= sat_i;
         fe_on_q[7*c+6 -: 7]  <= sat_q;
-        fe_mid_i[7*c+6 -: 7] <= mid_i[c];
-        fe_mid_q[7*c+6 -: 7] <= mid_q[c];
+        fe_mid_i[7*c+6 -: 7] <= rot_i;
+        fe_mid_q[7*c+6 -: 7] <= rot_q;
       end
     end
   end
