@@ -119,12 +119,23 @@ export POST_DETAIL_PLACE_TCL  = $(BBRX_FLOW)/scripts/write_place_def.tcl
 # A buffer every 400 um, buf_2 to buf_8 and buf_4 over the sink clusters
 # gave 14 mW and 2.54 ns on the same placement, since the trunk's wires are
 # short of what a buf_8 drives within the slew limit.
+#
+# The clock gates and macros are clustered eight at a time within 250 um.
+# The builder's default put four gates into a cluster up to 1569 um across,
+# so one leaf buffer drove gates on both sides of the die, and the gates'
+# arrivals spread by 0.5 ns. The ungated registers lie scattered, so their
+# clusters may span 120 um, and the tree does without dummy loads. Buffer
+# sizes below the gates and in the delay chains are set in post_cts.tcl.
+# On the release 1.1 placement the trunk then took 3.42 mW instead of
+# 4.56 mW, with 2.46 ns of insertion and 0.44 ns of skew (estimated wires,
+# slow corner).
 export CTS_CLUSTER_SIZE       = 8
-export CTS_CLUSTER_DIAMETER   = 60
+export CTS_CLUSTER_DIAMETER   = 120
 export CTS_BUF_DISTANCE       = 400
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-                                -distance_between_buffers 400 -apply_ndr none \
+                                -sink_clustering_size 8 -sink_clustering_max_diameter 120 \
+                                -macro_clustering_size 8 -macro_clustering_max_diameter 250 \
+                                -distance_between_buffers 400 -apply_ndr none -dont_use_dummy_load \
                                 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
                                 -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 export BBRX_GATE_SINKS        = 48
