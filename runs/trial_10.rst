@@ -337,3 +337,73 @@ Idle (mW)                  7.35      7.33
 SF 16 / full load        63.67%    63.34%
 C + K                    53.14%    52.77%
 ====================== ========= ==========
+
+Every candidate in the following table was built from the sources through
+clock-tree synthesis in a checkout of its own and measured with this
+script. The figures are mW over the windows, and the slack is the worst
+setup slack at the slow corner after the clock-tree stage's repair, with
+placement estimates. Where a row names a stage, its slack is that of the
+changed stage before repair.
+
+====================================== ====== ====== ====== ====== ==========================
+Candidate                               Full  SF 16  Ratio  C + K  Slack (ns)
+====================================== ====== ====== ====== ====== ==========================
+Release 1.1 (f2e3b1b)                   75.23  47.90 63.67% 53.14% -0.13; derotator stage 1
+                                                                   -0.46
+Derotator, sums in stage 1              73.02  45.76 62.66% 52.36% -0.04; stage 1 -0.25
+Derotator and interpolator with the     71.33  44.28 62.07%        interpolator stage 2
+selected samples in stage 1                                        +0.04 (release +0.71)
+Interpolator alone with the selected    73.80  46.86 63.49% 52.61% -0.09; stage 2 -0.01
+samples in stage 1                                                 (release +0.84)
+Interpolator stages merged, input       74.41  47.13 63.34%        merged stage +0.03
+copied, timing loop delayed one cycle
+Symbol-rate gating, all variants        76.27  48.30 63.33%
+``rx_ctrl`` symbol gate and counters    75.09  47.78 63.64% 53.19% -0.41 (searcher)
+Clock trunk settings (t15)              74.01  46.79 63.22% 52.78% -0.04
+Clock trunk and branches (t13)          69.50  44.37 63.84% 49.84% -0.04
+====================================== ====== ====== ====== ====== ==========================
+
+The derotator's sums were taken (commit 7f8ce39). Stage 1 forms the turned
+sums X and Y directly, because S[i + 32] = −S[i] for every table entry
+turns the quarter-turn step into a swap and negation of a 16-entry table,
+and it keeps 8 bits of each sum, because bits 5 to 0 never reach the
+rounded value. The unit falls from 384 to 232 flops, and its stage-1 path
+is shorter than release 1.1's. A cycle-by-cycle comparison with release
+1.1's derotator over every sample, phase and quarter of one lane (2^20
+cases) found no difference, and a rounding mutant gave 1,080,705.
+
+The interpolator's stage 1 can hold the nine samples that the fraction's
+top bit selects (108 bits) in place of eight bases and eight differences
+(208 bits), with the differences formed in stage 2 ahead of the product.
+It saves 1.3 mW at both loads, but stage 2 then has +0.04 and −0.01 ns at
+the clock-tree stage in two builds, against +0.71 and +0.84 ns, which
+leaves no margin for routing. It was not taken (review finding G2).
+
+No rank could come out of the front end. With the interpolator's stages
+merged and one error register added to the timing loop, the bench failed
+three runs (``acq``, ``config``, ``reset_core``): the rows reach the rake
+one cycle earlier against ``rx_ctrl``'s port-driven control, and
+``cfgedge`` fixes the cycle between the sample port and the SFD check
+(review finding G1). A copy of the input register in place of the merged
+rank restores function but saves nothing (63.34%).
+
+At the symbol rate, ``rx_ctrl``'s symbol gate had its own pulse in its
+enable and opened twice per symbol, and its loss, drain and hold counters
+were clocked in every cycle. With the pulses on the free clock and the
+counters behind a gate, control fell from 0.98 to 0.72 mW at SF 16 and from
+1.49 to 1.38 mW at SF 4, about 0.2 mW of the excess, which is less than
+the spread of the block figure. A gate on the decoder's branch-metric
+registers was open in 63% of the cycles at SF 16 and cost more in its
+branch than it saved, and a finger's symbol sum held before scaling left
+0.18 ns of slack. None of these was taken. The largest loss above the work
+share at SF 16 is in the ACS sums (0.47 mW), which switch twice per step
+because the path metrics and the branch metrics change in different
+cycles; isolating them would change the ACS loop, which stays as it is.
+
+The clock trunk's settings (commit 8630409) and the smaller branch buffers
+(commit 75406e7) were both taken. The branches save 4.5 mW at full load and
+2.4 mW at SF 16, so the ratio rises by 0.6 points while the excess over
+55% of full load stays the same (6.14 against 6.08 mW), and C + K falls by
+3 points. Unit figures of the same RTL moved by up to 0.5 mW between builds
+(the combiner read 9.83 to 10.32 mW), which is the spread of this
+measurement.

@@ -3,12 +3,12 @@
 # power_units.py : power of each unit at SF 4 and SF 16
 # ============================================================================
 
-# power_units.py NETLIST WORKDIR [--whole]
+# power_units.py NETLIST WORKDIR [--whole] [--idle]
 #
 # WORKDIR is the folder of a 'power_ratio.py --split' run. Its per-instance
-# tables of the workload and sf16 runs are summed by unit, over the power
-# windows unless --whole is given, and printed as the table of the
-# specification, section 10.1.
+# tables of the workload and sf16 runs, and of the idle run with --idle, are
+# summed by unit, over the power windows unless --whole is given, and
+# printed as the table of the specification, section 10.1.
 
 import argparse
 import collections
@@ -20,6 +20,7 @@ parser = argparse.ArgumentParser(description="Power of each unit from power_rati
 parser.add_argument("netlist", help="final netlist (6_final.v)")
 parser.add_argument("workdir", help="work folder of power_ratio.py --split")
 parser.add_argument("--whole", action="store_true", help="whole runs instead of the power windows")
+parser.add_argument("--idle", action="store_true", help="add the sum of each unit in the idle run")
 args = parser.parse_args()
 
 # ----------------------------------------------------------------------------
@@ -115,12 +116,13 @@ def by_unit(test):
 
 full = by_unit("workload")
 sf16 = by_unit("sf16")
+idle = by_unit("idle") if args.idle else None
 
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
 
-widths = (31, 5, 5, 5, 5, 5, 5, 5, 5, 5)
+widths = (31, 5, 5, 5, 5, 5, 5, 5, 5, 5) + ((5,) if args.idle else ())
 rule = " ".join("=" * width for width in widths)
 dash = " ".join("-" * width for width in widths)
 
@@ -131,9 +133,9 @@ def line(cells):
 
 
 print(rule)
-print(line(["", "", "", "", "SF 4", "", "", "", "SF 16", ""]))
+print(line(["", "", "", "", "SF 4", "", "", "", "SF 16", "", "Idle"]))
 print(dash)
-print(line(["Unit", "Flops", "Clock", "Regs", "Logic", "Sum", "Clock", "Regs", "Logic", "Sum"]))
+print(line(["Unit", "Flops", "Clock", "Regs", "Logic", "Sum", "Clock", "Regs", "Logic", "Sum", "Sum"]))
 print(rule)
 for unit in ORDER + [TRUNK]:
     cells = [unit, flops[unit] if unit != TRUNK else ""]
@@ -143,10 +145,15 @@ for unit in ORDER + [TRUNK]:
             cells += ["%.2f" % row["clock"], "", "", "%.2f" % sum(row.values())]
         else:
             cells += ["%.2f" % row[part] for part in ("clock", "regs", "logic")] + ["%.2f" % sum(row.values())]
+    if idle is not None:
+        cells.append("%.2f" % sum(idle[unit].values()))
     print(line(cells))
 print(dash)
 total_full = sum(sum(row.values()) for row in full.values())
 total_sf16 = sum(sum(row.values()) for row in sf16.values())
-print(line(["Total", sum(flops.values()), "", "", "", "%.2f" % total_full, "", "", "", "%.2f" % total_sf16]))
+totals = ["Total", sum(flops.values()), "", "", "", "%.2f" % total_full, "", "", "", "%.2f" % total_sf16]
+if idle is not None:
+    totals.append("%.2f" % sum(sum(row.values()) for row in idle.values()))
+print(line(totals))
 print(rule)
 print("power_units: SF 16 / full load %.2f%% (%s)" % (100 * total_sf16 / total_full, "whole runs" if args.whole else "windows"))
