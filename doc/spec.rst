@@ -981,12 +981,23 @@ southern third to the front end, the rake, the ACS array and the survivor
 bands, with one branch north to band O. The planned insertion delay at the
 slow corner is 1.0 ns of trunk, 0.3 ns of clock gate and 1.0 ns below the
 gates, 2.3 ns of the 2.7 ns limit. The leaves keep the kit's fanout limit of
-eight. The tree is built from ``sg13g2_buf_2`` to ``sg13g2_buf_8``, with
-``sg13g2_buf_8`` at the root of every gated branch and a buffer at most
-every 400 µm, because the clock net is the largest switched load of the
-block: with ``sg13g2_buf_16`` throughout and a buffer every 100 µm, the tree
-took 28 mW of the 76 mW full load. Skew is counted over every ``clk_core`` sink, SRAM clock pins
-included, against 0.6 ns.
+eight. The tree is built from ``sg13g2_buf_2`` to ``sg13g2_buf_8``, with a
+buffer at most every 400 µm, because the clock net is the largest switched
+load of the block: with ``sg13g2_buf_16`` throughout and a buffer every
+100 µm, the tree took 28 mW of the 76 mW full load. Skew is counted over
+every ``clk_core`` sink, SRAM clock pins included, against 0.6 ns.
+
+The clock gates and SRAM clock pins are clustered eight at a time within
+250 µm, so that no leaf buffer drives gates on both sides of the die, and
+the ungated registers in clusters up to 120 µm across. The tree has no
+dummy loads. Every trunk buffer that drives only registers is a
+``sg13g2_buf_4``, since it drives at most eight loads over a few tens of
+microns. The buffers below the gates are ``sg13g2_buf_8``. The delay chains that balance the SRAM clock pins and
+the ungated registers are built of ``sg13g2_buf_4`` and are shortened
+until their end arrives within 0.095 ns (half a stage) of its arrival with
+``sg13g2_buf_8``. A register that forms a
+cluster of its own gets a buffer of its own, so that it is not clocked one
+level early.
 
 14 Sizing
 =========

@@ -12,10 +12,10 @@ source $::env(BBRX_FLOW_SDC)
 # Clock buffer sizes
 # ----------------------------------------------------------------------------
 
-# The builder uses its root buffer, buf_8, for every buffer below a clock
-# gate, for the last level above registers and for every delay buffer.
-# Such a buffer drives at most eight loads over a few tens of microns, so
-# below the gates and above registers it is resized to buf_4.
+# The builder uses its root buffer, buf_8, for the last level above the
+# ungated registers and for every delay buffer. Such a buffer drives at
+# most eight loads over a few tens of microns, so above registers that no
+# gate serves it is resized to buf_4.
 set block [ord::get_db_block]
 set small [[ord::get_db] findMaster sg13g2_buf_4]
 
@@ -29,40 +29,48 @@ proc loads {inst} {
   return $found
 }
 
-set resize {}
+# Buffers below the gates
+set branch {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "sg13g2_slgcp_1"} {
-    set level [list [$inst findITerm GCLK]]
-    while {[llength $level] > 0} {
-      set next {}
-      foreach output $level {
-        if {[$output getNet] eq "NULL"} {
-          continue
-        }
-        foreach iterm [[$output getNet] getITerms] {
-          set buffer [$iterm getInst]
-          if {[$iterm isInputSignal] && [[$buffer getMaster] getName] eq "sg13g2_buf_8"} {
-            lappend resize $buffer
-            lappend next [$buffer findITerm X]
-          }
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set level [list [$inst findITerm GCLK]]
+  while {[llength $level] > 0} {
+    set next {}
+    foreach output $level {
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        set buffer [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+          dict set branch [$buffer getName] 1
+          lappend next [$buffer findITerm X]
         }
       }
-      set level $next
     }
-  } elseif {$master eq "sg13g2_buf_8" && [string match clkbuf_* [$inst getName]]} {
-    set sinks [loads $inst]
-    set registers [lsearch -all [lmap sink $sinks {string match sg13g2_*df* [[$sink getMaster] getName]}] 1]
-    if {[llength $sinks] > 0 && [llength $registers] == [llength $sinks]} {
-      lappend resize $inst
-    }
+    set level $next
+  }
+}
+
+set resize {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_8" || ![string match clkbuf_* [$inst getName]]
+      || [dict exists $branch [$inst getName]]} {
+    continue
+  }
+  set sinks [loads $inst]
+  set registers [lsearch -all [lmap sink $sinks {string match sg13g2_*df* [[$sink getMaster] getName]}] 1]
+  if {[llength $sinks] > 0 && [llength $registers] == [llength $sinks]} {
+    lappend resize $inst
   }
 }
 set resize [lsort -unique $resize]
 foreach inst $resize {
   $inst swapMaster $small
 }
-utl::info FLW 931 "clock buffers: [llength $resize] branch and register-level buffers resized to buf_4"
+utl::info FLW 931 "clock buffers: [llength $resize] register-level buffers of the trunk resized to buf_4"
 
 # Registers on inner tree nets
 
