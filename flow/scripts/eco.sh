@@ -57,7 +57,10 @@ repair() {
 # where round 4 lost 0.083 ns. The block of the best round is therefore
 # kept, by extracted setup slack and then total negative slack, a round
 # with hold met ranking above one without. The loop ends at the target, at
-# the first round that does not improve on the best, or after five rounds.
+# the first round that does not improve on a best block with hold met, or
+# after five rounds. While no round has met hold, the next round repairs the
+# last block (trial-10: round 3 left -0.009 ns of hold at an SRAM pin and
+# the loop had stopped on round 2's block with the same miss).
 figures() {
   if [ ! -s "$results/$1.slack" ]; then
     echo "eco.sh: extraction $1 wrote no slack figures" >&2
@@ -86,6 +89,7 @@ for round in 1 2 3 4 5; do
   repair "$input" "6_0_eco$round" "6_0_eco$round.odb" incremental
   if [ -f "$results/6_0_eco$round.odb.clean" ]; then
     echo "round $round: $input is at the target, kept" >> "$rounds"
+    best=$input
     break
   fi
   next=6_0_eco$((round + 1))
@@ -95,13 +99,16 @@ for round in 1 2 3 4 5; do
   extract "6_0_eco$round.odb" "$next"
   now=$(figures "$next")
   printf '%-20s %s\n' "6_0_eco$round.odb" "$now" >> "$rounds"
-  if ! better "$now" "$best_figures"; then
+  if better "$now" "$best_figures"; then
+    best=6_0_eco$round.odb
+    best_figures=$now
+  elif awk -v figures="$best_figures" 'BEGIN { split(figures, f, " "); exit !(f[2] >= 0) }'; then
     echo "round $round: no improvement on $best, kept" >> "$rounds"
     break
+  else
+    echo "round $round: no improvement on $best, whose hold is not met; next round" >> "$rounds"
   fi
-  best=6_0_eco$round.odb
-  best_figures=$now
-  input=$best
+  input=6_0_eco$round.odb
 done
 extract "$best" 6_0_eco_final
 echo "chosen $best" >> "$rounds"

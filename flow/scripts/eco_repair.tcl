@@ -28,7 +28,7 @@ source $here/eco_clock.tcl
 source $here/eco_size.tcl
 set setup [sta::worst_slack -max]
 set hold  [sta::worst_slack -min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + ([capacitance_near] ne "")}]
 set clock_miss [clock_cost [clock_spread]]
 puts [format "before the repair: setup %.3f ns, hold %.3f ns, %d slew and capacitance pins over, clock %.3f ns over" \
         $setup $hold $electrical $clock_miss]
@@ -77,6 +77,7 @@ repair_timing -setup -setup_margin 0.2 -skip_last_gasp -sequence sizeup,swap
 set_dont_use [get_lib_cells */sg13g2_dlygate*]
 repair_timing -hold -hold_margin 0.03
 utl::info FLW 972 "ECO: [electrical_size] drivers made larger for slew and capacitance"
+utl::info FLW 975 "ECO: [capacitance_size] drivers made larger within 2% of the capacitance limit"
 
 foreach net $clock_nets {
   $net setDoNotTouch 0
