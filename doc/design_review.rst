@@ -365,7 +365,8 @@ this release, so a finding that needs a new case is covered by a run.
        slack at clock-tree synthesis; the interpolator's narrower stage 1
        (+0.04 and -0.01 ns against +0.84 ns) is not taken.
      - slack at clock-tree synthesis of each candidate; sign-off ``slack``
-     - see trial-10
+     - pass, run B of trial-10 (8630409): derotator stage 1 -0.25 ns at
+       clock-tree synthesis against -0.46 ns, sign-off ``slack`` 39 of 39
    * - G3
      - medium
      - The derotator's sums in stage 1 rest on S[i + 32] = -S[i] for every
@@ -376,7 +377,8 @@ this release, so a finding that needs a new case is covered by a run.
        phase and quarter of one lane.
      - unit comparison (2^20 cases, 0 mismatches; a rounding mutant gave
        1,080,705); bench; mutants
-     - see trial-10
+     - pass: bench 16 of 16 in run B of trial-10; the ``rtl`` check leaves
+       61 compare points of the sums to random cycles
    * - G4
      - medium
      - The zero-delay activity holds no glitches. A deeper cone (a subtract
@@ -384,8 +386,11 @@ this release, so a finding that needs a new case is covered by a run.
        glitch more and take back what the flops saved.
      - Glitch activity of the changed cones from a timing-annotated
        gate-level simulation, before and after.
-     - glitch estimate in trial-10
-     - see trial-10
+     - ``scripts/glitch_activity.py`` on the placed blocks of release 1.1
+       and of the release run, 400 cycles in each window
+     - found: the derotator's logic toggles 2.30 times its zero-delay
+       count against 1.69 before, 0.7 to 1.2 mW more power, so a third
+       to two thirds of the unit's saving is kept
    * - G5
      - medium
      - Smaller buffers below the gates slow the branches and move insertion
@@ -394,14 +399,16 @@ this release, so a finding that needs a new case is covered by a run.
        the clock to 2.6 ns and 0.5 ns as before.
      - own clock tree check on extracted wires; sign-off ``slack`` at every
        corner
-     - see trial-10
+     - run B (trunk settings, branches ``sg13g2_buf_8``): pass, 2.331 ns
+       and 0.501 ns; run A (smaller branches): views fail on
+       ``cfg_tready``, so the branches are out of the flow
    * - G6
      - medium
      - C4's margin (0.3 ps) belongs to release 1.1's block; any change
        ahead of the ECO stage can lose it.
      - The ECO stage keeps its best round and goes on to 0.06 ns.
      - ``flow/scripts/report_loops.tcl`` on the release run
-     - see trial-10
+     - pass, run B of trial-10: decision loop +0.2484 ns
    * - G7
      - low
      - The ECO stage now stops at a round that does not improve and keeps
@@ -410,7 +417,9 @@ this release, so a finding that needs a new case is covered by a run.
        ``6_0_eco_rounds.txt``; finishing reads it.
      - sign-off ``routing``, ``drc`` and ``lvs`` on the release run; ECO
        run on release 1.1's routed block (round 3 kept at +0.0479 ns)
-     - pass on release 1.1's block; release run see trial-10
+     - pass on release 1.1's block and in run B (``routing``, ``lvs``);
+       run A kept a block with hold unmet, and the loop now goes on
+       while no round has met hold (569f732)
    * - G8
      - low
      - Power of a placed block with wire estimates differs from the routed

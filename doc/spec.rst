@@ -706,36 +706,39 @@ from the ranks of each unit and their slack in release 1.1 (run record
 trial-10). They bring SF 16 to about 53% of full load, which leaves room
 for closure and for the glitch power that the zero-delay activity does not
 show. Full load may not rise, and no unit may rise at SF 4 above its
-release 1.1 figure by more than the spread of the measurement.
+release 1.1 figure by more than the spread of the measurement. The columns
+headed Run B hold the routed block of commit 8630409 (trial-10, run B),
+which has the derotator's sums and the trunk settings and is not yet
+signed off.
 
-=============================== ====== ====== ====== ======
-                                   SF 4          SF 16
-------------------------------- ------------- -------------
-Unit                               1.1 Target    1.1 Target
-=============================== ====== ====== ====== ======
-Interpolator                      8.51   5.00   8.14   5.00
-Derotator                         8.07   4.50   8.44   4.50
-NCO                               0.51   0.40   0.46   0.40
-Delay line                        2.80   2.20   2.80   2.20
-Fingers, window and despread      6.69   4.30   6.70   4.30
-Early-late pair                   3.62   2.10   3.31   2.10
-------------------------------- ------ ------ ------ ------
-Chip-rate units                  30.20  18.50  29.85  18.50
-------------------------------- ------ ------ ------ ------
-Fingers, operands and estimates   4.56   4.20   1.79   1.10
-Combiner and phase detector      10.31   9.60   2.71   2.40
-Searcher                          0.27   0.25   0.15   0.15
-Loop filters                      1.87   1.70   0.59   0.45
-Viterbi decoder                  19.52  17.90   5.75   4.00
-Output stage                      2.23   2.00   1.17   0.70
-Control and configuration         1.47   1.35   0.97   0.75
-------------------------------- ------ ------ ------ ------
-Symbol-rate units and control    40.23  37.00  13.13   9.55
-------------------------------- ------ ------ ------ ------
-Clock trunk                       4.54   3.40   4.49   3.40
-------------------------------- ------ ------ ------ ------
-Total                            74.96  58.90  47.48  31.45
-=============================== ====== ====== ====== ======
+=============================== ====== ====== ====== ====== ====== ======
+                                        SF 4                 SF 16
+------------------------------- -------------------- --------------------
+Unit                               1.1 Target  Run B    1.1 Target  Run B
+=============================== ====== ====== ====== ====== ====== ======
+Interpolator                      8.51   5.00   8.42   8.14   5.00   8.06
+Derotator                         8.07   4.50   6.31   8.44   4.50   6.46
+NCO                               0.51   0.40   0.48   0.46   0.40   0.44
+Delay line                        2.80   2.20   2.82   2.80   2.20   2.81
+Fingers, window and despread      6.69   4.30   6.64   6.70   4.30   6.66
+Early-late pair                   3.62   2.10   3.58   3.31   2.10   3.30
+------------------------------- ------ ------ ------ ------ ------ ------
+Chip-rate units                  30.20  18.50  28.25  29.85  18.50  27.73
+------------------------------- ------ ------ ------ ------ ------ ------
+Fingers, operands and estimates   4.56   4.20   4.65   1.79   1.10   1.82
+Combiner and phase detector      10.31   9.60   9.72   2.71   2.40   2.55
+Searcher                          0.27   0.25   0.23   0.15   0.15   0.15
+Loop filters                      1.87   1.70   1.87   0.59   0.45   0.59
+Viterbi decoder                  19.52  17.90  19.49   5.75   4.00   5.70
+Output stage                      2.23   2.00   2.17   1.17   0.70   1.15
+Control and configuration         1.47   1.35   1.47   0.97   0.75   0.97
+------------------------------- ------ ------ ------ ------ ------ ------
+Symbol-rate units and control    40.23  37.00  39.60  13.13   9.55  12.93
+------------------------------- ------ ------ ------ ------ ------ ------
+Clock trunk                       4.54   3.40   3.73   4.49   3.40   3.73
+------------------------------- ------ ------ ------ ------ ------ ------
+Total                            74.96  58.90  71.59  47.48  31.45  44.39
+=============================== ====== ====== ====== ====== ====== ======
 
 The changes planned for each target are the following:
 
@@ -757,9 +760,21 @@ The changes planned for each target are the following:
    symbol.
 
 A rank can come out of the front end only if the slow corner allows the
-longer stage and the function stays bit-exact. Both conditions are
-reviewed before the RTL (design review record, section 4), and the run
-record of trial-10 gives what each change reached.
+longer stage and the function stays bit-exact. Neither holds: the bench's
+case ``cfgedge`` fixes the cycles from the sample port to the SFD check, so
+the rows cannot reach the rake a cycle earlier, and every merge of two
+chip-rate stages is estimated at -0.4 to -5.4 ns of slack at the slow
+corner (design review record, section 4). Of the changes above, the
+derotator's sums (3) and the trunk settings (2) are in the design. The
+smaller branch buffers (1) took 4.5 mW off full load and 2.4 mW off SF 16
+on the placed block, and are out of the flow until the timing model of
+``cfg_tready`` gives its early path its own arc. The interpolator's
+narrower stage 1 (4) left no slack margin, and the gating at the symbol
+rate (6) moved the block by less than the spread of the measurement.
+Merging ranks in the fingers and the early-late pair (5) was not tried,
+because the estimates gave -2.9 and -0.4 ns. The zero-delay figures hold
+no glitches, and the derotator's sums glitch more than its products did,
+which takes back a third to two thirds of their saving (trial-10).
 
 11 Verification
 ===============

@@ -407,3 +407,211 @@ The clock trunk's settings (commit 8630409) and the smaller branch buffers
 3 points. Unit figures of the same RTL moved by up to 0.5 mW between builds
 (the combiner read 9.83 to 10.32 mW), which is the spread of this
 measurement.
+
+Glitches
+========
+
+The power figures come from zero-delay activity, which holds no glitches.
+``scripts/glitch_activity.py`` replays the ports of an RTL run of the bench
+into the gate-level netlist in Icarus twice over the same 400 cycles,
+once with the kit's cell models and a typical SDF of the layout and once
+with no delays, and compares the toggles of each unit's logic nets (cells
+belong to units through their register's input cone, as in the power
+figures). The cycles start 2% into the ``sf16`` and ``workload`` windows.
+The outputs of both runs matched the RTL run in every sample, and the
+register toggles of the two runs were equal. The method takes the typical
+corner only, filters pulses shorter than a cell's delay, and counts each
+glitch as a full transition.
+
+The following table gives the ratio of timed to zero-delay toggles of the
+logic nets, weighted by net capacitance, and the extra switching that it
+implies, on the placed blocks of release 1.1 and of the release run of
+release 1.2 (wire estimates from placement). On release 1.1's routed block
+the ratios were within 3% of its placed ones.
+
+============= ======== ============= ============= =============== ===============
+Unit          Run       Ratio 1.1     Ratio 1.2     Extra 1.1 (mW)  Extra 1.2 (mW)
+============= ======== ============= ============= =============== ===============
+Interpolator  sf16      1.40          1.43          0.48            0.55
+Derotator     sf16      1.64          2.04          1.18            1.85
+Fingers       sf16      1.89          1.88          2.72            2.62
+Interpolator  workload  1.50          1.51          0.69            0.75
+Derotator     workload  1.63          2.07          1.22            1.87
+Fingers       workload  1.66          1.69          2.27            2.35
+============= ======== ============= ============= =============== ===============
+
+The derotator's sums glitch more than the products did, because each
+Booth tree now sums two products whose partial products settle at
+different times. Its extra switching rises by about 0.7 mW at both loads,
+and scaling its logic power by the ratio instead gives about 1.2 mW. Of the
+1.8 to 2.0 mW that the change saves at zero delay, a third to two thirds
+is therefore kept. The fingers' despread trees glitch most of all the
+units measured (their logic toggles 1.9 to 2.5 times), which no change of
+this release touches. Scaled the same way, the glitches of these three
+units alone would add about 6 to 7 mW to each run, which would move the
+SF 16 ratio of the standard cells up by about 4 points. Other units were
+not measured.
+
+Release runs
+============
+
+Two candidates were taken through one ``make signoff`` each, from clean
+checkouts with an empty ``build/``, only ``PATH`` and an empty ``HOME``
+set, and the locked files present, side by side from 11:40 UTC:
+
+* Run A, commit 75406e7: the derotator's sums, the trunk settings and the
+  smaller branch buffers.
+* Run B, commit 8630409: the derotator's sums and the trunk settings.
+
+Neither run is a release. Run A stopped in ``make views`` after 101
+minutes. Run B gave SIGNOFF FAIL on one item of the ``electrical`` check
+and passed every other check that had reported when this record was
+written (``lock`` among them, 3 of 3).
+
+Placed blocks
+-------------
+
+On their placed blocks after clock-tree synthesis (``scripts/power_placed.sh``)
+the two runs gave the following figures, against release 1.1's placed
+block. The excess is SF 16 power above 55% of full load.
+
+======================= ========= ========= =========
+Figure (windows)         1.1       Run A     Run B
+======================= ========= ========= =========
+Full load (mW)             75.23     67.71     72.01
+SF 16 (mW)                 47.90     42.65     44.86
+Idle (mW)                   7.35      6.55      6.55
+SF 16 / full load         63.67%    62.98%    62.30%
+Excess over 55% (mW)        6.52      5.41      5.25
+======================= ========= ========= =========
+
+ECO rounds
+----------
+
+The ECO stage kept the best round of each run (``6_0_eco_rounds.txt``;
+setup, hold and total negative slack in ns on the stage's extraction):
+
+.. code-block:: text
+
+   run A  5_3_fillcell.odb     0.1325 -0.0058 0.0000
+          6_0_eco1.odb         0.1867 -0.1649 0.0000
+          6_0_eco2.odb         0.1992 -0.0094 0.0000
+          6_0_eco3.odb         0.1867 -0.0094 0.0000
+          round 3: no improvement on 6_0_eco2.odb, kept
+   run B  5_3_fillcell.odb     0.1835 -0.1477 0.0000
+          6_0_eco1.odb         0.2134 0.0029 0.0000
+          6_0_eco2.odb         0.2128 0.0333 0.0000
+          round 2: no improvement on 6_0_eco1.odb, kept
+
+Both routed blocks had far more setup slack before the ECO than release
+1.1's (+0.13 and +0.18 ns against -0.53 ns), so the rounds worked on hold.
+In run A the first round's clock sizing (``clkbuf_2_2_0_clk_core`` to
+``sg13g2_buf_16``) left -0.165 ns of hold at ``u_surv_ram[1]``'s address
+pins. The repair started each later round from the extraction's figure and
+ended at +0.031 ns on its own estimate with no cell inserted, so the miss
+stayed (-0.009 ns at ``A_DIN[50]`` after round 2). The loop stopped on
+round 3, which did not improve, and kept round 2's block with hold unmet.
+In run B round 2 met hold with 0.030 ns more margin but 0.6 ps less
+setup, so by its rule the stage kept round 1's block (+0.0029 ns of hold).
+
+The stage now goes on while no round has met hold (569f732), and the
+repair's blind spot at the SRAM pins stays open: its estimate reads the
+SRAM input pins 0.04 to 0.2 ns more favourably than the extraction.
+
+Run A: views
+------------
+
+``make views`` compares the Liberty models with the flat block, and the
+slow model's minimum clock-to-output of ``cfg_tready`` differed by
+0.254 ns against the 0.25 ns allowed for that port:
+
+.. code-block:: text
+
+   views_compare: FAIL slow_1p08V_125C: clock-to-output, min cfg_tready differs by +0.254 ns
+   views_readback: FAIL timing models against the flat block
+
+The model has one clock-to-output arc for the early and late paths of
+``cfg_tready``, which start at different registers. The gap was 0.12 ns in
+release 1.0 and 0.18 ns in release 1.1, and the smaller branch buffers
+widened it. The branch buffers went back to ``sg13g2_buf_8`` (2011e54)
+until the model gives the early path its own arc.
+
+Run A's final block was measured with the power check's script
+(``scripts/power_ratio.py --split`` with its own extraction), although the
+run did not reach sign-off: full load 67.28 mW, SF 16 42.15 mW (62.64%),
+idle 6.57 mW (9.77%) and C + K 48.86% over the windows. Against run B the
+smaller branch buffers take 4.31 mW off full load and 2.24 mW off SF 16,
+mostly in the Viterbi decoder (1.48 mW at SF 4), the combiner and the
+interpolator, and leave SF 16 5.14 mW above 55% of full load against
+5.02 mW.
+
+Run B: sign-off
+---------------
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 977 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place14453/X 300.6 fF (at most 300)
+           fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst place14453/X 300.6 fF (at most 300)
+   PASS  slack        39 of 39 items passed, 978 s
+
+The ECO's extraction, made before fill, had every pin under its limit, and
+sign-off's extraction of the finished block read ``place14453/X`` at
+300.6 fF. Each repair round now makes a driver larger while the worst pin
+is within 2% of its capacitance limit (569f732); on run B's final block
+with sign-off's slow SPEF the step made ``place14453`` a ``sg13g2_buf_2``
+and left no pin within 2%.
+
+``flow/scripts/report_loops.tcl`` on run B's final block with sign-off's
+slow SPEF:
+
+.. code-block:: text
+
+   LOOP decision registers    4  worst setup slack 0.2484 ns  endpoint u_rake.u_combiner.last_neg_out[2]$_DFF_PN0_/D
+   LOOP estimate registers  240  worst setup slack 0.4476 ns  endpoint u_rake.g_finger[1].u_finger.est_neg_i[2]$_DFF_PN0_/D
+
+The decision loop has 0.199 ns more slack than release 1.0's +0.0496 ns
+(review condition C4). ``flow/scripts/report_trunk.tcl`` lists the rule
+``clock_trunk`` on all four trunk nets of the final block. The own clock
+tree check gives 2.331 ns of insertion delay and 0.501 ns of skew over
+6,086 sinks, and 92.28% of the flops are behind gates.
+
+Power of run B
+--------------
+
+The own power check of run B gives, at the typical corner with extracted
+wires over the windows: full load 71.59 mW, SF 16 44.39 mW (62.01%), idle
+6.60 mW (9.21%), and C + K 51.82%. The whole runs give 66.79%. Each unit
+is given in the following table against release 1.1, in mW
+(``scripts/power_units.py --idle``).
+
+=============================== ====== ====== ====== ====== ====== ======
+                                    SF 4          SF 16          Idle
+------------------------------- ------------- ------------- -------------
+Unit                               1.1  Run B    1.1  Run B    1.1  Run B
+=============================== ====== ====== ====== ====== ====== ======
+Interpolator                      8.51   8.42   8.14   8.06   0.58   0.58
+Derotator                         8.07   6.31   8.44   6.46   0.03   0.02
+NCO                               0.51   0.48   0.46   0.44   0.00   0.00
+Delay line                        2.80   2.82   2.80   2.81   0.14   0.14
+Fingers, window and despread      6.69   6.64   6.70   6.66   0.24   0.24
+Early-late pair                   3.62   3.58   3.31   3.30   0.02   0.02
+Fingers, operands and estimates   4.56   4.65   1.79   1.82   0.03   0.03
+Combiner and phase detector      10.31   9.72   2.71   2.55   0.03   0.03
+Searcher                          0.27   0.23   0.15   0.15   0.11   0.11
+Loop filters                      1.87   1.87   0.59   0.59   0.04   0.04
+Viterbi decoder                  19.52  19.49   5.75   5.70   0.45   0.45
+Output stage                      2.23   2.17   1.17   1.15   0.72   0.72
+Control and configuration         1.47   1.47   0.97   0.97   0.48   0.48
+Clock trunk                       4.54   3.73   4.49   3.73   4.45   3.73
+------------------------------- ------ ------ ------ ------ ------ ------
+Total                            74.96  71.59  47.48  44.39   7.33   6.60
+=============================== ====== ====== ====== ====== ====== ======
+
+The derotator saves 1.76 mW at SF 4 and 1.98 mW at SF 16, and the trunk
+0.81 and 0.76 mW. The combiner's 0.59 mW at SF 4 and the other small moves
+come from a different placement of unchanged RTL; unit figures of the
+same RTL moved by up to 0.5 mW between builds, which is the spread of this
+measurement. No unit rises at SF 4 by more than 0.09 mW (the fingers'
+operands). SF 16 stays 5.02 mW above 55% of full load, against 6.25 mW in
+release 1.1.

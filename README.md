@@ -12,13 +12,20 @@ specification is in `doc/spec.rst`, the ports and packets in
 
 ![Routed block of release 1.1](runs/images/bbrx_route_release_1_1.png)
 
-**Status: release 1.1 signed off.** Release 1.1 is commit f2e3b1b. One
-`make signoff` of it, from a clean checkout with an empty `build/` and an
-empty `HOME`, gave SIGNOFF PASS on all 29 `signoff` checks in 140 minutes
-(the release run of trial-9, `runs/trial_9.rst`); the project's own
-checks pass except the SF 16 power ratio and the plan's C + K share, so
-`make signoff` exits with status 2. Release 1.0 (a3af8a7) stays buildable
-(section "Release 1.0").
+**Status: release 1.1 signed off; release 1.2 not yet signed off.**
+Release 1.1 is commit f2e3b1b. One `make signoff` of it, from a clean
+checkout with an empty `build/` and an empty `HOME`, gave SIGNOFF PASS on
+all 29 `signoff` checks in 140 minutes (the release run of trial-9,
+`runs/trial_9.rst`); the project's own checks pass except the SF 16 power
+ratio and the plan's C + K share, so `make signoff` exits with status 2.
+Release 1.0 (a3af8a7) stays buildable (section "Release 1.0").
+
+Main holds the candidate for release 1.2, which lowers power without
+changing function (section "Release 1.2 candidate"). Its last full run
+(run B of trial-10, commit 8630409) gave SIGNOFF FAIL on one pin 0.6 fF
+over its capacitance limit and passed every other check; the ECO stage
+now sizes such pins (569f732), and the release run of main has not been
+made.
 
 Release 1.1 changes from release 1.0:
 
@@ -93,10 +100,12 @@ SG13G2 kit is read from `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: function checks, flow through placement, early checks, floorplan check |
 | `make sim` | the twelve bench runs in Verilator |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve, and keeps the best round's block; the clock trunk keeps its rule |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve on a block with hold met, keeps the best round's block, and makes drivers larger within 2% of their capacitance limit; the clock trunk keeps its rule |
 | `make views` | GDS, LEF, Liberty (slow, fast), netlists, SPEF (slow, fast) and SDC in `build/views`, each read back once |
 | `make signoff` | the block from the sources, the full sign-off run and, beside it, the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
+| `scripts/power_placed.sh RESULTS DIR` | power of a placed block after clock-tree synthesis, with placement wire estimates, through `power_ratio.py` and `power_units.py`, for judging a change before routing |
+| `python3 scripts/glitch_activity.py --netlist ... --odb ... --spef ...` | timed against zero-delay toggles of the logic of the interpolator, derotator and fingers, in Icarus Verilog with a typical SDF (`--help` lists the arguments) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
@@ -114,28 +123,70 @@ routed block. `scripts/power_ratio.py --split` also gives C, K and S and
 the power of each unit in each run, and `scripts/power_units.py` sums them
 into the table of the specification, section 10.1.
 
-Further open items of release 1.1:
+Further open items:
 
-* The ECO stage's rounds do not converge on setup: the repair judges its
-  pin swaps and resized cells on estimates of wires that routing then
-  changes, and a round after the first keeps between −0.08 and +0.08 ns
-  of the 0.10 to 0.25 ns that it claims. The stage ends on its fifth
-  round's block, which need not be its best, and did not reach its own
-  target of 0.06 ns in the release run (`runs/trial_9.rst`, "What the repair claims").
-* Review condition C4 is met by 0.3 ps: the decision loop's routed slack is
-  +0.0499 ns against release 1.0's +0.0496 ns.
-* The trunk is routed again in every ECO round, since the detailed router
-  breaks a trunk wire that it reads back; a method that kept the route
-  step's trunk through the rounds is recorded in `runs/trial_9.rst`
-  (trial-9b: routing, LVS, DRC and slack passed, setup +0.012 ns) and is
-  not in the flow. The trunk's latency is that of its buffer levels;
-  upper layers gained about 0.05 ns (`runs/trial_8.rst`).
+* Release 1.2 has no release run: the candidate on main (8630409's design
+  with the ECO changes of 569f732) needs one `make signoff` from a clean
+  checkout. The ECO changes were tried on run B's final block only (the
+  capacitance step) and in a dry run of the loop.
+* The ECO stage's rounds do not converge: the repair judges its pin swaps
+  and resized cells on estimates of wires that routing then changes
+  (`runs/trial_9.rst`, "What the repair claims"). Its hold repair reads
+  SRAM input pins 0.04 to 0.2 ns more favourably than the extraction and
+  inserted nothing for a −0.165 ns miss in run A of trial-10.
+* The stage keeps the best round by setup first, so in run B it kept a
+  block with +0.003 ns of hold over one with +0.033 ns and 0.6 ps less
+  setup.
+* The timing model gives `cfg_tready` one clock-to-output arc; its
+  earliest path is 0.18 ns (release 1.1) to 0.254 ns (run A) earlier than
+  the arc, which the integration notes give the chip for its hold check.
+* The despread trees of the fingers glitch most (timed toggles 1.9 to 2.5
+  times the zero-delay count), and no power figure holds glitches.
 * The decoder FIFO's drop and the sequencer's unpaired and close branches
-  are no longer reached by any case, since the two fixes removed the
-  overflows that reached them (branch coverage 95.5%).
+  are no longer reached by any case, since the two fixes of release 1.1
+  removed the overflows that reached them (branch coverage 95.5%).
 * Mutants 23 and 94 of the decoder FIFO survive; the conditions under
   which they change nothing are checked in every run of the extra bench
   (`tb/fifo_check.sv`).
+
+## Release 1.2 candidate
+
+Release 1.2 lowers the block's power and keeps function, throughput and
+the ports of release 1.1 bit for bit, with the bench and its cases locked.
+The plan, its targets per unit and its review are in the specification,
+section 10.1, and the design review record, section 4; the inventory,
+every candidate and both full runs are in `runs/trial_10.rst`.
+
+* The derotator's first stage holds the two NCO sums, with the quarter turn
+  folded into the table index, in place of four products per lane: 152
+  flops fewer, 1.76 mW less at SF 4 and 1.98 mW at SF 16 (7f8ce39).
+* The clock trunk clusters the gates eight at a time within 250 µm, has no
+  dummy loads and shorter delay chains: 3.73 mW against 4.54 mW (8630409).
+* The ECO stage keeps its best round and goes on while no round has met
+  hold (d5320a3, 569f732), and sizes drivers within 2% of their
+  capacitance limit (569f732).
+
+| Target | Limit | Release 1.1 (f2e3b1b) | Run B of trial-10 (8630409) | Check |
+|---|---|---|---|---|
+| SF 16 / full load, windows | ≤ 55% | 63.34% (47.48 of 74.96 mW) | 62.01% (44.39 of 71.59 mW) | own check |
+| SF 16 / full load, whole runs | | 68.02% | 66.79% | own check |
+| Idle / full load, windows | ≤ 15% | 9.78% (7.33 mW) | 9.21% (6.60 mW) | own check |
+| C + K of full load, window (plan) | ≤ 40% | 52.77% | 51.82% | own check |
+| clk_core insertion delay / skew | ≤ 2.7 / ≤ 0.6 ns | 2.459 / 0.496 ns | 2.331 / 0.501 ns | own check |
+| Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.0499 ns | +0.2484 ns | `flow/scripts/report_loops.tcl` |
+| Estimate loop, routed slack | ≥ 0 | +0.600 ns | +0.448 ns | `flow/scripts/report_loops.tcl` |
+| Capacitance, slow corner | Liberty limits | no pin over | 1 pin, 300.6 of 300 fF | sign-off `electrical` |
+| Flops | | 6,459 | 6,311 | sign-off `size` |
+
+No rank could come out of the front end: the case `cfgedge` fixes the
+cycles from the sample port to the SFD check, and every merge of two
+chip-rate stages is estimated at −0.4 to −5.4 ns of slack at the slow
+corner. The smaller clock branch buffers (75406e7, run A) took the placed
+block to 67.71 mW at full load, but the run stopped in `make views` on the
+timing model of `cfg_tready` and ended its ECO stage with −0.009 ns of
+hold at an SRAM pin, so they are out of the flow. Glitches, which the
+zero-delay power leaves out, take back a third to two thirds of the
+derotator's saving (`scripts/glitch_activity.py`).
 
 ## Release 1.1
 
