@@ -417,7 +417,8 @@ this release, so a finding that needs a new case is covered by a run.
        ``6_0_eco_rounds.txt``; finishing reads it.
      - sign-off ``routing``, ``drc`` and ``lvs`` on the release run; ECO
        run on release 1.1's routed block (round 3 kept at +0.0479 ns)
-     - pass on release 1.1's block and in run B (``routing``, ``lvs``);
+     - pass on release 1.1's block and in run B (``routing``, ``lvs``,
+       ``drc``);
        run A kept a block with hold unmet, and the loop now goes on
        while no round has met hold (569f732)
    * - G8

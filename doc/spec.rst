@@ -1024,3 +1024,10 @@ traceback are 10,829 of them (run trial-4), and the second real-part tree
 of the combiner with its operand copies added 3,294 cells in trial-6. Three fingers bring the block nearest the
 plan, and throughput does not depend on the value. No function was cut to
 reach a size.
+
+The candidate for release 1.2 (trial-10, run B) has 49,763 logic cells and
+6,311 flops. The derotator's first stage holds the two NCO sums in place of
+four products per lane, which removes 152 flops. The 2,430 logic cells
+fewer than release 1.1 come from the derotator and from a clock tree
+without dummy loads and with fewer trunk buffers; their split was not
+measured. Nothing was added or cut for size.

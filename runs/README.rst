@@ -178,3 +178,40 @@ and fast corner (hold). Records of the runs follow in this folder.
      - 0 router markers, DRC and routing checks clean
      - 982,706 standard cells
      - ``trial_9.rst``
+   * - trial-10 ECO
+     - d5320a3 ECO stage (best round kept) on the routed block of release
+       1.1 (f2e3b1b), six threads
+     - ECO only: rounds 1 to 4 read -0.037, -0.001, +0.048 and -0.034;
+       round 3's block kept
+     - +0.048
+     - 0.00
+     - +0.033 (ECO extraction)
+     - 0
+     - n/a
+     - n/a
+     - ``trial_10.rst``
+   * - trial-10 run A
+     - 75406e7 (derotator sums, trunk settings, smaller branch buffers),
+       clean checkout, empty ``build/`` and ``HOME``
+     - ``make signoff`` stopped in ``make views``: model of
+       ``cfg_tready`` 0.254 ns from the flat block
+     - +0.199 (ECO extraction)
+     - 0.00
+     - -0.009 (ECO extraction)
+     - 0
+     - 0 router violations
+     - n/a
+     - ``trial_10.rst``
+   * - trial-10 run B
+     - 8630409 (derotator sums, trunk settings), clean checkout, empty
+       ``build/`` and ``HOME``
+     - one ``make signoff``: SIGNOFF FAIL, ``electrical`` (one pin
+       300.6 fF against 300 fF) and ``record`` (figures of release 1.1);
+       28 checks passed
+     - +0.213
+     - 0.00
+     - +0.003 (fast), +0.091 (slow)
+     - 0
+     - 0 router violations, DRC and routing checks clean
+     - 947,712 standard cells
+     - ``trial_10.rst``

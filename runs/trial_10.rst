@@ -464,9 +464,8 @@ set, and the locked files present, side by side from 11:40 UTC:
 * Run B, commit 8630409: the derotator's sums and the trunk settings.
 
 Neither run is a release. Run A stopped in ``make views`` after 101
-minutes. Run B gave SIGNOFF FAIL on one item of the ``electrical`` check
-and passed every other check that had reported when this record was
-written (``lock`` among them, 3 of 3).
+minutes. Run B took 175 minutes and gave SIGNOFF FAIL: 28 checks passed
+(``lock`` among them, 3 of 3), and ``electrical`` and ``record`` failed.
 
 Placed blocks
 -------------
@@ -554,6 +553,20 @@ Run B: sign-off
            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place14453/X 300.6 fF (at most 300)
            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst place14453/X 300.6 fF (at most 300)
    PASS  slack        39 of 39 items passed, 978 s
+   PASS  gatesim      24 of 24 items passed, 2829 s
+   PASS  mutants      2 of 2 items passed, 3183 s
+   FAIL  record       17 of 24 items passed, 0 s
+           fail cell_area_um2: 9.4771e+05, recorded as 9.8271e+05 (within 1.97e+04)
+           fail power_mw: 60.479, recorded as 63.52 (within 1.27)
+           fail setup_slack_ns: 0.21343, recorded as 0.047748 (within 0.15)
+   SIGNOFF FAIL bbrx (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The ``record`` check holds a run to ``runs/signoff.csv``, which holds
+release 1.1's block; the derotator and the tree change the cell area, the
+power, the setup slack, the synthesized cells, the endpoints and the wire
+length beyond its bands. As for release 1.1, the file is renewed with
+``--record`` from a run of the candidate's own block before its release
+run.
 
 The ECO's extraction, made before fill, had every pin under its limit, and
 sign-off's extraction of the finished block read ``place14453/X`` at
@@ -561,6 +574,26 @@ sign-off's extraction of the finished block read ``place14453/X`` at
 is within 2% of its capacitance limit (569f732); on run B's final block
 with sign-off's slow SPEF the step made ``place14453`` a ``sg13g2_buf_2``
 and left no pin within 2%.
+
+The worst paths of the slow and fast corners, from sign-off's timing
+reports (``timing/func/CORNER/sta.tsv``):
+
+.. code-block:: text
+
+   slow setup +0.213 ns  u_rake.u_delay_line.row_last[0]/Q -> u_rake.u_searcher.corr_q[16]/D
+   slow hold  +0.091 ns  u_out.u_out_buffer.wq_data[7]/Q -> u_out.u_out_pack.crc_valid/SCD
+   typ  setup +2.604 ns  dout_tready -> u_out.u_dout_axis.skid[16]/D
+   typ  hold  +0.057 ns  u_out.u_out_buffer.wq_data[7]/Q -> u_out.u_out_pack.crc_valid/SCD
+   fast setup +3.382 ns  dout_tready -> u_out.u_dout_axis.skid[16]/D
+   fast hold  +0.003 ns  u_vit.u_acs.g_state[50].u_acs.decision/Q -> u_vit.u_surv_ram[2].u_mem/A_DIN[50]
+
+The block has 49,763 logic cells and 6,311 flops (release 1.1: 52,193 and
+6,459), 947,712 µm² of standard cells, 3.070 m of wire and 0.088% static
+drop on each rail; ``clk_mac`` setup is +1.239 ns. Coverage is 97.1% of
+lines and 95.2% of branches, and the mutants 23 and 94 survive as before.
+The ``rtl`` check leaves 61 of 21,102 compare points to random cycles,
+among them the derotator's sums. The routed block is in
+``runs/images/bbrx_route_trial_10b.png``.
 
 ``flow/scripts/report_loops.tcl`` on run B's final block with sign-off's
 slow SPEF:
@@ -575,6 +608,25 @@ The decision loop has 0.199 ns more slack than release 1.0's +0.0496 ns
 ``clock_trunk`` on all four trunk nets of the final block. The own clock
 tree check gives 2.331 ns of insertion delay and 0.501 ns of skew over
 6,086 sinks, and 92.28% of the flops are behind gates.
+
+Preview of main on run B's routed block
+---------------------------------------
+
+The ECO changes of 569f732 were taken through the ECO stage on run B's
+routed block (stages up to routing up to date by the content of their
+inputs, which main shares with 8630409). The first round made
+``place14453`` a ``sg13g2_buf_2`` within the 2% margin, and the third found
+round 2's block at the target:
+
+.. code-block:: text
+
+   5_3_fillcell.odb     0.1835 -0.1477 0.0000
+   6_0_eco1.odb         0.2135 0.0122 0.0000
+   6_0_eco2.odb         0.2140 0.0361 0.0000
+   round 3: 6_0_eco2.odb is at the target, kept
+
+Its finishing stages and sign-off were still running when this record was
+written, so their result is not known here.
 
 Power of run B
 --------------

@@ -23,9 +23,10 @@ Release 1.0 (a3af8a7) stays buildable (section "Release 1.0").
 Main holds the candidate for release 1.2, which lowers power without
 changing function (section "Release 1.2 candidate"). Its last full run
 (run B of trial-10, commit 8630409) gave SIGNOFF FAIL on one pin 0.6 fF
-over its capacitance limit and passed every other check; the ECO stage
-now sizes such pins (569f732), and the release run of main has not been
-made.
+over its capacitance limit and on the record file, which holds release
+1.1's figures, and passed the other 28 checks. The ECO stage now sizes
+such pins (569f732); the record file is to be renewed from the
+candidate's own block, and the release run of main has not been made.
 
 Release 1.1 changes from release 1.0:
 
@@ -175,8 +176,11 @@ every candidate and both full runs are in `runs/trial_10.rst`.
 | clk_core insertion delay / skew | ≤ 2.7 / ≤ 0.6 ns | 2.459 / 0.496 ns | 2.331 / 0.501 ns | own check |
 | Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.0499 ns | +0.2484 ns | `flow/scripts/report_loops.tcl` |
 | Estimate loop, routed slack | ≥ 0 | +0.600 ns | +0.448 ns | `flow/scripts/report_loops.tcl` |
+| clk_core setup, slow corner | WNS ≥ 0 | +0.048 ns | +0.213 ns | sign-off `slack` |
+| Hold, fast / typical / slow | WNS ≥ 0 | +0.033 / +0.074 / +0.073 ns | +0.003 / +0.057 / +0.091 ns | sign-off `slack` |
 | Capacitance, slow corner | Liberty limits | no pin over | 1 pin, 300.6 of 300 fF | sign-off `electrical` |
-| Flops | | 6,459 | 6,311 | sign-off `size` |
+| Logic cells / flops | | 52,193 / 6,459 | 49,763 / 6,311 | sign-off `size` |
+| Standard-cell area | | 982,706 µm² | 947,712 µm² | sign-off `record` |
 
 No rank could come out of the front end: the case `cfgedge` fixes the
 cycles from the sample port to the SFD check, and every merge of two
