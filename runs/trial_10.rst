@@ -401,7 +401,8 @@ because the path metrics and the branch metrics change in different
 cycles; isolating them would change the ACS loop, which stays as it is.
 
 The clock trunk's settings (commit 8630409) and the smaller branch buffers
-(commit 75406e7) were both taken. The branches save 4.5 mW at full load and
+(commit 75406e7) were both taken into the full runs, and the branch buffers
+came out again after run A (2011e54). The branches save 4.5 mW at full load and
 2.4 mW at SF 16, so the ratio rises by 0.6 points while the excess over
 55% of full load stays the same (6.14 against 6.08 mW), and C + K falls by
 3 points. Unit figures of the same RTL moved by up to 0.5 mW between builds
@@ -451,6 +452,25 @@ this release touches. Scaled the same way, the glitches of these three
 units alone would add about 6 to 7 mW to each run, which would move the
 SF 16 ratio of the standard cells up by about 4 points. Other units were
 not measured.
+
+ECO stage: best round
+=====================
+
+The ECO stage now extracts each round's block, ranks it by setup slack,
+then total negative slack, a block with hold met ranking first, and keeps
+the best (d5320a3). Taken through the stage on release 1.1's routed block
+at six threads, it read the same figures as trial-9's rounds and kept
+round 3's block:
+
+.. code-block:: text
+
+   5_3_fillcell.odb     -0.5337 -0.0769 -2.0519
+   6_0_eco1.odb         -0.0373 -0.0173 -0.1107
+   6_0_eco2.odb         -0.0005 0.0271 -0.0005
+   6_0_eco3.odb         0.0479 0.0332 0.0000
+   6_0_eco4.odb         -0.0336 0.0332 -0.0974
+   round 4: no improvement on 6_0_eco3.odb, kept
+   chosen 6_0_eco3.odb
 
 Release runs
 ============
