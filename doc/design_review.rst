@@ -400,8 +400,8 @@ this release, so a finding that needs a new case is covered by a run.
      - own clock tree check on extracted wires; sign-off ``slack`` at every
        corner
      - run B (trunk settings, branches ``sg13g2_buf_8``): pass, 2.331 ns
-       and 0.501 ns; run A (smaller branches): views fail on
-       ``cfg_tready``, so the branches are out of the flow
+       and 0.501 ns; views fail on ``cfg_tready``'s early arc in run A
+       (0.254 ns) and in the preview of main (0.252 ns), open
    * - G6
      - medium
      - C4's margin (0.3 ps) belongs to release 1.1's block; any change

@@ -767,8 +767,10 @@ chip-rate stages is estimated at -0.4 to -5.4 ns of slack at the slow
 corner (design review record, section 4). Of the changes above, the
 derotator's sums (3) and the trunk settings (2) are in the design. The
 smaller branch buffers (1) took 4.5 mW off full load and 2.4 mW off SF 16
-on the placed block, and are out of the flow until the timing model of
-``cfg_tready`` gives its early path its own arc. The interpolator's
+on the placed block, and are out of the flow. With them, and with the
+trunk settings alone, the timing model's single clock-to-output arc of
+``cfg_tready`` is 0.25 ns later than the block's earliest path, at the
+read-back's allowance (trial-10). The interpolator's
 narrower stage 1 (4) left no slack margin, and the gating at the symbol
 rate (6) moved the block by less than the spread of the measurement.
 Merging ranks in the fingers and the early-late pair (5) was not tried,

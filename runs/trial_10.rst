@@ -552,8 +552,9 @@ slow model's minimum clock-to-output of ``cfg_tready`` differed by
 The model has one clock-to-output arc for the early and late paths of
 ``cfg_tready``, which start at different registers. The gap was 0.12 ns in
 release 1.0 and 0.18 ns in release 1.1, and the smaller branch buffers
-widened it. The branch buffers went back to ``sg13g2_buf_8`` (2011e54)
-until the model gives the early path its own arc.
+widened it. The branch buffers went back to ``sg13g2_buf_8`` (2011e54),
+and the preview of main below shows that the trunk settings alone leave
+the gap at the allowance.
 
 Run A's final block was measured with the power check's script
 (``scripts/power_ratio.py --split`` with its own extraction), although the
@@ -645,8 +646,22 @@ round 2's block at the target:
    6_0_eco2.odb         0.2140 0.0361 0.0000
    round 3: 6_0_eco2.odb is at the target, kept
 
-Its finishing stages and sign-off were still running when this record was
-written, so their result is not known here.
+The run then stopped in ``make views``, as run A had:
+
+.. code-block:: text
+
+   views_compare: FAIL slow_1p08V_125C: clock-to-output, min cfg_tready differs by +0.252 ns
+   views_readback: FAIL timing models against the flat block
+
+Run B's views had passed by 1 ps (+0.249 ns). The gap between the model's
+single clock-to-output arc of ``cfg_tready`` and the block's earliest path,
+which starts at another register than the latest, was 0.12 ns in release
+1.0 and 0.18 ns in release 1.1, and the trunk settings alone bring it to
+the 0.25 ns that the read-back allows and the integration notes give the
+chip. The branch buffers are therefore not its only cause, and main as it
+stands would stop in ``make views``. The allowance is not widened; the
+model needs an early arc of its own for ``cfg_tready``, or the two
+registers need one clock arrival.
 
 Power of run B
 --------------

@@ -25,8 +25,12 @@ changing function (section "Release 1.2 candidate"). Its last full run
 (run B of trial-10, commit 8630409) gave SIGNOFF FAIL on one pin 0.6 fF
 over its capacitance limit and on the record file, which holds release
 1.1's figures, and passed the other 28 checks. The ECO stage now sizes
-such pins (569f732); the record file is to be renewed from the
-candidate's own block, and the release run of main has not been made.
+such pins (569f732), but a preview of main on run B's routed block stopped
+in `make views`: the timing model's clock-to-output of `cfg_tready` is
+0.252 ns later than the block's earliest path, against the 0.25 ns that
+the read-back allows (run B: 0.249 ns). Main is therefore not ready for
+its release run; the record file is also to be renewed from the
+candidate's own block.
 
 Release 1.1 changes from release 1.0:
 
@@ -126,10 +130,13 @@ into the table of the specification, section 10.1.
 
 Further open items:
 
-* Release 1.2 has no release run: the candidate on main (8630409's design
-  with the ECO changes of 569f732) needs one `make signoff` from a clean
-  checkout. The ECO changes were tried on run B's final block only (the
-  capacitance step) and in a dry run of the loop.
+* Release 1.2 has no release run. The candidate on main (8630409's design
+  with the ECO changes of 569f732) stops in `make views` on run B's routed
+  block (`cfg_tready` early arc 0.252 ns against 0.25 ns), so the model
+  needs an early arc of its own for `cfg_tready`, or its two source
+  registers one clock arrival, before the release run. The ECO changes
+  were shown on run B's routed block (capacitance step, round 2 kept at
+  the target) and in a dry run of the loop.
 * The ECO stage's rounds do not converge: the repair judges its pin swaps
   and resized cells on estimates of wires that routing then changes
   (`runs/trial_9.rst`, "What the repair claims"). Its hold repair reads
@@ -140,7 +147,8 @@ Further open items:
   setup.
 * The timing model gives `cfg_tready` one clock-to-output arc; its
   earliest path is 0.18 ns (release 1.1) to 0.254 ns (run A) earlier than
-  the arc, which the integration notes give the chip for its hold check.
+  the arc, which the integration notes give the chip for its hold check;
+  with the new trunk settings it reaches the 0.25 ns allowance.
 * The despread trees of the fingers glitch most (timed toggles 1.9 to 2.5
   times the zero-delay count), and no power figure holds glitches.
 * The decoder FIFO's drop and the sequencer's unpaired and close branches
