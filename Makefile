@@ -61,7 +61,8 @@ PLACE_INPUTS     = flow/config.mk flow/scripts/post_global_place.tcl flow/script
 CTS_INPUTS       = flow/config.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 GRT_INPUTS       = flow/config.mk flow/scripts/pre_global_route.tcl
 ROUTE_INPUTS     = flow/config.mk
-ECO_INPUTS       = flow/config.mk $(addprefix flow/scripts/,eco.sh eco_extract.tcl eco_repair.tcl pre_global_route.tcl)
+ECO_INPUTS       = flow/config.mk $(addprefix flow/scripts/,eco.sh eco_extract.tcl eco_repair.tcl eco_clock.tcl \
+                     eco_size.tcl pre_global_route.tcl)
 VIEW_INPUTS      = flow/config.mk flow/constraints/bbrx_func.sdc flow/constraints/bbrx_shift.sdc \
                    $(addprefix flow/scripts/,write_views.sh write_views.tcl views_sdc.py views_readback.sh \
                      views_lef.tcl views_lef.py views_gds.py views_liberty.tcl views_compare.py)

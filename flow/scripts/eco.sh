@@ -56,7 +56,8 @@ repair() {
 # between -0.08 and +0.08 ns of the 0.10 to 0.25 ns claimed in trial-9,
 # where round 4 lost 0.083 ns. The block of the best round is therefore
 # kept, by extracted setup slack and then total negative slack, a round
-# with hold met ranking above one without. The loop ends at the target, at
+# with hold met ranking above one without and one with fewer electrical or
+# port-spread misses above one with more. The loop ends at the target, at
 # the first round that does not improve on a best block with hold met, or
 # after five rounds. While no round has met hold, the next round repairs the
 # last block (trial-10: round 3 left -0.009 ns of hold at an SRAM pin and
@@ -66,14 +67,21 @@ figures() {
     echo "eco.sh: extraction $1 wrote no slack figures" >&2
     exit 1
   fi
+  if ! awk 'NF != 4 { exit 1 }' "$results/$1.slack"; then
+    echo "eco.sh: extraction $1 wrote $(cat "$results/$1.slack") for setup, hold, TNS and misses" >&2
+    exit 1
+  fi
   cat "$results/$1.slack"
 }
 
-# Exit status 0 when the first figures (setup hold tns) beat the second
+# Exit status 0 when the first figures (setup hold tns misses) beat the
+# second: hold met first, then fewer electrical and port-spread misses,
+# which fail sign-off and the views, then setup and total negative slack
 better() {
   awk -v new="$1" -v old="$2" 'BEGIN {
     split(new, n, " "); split(old, o, " ")
     if ((n[2] >= 0) != (o[2] >= 0)) exit !(n[2] >= 0)
+    if (n[4] != o[4]) exit !(n[4] < o[4])
     if (n[1] != o[1]) exit !(n[1] > o[1])
     exit !(n[3] > o[3])
   }'

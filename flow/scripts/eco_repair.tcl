@@ -30,9 +30,10 @@ set setup [sta::worst_slack -max]
 set hold  [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + ([capacitance_near] ne "")}]
 set clock_miss [clock_cost [clock_spread]]
-puts [format "before the repair: setup %.3f ns, hold %.3f ns, %d slew and capacitance pins over, clock %.3f ns over" \
-        $setup $hold $electrical $clock_miss]
-if {$setup >= $::env(BBRX_ECO_SETUP_TARGET) && $hold >= 0.0 && $electrical == 0 && $clock_miss == 0.0} {
+set spreads [llength [port_spreads]]
+puts [format "before the repair: setup %.3f ns, hold %.3f ns, %d slew and capacitance pins over, clock %.3f ns over, %d ports with early and late paths too far apart" \
+        $setup $hold $electrical $clock_miss $spreads]
+if {$setup >= $::env(BBRX_ECO_SETUP_TARGET) && $hold >= 0.0 && $electrical == 0 && $clock_miss == 0.0 && $spreads == 0} {
   utl::info FLW 953 "ECO: nothing to repair"
   close [open $::env(RESULTS_DIR)/$::env(ECO_OUT).clean w]
   exit 0
@@ -64,6 +65,8 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+
+utl::info FLW 978 "ECO: [port_spread_size] registers made larger for the early arcs of output ports"
 
 # Buffering would follow the global routes, and failed on them (RSZ-0074),
 # so setup is repaired by sizing and pin swaps. The extraction after a

@@ -122,3 +122,82 @@ proc capacitance_size {} {
   }
   return $sized
 }
+
+# The timing models have one clock-to-output arc for a port's early and
+# late paths. Where the two start at different registers, the model's early
+# arc is later than the block's earliest path, and the read-back allows
+# 0.25 ns there (cfg_tready: ready and the synchronized core reset meet in
+# one gate). The core reset's register drives seven loads, so its path was
+# 0.39 ns longer than ready's without derates, 0.57 ns with them, and the
+# model's early arc came 0.252 ns after the block's (trial-10, preview of
+# 569f732). Its next drive size gave 0.42 ns with derates and 0.138 ns in
+# the model. The late path's first register is made larger while the
+# spread with derates at the slow corner exceeds this figure.
+set port_spread_limit 0.5
+
+proc path_arrival {end} {
+  return [get_property [lindex [get_property $end points] end] arrival]
+}
+
+# Output ports whose latest and earliest paths start at different registers
+# and differ by more than the limit: a list of {port spread late_register}
+proc port_spreads {} {
+  set found {}
+  foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "output"} {
+      continue
+    }
+    # A search frees the paths of the one before, so each is read at once
+    set ends {}
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -to $port -path_delay $side -corner slow -group_path_count 1] 0]
+      if {$path eq ""} {
+        break
+      }
+      set start [get_property $path startpoint]
+      if {[get_property $start is_port]} {
+        break
+      }
+      lappend ends [get_full_name [get_cells -of_objects $start]] [path_arrival $path]
+    }
+    if {[llength $ends] != 4} {
+      continue
+    }
+    lassign $ends late_cell late_arrival early_cell early_arrival
+    set spread [expr {$late_arrival - $early_arrival}]
+    if {$late_cell ne $early_cell && $spread > $::port_spread_limit} {
+      lappend found [list [get_full_name $port] $spread $late_cell]
+    }
+  }
+  return $found
+}
+
+proc port_spread_size {} {
+  set block [ord::get_db_block]
+  set sized 0
+  for {set step 0} {$step < 4} {incr step} {
+    set found [port_spreads]
+    if {![llength $found]} {
+      break
+    }
+    set changed 0
+    foreach item $found {
+      lassign $item port spread name
+      set inst [$block findInst $name]
+      set master [expr {$inst eq "NULL" ? "" : [larger_master $inst]}]
+      if {$master eq "" || [$inst isDoNotTouch]} {
+        utl::warn FLW 977 [format "%s: early and late paths %.3f ns apart, no larger driver for %s" $port $spread $name]
+        continue
+      }
+      utl::info FLW 976 [format "%s: early and late paths %.3f ns apart, %s %s to %s" \
+                           $port $spread $name [[$inst getMaster] getName] $master]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      incr changed
+      incr sized
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $sized
+}
