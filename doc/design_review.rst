@@ -401,7 +401,8 @@ this release, so a finding that needs a new case is covered by a run.
        corner
      - run B (trunk settings, branches ``sg13g2_buf_8``): pass, 2.331 ns
        and 0.501 ns; views fail on ``cfg_tready``'s early arc in run A
-       (0.254 ns) and in the preview of main (0.252 ns), open
+       (0.254 ns) and in the preview of 569f732 (0.252 ns); with the
+       ECO's sizing of G9 the preview of a1bba67 passes at 0.136 ns
    * - G6
      - medium
      - C4's margin (0.3 ps) belongs to release 1.1's block; any change
@@ -429,3 +430,19 @@ this release, so a finding that needs a new case is covered by a run.
        placed block (``scripts/power_placed.sh``).
      - release 1.1's placed block: 63.67% against 63.34% routed
      - pass
+   * - G9
+     - medium
+     - The timing model has one clock-to-output arc for each port. The
+       early and late paths of ``cfg_tready`` start at two registers, and
+       the core reset's register, with seven loads on a
+       ``sg13g2_sdfrbpq_1``, makes the late path 0.39 ns longer; with the
+       new trunk the model's arc was 0.252 ns after the block's earliest
+       path, over the read-back's 0.25 ns, and a hold check at the chip
+       is that much optimistic.
+     - The ECO stage makes the late path's first register larger while
+       the two paths of an output lie more than 0.5 ns apart with
+       derates (a1bba67). A liberty early arc with ``min_delay_flag`` was
+       tried and is not read by OpenSTA.
+     - ``make views`` (``flow/scripts/views_compare.py``) on the preview
+       of a1bba67 and on the release run
+     - preview of a1bba67: pass, 0.136 ns (slow), 0.056 ns (fast)

@@ -663,6 +663,64 @@ stands would stop in ``make views``. The allowance is not widened; the
 model needs an early arc of its own for ``cfg_tready``, or the two
 registers need one clock arrival.
 
+Preview of a1bba67: the early arc of ``cfg_tready``
+---------------------------------------------------
+
+The early and late paths to ``cfg_tready`` start at ``u_cfg_rx.ready`` and
+at the core reset's synchronizer output ``u_core_rst_mac.q``, which meet
+in one gate. In the views of the preview above, both registers see their
+clock at nearly the same time (0.696 and 0.717 ns at the slow corner);
+the gap is in the data: the core reset's register drives seven loads
+(0.061 pF) from a ``sg13g2_sdfrbpq_1``, and its path is 0.392 ns longer
+than ready's without derates (clock-to-output 0.579 against 0.414 ns, the
+NAND 0.329 against 0.176 ns). The model's one arc follows the later path.
+
+On the preview's block, with the views' scripts and that register's next
+size (``sg13g2_sdfrbpq_2``) in both the flat netlist and the session that
+writes the model, the gap between the paths fell to 0.247 ns without
+derates and 0.436 ns with them, and the model's early arc to 0.138 ns
+after the block's (0.252 ns with ``sg13g2_sdfrbpq_1``). A liberty timing
+group with ``min_delay_flag`` for an early arc of its own was tried
+first: OpenSTA read it without a message and timed the port with the
+late arc only (slack unchanged, 1.764 ns), so the model cannot carry it.
+
+The ECO stage now makes the late path's first register larger for each
+output port whose early and late paths start at different registers and
+lie more than 0.5 ns apart with derates at the slow corner; such ports
+count as misses in the choice of the best round (a1bba67). On run B's
+routed block (stages up to routing up to date by content) the first round
+made the register larger and left no such port:
+
+.. code-block:: text
+
+   before the repair: setup 0.184 ns, hold -0.148 ns, 7 slew and capacitance pins over, clock 0.292 ns over, 1 ports with early and late paths too far apart
+   [INFO FLW-0976] cfg_tready: early and late paths 0.584 ns apart, u_core_rst_mac.q$_DFF_PN0_ sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+   5_3_fillcell.odb     0.1835 -0.1477 0.0000 8
+   6_0_eco1.odb         0.2135 0.0096 0.0000 0
+   6_0_eco2.odb         0.2140 0.0358 0.0000 0
+   round 3: 6_0_eco2.odb is at the target, kept
+
+``make views`` then passed, with the early arc of ``cfg_tready`` 0.136 ns
+after the block's at the slow corner and 0.056 ns at the fast corner:
+
+.. code-block:: text
+
+   clock-to-output, min      36 cfg_tready           1.513     1.649    +0.136     1.435
+   clock-to-output, min      36 cfg_tready           0.582     0.638    +0.056     0.550
+   views_readback: every view read back and within tolerance
+
+The allowance of 0.25 ns is unchanged.
+
+``runs/signoff.csv`` was renewed ahead of the release run with
+``signoff run signoff/bbrx.toml --record`` on the finished block of the
+preview of 569f732, which differs from a1bba67's by the one register's
+size and the rounds' rerouted nets (setup +0.2140 ns in both, hold
++0.0361 against +0.0358 ns). That run read SIGNOFF PASS with 29 checks
+passed and record not compared (62 minutes); its figures against release
+1.1's: cell area 947,687 against 982,706 µm², power 60.48 against
+63.52 mW, setup +0.214 against +0.048 ns, hold +0.036 against +0.033 ns,
+synthesized cells 99,295 against 103,813, wire 3.070 against 3.192 m.
+
 Power of run B
 --------------
 

@@ -20,8 +20,10 @@ args = parser.parse_args()
 # earliest path to cfg_tready starts at another register than the latest
 # (ready and the synchronized core reset meet in one gate), so its model
 # arc is later than the flat block's earliest path: 0.12 ns in release 1.0
-# and 0.18 ns in release 1.1 at the slow corner. The integration notes give
-# the chip this figure for its hold check at cfg_tready.
+# and 0.18 ns in release 1.1 at the slow corner, 0.252 ns with the trunk of
+# release 1.2 until the ECO stage sized the late path's register (0.136 ns,
+# trial-10). The integration notes give the chip this figure for its hold
+# check at cfg_tready.
 WIDER = {("cfg_tready", "min"): 0.25}
 
 KINDS = {("in", "max"): "setup at inputs", ("in", "min"): "hold at inputs",

@@ -23,14 +23,13 @@ Release 1.0 (a3af8a7) stays buildable (section "Release 1.0").
 Main holds the candidate for release 1.2, which lowers power without
 changing function (section "Release 1.2 candidate"). Its last full run
 (run B of trial-10, commit 8630409) gave SIGNOFF FAIL on one pin 0.6 fF
-over its capacitance limit and on the record file, which holds release
+over its capacitance limit and on the record file, which held release
 1.1's figures, and passed the other 28 checks. The ECO stage now sizes
-such pins (569f732), but a preview of main on run B's routed block stopped
-in `make views`: the timing model's clock-to-output of `cfg_tready` is
-0.252 ns later than the block's earliest path, against the 0.25 ns that
-the read-back allows (run B: 0.249 ns). Main is therefore not ready for
-its release run; the record file is also to be renewed from the
-candidate's own block.
+such pins (569f732) and the register that made the timing model's early
+arc of `cfg_tready` 0.252 ns late (a1bba67); on run B's routed block the
+views then passed at 0.136 ns against the 0.25 ns allowance
+(`runs/trial_10.rst`, "Preview of a1bba67"). The record file is renewed
+from that preview's block ahead of the release run.
 
 Release 1.1 changes from release 1.0:
 
@@ -105,7 +104,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: function checks, flow through placement, early checks, floorplan check |
 | `make sim` | the twelve bench runs in Verilator |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve on a block with hold met, keeps the best round's block, and makes drivers larger within 2% of their capacitance limit; the clock trunk keeps its rule |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve on a block with hold met, keeps the best round's block, makes drivers larger within 2% of their capacitance limit, and makes larger the late register of an output whose early and late paths lie apart; the clock trunk keeps its rule |
 | `make views` | GDS, LEF, Liberty (slow, fast), netlists, SPEF (slow, fast) and SDC in `build/views`, each read back once |
 | `make signoff` | the block from the sources, the full sign-off run and, beside it, the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
@@ -130,13 +129,9 @@ into the table of the specification, section 10.1.
 
 Further open items:
 
-* Release 1.2 has no release run. The candidate on main (8630409's design
-  with the ECO changes of 569f732) stops in `make views` on run B's routed
-  block (`cfg_tready` early arc 0.252 ns against 0.25 ns), so the model
-  needs an early arc of its own for `cfg_tready`, or its two source
-  registers one clock arrival, before the release run. The ECO changes
-  were shown on run B's routed block (capacitance step, round 2 kept at
-  the target) and in a dry run of the loop.
+* Release 1.2 has no release run yet. The candidate (a1bba67) passed
+  `make views` on run B's routed block; its full sign-off is the release
+  run.
 * The ECO stage's rounds do not converge: the repair judges its pin swaps
   and resized cells on estimates of wires that routing then changes
   (`runs/trial_9.rst`, "What the repair claims"). Its hold repair reads
@@ -146,9 +141,11 @@ Further open items:
   block with +0.003 ns of hold over one with +0.033 ns and 0.6 ps less
   setup.
 * The timing model gives `cfg_tready` one clock-to-output arc; its
-  earliest path is 0.18 ns (release 1.1) to 0.254 ns (run A) earlier than
-  the arc, which the integration notes give the chip for its hold check;
-  with the new trunk settings it reaches the 0.25 ns allowance.
+  earliest path starts at another register than its latest, so the arc
+  is later than the block's earliest path (0.18 ns in release 1.1,
+  0.136 ns in the preview of a1bba67 after the ECO sized the late
+  register), which the integration notes give the chip for its hold
+  check.
 * The despread trees of the fingers glitch most (timed toggles 1.9 to 2.5
   times the zero-delay count), and no power figure holds glitches.
 * The decoder FIFO's drop and the sequencer's unpaired and close branches
@@ -174,6 +171,10 @@ every candidate and both full runs are in `runs/trial_10.rst`.
 * The ECO stage keeps its best round and goes on while no round has met
   hold (d5320a3, 569f732), and sizes drivers within 2% of their
   capacitance limit (569f732).
+* The ECO stage makes larger the first register of an output's late path
+  when its early and late paths start at different registers and lie
+  more than 0.5 ns apart, so that the timing model's single arc stays
+  near the early path (`cfg_tready`: 0.252 -> 0.136 ns, a1bba67).
 
 | Target | Limit | Release 1.1 (f2e3b1b) | Run B of trial-10 (8630409) | Check |
 |---|---|---|---|---|
