@@ -366,7 +366,9 @@ this release, so a finding that needs a new case is covered by a run.
        (+0.04 and -0.01 ns against +0.84 ns) is not taken.
      - slack at clock-tree synthesis of each candidate; sign-off ``slack``
      - pass, run B of trial-10 (8630409): derotator stage 1 -0.25 ns at
-       clock-tree synthesis against -0.46 ns, sign-off ``slack`` 39 of 39
+       clock-tree synthesis against -0.46 ns, sign-off ``slack`` 39 of 39;
+       release run of release 1.2 (ea5036e): ``slack`` 39 of 39, setup
+       +0.214 ns
    * - G3
      - medium
      - The derotator's sums in stage 1 rest on S[i + 32] = -S[i] for every
@@ -377,8 +379,9 @@ this release, so a finding that needs a new case is covered by a run.
        phase and quarter of one lane.
      - unit comparison (2^20 cases, 0 mismatches; a rounding mutant gave
        1,080,705); bench; mutants
-     - pass: bench 16 of 16 in run B of trial-10; the ``rtl`` check leaves
-       61 compare points of the sums to random cycles
+     - pass: bench 16 of 16 in run B of trial-10 and in the release run of
+       release 1.2; the ``rtl`` check leaves 61 compare points of the sums
+       to random cycles
    * - G4
      - medium
      - The zero-delay activity holds no glitches. A deeper cone (a subtract
@@ -388,9 +391,10 @@ this release, so a finding that needs a new case is covered by a run.
        gate-level simulation, before and after.
      - ``scripts/glitch_activity.py`` on the placed blocks of release 1.1
        and of the release run, 400 cycles in each window
-     - found: the derotator's logic toggles 2.30 times its zero-delay
-       count against 1.69 before, 0.7 to 1.2 mW more power, so a third
-       to two thirds of the unit's saving is kept
+     - found: the derotator's logic toggles 2.04 to 2.07 times its
+       zero-delay count (weighted by net capacitance) against 1.63 to
+       1.64 before, 0.7 to 1.2 mW more power, so a third to two thirds
+       of the unit's saving is kept (run record trial-10, "Glitches")
    * - G5
      - medium
      - Smaller buffers below the gates slow the branches and move insertion
@@ -402,14 +406,16 @@ this release, so a finding that needs a new case is covered by a run.
      - run B (trunk settings, branches ``sg13g2_buf_8``): pass, 2.331 ns
        and 0.501 ns; views fail on ``cfg_tready``'s early arc in run A
        (0.254 ns) and in the preview of 569f732 (0.252 ns); with the
-       ECO's sizing of G9 the preview of a1bba67 passes at 0.136 ns
+       ECO's sizing of G9 the preview of a1bba67 passes at 0.136 ns;
+       release run: 2.292 ns and 0.460 ns, hold +0.036 ns (fast)
    * - G6
      - medium
      - C4's margin (0.3 ps) belongs to release 1.1's block; any change
        ahead of the ECO stage can lose it.
      - The ECO stage keeps its best round and goes on to 0.06 ns.
      - ``flow/scripts/report_loops.tcl`` on the release run
-     - pass, run B of trial-10: decision loop +0.2484 ns
+     - pass, run B of trial-10: decision loop +0.2484 ns; release run of
+       release 1.2: +0.2442 ns
    * - G7
      - low
      - The ECO stage now stops at a round that does not improve and keeps
@@ -418,8 +424,8 @@ this release, so a finding that needs a new case is covered by a run.
        ``6_0_eco_rounds.txt``; finishing reads it.
      - sign-off ``routing``, ``drc`` and ``lvs`` on the release run; ECO
        run on release 1.1's routed block (round 3 kept at +0.0479 ns)
-     - pass on release 1.1's block and in run B (``routing``, ``lvs``,
-       ``drc``);
+     - pass on release 1.1's block, in run B and in the release run of
+       release 1.2 (``routing``, ``lvs``, ``drc``);
        run A kept a block with hold unmet, and the loop now goes on
        while no round has met hold (569f732)
    * - G8
@@ -445,4 +451,5 @@ this release, so a finding that needs a new case is covered by a run.
        tried and is not read by OpenSTA.
      - ``make views`` (``flow/scripts/views_compare.py``) on the preview
        of a1bba67 and on the release run
-     - preview of a1bba67: pass, 0.136 ns (slow), 0.056 ns (fast)
+     - preview of a1bba67: pass, 0.136 ns (slow), 0.056 ns (fast);
+       release run: 0.136 ns (slow), 0.056 ns (fast)

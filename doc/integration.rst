@@ -13,19 +13,24 @@ BBRX is delivered as a flat hard macro on IHP SG13G2 with six SRAMs inside.
 It runs ``clk_core`` at 7.52 ns and ``clk_mac`` at 10.0 ns, takes its supply
 on TopMetal1 straps and leaves TopMetal2 to the chip. Figures marked with a
 run come from the release run of release 1.0 (trial-7, commit a3af8a7).
-The views of release 1.1 (commit f2e3b1b, release run of trial-9, same
-floorplan and pins) differ from them as given in the following table,
-from its read-back of the views at both corners.
+The views of release 1.1 (commit f2e3b1b, release run of trial-9) and of
+release 1.2 (commit ea5036e, release run of trial-10), with the same
+floorplan and pins, differ from them as given in the following table, from
+the read-back of the views at both corners.
 
-=============================================== ================ ================
-Figure                                          Slow             Fast
-=============================================== ================ ================
-``clk_core`` insertion delay, model min to max  1.65 to 2.12 ns  0.71 to 0.89 ns
-``clk_mac`` insertion delay, model min to max   0.66 to 0.78 ns  0.29 to 0.34 ns
-``cfg_tready`` early arc, model later by        0.18 ns          0.04 ns
-Derates left out, setup (``smp_valid``)         0.21 ns          0.08 ns
-Derates left out, hold (``cfg_tready``)         0.28 ns          0.08 ns
-=============================================== ================ ================
+=============================================== ================ ================ ================ ================
+Figure                                          1.1 slow         1.1 fast         1.2 slow         1.2 fast
+=============================================== ================ ================ ================ ================
+``clk_core`` insertion delay, model min to max  1.65 to 2.12 ns  0.71 to 0.89 ns  1.53 to 1.97 ns  0.66 to 0.85 ns
+``clk_mac`` insertion delay, model min to max   0.66 to 0.78 ns  0.29 to 0.34 ns  0.70 to 0.84 ns  0.30 to 0.35 ns
+``cfg_tready`` early arc, model later by        0.18 ns          0.04 ns          0.136 ns         0.056 ns
+Derates left out, setup (``smp_valid``)         0.21 ns          0.08 ns          0.20 ns          0.08 ns
+Derates left out, hold (``cfg_tready``)         0.28 ns          0.08 ns          0.22 ns          0.09 ns
+=============================================== ================ ================ ================ ================
+
+In release 1.2 the ECO stage makes the core reset's synchronizer output
+register, which starts the latest path to ``cfg_tready``, one size larger,
+so that the model's single arc stays near the earliest path (section 8).
 
 ``make views`` writes the hand-off views below from the final routed
 database into ``build/views`` and reads each of them back. None of them is
@@ -248,9 +253,14 @@ at 40 ns (25 MHz) during shift.
 ======= =========== ======== ================================
 Chain   Clock       Flops    Ports
 ======= =========== ======== ================================
-0 to 6  clk_core    889 each ``scan_in[0:6]``, ``scan_out[0:6]``
+0 to 3  clk_core    869 each ``scan_in[0:3]``, ``scan_out[0:3]``
+4 to 6  clk_core    868 each ``scan_in[4:6]``, ``scan_out[4:6]``
 7       clk_mac     231      ``scan_in[7]``, ``scan_out[7]``
 ======= =========== ======== ================================
+
+The lengths are those of release 1.2 (6,311 flops, release run of
+trial-10); release 1.0 had 889 flops in each of chains 0 to 6, and release
+1.1 889 or 890.
 
 ``test_mode`` is high for the whole test. It bypasses the reset
 synchronizers, so that each reset pin acts on its domain directly.
@@ -261,22 +271,23 @@ gate open. In functional mode both are low and ``scan_out`` is low.
 =======
 
 The standard-cell power of the block is listed in the following table
-(SRAMs excluded). It was measured on the final netlist at the typical
-corner with extracted wires and the activity of a gate-level run of the
-block's testbench (release run).
+(SRAMs excluded). It was measured on the final netlist of release 1.2 at
+the typical corner with extracted wires and the activity of a gate-level
+run of the block's testbench, over the power windows that the bench
+prints and over the whole runs (release run of trial-10, commit ea5036e).
 
-============================ ========== ===============
-Load                         Power      Share of full
-============================ ========== ===============
-Full load, SF 4              61.76 mW   100%
-SF 16                        44.79 mW   72.53%
-Idle                         8.15 mW    13.20%
-============================ ========== ===============
+============================ ========== =============== ========== ===============
+Load                         Window     Share of full   Whole run  Share of full
+============================ ========== =============== ========== ===============
+Full load, SF 4              71.59 mW   100%            58.73 mW   100%
+SF 16                        44.38 mW   62.00%          39.23 mW   66.79%
+Idle                         6.59 mW    9.20%           6.69 mW    11.38%
+============================ ========== =============== ========== ===============
 
-Sign-off gives 63.47 mW for the whole block under the workload at the
-typical corner, the six SRAMs taking 2.83 mW of it (release run). SF 16
-exceeds the specification's 55% of full load, and the item is open
-(``signoff/pending``).
+Sign-off gives 60.47 mW for the whole block under the workload at the
+typical corner, the six SRAMs taking 2.82 mW of it (release run of
+trial-10). SF 16 exceeds the specification's 55% of full load, and the
+item is open (``signoff/pending``).
 
 8 Read-back of the views
 ========================
@@ -317,13 +328,13 @@ Clock-to-output, early    36      116 ps (``cfg_tready``),         44 ps (``cfg_
 The models have one clock-to-output arc for the early and the late path.
 The earliest change of ``cfg_tready`` starts at another register than its
 latest, so the model gives it 0.12 ns later than the block does at the
-slow corner, and a hold check at the chip on ``cfg_tready`` is that much
-optimistic. The models carry no derates, so the chip must add the block's
+slow corner (release 1.1: 0.18 ns, release 1.2: 0.136 ns), and a hold
+check at the chip on ``cfg_tready`` is that much optimistic. The models carry no derates, so the chip must add the block's
 on-chip variation as margin: up to 0.21 ns of setup (``smp_valid``) and
 0.19 ns of hold (``cfg_tready``) at the slow corner, and 0.08 and 0.07 ns
 at the fast corner. The read-back allows 25 ps on inputs and outputs, and
 250 ps on the early arc of ``cfg_tready``, which was 0.18 ns in the views
-of 0b5cd4c and of release 1.1.
+of 0b5cd4c and of release 1.1 and 0.136 ns in those of release 1.2.
 
 9 What was run and what was not
 ===============================

@@ -707,14 +707,14 @@ trial-10). They bring SF 16 to about 53% of full load, which leaves room
 for closure and for the glitch power that the zero-delay activity does not
 show. Full load may not rise, and no unit may rise at SF 4 above its
 release 1.1 figure by more than the spread of the measurement. The columns
-headed Run B hold the routed block of commit 8630409 (trial-10, run B),
-which has the derotator's sums and the trunk settings and is not yet
-signed off.
+headed 1.2 hold the routed block of release 1.2 (commit ea5036e, the
+release run of trial-10), which has the derotator's sums and the trunk
+settings, from ``scripts/power_units.py`` on that run's power check.
 
 =============================== ====== ====== ====== ====== ====== ======
                                         SF 4                 SF 16
 ------------------------------- -------------------- --------------------
-Unit                               1.1 Target  Run B    1.1 Target  Run B
+Unit                               1.1 Target    1.2    1.1 Target    1.2
 =============================== ====== ====== ====== ====== ====== ======
 Interpolator                      8.51   5.00   8.42   8.14   5.00   8.06
 Derotator                         8.07   4.50   6.31   8.44   4.50   6.46
@@ -735,9 +735,9 @@ Control and configuration         1.47   1.35   1.47   0.97   0.75   0.97
 ------------------------------- ------ ------ ------ ------ ------ ------
 Symbol-rate units and control    40.23  37.00  39.60  13.13   9.55  12.93
 ------------------------------- ------ ------ ------ ------ ------ ------
-Clock trunk                       4.54   3.40   3.73   4.49   3.40   3.73
+Clock trunk                       4.54   3.40   3.72   4.49   3.40   3.72
 ------------------------------- ------ ------ ------ ------ ------ ------
-Total                            74.96  58.90  71.59  47.48  31.45  44.39
+Total                            74.96  58.90  71.59  47.48  31.45  44.38
 =============================== ====== ====== ====== ====== ====== ======
 
 The changes planned for each target are the following:
@@ -769,14 +769,22 @@ derotator's sums (3) and the trunk settings (2) are in the design. The
 smaller branch buffers (1) took 4.5 mW off full load and 2.4 mW off SF 16
 on the placed block, and are out of the flow. With them, and with the
 trunk settings alone, the timing model's single clock-to-output arc of
-``cfg_tready`` is 0.25 ns later than the block's earliest path, at the
-read-back's allowance (trial-10). The interpolator's
+``cfg_tready`` was 0.25 ns later than the block's earliest path, at the
+read-back's allowance, until the ECO stage made the late path's first
+register larger (0.136 ns in release 1.2, trial-10). The interpolator's
 narrower stage 1 (4) left no slack margin, and the gating at the symbol
 rate (6) moved the block by less than the spread of the measurement.
 Merging ranks in the fingers and the early-late pair (5) was not tried,
 because the estimates gave -2.9 and -0.4 ns. The zero-delay figures hold
 no glitches, and the derotator's sums glitch more than its products did,
 which takes back a third to two thirds of their saving (trial-10).
+
+Release 1.2 takes 71.59 mW at full load, 44.38 mW at SF 16 (62.00%) and
+6.59 mW idle (9.20%) over the windows, against 74.96 mW, 47.48 mW
+(63.34%) and 7.33 mW (9.78%) in release 1.1 (release run of trial-10).
+SF 16 stays 5.01 mW above 55% of full load: the chip-rate units take
+27.73 mW of it against the plan's 18.50 mW, and no rank of theirs could
+come out.
 
 11 Verification
 ===============
@@ -1027,8 +1035,9 @@ of the combiner with its operand copies added 3,294 cells in trial-6. Three fing
 plan, and throughput does not depend on the value. No function was cut to
 reach a size.
 
-The candidate for release 1.2 (trial-10, run B) has 49,763 logic cells and
-6,311 flops. The derotator's first stage holds the two NCO sums in place of
+Release 1.2 (commit ea5036e, the release run of trial-10) has 49,763 logic
+cells and 6,311 flops, the same as run B of trial-10, and this is its
+planned size. The derotator's first stage holds the two NCO sums in place of
 four products per lane, which removes 152 flops. The 2,430 logic cells
 fewer than release 1.1 come from the derotator and from a clock tree
 without dummy loads and with fewer trunk buffers; their split was not

@@ -11,8 +11,9 @@ BBRX Runs
 
 ``runs/signoff.csv`` holds the main figures of the routed block as
 written by ``signoff run signoff/bbrx.toml --record`` (on the checks that
-give the main figures, in a checkout of f2e3b1b on the build of release
-1.1's release run; trial-9a's block gave the same file); the
+give the main figures, in a checkout of ea5036e on the build of release
+1.2's release run; the file of the release commit came from the preview
+of 569f732, trial-10); the
 sign-off check ``record`` holds later runs to it. Each run of the flow that
 decided something is listed in the following table, with the stage it reached and its figures at the slow corner (setup)
 and fast corner (hold). Records of the runs follow in this folder.
@@ -214,4 +215,41 @@ and fast corner (hold). Records of the runs follow in this folder.
      - 0
      - 0 router violations, DRC and routing checks clean
      - 947,712 standard cells
+     - ``trial_10.rst``
+   * - trial-10 preview of 569f732
+     - 569f732 ECO stage on run B's routed block (stages up to routing up
+       to date by content)
+     - ``make signoff`` stopped in ``make views``: model of ``cfg_tready``
+       0.252 ns from the flat block; ``signoff --record`` on its final
+       block: SIGNOFF PASS, 29 checks passed, record not compared
+     - +0.214
+     - 0.00
+     - +0.036 (fast), +0.112 (slow)
+     - 0
+     - DRC and routing checks clean
+     - 947,687 standard cells
+     - ``trial_10.rst``
+   * - trial-10 preview of a1bba67
+     - a1bba67 ECO stage (late register of ``cfg_tready`` sized) on run
+       B's routed block
+     - one ``make signoff``: views pass (``cfg_tready`` 0.136 ns), SIGNOFF
+       FAIL on ``record`` only (file of release 1.1); 29 checks passed
+     - +0.214
+     - 0.00
+     - +0.036 (fast), +0.112 (slow)
+     - 0
+     - DRC and routing checks clean
+     - 947,670 standard cells
+     - ``trial_10.rst``
+   * - trial-10 release run
+     - ea5036e (release 1.2), clean checkout, empty ``build/`` and
+       ``HOME``, locked files present
+     - one ``make signoff``: SIGNOFF PASS, 30 checks passed (``lock`` and ``record`` among
+       them); own checks pass but power; 141 minutes
+     - +0.214
+     - 0.00
+     - +0.036 (fast), +0.112 (slow)
+     - 0
+     - DRC and routing checks clean
+     - 947,670 standard cells
      - ``trial_10.rst``

@@ -10,26 +10,37 @@ to the MAC over AXI4-Stream through two two-port SRAMs on its own clock. The
 specification is in `doc/spec.rst`, the ports and packets in
 `doc/interface.rst`, and the integration notes in `doc/integration.rst`.
 
-![Routed block of release 1.1](runs/images/bbrx_route_release_1_1.png)
+![Routed block of release 1.2](runs/images/bbrx_route_release_1_2.png)
 
-**Status: release 1.1 signed off; release 1.2 not yet signed off.**
-Release 1.1 is commit f2e3b1b. One `make signoff` of it, from a clean
-checkout with an empty `build/` and an empty `HOME`, gave SIGNOFF PASS on
-all 29 `signoff` checks in 140 minutes (the release run of trial-9,
-`runs/trial_9.rst`); the project's own checks pass except the SF 16 power
-ratio and the plan's C + K share, so `make signoff` exits with status 2.
-Release 1.0 (a3af8a7) stays buildable (section "Release 1.0").
+**Status: release 1.2 signed off.**
+Release 1.2 is commit ea5036e. One `make signoff` of it, from a clean
+checkout with an empty `build/`, an empty `HOME` and the locked files
+present, gave SIGNOFF PASS on all 30 `signoff` checks, the `lock` check
+among them, in 141 minutes (the release run of trial-10,
+`runs/trial_10.rst`, "Release run"). The project's own checks pass except
+the SF 16 power ratio (62.00% against 55%) and the plan's C + K share
+(51.82% against 40%), which stand in `signoff/pending`, so `make signoff`
+exits with status 2. Release 1.1 (f2e3b1b) and release 1.0 (a3af8a7) stay
+buildable (sections "Release 1.1" and "Release 1.0").
 
-Main holds the candidate for release 1.2, which lowers power without
-changing function (section "Release 1.2 candidate"). Its last full run
-(run B of trial-10, commit 8630409) gave SIGNOFF FAIL on one pin 0.6 fF
-over its capacitance limit and on the record file, which held release
-1.1's figures, and passed the other 28 checks. The ECO stage now sizes
-such pins (569f732) and the register that made the timing model's early
-arc of `cfg_tready` 0.252 ns late (a1bba67); on run B's routed block the
-views then passed at 0.136 ns against the 0.25 ns allowance
-(`runs/trial_10.rst`, "Preview of a1bba67"). The record file is renewed
-from that preview's block ahead of the release run.
+Release 1.2 changes from release 1.1 how the datapath and the clock tree
+are built, not what they compute, to lower power at SF 16 (section
+"Release 1.2"):
+
+* The derotator's first stage holds the two NCO sums, with the quarter
+  turn folded into the table index, in place of four products per lane
+  (7f8ce39): 152 flops fewer, 1.76 mW less at SF 4 and 1.98 mW at SF 16.
+* The clock trunk clusters the gates eight at a time within 250 µm, has no
+  dummy loads and shorter delay chains, and puts a `sg13g2_buf_4` above
+  the ungated registers (8630409): 3.72 mW against 4.54 mW.
+* The ECO stage keeps its best round (d5320a3, 569f732), makes drivers
+  larger within 2% of their capacitance limit (569f732), and makes larger
+  the first register of an output whose early and late paths start apart,
+  so that the timing model's single arc of `cfg_tready` stays near the
+  block's earliest path (a1bba67).
+* `scripts/power_placed.sh` judges a change on the placed block with its
+  clock tree, `scripts/power_units.py --idle` adds the idle run, and
+  `scripts/glitch_activity.py` estimates glitches (698e176, 170a420).
 
 Release 1.1 changes from release 1.0:
 
@@ -56,41 +67,45 @@ Release 1.1 changes from release 1.0:
 1,319.22 µm (core 1,813.44 × 1,281.42 µm), which gives 53.8% utilization at
 the start of placement. The RTL of release 1.0 is that of the freeze.
 Release 1.1 changes the RTL after the freeze for the first three items
-above, each commit naming the failing test or record that shows the miss
-(080e752, 621fd54).
+of its list, each commit naming the failing test or record that shows the
+miss (080e752, 621fd54). Release 1.2 changes the derotator's RTL for power
+only (7f8ce39), with function bit-exact against the locked bench and
+cases.
 
 
 ## Targets
 
-The targets of the specification against release 1.1's release run
-(trial-9, a clean checkout of commit f2e3b1b with an empty `build/`).
-The figures of release 1.0 are in `runs/trial_7.rst` and, for the items
-that changed, in section "Release 1.1". The plan's 32,000 cells was an
-estimate; the planned size is the trial-6 count with three fingers, and no
-cell was added or cut for size.
+The targets of the specification against release 1.2's release run
+(trial-10, a clean checkout of commit ea5036e with an empty `build/`).
+Release 1.1's figures are in section "Release 1.2" and in
+`runs/trial_9.rst`, release 1.0's in `runs/trial_7.rst`. The plan's 32,000
+cells was an estimate; the planned size is the trial-6 count with three
+fingers less what release 1.2 removed (the specification, section 14), and
+no cell was added or cut for size.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Despread symbols per 1,000 cycles at SF 4 | ≥ 1,000 | 1,000 | bench `workload` |
 | Decoded bits per 1,000 cycles at SF 4 | ≥ 500 | 500 (66.5 Mb/s) | bench `workload` |
 | Bench runs | 12 pass | 12 pass (16 of 16 items) | sign-off `bench` |
-| RTL line and branch coverage | ≥ 90% | 97.2% lines, 95.5% branches | sign-off `coverage` |
+| RTL line and branch coverage | ≥ 90% | 97.1% lines, 95.2% branches | sign-off `coverage` |
 | Mutants caught, all modules / control | ≥ 26 of 30 / ≥ 14 of 20 | 29 of 30 / 19 of 20 | sign-off `mutants` |
-| Cells (planned size) | 52,180 logic cells with `NUM_FINGERS` = 3 | 52,193 logic cells, 6,459 flops | sign-off `size` |
-| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | +0.048 ns | sign-off `slack` |
-| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.183 ns | sign-off `slack` |
-| Hold, every corner and mode | WNS ≥ 0 | +0.033 ns (fast), +0.074 ns (typical), +0.073 ns (slow) | sign-off `slack` |
+| Cells (planned size) | 49,763 logic cells with `NUM_FINGERS` = 3 | 49,763 logic cells, 6,311 flops | sign-off `size` |
+| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | +0.214 ns | sign-off `slack` |
+| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.240 ns | sign-off `slack` |
+| Hold, every corner and mode | WNS ≥ 0 | +0.036 ns (fast), +0.080 ns (typical), +0.112 ns (slow) | sign-off `slack` |
 | Slew, capacitance and fanout | Liberty and SDC limits | no pin over | sign-off `electrical` |
-| clk_core insertion delay | ≤ 2.7 ns | 2.459 ns | own check |
-| clk_core skew | ≤ 0.6 ns | 0.496 ns | own check |
-| Flops behind clock gates | ≥ 85% | 92.46% | own check |
-| Idle power / full load, windows | ≤ 15% | 9.78% (7.33 of 74.96 mW) | own check |
-| SF 16 power / full load, windows | ≤ 55% | 63.34% (47.48 of 74.96 mW, open) | own check |
-| C + K of full load, window (plan) | ≤ 40% | 52.77% (C 24.06%, K 28.71%, open) | own check |
-| Static IR drop per rail | ≤ 3% | 0.091% VDD, 0.088% VSS | sign-off `ir` |
+| Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.2442 ns | `flow/scripts/report_loops.tcl` |
+| clk_core insertion delay | ≤ 2.7 ns | 2.292 ns | own check |
+| clk_core skew | ≤ 0.6 ns | 0.460 ns | own check |
+| Flops behind clock gates | ≥ 85% | 92.28% | own check |
+| Idle power / full load, windows | ≤ 15% | 9.20% (6.59 of 71.59 mW) | own check |
+| SF 16 power / full load, windows | ≤ 55% | 62.00% (44.38 of 71.59 mW, open) | own check |
+| C + K of full load, window (plan) | ≤ 40% | 51.82% (C 23.49%, K 28.33%, open) | own check |
+| Static IR drop per rail | ≤ 3% | 0.088% VDD, 0.0875% VSS | sign-off `ir` |
 | DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | sign-off `drc`, `lvs` |
-| Outline | 1.4:1, 54% start | 1,848.00 × 1,319.22 µm, 53.8% start, 59.3% routed | floorplan check, sign-off `placement` |
-| Scan | 8 chains, 0 to 6 balanced | 890 flops in chains 0 to 4, 889 in chains 5 and 6, 231 in chain 7 (6,459 in all); shift simulation passes | floorplan check, own check |
+| Outline | 1.4:1, 54% start | 1,848.00 × 1,319.22 µm, 52.6% start, 57.8% routed | floorplan check, sign-off `placement` |
+| Scan | 8 chains, 0 to 6 balanced | 869 flops in chains 0 to 3, 868 in chains 4 to 6, 231 in chain 7 (6,311 in all); shift simulation passes | floorplan check, own check |
 | No TopMetal2 in the block | none | none | own check |
 
 ## Building
@@ -129,77 +144,88 @@ into the table of the specification, section 10.1.
 
 Further open items:
 
-* Release 1.2 has no release run yet. The candidate (a1bba67) passed
-  `make views` on run B's routed block; its full sign-off is the release
-  run.
+* SF 16 stays above 55%: the chip-rate units do the same work at every
+  spreading factor and take 27.7 mW of SF 16's 44.4 mW, no front-end rank
+  can come out with the function bit-exact (case `cfgedge`) and the slow
+  corner met, and the three attempts measured with the clock tree in
+  (derotator sums, trunk settings, smaller branch buffers) are in
+  `runs/trial_10.rst`; the best routed figure is release 1.2's 62.00%.
 * The ECO stage's rounds do not converge: the repair judges its pin swaps
   and resized cells on estimates of wires that routing then changes
   (`runs/trial_9.rst`, "What the repair claims"). Its hold repair reads
   SRAM input pins 0.04 to 0.2 ns more favourably than the extraction and
   inserted nothing for a −0.165 ns miss in run A of trial-10.
-* The stage keeps the best round by setup first, so in run B it kept a
-  block with +0.003 ns of hold over one with +0.033 ns and 0.6 ps less
-  setup.
+* The stage ranks its rounds by hold met, then misses, then setup, so a
+  block with less hold margin can be kept for a fraction of a picosecond
+  of setup (run B of trial-10 kept +0.003 ns of hold over +0.033 ns).
 * The timing model gives `cfg_tready` one clock-to-output arc; its
   earliest path starts at another register than its latest, so the arc
   is later than the block's earliest path (0.18 ns in release 1.1,
-  0.136 ns in the preview of a1bba67 after the ECO sized the late
-  register), which the integration notes give the chip for its hold
-  check.
+  0.136 ns in release 1.2 after the ECO sized the late register), which
+  the integration notes give the chip for its hold check. OpenSTA does
+  not read a Liberty early arc (`min_delay_flag`).
 * The despread trees of the fingers glitch most (timed toggles 1.9 to 2.5
   times the zero-delay count), and no power figure holds glitches.
 * The decoder FIFO's drop and the sequencer's unpaired and close branches
   are no longer reached by any case, since the two fixes of release 1.1
-  removed the overflows that reached them (branch coverage 95.5%).
+  removed the overflows that reached them (branch coverage 95.2%).
 * Mutants 23 and 94 of the decoder FIFO survive; the conditions under
   which they change nothing are checked in every run of the extra bench
   (`tb/fifo_check.sv`).
 
-## Release 1.2 candidate
+## Release 1.2
 
-Release 1.2 lowers the block's power and keeps function, throughput and
-the ports of release 1.1 bit for bit, with the bench and its cases locked.
-The plan, its targets per unit and its review are in the specification,
-section 10.1, and the design review record, section 4; the inventory,
-every candidate and both full runs are in `runs/trial_10.rst`.
+Release 1.2 is commit ea5036e. It lowers the block's power and keeps
+function, throughput and the ports of release 1.1 bit for bit, with the
+bench and its cases locked. The plan, its targets per unit and its review
+are in the specification, section 10.1, and the design review record,
+section 4; the inventory, every candidate, both trial runs and the release
+run are in `runs/trial_10.rst`. The changes are listed under the status
+above.
 
-* The derotator's first stage holds the two NCO sums, with the quarter turn
-  folded into the table index, in place of four products per lane: 152
-  flops fewer, 1.76 mW less at SF 4 and 1.98 mW at SF 16 (7f8ce39).
-* The clock trunk clusters the gates eight at a time within 250 µm, has no
-  dummy loads and shorter delay chains: 3.73 mW against 4.54 mW (8630409).
-* The ECO stage keeps its best round and goes on while no round has met
-  hold (d5320a3, 569f732), and sizes drivers within 2% of their
-  capacitance limit (569f732).
-* The ECO stage makes larger the first register of an output's late path
-  when its early and late paths start at different registers and lie
-  more than 0.5 ns apart, so that the timing model's single arc stays
-  near the early path (`cfg_tready`: 0.252 -> 0.136 ns, a1bba67).
+The release run was one `make signoff` of ea5036e in a clean checkout with
+an empty `build/`, started with only `PATH` and an empty `HOME` set and the
+locked files present; it took 141 minutes, `signoff` read SIGNOFF PASS
+with the `lock` check passing, and `make signoff` exited with status 2
+from the own power check. Its databases after placement, clock-tree
+synthesis and routing are bit-identical to those of run B of trial-10
+(8630409), and its final database to that of the preview of a1bba67 on
+run B's routed block. `runs/signoff.csv` was renewed with `signoff run
+--record` on the release run's build. The routed block is in
+`runs/images/bbrx_route_release_1_2.png` (`flow/scripts/layout_image.py`
+on its final DEF). To rebuild release 1.2, check out ea5036e into a folder
+of its own with an empty `build/` and run `make signoff`.
 
-| Target | Limit | Release 1.1 (f2e3b1b) | Run B of trial-10 (8630409) | Check |
+| Target | Limit | Release 1.1 (f2e3b1b) | Release 1.2 (ea5036e) | Check |
 |---|---|---|---|---|
-| SF 16 / full load, windows | ≤ 55% | 63.34% (47.48 of 74.96 mW) | 62.01% (44.39 of 71.59 mW) | own check |
+| Full load, windows | not raised | 74.96 mW | 71.59 mW | own check |
+| SF 16 / full load, windows | ≤ 55% | 63.34% (47.48 of 74.96 mW) | 62.00% (44.38 of 71.59 mW, open) | own check |
 | SF 16 / full load, whole runs | | 68.02% | 66.79% | own check |
-| Idle / full load, windows | ≤ 15% | 9.78% (7.33 mW) | 9.21% (6.60 mW) | own check |
-| C + K of full load, window (plan) | ≤ 40% | 52.77% | 51.82% | own check |
-| clk_core insertion delay / skew | ≤ 2.7 / ≤ 0.6 ns | 2.459 / 0.496 ns | 2.331 / 0.501 ns | own check |
-| Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.0499 ns | +0.2484 ns | `flow/scripts/report_loops.tcl` |
+| Idle / full load, windows | ≤ 15% | 9.78% (7.33 mW) | 9.20% (6.59 mW) | own check |
+| C + K of full load, window (plan) | ≤ 40% | 52.77% | 51.82% (open) | own check |
+| clk_core insertion delay / skew | ≤ 2.7 / ≤ 0.6 ns | 2.459 / 0.496 ns | 2.292 / 0.460 ns | own check |
+| Flops behind clock gates | ≥ 85% | 92.46% | 92.28% | own check |
+| Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.0499 ns | +0.2442 ns | `flow/scripts/report_loops.tcl` |
 | Estimate loop, routed slack | ≥ 0 | +0.600 ns | +0.448 ns | `flow/scripts/report_loops.tcl` |
-| clk_core setup, slow corner | WNS ≥ 0 | +0.048 ns | +0.213 ns | sign-off `slack` |
-| Hold, fast / typical / slow | WNS ≥ 0 | +0.033 / +0.074 / +0.073 ns | +0.003 / +0.057 / +0.091 ns | sign-off `slack` |
-| Capacitance, slow corner | Liberty limits | no pin over | 1 pin, 300.6 of 300 fF | sign-off `electrical` |
+| Clock trunk rule on the final database | `clock_trunk` | all four trunk nets | all four trunk nets | `flow/scripts/report_trunk.tcl` |
+| clk_core setup, slow corner | WNS ≥ 0 | +0.048 ns | +0.214 ns | sign-off `slack` |
+| Hold, fast / typical / slow | WNS ≥ 0 | +0.033 / +0.074 / +0.073 ns | +0.036 / +0.080 / +0.112 ns | sign-off `slack` |
+| `cfg_tready` early arc, model later by (slow) | ≤ 0.25 ns | 0.18 ns | 0.136 ns | `make views` |
 | Logic cells / flops | | 52,193 / 6,459 | 49,763 / 6,311 | sign-off `size` |
-| Standard-cell area | | 982,706 µm² | 947,712 µm² | sign-off `record` |
+| Standard-cell area | | 982,706 µm² | 947,670 µm² | sign-off `placement` |
+| Wire | | 3.192 m | 3.070 m | sign-off `routing` |
 
-No rank could come out of the front end: the case `cfgedge` fixes the
-cycles from the sample port to the SFD check, and every merge of two
-chip-rate stages is estimated at −0.4 to −5.4 ns of slack at the slow
-corner. The smaller clock branch buffers (75406e7, run A) took the placed
-block to 67.71 mW at full load, but the run stopped in `make views` on the
-timing model of `cfg_tready` and ended its ECO stage with −0.009 ns of
-hold at an SRAM pin, so they are out of the flow. Glitches, which the
-zero-delay power leaves out, take back a third to two thirds of the
-derotator's saving (`scripts/glitch_activity.py`).
+Each change's measured effect, the per-unit power at SF 4, SF 16 and idle
+of both releases and the glitch estimate are in `runs/trial_10.rst` and
+the specification, section 10.1. No rank could come out of the front end:
+the case `cfgedge` fixes the cycles from the sample port to the SFD check,
+and every merge of two chip-rate stages is estimated at −0.4 to −5.4 ns of
+slack at the slow corner. The smaller clock branch buffers (75406e7, run
+A) took the routed block to 67.28 mW at full load but raised the SF 16
+ratio to 62.64%, and that run stopped in `make views` and ended its ECO
+stage with −0.009 ns of hold at an SRAM pin, so they are out of the flow.
+Glitches, which the zero-delay power leaves out, take back a third to two
+thirds of the derotator's saving (`scripts/glitch_activity.py`).
 
 ## Release 1.1
 
@@ -223,7 +249,9 @@ trial-9a, which took the routed block of 0b5cd4c through the same ECO
 stage. `runs/signoff.csv` was renewed with `signoff run --record` on the
 release run's build (the same file as from trial-9a's). The routed block
 is in `runs/images/bbrx_route_release_1_1.png` (`flow/scripts/layout_image.py`
-on its final DEF).
+on its final DEF). To rebuild release 1.1, check out f2e3b1b into a folder
+of its own with an empty `build/` and run `make signoff`; that command was
+not run again for release 1.2.
 
 | Target | Limit | Release 1.0 (a3af8a7) | Release 1.1 (f2e3b1b) | Check |
 |---|---|---|---|---|
