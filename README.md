@@ -12,7 +12,8 @@ specification is in `doc/spec.rst`, the ports and packets in
 
 ![Routed block of release 1.2](runs/images/bbrx_route_release_1_2.png)
 
-**Status: release 1.2 signed off.**
+**Status: release 1.2 is not signed off: the SF 16 power ratio is 62.00%
+of full load against 55% (open, `signoff/pending`).**
 Release 1.2 is commit ea5036e. One `make signoff` of it, from a clean
 checkout with an empty `build/`, an empty `HOME` and the locked files
 present, gave SIGNOFF PASS on all 30 `signoff` checks, the `lock` check
