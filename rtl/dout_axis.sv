@@ -144,14 +144,28 @@ module dout_axis (
   // --------------------------------------------------------------------------
 
   // A core reset lets the beat in hand finish, drops every unread word, and
-  // sends one status word flagged core reset before the stream stops.
+  // sends one status word flagged core reset before the stream stops. A core
+  // reset that begins while that word is still due or waiting sends one more.
+  logic core_rst_seen;
+  logic core_rst_again;
+  logic core_rst_rise;
+
+  assign core_rst_rise = core_rst_mac & ~core_rst_seen;
+
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      rstate      <= R_HOLD;
-      dout_tvalid <= 1'b0;
-      dout_tdata  <= 32'h0;
-      dout_tuser  <= 1'b0;
+      rstate         <= R_HOLD;
+      dout_tvalid    <= 1'b0;
+      dout_tdata     <= 32'h0;
+      dout_tuser     <= 1'b0;
+      core_rst_seen  <= 1'b1;
+      core_rst_again <= 1'b0;
     end else begin
+      core_rst_seen <= core_rst_mac;
+      if (core_rst_rise & ((rstate == R_FLUSH) | (rstate == R_SEND))) begin
+        core_rst_again <= 1'b1;
+      end
+
       case (rstate)
         R_RUN: begin
           if (core_rst_mac) begin
@@ -184,7 +198,9 @@ module dout_axis (
         end
 
         R_SEND: begin
-          if (pop) begin
+          if (pop & (core_rst_again | core_rst_rise)) begin
+            core_rst_again <= 1'b0;
+          end else if (pop) begin
             rstate      <= R_HOLD;
             dout_tvalid <= 1'b0;
           end

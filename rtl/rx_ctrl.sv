@@ -63,6 +63,7 @@ module rx_ctrl
   logic        drain_on;
   logic [2:0]  drain_count;
   logic [7:0]  hold_count;
+  logic [8:0]  flush_count;
 
   logic [14:0] sfd;
   logic [10:0] trk_count;
@@ -89,18 +90,28 @@ module rx_ctrl
   logic [1:0]  diff_ones;
   logic [1:0]  diff_zeros;
   logic        trk_sym;
+  logic        trk_armed;
+  logic        preamble;
   logic        sfd_found;
   logic        sfd_inverted;
+  logic        trk_restart;
   logic        trk_timeout;
 
   assign sfd_next   = {sfd, sym_neg};
   assign diff_ones  = ones_sat3(sfd_next ^ SFD_PATTERN);
   assign diff_zeros = ones_sat3(~(sfd_next ^ SFD_PATTERN));
+  assign preamble   = (sfd_next == 16'h0000) | (sfd_next == 16'hFFFF);
 
+  // An SFD within the last frame's flush is ignored: its first coded symbol
+  // would reach the decoder during the pad and the output stage before the
+  // last frame's status word.
   assign trk_sym      = in_track & sym_valid;
-  assign sfd_found    = trk_sym & (trk_count >= 11'd15) & ((diff_ones != 2'd3) | (diff_zeros != 2'd3));
+  assign trk_armed    = trk_count >= 11'd15;
+  assign sfd_found    = trk_sym & trk_armed & (flush_count == 9'd0)
+                      & ((diff_ones != 2'd3) | (diff_zeros != 2'd3));
   assign sfd_inverted = (diff_zeros != 2'd3);
-  assign trk_timeout  = trk_sym & (trk_count == 11'd1023);
+  assign trk_restart  = trk_sym & trk_armed & preamble;
+  assign trk_timeout  = trk_sym & (trk_count == 11'd1023) & ~preamble;
 
   // --------------------------------------------------------------------------
   // Frame end in data
@@ -171,10 +182,8 @@ module rx_ctrl
         end
       end
 
-      // A bad length leaves the rest of the frame on the air with no preamble
-      // ahead of the next SFD, so the receiver waits in idle until the
-      // decoder's pad is over, since a frame found during the pad would
-      // overflow the decoder's FIFO.
+      // A bad length leaves the rest of the frame on the air, which the
+      // receiver lets pass in idle for 256 cycles before it searches.
       default: begin
         if (end_by_count | end_by_len) begin
           to_search = 1'b1;
@@ -217,6 +226,7 @@ module rx_ctrl
       drain_on    <= 1'b0;
       drain_count <= 3'd0;
       hold_count  <= 8'd0;
+      flush_count <= 9'd0;
     end else begin
       state       <= state_next;
       cs_seen     <= smp_cs;
@@ -250,6 +260,13 @@ module rx_ctrl
         hold_count <= 8'd255;
       end else if (hold_count != 8'd0) begin
         hold_count <= hold_count - 8'd1;
+      end
+
+      // Decoder flush after every frame end
+      if (frame_end) begin
+        flush_count <= 9'd511;
+      end else if (flush_count != 9'd0) begin
+        flush_count <= flush_count - 9'd1;
       end
     end
   end
@@ -301,9 +318,12 @@ module rx_ctrl
       dsym_first <= 1'b0;
       dsym_last  <= 1'b0;
 
-      // Track: symbols counted from 1
+      // Track: symbols counted from 1, back to 16 on each preamble window
       if (to_track) begin
         trk_count <= 11'd0;
+      end else if (trk_restart) begin
+        sfd       <= sfd_next[14:0];
+        trk_count <= 11'd16;
       end else if (trk_sym) begin
         sfd       <= sfd_next[14:0];
         trk_count <= trk_count + 11'd1;
