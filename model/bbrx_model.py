@@ -15,8 +15,8 @@ last beat, and the set is pending from CFG_LATENCY cycles later.
 
   fe.trace     row at t+5: on_i[0..3] on_q[0..3] mid_i[0..3] mid_q[0..3] move
   ctl.trace    search_start, loop_clear, rake_stop, cfg_apply, state, drain,
-               search_done (h*, Emax, finger taps, offset o), sfd, len_valid,
-               frame_end, move
+               search_done (h*, Emax, finger taps, offset o), sfd, sfd_blocked,
+               len_valid, frame_end, move
   loop.trace   el_err (t+13), pd_err (t+14), and every new value of tint,
                tau_acc, cint, inc and acc in the cycle that holds it
   sym.trace    soft decision at t+13: soft neg ReZ ImZ, then y8_i y8_q h_i h_q
@@ -42,6 +42,8 @@ SFD_PATTERN = 0x0F59
 LEN_MIN = 32
 LEN_MAX = 512
 TRACK_LIMIT = 1024
+TRACK_RESTART = 16
+FLUSH_BLOCK = 512
 DRAIN_WORDS = 6
 LOSS_DELAY = 24
 PLACE_DELAY = 24
@@ -338,12 +340,14 @@ class Receiver:
         self.drain_count = 0
         self.track_count = 0
         self.sfd_reg = 0
+        self.sfd_block_end = 0
         self.flip = False
         self.frame = None
         self.frames = []
         self.cycle = 0
 
-        self.stats = {"search_done": 0, "found": 0, "moves_fwd": 0, "moves_bwd": 0, "sfd": 0}
+        self.stats = {"search_done": 0, "found": 0, "moves_fwd": 0, "moves_bwd": 0, "sfd": 0,
+                      "sfd_blocked": 0}
 
     # ------------------------------------------------------------------
     # configuration
@@ -452,7 +456,13 @@ class Receiver:
                 self.sfd_reg = ((self.sfd_reg << 1) | sym[1]) & 0xFFFF
                 found = bin(self.sfd_reg ^ SFD_PATTERN).count("1") <= 2
                 found_inv = bin(self.sfd_reg ^ SFD_PATTERN ^ 0xFFFF).count("1") <= 2
-                if self.track_count >= 16 and (found or found_inv):
+                sfd = self.track_count >= 16 and (found or found_inv)
+                if sfd and c < self.sfd_block_end:
+                    # the decoder is still flushing the last frame
+                    sfd = False
+                    self.stats["sfd_blocked"] += 1
+                    tr.write("ctl", c, "sfd_blocked")
+                if sfd:
                     next_state = DATA
                     self.flip = found_inv
                     self.stats["sfd"] += 1
@@ -460,6 +470,9 @@ class Receiver:
                                   "length": None, "len_at": None, "end": None, "sf": sf,
                                   "capture": cfg.capture, "loss_at": None}
                     tr.write("ctl", c, "sfd", "inverted" if found_inv else "normal")
+                elif self.track_count >= 16 and self.sfd_reg in (0x0000, 0xFFFF):
+                    # preamble in either polarity: the count starts again
+                    self.track_count = TRACK_RESTART
                 elif self.track_count == TRACK_LIMIT:
                     enter_search = True
         elif state == DATA:
@@ -500,12 +513,13 @@ class Receiver:
                     frame["cycles"].append(c + 1)
                 self.frames.append(frame)
                 self.frame = None
+                self.sfd_block_end = c + FLUSH_BLOCK
                 tr.write("ctl", c, "frame_end", end, len(frame["softs"]))
                 if end == "loss":
                     next_state = IDLE
                 elif end == "length":
-                    # the rest of the frame is on the air with no preamble
-                    # ahead of the next SFD: wait out the decoder's pad
+                    # the rest of the frame is on the air, and the receiver
+                    # lets it pass in idle before it searches
                     next_state = IDLE
                     self.hold = BAD_LENGTH_HOLD
                 else:
@@ -968,9 +982,9 @@ def main():
     args = parser.parse_args()
     base = os.path.join(args.cases_dir, args.case)
     words, rx = run(read_smp(base + ".smp"), read_cfg(base + ".cfg"), args.fingers, args.trace_dir)
-    print("%s: %d cycles, %d searches, %d found, %d SFD, moves %d forward %d backward"
+    print("%s: %d cycles, %d searches, %d found, %d SFD, %d SFD in a flush, moves %d forward %d backward"
           % (args.case, rx.cycle, rx.stats["search_done"], rx.stats["found"], rx.stats["sfd"],
-             rx.stats["moves_fwd"], rx.stats["moves_bwd"]))
+             rx.stats["sfd_blocked"], rx.stats["moves_fwd"], rx.stats["moves_bwd"]))
     for index, frame in enumerate(rx.frames):
         print("  frame %d: data from cycle %d, %d symbols, end %s, %s"
               % (index, frame["start"], len(frame["softs"]), frame["end"], describe_status(frame["status"])))

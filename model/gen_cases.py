@@ -89,6 +89,8 @@ class Case:
         self.sigma = SIGMA
         self.resets = []
         self.gaps = []
+        self.drops = []
+        self.idle_valid = False
 
     def packet(self, cycle, cfg):
         """Packet whose last beat falls in the first cycle from cycle on with a clk_mac edge."""
@@ -159,10 +161,14 @@ class Case:
 
     def build(self, total):
         stream = Stream(total, self.seed)
+        if self.idle_valid:
+            stream.valid[:] = 1
         for first, last in self.windows:
             stream.set_window(first, last)
         for first, last in self.holds:
             stream.set_window(first, last, valid=0)
+        for first, last in self.drops:
+            stream.set_window(first, last, cs=0)
         for first, last in self.windows:
             stream.add_noise(self.sigma, first, last)
         for chips, start_sample, channel in self.items:
@@ -192,6 +198,18 @@ class Case:
                     if fields[1:4] == ["search_done", "found", "1"]:
                         found.append((int(fields[0]), fields.count("on")))
         return found
+
+    def control_events(self, names):
+        """(cycle, event) of every rx_ctrl event of the given names."""
+        events = []
+        with tempfile.TemporaryDirectory() as directory:
+            self.receive(directory)
+            with open(os.path.join(directory, "ctl.trace")) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if fields[1] in names:
+                        events.append((int(fields[0]), fields[1]))
+        return events
 
     def stretch(self, valid, cs, words):
         """Insert the cycles without a sample word that self.gaps gives.
@@ -305,7 +323,8 @@ def run_segments(case, cycles, packets, fingers):
     belongs to the segment in which its data starts. A frame that ends long
     enough before the next reset must be delivered whole, and one that the
     reset cuts leaves a head of its words. A frame between the two is an
-    error of the case.
+    error of the case. A reset while dout_tready is low discards every frame
+    of its segment, and none of them need be delivered.
     """
     asserts = [first for first, _ in case.resets] + [len(cycles)]
     begins = [0] + [release + 2 for _, release in case.resets]
@@ -313,6 +332,10 @@ def run_segments(case, cycles, packets, fingers):
         for first, release in case.resets:
             if first - bbrx_model.CFG_LATENCY <= cycle < release + 2:
                 raise RuntimeError("%s: packet at cycle %d meets the core reset at %d" % (case.name, cycle, first))
+    # A reset while dout_tready is low discards the words decoded before it
+    discard_first, discard_last = 0, 0
+    if "ready_low" in case.extra:
+        discard_first, discard_last = (int(cycle) for cycle in case.extra["ready_low"].split())
     out = []
     received = Received()
     for segment, begin in enumerate(begins):
@@ -326,7 +349,9 @@ def run_segments(case, cycles, packets, fingers):
             frame["end_cycle"] += begin
             if frame["start"] >= stop:
                 continue
-            if frame["end_cycle"] + DELIVERY_CYCLES < stop or stop == len(cycles):
+            if discard_first <= frame["start"] and stop < discard_last:
+                frame["need"] = 0
+            elif frame["end_cycle"] + DELIVERY_CYCLES < stop or stop == len(cycles):
                 frame["need"] = 1
             elif stop < len(cycles) and frame["start"] < stop <= frame["end_cycle"]:
                 frame["need"] = 0
@@ -470,10 +495,10 @@ def case_errors():
     case.gap(300)
     case.frame(64, 4, mild_channel(case.rng), crc_flip_bit=100, expect="crc_error")
     case.gap(300)
-    # After a bad length the receiver waits in idle for the decoder's pad.
-    # The zero bits after the first header leave the next frame's SFD inside
-    # the first 1,024 track symbols, and those after the second run the track
-    # out once, well ahead of the SFD.
+    # After a bad length the receiver waits in idle for 256 cycles, then
+    # tracks the zero bits after the header as a preamble up to the next
+    # frame's SFD. The 1,800 after the second header outlast the track
+    # time-out of 1,024 symbols.
     case.bad_length_then_frame(20, 400, 32, 4, mild_channel(case.rng))
     case.gap(300)
     case.bad_length_then_frame(600, 1800, 32, 4, mild_channel(case.rng))
@@ -837,6 +862,202 @@ def case_gaps():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Long preambles, frames within the decoder's flush, core-reset words
+# ----------------------------------------------------------------------------
+
+def clean_case(name, seed, what):
+    """A channel of one path without noise, and a sample word in every cycle."""
+    case = Case(name, seed, what)
+    case.sigma = 0.0
+    case.idle_valid = True
+    return case
+
+
+def case_longpre():
+    case = clean_case("longpre", 138, "SF 4 clean channel, preambles of 1,060 to 1,130 symbols")
+    code = 0x0008
+    case.packet(10, sf4_config(code=code, threshold=100))
+    case.gap(300)
+    for index, preamble in enumerate(range(1060, 1140, 10)):
+        case.frame(32 + index, 4, Channel(), preamble=preamble, lead=0, trail=0, frac=0.0, code=code)
+        case.gap(60)
+    case.gap(600)
+    return case
+
+
+def sfd_payload(rng, length, sfd_symbol):
+    """Random payload bytes up to the SFD's bits at coded symbol sfd_symbol, zero bytes after them.
+
+    The coded symbols of the frame are counted from the first of its length
+    field. Each output pair of the code depends on its input bit and the six
+    before, so those fifteen bits are chosen by search. No code sequence
+    equals the SFD, so the closest, one symbol off, is taken, which the
+    receiver accepts with up to two.
+    """
+    first = sfd_symbol // 2 - 6
+    last = (sfd_symbol + 15) // 2
+    if first < 16 or last >= 16 + 8 * length:
+        raise RuntimeError("SFD at coded symbol %d is outside a payload of %d bytes" % (sfd_symbol, length))
+    target = [(SFD_PATTERN >> (15 - i)) & 1 for i in range(16)]
+    width = last - first + 1
+    for value in range(1 << width):
+        window = [(value >> i) & 1 for i in range(width)]
+        coded = conv_encode(window)[12 + sfd_symbol % 2:][:16]
+        if sum(a != b for a, b in zip(coded, target)) <= 1:
+            break
+    else:
+        raise RuntimeError("no payload bits give the SFD at coded symbol %d" % sfd_symbol)
+    bits = rng.integers(0, 2, first - 16).tolist() + window + [0] * (16 + 8 * length - last - 1)
+    return [sum(bits[8 * i + j] << j for j in range(8)) for i in range(length)]
+
+
+# Carrier drops at these coded symbols, and the SFD's bits this many symbols later
+FLUSH_DROPS = ((320, 64), (420, 87), (520, 110))
+
+# A frame cut short ends by its count this many cycles ahead of the next SFD
+FLUSH_GAPS = (300, 510, 512)
+
+# rx_ctrl reads a symbol this many cycles after the sample word of its last chip
+SYMBOL_DELAY = 13
+
+
+def flush_case(name, seed, capture):
+    """Frames whose end is followed by an SFD within the decoder's flush, SF 8.
+
+    Each of the first three frames loses its carrier for two cycles in its
+    coded data and ends there, and its payload carries the SFD's bits soon
+    after, ahead of zero bytes that the receiver tracks as a preamble. Each
+    of the other three is cut short by its transmitter, with the next frame
+    at once, so that it ends by its count in the next frame's preamble, and
+    that frame's SFD follows FLUSH_GAPS cycles after the end.
+    """
+    mode = "capture" if capture else "normal"
+    case = clean_case(name, seed, "SF 8 %s, SFDs within the decoder's flush after carrier losses and ends by count"
+                      % mode)
+    code = 0x88E2
+    case.packet(10, sf8_config(code=code, threshold=200, capture=capture))
+    case.gap(300)
+    sf = 8
+    preamble = 560
+    attempts = 50
+
+    def symbol_cycle(start, index):
+        return start + index * sf // 4
+
+    def events(start):
+        case.cursor += 200
+        found = case.control_events(("sfd", "sfd_blocked", "frame_end"))
+        case.cursor -= 200
+        return [(cycle, event) for cycle, event in found if cycle >= start]
+
+    def withdraw(count):
+        case.items.pop()
+        case.windows.pop()
+        del case.frames[-count:]
+
+    # Carrier losses
+    for drop, offset in FLUSH_DROPS:
+        start = case.cursor
+        planted = symbol_cycle(start, preamble + 16 + drop + offset + 15) + SYMBOL_DELAY
+        for _ in range(attempts):
+            payload = sfd_payload(case.rng, 120, drop + offset)
+            bits = frame_symbol_bits(payload, preamble)
+            record = {"len": 120, "sf": sf, "expect": "carrier_loss", "symbols": bits[preamble + 16:]}
+            case.transmit(bits, sf, Channel(), [(0, record)], lead=0, trail=0, frac=0.0, code=code, at=start)
+            first = symbol_cycle(start, preamble + 16 + drop)
+            case.drops.append((first, first + 2))
+            seen = events(start)
+            # A search that fails in the coded data or a false SFD in the
+            # CRC takes another payload
+            if ([event for _, event in seen] == ["sfd", "frame_end", "sfd_blocked"]
+                    and abs(seen[2][0] - planted) <= 2):
+                break
+            withdraw(1)
+            case.drops.pop()
+            case.cursor = start
+        else:
+            raise RuntimeError("%s: no payload gives an SFD within the flush after the drop at %d" % (name, drop))
+        case.gap(200)
+
+    # Ends by count in the next frame's preamble
+    cut_length = 48
+    cut_symbols = 400
+    for gap in FLUSH_GAPS:
+        start = case.cursor
+        taken = gap >= bbrx_model.FLUSH_BLOCK
+        wanted = ["sfd", "frame_end", "sfd", "frame_end"] if taken else ["sfd", "frame_end", "sfd_blocked"]
+        next_preamble = gap // 2 + 460
+        length = 32
+        for _ in range(attempts):
+            cut = frame_symbol_bits(case.rng.integers(0, 256, cut_length).tolist(), preamble)
+            cut = cut[:preamble + 16 + cut_symbols]
+            # The lost frame carries zero bytes, which the receiver tracks as
+            # a preamble, so that its coded data holds no false SFD
+            if taken:
+                payload = case.rng.integers(0, 256, length).tolist()
+            else:
+                payload = [0] * length
+            following = frame_symbol_bits(payload, next_preamble)
+            first = {"len": cut_length, "sf": sf, "expect": "crc_error", "symbols": []}
+            second = {"len": length, "sf": sf, "expect": "ok" if taken else "lost",
+                      "symbols": following[next_preamble + 16:]}
+            case.transmit(cut + following, sf, Channel(), [(0, first), (len(cut), second)], lead=0, trail=0,
+                          frac=0.0, code=code, at=start)
+            first["end"] = symbol_cycle(start, len(cut))
+            seen = events(start)
+            names = [event for _, event in seen]
+            measured = seen[2][0] - seen[1][0] if names[:2] == ["sfd", "frame_end"] and len(names) > 2 else None
+            if measured == gap and names == wanted:
+                break
+            withdraw(2)
+            case.cursor = start
+            if measured is None:
+                raise RuntimeError("%s: the cut frame gives %s" % (name, seen))
+            if measured != gap:
+                next_preamble += (gap - measured) // 2
+            else:
+                length += 1
+        else:
+            raise RuntimeError("%s: no frame gives an SFD %d cycles after the end" % (name, gap))
+        case.gap(200)
+    case.gap(600)
+
+    # Each frame that the receiver starts is one sent
+    frames = case.receive()
+    sent = [frame for frame in case.frames if frame["expect"] != "lost"]
+    if len(frames) != len(sent):
+        raise RuntimeError("%s: %d frames received, %d expected" % (name, len(frames), len(sent)))
+    if capture:
+        case.extra["capture"] = 1
+    return case
+
+
+def case_coreword():
+    """Two core resets while dout_tready is low, a frame decoded between them.
+
+    The first core-reset word waits in the output register, and the frame
+    between the resets is decoded into the buffer behind it and discarded
+    by the second reset. dout_tready rises after the second release, ahead
+    of the last frame.
+    """
+    case = Case("coreword", 123, "SF 16, two core resets with dout_tready low, a frame decoded between them")
+    sf = 16
+    case.gap(300)
+    for index, length in enumerate((40, 32)):
+        assert_cycle, release, _ = reset_cycles(case.cursor)
+        if index == 1:
+            case.extra["ready_low"] = "%d %d" % (0, release + 20)
+        case.cursor = release + 100
+        case.frame(length, sf, mild_channel(case.rng), expect="discarded" if index == 0 else "ok")
+        data = case.frames[-1]["start"] + 528 * sf // 4
+        add_reset(case, assert_cycle, release, sf, data - release, "idle")
+        case.gap(DELIVERY_CYCLES)
+    case.gap(600)
+    case.extra["core_resets"] = len(case.resets)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "sf16": case_sf16,
@@ -857,6 +1078,10 @@ CASES = {
     "coresweep": case_coresweep,
     "gaps": case_gaps,
     "fewpaths": case_fewpaths,
+    "longpre": case_longpre,
+    "flushend": lambda: flush_case("flushend", 121, 0),
+    "flushcap": lambda: flush_case("flushcap", 121, 1),
+    "coreword": case_coreword,
 }
 
 
