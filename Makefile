@@ -179,20 +179,72 @@ SIM_MODELS  = $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v \
               $(KIT_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(KIT_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
+# Cases that the main bench cannot run have a bench of their own, whose files
+# and runs are those of its extra bench in the sign-off configuration
+EXTRA_FIELD = python3 -c 'import sys, tomllib; \
+  entry = [b for b in tomllib.load(open("signoff/bbrx.toml", "rb"))["extra_bench"] if b["top"] == sys.argv[1]]; \
+  print(*entry[0][sys.argv[2]], sep="\n")' 2>/dev/null
+
+CASE_TOP   = bbrx_case_tb
+CASE_FILES = $(shell $(EXTRA_FIELD) $(CASE_TOP) files)
+
+# Another number of fingers runs both benches in build/fingersN, on a copy of
+# the sources with the default of NUM_FINGERS changed and on every case
+# generated again for that number. The benches read tests/cases from the
+# folder they run in.
+FINGERS ?= 3
+ifeq ($(FINGERS),3)
+SIM_HOME = .
+SIM_DIR  = build/sim
+SIM_RTL  = $(RTL)
+else
+SIM_HOME = build/fingers$(FINGERS)
+SIM_DIR  = $(SIM_HOME)/sim
+SIM_RTL  = $(addprefix $(SIM_HOME)/,$(RTL))
+endif
+
+VERILATE = verilator --binary --timing --timescale $(TIMESCALE) -Wno-fatal -Wno-lint -Wno-style -j 4
+
 sim:
-	@mkdir -p build/sim
-	@$(STAGE) build/sim/build.stamp "$(BENCH_TOP)" design.json $(RTL) $(BENCH_FILES) -- \
-	  verilator --binary --timing --timescale $(TIMESCALE) -Wno-fatal -Wno-lint -Wno-style -j 4 \
-	    --top-module $(BENCH_TOP) -Mdir build/sim -o $(BENCH_TOP) \
-	    $(SIM_MODELS) $(RTL) $(BENCH_FILES) > build/sim/build.log
-	@failed=0; \
+	@test -n "$(CASE_FILES)" || { echo "sim: no extra bench $(CASE_TOP) in signoff/bbrx.toml"; exit 1; }
+	@mkdir -p $(SIM_DIR)/case
+ifneq ($(FINGERS),3)
+	@mkdir -p $(SIM_HOME)/rtl
+	@cp $(RTL) $(SIM_HOME)/rtl/
+	@sed -i -E 's/(parameter int NUM_FINGERS = )[0-9]+$$/\1$(FINGERS)/' $(SIM_HOME)/rtl/bbrx.sv
+	@grep -q 'parameter int NUM_FINGERS = $(FINGERS)$$' $(SIM_HOME)/rtl/bbrx.sv || \
+	  { echo "sim: NUM_FINGERS not set in $(SIM_HOME)/rtl/bbrx.sv"; exit 1; }
+	@rm -f $(SIM_DIR)/cases.failed
+	@$(STAGE) $(SIM_HOME)/cases.stamp "$(FINGERS)" $(wildcard model/*.py) -- \
+	  bash -c 'rm -rf $(SIM_HOME)/tests/cases && ls tests/cases/*.meta | xargs -n 1 basename -s .meta | \
+	    xargs -P 4 -I{} nice -n 5 python3 model/gen_cases.py --fingers $(FINGERS) --out $(SIM_HOME)/tests/cases {}' \
+	  > $(SIM_HOME)/cases.log 2>&1 || \
+	  { echo "FAIL cases for $(FINGERS) fingers, see $(SIM_HOME)/cases.log"; touch $(SIM_DIR)/cases.failed; }
+endif
+	@$(STAGE) $(SIM_DIR)/build.stamp "$(BENCH_TOP)" design.json $(SIM_RTL) $(BENCH_FILES) -- \
+	  $(VERILATE) --top-module $(BENCH_TOP) -Mdir $(SIM_DIR) -o $(BENCH_TOP) \
+	    $(SIM_MODELS) $(SIM_RTL) $(BENCH_FILES) > $(SIM_DIR)/build.log
+	@$(STAGE) $(SIM_DIR)/case/build.stamp "$(CASE_TOP)" signoff/bbrx.toml $(SIM_RTL) $(CASE_FILES) -- \
+	  $(VERILATE) --top-module $(CASE_TOP) -Mdir $(SIM_DIR)/case -o $(CASE_TOP) \
+	    $(SIM_MODELS) $(SIM_RTL) $(CASE_FILES) > $(SIM_DIR)/case/build.log
+	@failed=$$(test -f $(SIM_DIR)/cases.failed && echo 1 || echo 0); \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
-	  build/sim/$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > build/sim/$$name.log 2>&1; \
-	  if grep -q "^BENCH PASS" build/sim/$$name.log && \
-	     ! grep -qE "BENCH FAIL|%Error|Assertion failed" build/sim/$$name.log; then echo "PASS $$name"; \
+	  (cd $(SIM_HOME) && $(abspath $(SIM_DIR))/$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS)) > $(SIM_DIR)/$$name.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(SIM_DIR)/$$name.log && \
+	     ! grep -qE "BENCH FAIL|%Error|Assertion failed" $(SIM_DIR)/$$name.log; then echo "PASS $$name"; \
 	  else echo "FAIL $$name"; failed=$$((failed + 1)); fi; \
 	done < <($(DESIGN_FIELD) bench plusargs); \
+	runs=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  runs=$$((runs + 1)); \
+	  (cd $(SIM_HOME) && $(abspath $(SIM_DIR))/case/$(CASE_TOP) $$args +period_ns=$(PERIOD_NS)) > $(SIM_DIR)/case/$$name.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(SIM_DIR)/case/$$name.log && \
+	     ! grep -qE "BENCH FAIL|%Error|Assertion failed" $(SIM_DIR)/case/$$name.log; then echo "PASS $(CASE_TOP) $$name"; \
+	  else echo "FAIL $(CASE_TOP) $$name"; failed=$$((failed + 1)); fi; \
+	done < <($(EXTRA_FIELD) $(CASE_TOP) plusargs); \
+	if [ $$runs -eq 0 ]; then echo "FAIL $(CASE_TOP): no runs"; failed=$$((failed + 1)); fi; \
 	exit $$failed
 
 clean:

@@ -108,17 +108,25 @@ reason = "staged configuration, held until the core has copied it after the sync
 # Extra bench
 # ----------------------------------------------------------------------------
 
-# The hold checkers of the ACS array and the rake and the decoder FIFO's
-# checks reach inside the design, so they are bound only into this copy of
-# the bench. It takes every run of the main bench, which covers SF 4, 8
-# (acq, config) and 16.
+# The hold checkers of the ACS array and the rake, the decoder FIFO's checks
+# and the flush check reach inside the design, so they are bound only into
+# this copy of the bench. It takes every run of the main bench, which covers
+# SF 4, 8 (acq, config) and 16.
 [[extra_bench]]
 top      = "bbrx_tb"
 files    = ["tb/axis_check.sv", "tb/frame_tally.sv", "tb/bbrx_tb.sv",
-            "tb/acs_hold_check.sv", "tb/rake_hold_check.sv", "tb/fifo_check.sv"]
+            "tb/acs_hold_check.sv", "tb/rake_hold_check.sv", "tb/fifo_check.sv",
+            "tb/flush_check.sv"]
 plusargs = ["+test=workload", "+test=sf16", "+test=idle", "+test=acq",
             "+test=drift_pos", "+test=drift_neg", "+test=b2b", "+test=errors",
             "+test=config", "+test=backpressure", "+test=reset_mac", "+test=reset_core"]
+
+# Cases that the main bench has no runs for. make sim reads this entry for
+# the bench's files and runs.
+[[extra_bench]]
+top      = "bbrx_case_tb"
+files    = ["tb/axis_check.sv", "tb/frame_tally.sv", "tb/bbrx_case_tb.sv", "tb/flush_check.sv"]
+plusargs = ["+test=longpre", "+test=flushend", "+test=flushcap", "+test=coreword"]
 
 # ----------------------------------------------------------------------------
 # Scan
