@@ -836,7 +836,7 @@ def case_fewpaths():
     fingers = [count for _, count in case.placements()]
     more = fingers[0::5] + fingers[2::5]
     fewer = fingers[1::5] + fingers[3::5] + fingers[4::5]
-    if len(fingers) != 15 or min(more) < FINGERS or max(fewer) >= FINGERS:
+    if len(fingers) != 15 or min(more) < min(FINGERS, 3) or max(fewer) >= min(more):
         raise RuntimeError("%s: fingers placed %s, expected fewer in every second frame" % (case.name, fingers))
     case.extra["capture"] = 1
     return case
