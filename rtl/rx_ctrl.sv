@@ -67,6 +67,7 @@ module rx_ctrl
 
   logic [14:0] sfd;
   logic [10:0] trk_count;
+  logic        sfd_skip;
   logic        flip;
   logic [13:0] dat_count;
   logic [13:0] end_count;
@@ -92,6 +93,7 @@ module rx_ctrl
   logic        trk_sym;
   logic        trk_armed;
   logic        preamble;
+  logic        sfd_match;
   logic        sfd_found;
   logic        sfd_inverted;
   logic        trk_restart;
@@ -102,13 +104,14 @@ module rx_ctrl
   assign diff_zeros = ones_sat3(~(sfd_next ^ SFD_PATTERN));
   assign preamble   = (sfd_next == 16'h0000) | (sfd_next == 16'hFFFF);
 
-  // An SFD within the last frame's flush is ignored: its first coded symbol
-  // would reach the decoder during the pad and the output stage before the
-  // last frame's status word.
+  // An SFD within the last frame's flush is ignored, since its first coded
+  // symbol would reach the decoder during the pad and the output stage ahead
+  // of the last frame's status word. The frame's coded data follows, so no
+  // SFD is taken again before the next preamble window.
   assign trk_sym      = in_track & sym_valid;
   assign trk_armed    = trk_count >= 11'd15;
-  assign sfd_found    = trk_sym & trk_armed & (flush_count == 9'd0)
-                      & ((diff_ones != 2'd3) | (diff_zeros != 2'd3));
+  assign sfd_match    = trk_sym & trk_armed & ((diff_ones != 2'd3) | (diff_zeros != 2'd3));
+  assign sfd_found    = sfd_match & (flush_count == 9'd0) & ~sfd_skip;
   assign sfd_inverted = (diff_zeros != 2'd3);
   assign trk_restart  = trk_sym & trk_armed & preamble;
   assign trk_timeout  = trk_sym & (trk_count == 11'd1023) & ~preamble;
@@ -262,9 +265,10 @@ module rx_ctrl
         hold_count <= hold_count - 8'd1;
       end
 
-      // Decoder flush after every frame end
+      // Decoder flush after every frame end. The pad, the last traceback and
+      // the status word take at most 397 cycles after the end.
       if (frame_end) begin
-        flush_count <= 9'd511;
+        flush_count <= 9'd399;
       end else if (flush_count != 9'd0) begin
         flush_count <= flush_count - 9'd1;
       end
@@ -301,6 +305,7 @@ module rx_ctrl
     if (!rst_n) begin
       sfd        <= 15'h0;
       trk_count  <= 11'd0;
+      sfd_skip   <= 1'b0;
       flip       <= 1'b0;
       dat_count  <= 14'd0;
       end_count  <= 14'd0;
@@ -321,12 +326,17 @@ module rx_ctrl
       // Track: symbols counted from 1, back to 16 on each preamble window
       if (to_track) begin
         trk_count <= 11'd0;
+        sfd_skip  <= 1'b0;
       end else if (trk_restart) begin
         sfd       <= sfd_next[14:0];
         trk_count <= 11'd16;
+        sfd_skip  <= 1'b0;
       end else if (trk_sym) begin
         sfd       <= sfd_next[14:0];
         trk_count <= trk_count + 11'd1;
+        if (sfd_match & ~sfd_found) begin
+          sfd_skip <= 1'b1;
+        end
       end
 
       if (to_data) begin
