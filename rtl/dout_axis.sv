@@ -145,7 +145,8 @@ module dout_axis (
 
   // A core reset lets the beat in hand finish, drops every unread word, and
   // sends one status word flagged core reset before the stream stops. A core
-  // reset that begins while that word is still due or waiting sends one more.
+  // reset that begins while that word is still due or waiting sends one more,
+  // and so does one that begins in the cycle after it is taken.
   logic core_rst_seen;
   logic core_rst_again;
   logic core_rst_rise;
@@ -207,7 +208,9 @@ module dout_axis (
         end
 
         default: begin
-          if (~core_rst_mac) begin
+          if (core_rst_rise) begin
+            rstate <= R_FLUSH;
+          end else if (~core_rst_mac) begin
             rstate <= R_RUN;
           end
         end
