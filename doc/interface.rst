@@ -48,7 +48,9 @@ stays unchanged until it moves. ``scan_out`` is low in functional mode.
 Each frame leaves as its payload words (or capture words), then one status
 word with ``dout_tuser`` and ``dout_tlast`` high. ``dout_tuser`` and
 ``dout_tlast`` are low on every other word. Outside capture mode, a frame
-with a length error is a status word alone, and so is the core-reset word.
+with a length error is a status word alone, and so is the core-reset word,
+0x0008_0000. Its ``dropped`` field is 0, and drops not yet reported are lost
+with the core reset.
 
 3 Configuration packet
 ======================
@@ -76,7 +78,20 @@ A set with a field out of range is discarded whole. Any other set is pending
 in the core from the fifth ``clk_core`` cycle after the one that holds its
 last beat (specification, section 8). The reset values are the defaults.
 ``cfg_tready`` is low from the last word of a packet until the core has
-copied it, during either reset, and until the core has left reset.
+copied it, during a MAC reset, and from the second ``clk_mac`` edge after
+``rst_core_n`` falls until the core has left reset, because the MAC side sees
+``rst_core_n`` through two flops. A beat can still be taken at the first two
+edges, and a core reset discards every set that it has not applied, among
+them a packet completed at those edges.
+
+For the searcher to place a code, its periodic autocorrelation over SF chips,
+R(s) = Σ over i = 0 … SF − 1 of cᵢ·c[(i + s) mod SF], with
+cᵢ = 1 − 2·``code[i]``, must stay below SF in magnitude at every shift
+s = 1 to SF − 1, because the searcher's energies do not see the sign. A code
+whose chips repeat within a symbol, such as 0x312A at SF 4 (period two chips),
+has no unique code phase and is not supported. Loop gains that move a
+finger's tap off the delay line (specification, section 5.8) are not
+supported either.
 
 4 Status word
 =============
@@ -92,7 +107,7 @@ Bits     Field               Meaning
 17       ``length_error``    L was outside 32 to 512
 18       ``overflow``        the buffer filled and the frame was cut
 19       ``core_reset``      the core was reset; unread words were discarded
-20       ``carrier_loss``    the frame ended before its last symbol
+20       ``carrier_loss``    the frame's decoded bits ended before bit 54 + 8·L
 23:21    reserved            0
 31:24    ``dropped``         frames dropped since the last status word, saturating at 255
 ======== =================== ======================================================================
@@ -111,18 +126,23 @@ Packet during a frame's data                 copied and checked at once; applied
 Packet during search or track                applied at once; the search restarts with the new settings
 Second packet while one is pending           the later set replaces the pending one
 Packet with a field out of range             discarded; the configuration in force is kept
-Buffer holds fewer than two free words at    the frame is dropped whole and counted
-a frame's first decoded bit
+Buffer holds fewer than two free words at a  the frame is dropped whole and counted
+frame's first decoded bit (first coded
+symbol in capture mode)
 Buffer reaches its last free word            the frame is closed with ``overflow``; its remaining bits are dropped
 Length outside 32 to 512                     a status word with ``length_error``; the receiver searches again
 CRC mismatch                                 payload and a status word with ``crc_ok`` low
-``smp_cs`` falls in data                     the line is drained; a frame still short after 24 cycles ends with
-                                             ``carrier_loss`` and the receiver goes to idle
+``smp_cs`` falls in data                     the line is drained; a frame still short after 24 cycles ends there
+                                             (``carrier_loss`` as in section 4) and the receiver goes to idle
 ``smp_cs`` falls in search or track          the receiver goes to idle; nothing is written
+SFD within 400 cycles of a frame end         ignored, and no SFD is taken before the next preamble, so the frame behind
+                                             it is lost (specification, section 2.2)
 ``rst_core_n`` alone                         see the specification, section 9.2
 ``rst_mac_n`` alone                          see the specification, section 9.2
-Both resets                                  both domains restart; no status word
+Both resets: ``rst_mac_n`` falls before      both domains restart; no status word. A MAC reset that comes later may
+``rst_core_n``, or within three ``clk_mac``  follow the core-reset word
+cycles after it
 Access in the first cycle after a reset      ``cfg_tready`` is low until the handshake logic has left reset, so the
-                                             word waits; samples in the first cycle after ``rst_core_n`` rises are
-                                             taken in idle
+                                             word waits; samples are taken, in idle, from the cycle after the second
+                                             rising edge of ``clk_core`` after ``rst_core_n`` rises
 ============================================ ==========================================================================

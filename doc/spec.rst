@@ -93,10 +93,10 @@ next state is (b << 5) | (s >> 1). The encoder starts in state 0.
 -------------------
 
 The receiver control ``rx_ctrl`` has the states idle, search, track and data.
-The decoder flushes the end of a frame on its own while the next preamble is
-searched. After a bad length the rest of the frame is still on the air and
-no preamble comes ahead of the next SFD, so the receiver waits in idle for
-256 cycles, which covers the decoder's pad of at most 254 cycles.
+The decoder flushes the end of a frame on its own (section 6.2) while the
+receiver searches and tracks again. After a bad length the rest of the frame
+is still on the air and no preamble comes ahead of the next SFD, so the
+receiver also waits in idle for 256 cycles.
 
 ======== ===================================================================== =================================================
 State    Action                                                                Leaves for
@@ -104,8 +104,8 @@ State    Action                                                                L
 idle     armed, waiting for ``smp_cs``; searcher and fingers stopped           search when ``smp_cs`` is high
 search   searcher runs its passes, then places the fingers                     track when a path is found, search again if not,
                                                                                idle when ``smp_cs`` falls
-track    fingers, channel estimates and both loops run; SFD is hunted          data on the SFD, search after 1,024 symbols
-                                                                               without it, idle when ``smp_cs`` falls
+track    fingers, channel estimates and both loops run; SFD is hunted          data on the SFD, search on symbol 1,024 of the
+                                                                               track count, idle when ``smp_cs`` falls
 data     soft decisions go to the decoder and, in capture mode, to the         search at the frame's end, idle on a bad length
          output stage                                                          or after a carrier loss
 ======== ===================================================================== =================================================
@@ -125,6 +125,19 @@ two bits, and found inverted when it differs from 0x0F59 ^ 0xFFFF in at most
 two bits. An inverted SFD sets the flip flag, which negates every soft
 decision of the frame (−(−8) saturates to 7). The symbol after the SFD's last
 symbol is the frame's first coded symbol.
+
+A track symbol that completes no SFD and leaves the register at 0x0000 or
+0xFFFF (sixteen equal decisions, the preamble in either polarity) sets the
+track count back to 16, so the receiver tracks a preamble of any length.
+Without the SFD, the receiver returns to search on symbol 1,024 of this
+count.
+
+An SFD found within 400 cycles of a frame end is ignored, so that the next
+frame's first coded symbol cannot reach the decoder or the output stage
+before the last frame's status word is written (section 6.2). Such an SFD is an ordinary track symbol for
+the count, and no SFD is taken after it until the next preamble window
+(a register of 0x0000 or 0xFFFF) or the next entry to track, because the
+ignored frame's coded data follows it.
 
 In data, ``rx_ctrl`` counts coded symbols. Once the output stage reports the
 length L (section 7), the frame ends with coded symbol 108 + 16·L. A length
@@ -153,8 +166,8 @@ below takes effect at the end of the cycle named.
   first cycle of search carries ``search_start`` and ``loop_clear``. This
   holds for every entry: from idle when ``smp_cs`` is seen high, after a
   search without a path (from the cycle of ``search_done``), on a pending set
-  in search or track, after 1,024 track symbols without the SFD (from the
-  cycle of the 1,024th symbol), at the end of a frame (from the cycle of
+  in search or track, on symbol 1,024 of the track count without the SFD
+  (from the cycle of that symbol), at the end of a frame (from the cycle of
   its last symbol), and 256 cycles after a bad length (from cycle b + 256,
   where b is the cycle in which the length is reported, if ``smp_cs`` is
   seen high then, else when it is).
@@ -164,7 +177,14 @@ below takes effect at the end of the cycle named.
 * In search and track, ``smp_cs`` seen low takes precedence over a pending
   set, and a pending set over ``search_done`` and the SFD.
 * Track starts after the cycle of ``search_done`` with a path found. Its
-  symbols are counted from 1, and the SFD check begins with symbol 16.
+  symbols are counted from 1, and the SFD check begins with symbol 16. The
+  SFD takes precedence over the restart of the count to 16, and the restart
+  over the return to search.
+* Flush: a frame end in cycle e loads a 9-bit counter with 399. An SFD
+  found in cycles e + 1 to e + 399 is ignored, and one found from cycle
+  e + 400 on is taken. The frame end is the cycle of the last coded symbol
+  for an end by count, the cycle in which a bad length is reported, or
+  cycle D + 24 for a carrier loss. A core reset clears the counter.
 * Data starts after the cycle of the symbol that completes the SFD.
 * Drain: the cycle in data in which ``smp_cs`` is first seen low is cycle D.
   From D + 1, ``drain`` is high until six zero words have been injected,
@@ -351,8 +371,10 @@ integrator would otherwise turn into a standing frequency error.
 5.7 Loop filters
 ----------------
 
-Both loops update only in track and data, once per symbol. All shifts are
-arithmetic. The configured gains are shift counts (section 8).
+Both loops update only in track and data, once per symbol: an ``err`` or ``e``
+is taken only in a cycle with ``loop_enable`` high, and stages already loaded
+complete. All shifts are arithmetic. The configured gains are shift counts
+(section 8).
 
 Timing loop, from err:
 
@@ -384,27 +406,34 @@ interpolated with.
 --------------------
 
 A forward move means the interpolator has sampled one chip twice, and a
-backward move that it has skipped one. The quarter-turn index q steps by −1
-on a forward move and by +1 on a backward move (modulo 4), together with
-τacc. The interpolator takes q with τ, so the first cycle interpolated with
-the new τ is the first with the new q. That cycle's row carries the move
-with it through the derotator into the delay line, so its lane 0 chip is the
-first chip derotated with the new index. Two opposite moves that fall before
-the interpolator takes either of them cancel. Every finger changes its tap by −1
+backward move that it has skipped one. The quarter-turn index q steps by −1 on
+a forward move and by +1 on a backward move (modulo 4), together with τacc.
+The interpolator takes q with τ, so the first cycle interpolated with the new
+τ is the first with the new q. That cycle's row carries the move with it
+through the derotator into the delay line, so its lane 0 chip is the first
+chip derotated with the new index. Two opposite moves that fall before the
+interpolator takes either of them cancel. Every finger changes its tap by −1
 on a forward move and +1 on a backward move. It reads with the new tap from
 the first line advance at which its window, with the old tap, would hold that
 chip (its newest slot has age d ≤ 3 + 4·m, m line advances after the row
-write, m = 0 for the first line advance after it). The chunk counter is not
-affected. The four chips of room at both ends of a tap range 4 to 8
-absorb the longest frame's drift, 2.7 chips at 20 ppm.
+write, m = 0 for the first line advance after it). Two moves close together
+apply in order, each to the tap that the move before it left. The chunk
+counter is not affected. The four chips of room at both ends of a tap range 4
+to 8 absorb the longest frame's drift, 2.7 chips at 20 ppm. A tap outside 0 to
+12 (0 to 11 for finger 0, whose early sum reads one chip older) is not
+supported.
 
 5.9 Pipeline schedule
 ---------------------
 
 Cycle t is the cycle in which a sample word is on ``smp_data`` with
 ``smp_valid`` high. The registers below hold its results in the cycle given,
-when every cycle is valid. Both loop budgets are counted from the last chip
-of a symbol that reaches the oldest slot of the largest tap, 12.
+when every cycle is valid. In a cycle with ``smp_valid`` low and no drain
+word, the stages from the input register to the row write load nothing and
+hold, and a valid word still reaches each of them in the cycle given. The
+stages after a line advance keep the latencies of the table, counted from that
+line advance. Both loop budgets are counted from the last chip of a symbol
+that reaches the oldest slot of the largest tap, 12.
 
 =============================================== ======= =========== ===========
 Register                                        Cycle   Carrier     Timing
@@ -479,51 +508,70 @@ After a frame's last step the decoder writes pad steps, with both soft
 decisions +7, to the end of the bank that holds the last step and through one
 more bank. It then runs that period's traceback on its own, so the last bank
 is decoded. Only bits of the frame's own steps are passed on. The next frame
-starts in the bank after the pad. The pad and its traceback take at most 384
-cycles, which the 512-symbol minimum preamble covers at every SF. The pad
-steps alone take at most 254 cycles, and the FIFO is not read during them,
-so no frame may start before they end (section 2.2). After a core reset the
-pad is a single step, written to the last row of bank 0, whose restart sets
-the start metrics, and the first frame starts in bank 1.
+starts in the bank after the pad, and the FIFO is not read during the pad
+steps. After a core reset the pad is a single step, written to the last row
+of bank 0, whose restart sets the start metrics, and the first frame starts
+in bank 1.
+
+The flush after a frame end in cycle e (section 2.3) is longest when the
+frame's last step lands on row 0 of a bank. The last coded symbol enters the
+FIFO by cycle e + 3. A last step on row r below 63 is followed by 127 − r pad
+steps of two cycles each (64 steps on row 63), the traceback of the last
+period takes 128 cycles, and the reversal buffer then passes on the r + 1
+bits of the last bank, one a cycle. A bank with more frame steps therefore
+needs fewer pad cycles, and the last decoded bit leaves the decoder in cycle
+e + 394 at the latest (r = 0). The output stage writes the status word three
+cycles later, by cycle e + 397. Because an SFD is taken only from cycle
+e + 400, the next frame's first coded symbol reaches the decoder and the
+output stage in cycle e + 403 at the earliest, so no frame starts before the
+previous one has closed.
 
 7 Output stage
 ==============
 
 The output stage takes the decoded bits of each frame. The first 16 bits give
-L, which is reported to ``rx_ctrl``. A length outside 32 to 512 closes the
-frame with a status word that has the length error set, and the rest of the
-frame's bits are ignored. Otherwise the payload bytes are packed four to a
-word, byte 4w + i in bits 8i + 7:8i of word w, and the last word is padded
-with zeros. The CRC of length and payload is compared with the received 32
-bits. The frame closes with its status word (interface specification,
-section 4).
+L, which is reported to ``rx_ctrl`` 155 cycles after the cycle in which the
+frame's 257th coded symbol reaches ``rx_ctrl``, at every SF. A length outside
+32 to 512 closes the frame at its sixteenth bit with a status word that has
+the length error set and ``carrier_loss`` low, even if the carrier was lost,
+and the rest of the frame's bits are ignored. Otherwise the payload bytes are
+packed four to a word, byte 4w + i in bits 8i + 7:8i of word w, and the last
+word is padded with zeros. The CRC of length and payload is compared with the
+received 32 bits. The frame closes with its status word (interface
+specification, section 4).
 
 A frame whose decoded bits end before bit 54 + 8·L (a carrier loss) closes
 with the payload words of the bits it has, the last one padded with zeros,
 and a status word with ``carrier_loss`` set and ``crc_ok`` low. If it ends
-before its sixteenth bit, the status word comes alone with length 0.
+before its sixteenth bit, the status word comes alone with length 0. A frame
+that the erasure completes has all its bits and is not a carrier loss, and
+its ``crc_ok`` comes from the check.
 
 In capture mode the payload words are replaced by the frame's soft decisions,
 eight to a word, the first in bits 3:0, after the flip. The frame's coded
-symbols all go into the capture, the last word padded with zeros, and the
+symbols all go into the capture, with the erasure that completes an odd
+count as a soft decision of 0 and the last word padded with zeros, and the
 status word follows as usual. This holds for a frame with a length error
 too.
 
 The buffer is two 256x32 two-port SRAMs, used as one 512-word buffer, with
 address bit 8 selecting the macro. Port A writes on ``clk_core`` and port B
-reads on ``clk_mac``. The 10-bit write and read pointers cross in Gray code.
-A frame is accepted when at least two words are free at its first decoded
-bit, otherwise it is dropped whole. The writer keeps the last free word for
-the frame's status word: when only one word is free and a payload word is
-due, the frame is closed with the overflow status and its remaining bits are
-dropped. The status word of a frame closed by an overflow gives the length
-decoded so far, or 0 if the length field has not been decoded yet, which
-can happen in capture mode only. Frames that are dropped are counted, and
-the next status word written carries the count and clears it.
+reads on ``clk_mac``. The 10-bit write and read pointers cross in Gray code. A
+frame is accepted when at least two words are free at its first decoded bit
+(its first coded symbol in capture mode), otherwise it is dropped whole. The
+writer keeps the last free word for the frame's status word: when only one
+word is free and a payload word is due, the frame is closed with the overflow
+status and its remaining bits are dropped. The status word of a frame closed
+by an overflow has ``crc_ok`` and ``carrier_loss`` low and gives the length
+decoded so far, or 0 if the length field has not been decoded yet, which can
+happen in capture mode only. Frames that are dropped are counted, and the next
+status word written carries the count and clears it.
 
 A flag per buffer word, written with the word, marks the status words. Read
-data is registered on ``clk_mac`` before ``dout_tdata``. A frame that ends
-before its first coded symbol produces no output.
+data is registered on ``clk_mac`` before ``dout_tdata``. Up to three words are
+read from the SRAMs ahead of the stream, into the output register and two skid
+entries on ``clk_mac``, so the block holds up to 515 unread words. A frame
+that ends before its first coded symbol produces no output.
 
 8 Configuration
 ===============
@@ -581,12 +629,15 @@ leaves reset with its pin.
 Event              Core side                                                        MAC side
 ================== ================================================================ ================================================================
 ``rst_core_n``     restarts in idle with the default configuration                  finishes the beat in hand, discards every unread word, sends one
-alone                                                                               status word flagged core reset, then holds ``dout_tvalid`` and
+alone                                                                               status word flagged core reset (and a second one right after it
+                                                                                    is taken, if the reset begins while an earlier core-reset word
+                                                                                    is still due or waiting), then holds ``dout_tvalid`` and
                                                                                     ``cfg_tready`` low until the core has left reset
-``rst_mac_n``      keeps its configuration; drops every frame whose output overlaps  restarts; ``dout_tvalid`` and ``cfg_tready`` are low in reset
+``rst_mac_n``      keeps its configuration; drops every frame whose output overlaps restarts; ``dout_tvalid`` and ``cfg_tready`` are low in reset
 alone              the reset as seen on ``clk_core``, without a status word, and
                    counts each in the next status word; resumes with the first
-                   frame whose first decoded bit comes after the release
+                   frame whose first decoded bit (first coded symbol in capture
+                   mode) comes after the release
 Both               restart                                                          restart
 ================== ================================================================ ================================================================
 
