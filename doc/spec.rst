@@ -133,11 +133,11 @@ Without the SFD, the receiver returns to search on symbol 1,024 of this
 count.
 
 An SFD found within 400 cycles of a frame end is ignored, so that the next
-frame's first coded symbol cannot reach the decoder or the output stage
-before the last frame's status word is written (section 6.2). Such an SFD is an ordinary track symbol for
-the count, and no SFD is taken after it until the next preamble window
-(a register of 0x0000 or 0xFFFF) or the next entry to track, because the
-ignored frame's coded data follows it.
+frame's first coded symbol cannot reach the decoder or the output stage before
+the last frame's status word is written (section 6.2). Such an SFD is an
+ordinary track symbol for the count, and no SFD is taken after it until the
+next preamble window (a register of 0x0000 or 0xFFFF) or the next entry to
+track, because the ignored frame's coded data follows it.
 
 In data, ``rx_ctrl`` counts coded symbols. Once the output stage reports the
 length L (section 7), the frame ends with coded symbol 108 + 16·L. A length
