@@ -16,7 +16,7 @@ last beat, and the set is pending from CFG_LATENCY cycles later.
   fe.trace     row at t+5: on_i[0..3] on_q[0..3] mid_i[0..3] mid_q[0..3] move
   ctl.trace    search_start, loop_clear, rake_stop, cfg_apply, state, drain,
                search_done (h*, Emax, finger taps, offset o), sfd, sfd_blocked,
-               len_valid, frame_end, move
+               sfd_skipped, len_valid, frame_end, move
   loop.trace   el_err (t+13), pd_err (t+14), and every new value of tint,
                tau_acc, cint, inc and acc in the cycle that holds it
   sym.trace    soft decision at t+13: soft neg ReZ ImZ, then y8_i y8_q h_i h_q
@@ -43,7 +43,7 @@ LEN_MIN = 32
 LEN_MAX = 512
 TRACK_LIMIT = 1024
 TRACK_RESTART = 16
-FLUSH_BLOCK = 512
+FLUSH_BLOCK = 400
 DRAIN_WORDS = 6
 LOSS_DELAY = 24
 PLACE_DELAY = 24
@@ -341,13 +341,14 @@ class Receiver:
         self.track_count = 0
         self.sfd_reg = 0
         self.sfd_block_end = 0
+        self.sfd_skip = False
         self.flip = False
         self.frame = None
         self.frames = []
         self.cycle = 0
 
         self.stats = {"search_done": 0, "found": 0, "moves_fwd": 0, "moves_bwd": 0, "sfd": 0,
-                      "sfd_blocked": 0}
+                      "sfd_blocked": 0, "sfd_skipped": 0}
 
     # ------------------------------------------------------------------
     # configuration
@@ -444,6 +445,7 @@ class Receiver:
                     next_state = TRACK
                     self.track_count = 0
                     self.sfd_reg = 0
+                    self.sfd_skip = False
                 else:
                     enter_search = True
         elif state == TRACK:
@@ -456,12 +458,18 @@ class Receiver:
                 self.sfd_reg = ((self.sfd_reg << 1) | sym[1]) & 0xFFFF
                 found = bin(self.sfd_reg ^ SFD_PATTERN).count("1") <= 2
                 found_inv = bin(self.sfd_reg ^ SFD_PATTERN ^ 0xFFFF).count("1") <= 2
-                sfd = self.track_count >= 16 and (found or found_inv)
-                if sfd and c < self.sfd_block_end:
-                    # the decoder is still flushing the last frame
-                    sfd = False
-                    self.stats["sfd_blocked"] += 1
-                    tr.write("ctl", c, "sfd_blocked")
+                match = self.track_count >= 16 and (found or found_inv)
+                sfd = match and c >= self.sfd_block_end and not self.sfd_skip
+                if match and not sfd:
+                    # The decoder is still flushing the last frame, or this
+                    # is the coded data of a frame whose SFD was ignored
+                    self.sfd_skip = True
+                    if c < self.sfd_block_end:
+                        self.stats["sfd_blocked"] += 1
+                        tr.write("ctl", c, "sfd_blocked")
+                    else:
+                        self.stats["sfd_skipped"] += 1
+                        tr.write("ctl", c, "sfd_skipped")
                 if sfd:
                     next_state = DATA
                     self.flip = found_inv
@@ -473,6 +481,7 @@ class Receiver:
                 elif self.track_count >= 16 and self.sfd_reg in (0x0000, 0xFFFF):
                     # preamble in either polarity: the count starts again
                     self.track_count = TRACK_RESTART
+                    self.sfd_skip = False
                 elif self.track_count == TRACK_LIMIT:
                     enter_search = True
         elif state == DATA:
@@ -982,9 +991,9 @@ def main():
     args = parser.parse_args()
     base = os.path.join(args.cases_dir, args.case)
     words, rx = run(read_smp(base + ".smp"), read_cfg(base + ".cfg"), args.fingers, args.trace_dir)
-    print("%s: %d cycles, %d searches, %d found, %d SFD, %d SFD in a flush, moves %d forward %d backward"
+    print("%s: %d cycles, %d searches, %d found, %d SFD, %d SFD in a flush, %d SFD skipped, moves %d forward %d backward"
           % (args.case, rx.cycle, rx.stats["search_done"], rx.stats["found"], rx.stats["sfd"],
-             rx.stats["sfd_blocked"], rx.stats["moves_fwd"], rx.stats["moves_bwd"]))
+             rx.stats["sfd_blocked"], rx.stats["sfd_skipped"], rx.stats["moves_fwd"], rx.stats["moves_bwd"]))
     for index, frame in enumerate(rx.frames):
         print("  frame %d: data from cycle %d, %d symbols, end %s, %s"
               % (index, frame["start"], len(frame["softs"]), frame["end"], describe_status(frame["status"])))

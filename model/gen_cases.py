@@ -915,8 +915,14 @@ def sfd_payload(rng, length, sfd_symbol):
 # Carrier drops at these coded symbols, and the SFD's bits this many symbols later
 FLUSH_DROPS = ((320, 64), (420, 87), (520, 110))
 
-# A frame cut short ends by its count this many cycles ahead of the next SFD
-FLUSH_GAPS = (300, 510, 512)
+# A frame cut short ends, by its count or by the carrier loss that smp_cs
+# shows FLUSH_CS_LAG cycles after its last chip, this many cycles ahead of
+# the next frame's SFD. At SF 8 an end by count and the SFD are an even
+# number of cycles apart, so the odd distance next to the block's end comes
+# from a carrier loss.
+FLUSH_PAIRS = (("count", 300), ("count", bbrx_model.FLUSH_BLOCK - 2), ("loss", bbrx_model.FLUSH_BLOCK - 1),
+               ("count", bbrx_model.FLUSH_BLOCK))
+FLUSH_CS_LAG = 4
 
 # rx_ctrl reads a symbol this many cycles after the sample word of its last chip
 SYMBOL_DELAY = 13
@@ -928,9 +934,11 @@ def flush_case(name, seed, capture):
     Each of the first three frames loses its carrier for two cycles in its
     coded data and ends there, and its payload carries the SFD's bits soon
     after, ahead of zero bytes that the receiver tracks as a preamble. Each
-    of the other three is cut short by its transmitter, with the next frame
-    at once, so that it ends by its count in the next frame's preamble, and
-    that frame's SFD follows FLUSH_GAPS cycles after the end.
+    of the other four is cut short by its transmitter, with the next frame
+    at once, so that it ends by its count in the next frame's preamble or by
+    the carrier loss after its last chip, and that frame's SFD follows as
+    FLUSH_PAIRS gives. The frames whose SFD is ignored carry random payloads,
+    whose coded data must hold a match after the block.
     """
     mode = "capture" if capture else "normal"
     case = clean_case(name, seed, "SF 8 %s, SFDs within the decoder's flush after carrier losses and ends by count"
@@ -947,7 +955,7 @@ def flush_case(name, seed, capture):
 
     def events(start):
         case.cursor += 200
-        found = case.control_events(("sfd", "sfd_blocked", "frame_end"))
+        found = case.control_events(("sfd", "sfd_blocked", "sfd_skipped", "frame_end"))
         case.cursor -= 200
         return [(cycle, event) for cycle, event in found if cycle >= start]
 
@@ -968,10 +976,12 @@ def flush_case(name, seed, capture):
             first = symbol_cycle(start, preamble + 16 + drop)
             case.drops.append((first, first + 2))
             seen = events(start)
+            names = [event for _, event in seen if event != "sfd_skipped"]
             # A search that fails in the coded data or a false SFD in the
             # CRC takes another payload
-            if ([event for _, event in seen] == ["sfd", "frame_end", "sfd_blocked"]
-                    and abs(seen[2][0] - planted) <= 2):
+            if names == ["sfd", "frame_end", "sfd_blocked"] and abs(seen[2][0] - planted) <= 2:
+                print("%s: carrier loss, end %d, SFD %d (end + %d) ignored"
+                      % (name, seen[1][0], seen[2][0], seen[2][0] - seen[1][0]))
                 break
             withdraw(1)
             case.drops.pop()
@@ -980,44 +990,61 @@ def flush_case(name, seed, capture):
             raise RuntimeError("%s: no payload gives an SFD within the flush after the drop at %d" % (name, drop))
         case.gap(200)
 
-    # Ends by count in the next frame's preamble
+    # Frames cut by their transmitter, with the next frame right behind
     cut_length = 48
     cut_symbols = 400
-    for gap in FLUSH_GAPS:
+    for kind, gap in FLUSH_PAIRS:
         start = case.cursor
         taken = gap >= bbrx_model.FLUSH_BLOCK
-        wanted = ["sfd", "frame_end", "sfd", "frame_end"] if taken else ["sfd", "frame_end", "sfd_blocked"]
-        next_preamble = gap // 2 + 460
+        next_preamble = gap // 2 + (460 if kind == "count" else 100)
+        shift = 0
         length = 32
         for _ in range(attempts):
             cut = frame_symbol_bits(case.rng.integers(0, 256, cut_length).tolist(), preamble)
             cut = cut[:preamble + 16 + cut_symbols]
-            # The lost frame carries zero bytes, which the receiver tracks as
-            # a preamble, so that its coded data holds no false SFD
-            if taken:
-                payload = case.rng.integers(0, 256, length).tolist()
-            else:
-                payload = [0] * length
+            payload = case.rng.integers(0, 256, length).tolist()
             following = frame_symbol_bits(payload, next_preamble)
-            first = {"len": cut_length, "sf": sf, "expect": "crc_error", "symbols": []}
+            first = {"len": cut_length, "sf": sf, "expect": "crc_error" if kind == "count" else "carrier_loss",
+                     "symbols": []}
             second = {"len": length, "sf": sf, "expect": "ok" if taken else "lost",
                       "symbols": following[next_preamble + 16:]}
             case.transmit(cut + following, sf, Channel(), [(0, first), (len(cut), second)], lead=0, trail=0,
                           frac=0.0, code=code, at=start)
             first["end"] = symbol_cycle(start, len(cut))
+            if kind == "loss":
+                drop = first["end"] + FLUSH_CS_LAG + shift
+                case.drops.append((drop, drop + 2))
             seen = events(start)
             names = [event for _, event in seen]
             measured = seen[2][0] - seen[1][0] if names[:2] == ["sfd", "frame_end"] and len(names) > 2 else None
-            if measured == gap and names == wanted:
+            end = seen[1][0] if measured is not None else None
+            if measured == gap and taken and names == ["sfd", "frame_end", "sfd", "frame_end"]:
+                print("%s: %s end %d, SFD %d (end + %d) taken" % (name, kind, end, seen[2][0], gap))
+                break
+
+            # The ignored frame's random coded data must hold a match after
+            # the block, which only the skip after the ignored SFD holds off
+            skipped = [cycle for cycle, event in seen[3:] if event == "sfd_skipped"]
+            if (measured == gap and not taken and names[2] == "sfd_blocked"
+                    and set(names[3:]) <= {"sfd_blocked", "sfd_skipped"}
+                    and skipped and skipped[0] >= end + bbrx_model.FLUSH_BLOCK):
+                print("%s: %s end %d, SFD %d (end + %d) ignored, later matches skipped in %s"
+                      % (name, kind, end, seen[2][0], gap, " ".join(str(cycle) for cycle in skipped)))
                 break
             withdraw(2)
+            if kind == "loss":
+                case.drops.pop()
             case.cursor = start
             if measured is None:
                 raise RuntimeError("%s: the cut frame gives %s" % (name, seen))
-            if measured != gap:
-                next_preamble += (gap - measured) // 2
-            else:
-                length += 1
+
+            # Symbols are two cycles apart, so a carrier-loss end moves by one
+            # cycle to reach an odd distance
+            difference = gap - measured
+            if kind == "loss" and difference % 2:
+                shift += 1
+                difference += 1
+            next_preamble += difference // 2
         else:
             raise RuntimeError("%s: no frame gives an SFD %d cycles after the end" % (name, gap))
         case.gap(200)
@@ -1033,23 +1060,65 @@ def flush_case(name, seed, capture):
     return case
 
 
-def case_coreword():
-    """Two core resets while dout_tready is low, a frame decoded between them.
+# smp_cs falls this many cycles after the carrier in case cutlag
+CUTLAG_CS_LAG = 4
 
-    The first core-reset word waits in the output register, and the frame
-    between the resets is decoded into the buffer behind it and discarded
-    by the second reset. dout_tready rises after the second release, ahead
-    of the last frame.
+
+def case_cutlag():
+    """A frame cut by its transmitter at SF 4, smp_cs low a few cycles after its last chip.
+
+    The next frame starts one cycle after the cut, so that smp_cs, which
+    follows the carrier CUTLAG_CS_LAG cycles late, is low for one cycle in
+    its preamble. The cut frame ends by carrier loss 24 cycles after that,
+    and the SFD of the next frame comes 511 cycles after its end, which the
+    receiver must take.
     """
-    case = Case("coreword", 123, "SF 16, two core resets with dout_tready low, a frame decoded between them")
+    case = clean_case("cutlag", 125, "SF 4 clean channel, a frame cut by its transmitter, smp_cs low 4 cycles late, "
+                      "the next frame right behind")
+    code = 0x0008
+    sf = 4
+    case.packet(10, sf4_config(code=code, threshold=100))
+    case.gap(300)
+    start = case.cursor
+    cut = frame_symbol_bits(case.rng.integers(0, 256, 64).tolist(), 512)[:512 + 16 + 300]
+    first = {"len": 64, "sf": sf, "expect": "carrier_loss", "symbols": []}
+    end = case.transmit(cut, sf, Channel(), [(0, first)], lead=0, trail=0, frac=0.0, code=code, at=start)
+    case.frame(32, sf, Channel(), lead=0, trail=0, frac=0.0, code=code, at=end + 1)
+
+    # smp_cs stays high over the carrier's one-cycle gap and falls later
+    second_window = case.windows.pop()
+    case.windows[-1] = (case.windows[-1][0], second_window[1])
+    case.drops.append((end + CUTLAG_CS_LAG, end + CUTLAG_CS_LAG + 1))
+    case.gap(600)
+
+    found = case.control_events(("sfd", "sfd_blocked", "sfd_skipped", "frame_end"))
+    names = [event for _, event in found]
+    if names != ["sfd", "frame_end", "sfd", "frame_end"]:
+        raise RuntimeError("cutlag: the frames give %s" % found)
+    print("cutlag: last chip %d, smp_cs low in %d, loss end %d, SFD %d (end + %d) taken"
+          % (end - 1, end + CUTLAG_CS_LAG, found[1][0], found[2][0], found[2][0] - found[1][0]))
+    return case
+
+
+def case_coreword(name, seed, lengths, what):
+    """Core resets while dout_tready is low, a frame decoded after each.
+
+    The first core-reset word waits in the output register, and the frames
+    after the resets but the last are decoded into the buffer behind it and
+    discarded by the next reset. dout_tready rises after the last release,
+    ahead of the last frame. Every reset after the first begins while that
+    word waits, so the MAC side owes one more core-reset word for all of them.
+    """
+    resets = len(lengths)
+    case = Case(name, seed, what)
     sf = 16
     case.gap(300)
-    for index, length in enumerate((40, 32)):
+    for index, length in enumerate(lengths):
         assert_cycle, release, _ = reset_cycles(case.cursor)
-        if index == 1:
+        if index == resets - 1:
             case.extra["ready_low"] = "%d %d" % (0, release + 20)
         case.cursor = release + 100
-        case.frame(length, sf, mild_channel(case.rng), expect="discarded" if index == 0 else "ok")
+        case.frame(length, sf, mild_channel(case.rng), expect="discarded" if index < resets - 1 else "ok")
         data = case.frames[-1]["start"] + 528 * sf // 4
         add_reset(case, assert_cycle, release, sf, data - release, "idle")
         case.gap(DELIVERY_CYCLES)
@@ -1081,7 +1150,11 @@ CASES = {
     "longpre": case_longpre,
     "flushend": lambda: flush_case("flushend", 121, 0),
     "flushcap": lambda: flush_case("flushcap", 121, 1),
-    "coreword": case_coreword,
+    "coreword": lambda: case_coreword("coreword", 123, (40, 32),
+                                      "SF 16, two core resets with dout_tready low, a frame decoded between them"),
+    "cutlag": case_cutlag,
+    "coreword3": lambda: case_coreword("coreword3", 127, (40, 36, 32),
+                                       "SF 16, three core resets with dout_tready low, a frame decoded after each"),
 }
 
 

@@ -474,7 +474,7 @@ module bbrx_case_tb;
   // The case gives each core reset as "core_resetN ASSERT RELEASE" in cycles.
   // The pin moves half a nanosecond after the clk_mac edge in those cycles,
   // so that the model restarts the receiver in the same cycle as the core.
-  task automatic core_reset_at(int index);
+  task automatic core_reset_at(int index, bit word_due = 1'b1);
     longint assert_cycle;
     longint release_cycle;
 
@@ -494,7 +494,9 @@ module bbrx_case_tb;
                      u_tally.case_name, index, rel_cycle(), assert_cycle));
     end
     rst_core_n = 1'b0;
-    u_tally.expect_core_reset();
+    if (word_due) begin
+      u_tally.expect_core_reset();
+    end
     repeat (RESET_CYCLES) begin
       @(posedge clk_mac);
     end
@@ -596,52 +598,64 @@ module bbrx_case_tb;
   endtask
 
   // ==========================================================================
-  // Scenario: a second core reset while the core-reset word waits
+  // Scenario: core resets while the core-reset word waits
   // ==========================================================================
 
-  // dout_tready is low from the start of the case over both resets, so the
-  // first core-reset word waits on the bus while frame 0 is decoded into the
-  // buffer behind it. The case's "ready_low 0 LAST" raises ready in cycle
-  // LAST, after the core has left the second reset.
+  // dout_tready is low from the start of the case over every reset, so the
+  // first core-reset word waits on the bus while each frame is decoded into
+  // the buffer behind it. The case's "ready_low 0 LAST" raises ready in
+  // cycle LAST, after the core has left the last reset. Every reset after
+  // the first begins while that word waits, and together they owe exactly
+  // one more core-reset word.
   task automatic scenario_coreword();
-    longint second;
+    int     resets;
+    longint next_reset;
     longint ready_cycle;
 
     dout_tready = 1'b0;
-    second = meta_value("core_reset1_first", -1);
+    resets = int'(meta_value("core_resets", 0));
     ready_cycle = meta_value("ready_low_second", -1);
-    if (meta_value("core_resets", 0) != 2 || second < 0) begin
-      fail($sformatf("case %s: the case gives %0d core resets, the scenario needs 2",
-                     u_tally.case_name, meta_value("core_resets", 0)));
+    if (resets < 2) begin
+      fail($sformatf("case %s: the case gives %0d core resets, the scenario needs 2 or more",
+                     u_tally.case_name, resets));
       return;
     end
-    if (ready_cycle <= meta_value("core_reset1_second", 0)) begin
-      fail($sformatf("case %s: ready_low ends in cycle %0d, not after the second core reset",
+    if (ready_cycle <= meta_value($sformatf("core_reset%0d_second", resets - 1), 0)) begin
+      fail($sformatf("case %s: ready_low ends in cycle %0d, not after the last core reset",
                      u_tally.case_name, ready_cycle));
       return;
     end
-    if (frame_end(0) + FRAME_FLUSH > second) begin
-      fail($sformatf("case %s: frame 0 ends in cycle %0d, too late to be in the buffer by the second core reset in cycle %0d",
-                     u_tally.case_name, frame_end(0), second));
-      return;
+    for (int index = 1; index < resets; index++) begin
+      next_reset = meta_value($sformatf("core_reset%0d_first", index), -1);
+      if (next_reset < 0) begin
+        fail($sformatf("case %s: no core reset %0d in the case", u_tally.case_name, index));
+        return;
+      end
+      if (frame_end(index - 1) + FRAME_FLUSH > next_reset) begin
+        fail($sformatf("case %s: frame %0d ends in cycle %0d, too late to be in the buffer by core reset %0d in cycle %0d",
+                       u_tally.case_name, index - 1, frame_end(index - 1), index, next_reset));
+        return;
+      end
     end
 
     core_reset_at(0);
-    wait_core(second - 4);
-    @(negedge clk_mac);
-    if (!(s_dout_valid && s_dout_data == CORE_RESET_WORD && s_dout_user && s_dout_last)) begin
-      fail($sformatf("case %s: no core-reset word waiting on dout before the second core reset (tvalid %0d, tdata %08h)",
-                     u_tally.case_name, s_dout_valid, s_dout_data));
+    for (int index = 1; index < resets; index++) begin
+      wait_core(meta_value($sformatf("core_reset%0d_first", index), 0) - 4);
+      @(negedge clk_mac);
+      if (!(s_dout_valid && s_dout_data == CORE_RESET_WORD && s_dout_user && s_dout_last)) begin
+        fail($sformatf("case %s: no core-reset word waiting on dout before core reset %0d (tvalid %0d, tdata %08h)",
+                       u_tally.case_name, index, s_dout_valid, s_dout_data));
+      end
+      core_reset_at(index, index == 1);
     end
-    core_reset_at(1);
     wait_core(ready_cycle);
     set_ready(1'b1);
-    $display("COREWORD core resets in cycles %0d and %0d, dout_tready high from cycle %0d",
-             meta_value("core_reset0_first", 0), second, rel_cycle());
+    $display("COREWORD %0d core resets, the last in cycle %0d, dout_tready high from cycle %0d",
+             resets, meta_value($sformatf("core_reset%0d_first", resets - 1), 0), rel_cycle());
   endtask
 
   // The stream must be exactly two core-reset words and the last frame of
-  // the .exp. The frame between the resets is discarded by the second reset.
+  // the .exp. The frames between the resets are discarded by the next reset.
   task automatic check_coreword();
     int          last;
     logic [33:0] expected [$];
@@ -694,11 +708,11 @@ module bbrx_case_tb;
     end
 
     case (test_name)
-      "longpre", "flushend", "flushcap": begin
+      "longpre", "flushend", "flushcap", "cutlag": begin
         run_case(test_name, 1'b1, 1'b0);
       end
-      "coreword": begin
-        run_case("coreword", 1'b0, 1'b1);
+      "coreword", "coreword3": begin
+        run_case(test_name, 1'b0, 1'b1);
         check_coreword();
       end
       default: begin
