@@ -1127,6 +1127,69 @@ def case_coreword(name, seed, lengths, what):
     return case
 
 
+# Where dout_tready rises against the second core reset of each segment, in
+# clk_mac edges from the first edge that samples the reset on the MAC side.
+# The first core-reset word is taken at that edge, so the reset meets it
+# waiting (positive), taken (0), just taken (-1) and well before, with up
+# to six words of the frame between the resets read out (-10).
+WORD_SWEEP_OFFSETS = list(range(-10, 5))
+
+
+def case_coresweep2():
+    """The coreword scenario once for each offset of WORD_SWEEP_OFFSETS.
+
+    Each segment starts with dout_tready low and a core reset whose word
+    waits. A frame is decoded into the buffer behind it, a second core reset
+    follows, and a last frame is sent after dout_tready has risen. The next
+    segment's first reset comes after that frame has been delivered.
+    """
+    case = Case("coresweep2", 129, "SF 16, the coreword scenario with dout_tready rising at offsets "
+                "-10 to +4 clk_mac cycles around the second core reset")
+    sf = 16
+    case.gap(300)
+    for segment, offset in enumerate(WORD_SWEEP_OFFSETS):
+        for last in (False, True):
+            assert_cycle, release, _ = reset_cycles(case.cursor)
+            case.cursor = release + 100
+            case.frame(32 if last else 40, sf, mild_channel(case.rng), expect="ok" if last else "discarded")
+            data = case.frames[-1]["start"] + 528 * sf // 4
+            add_reset(case, assert_cycle, release, sf, data - release, "idle")
+            case.gap(DELIVERY_CYCLES)
+        case.extra["segment%d_offset" % segment] = offset
+    case.gap(600)
+    case.extra["segments"] = len(WORD_SWEEP_OFFSETS)
+    case.extra["core_resets"] = len(case.resets)
+    return case
+
+
+def case_coreword_mac():
+    """The coreword scenario with a MAC reset alone after the second core reset.
+
+    The first core-reset word waits and the second is due when the MAC
+    reset comes, so the MAC restarts with neither. dout_tready rises after
+    the MAC release, ahead of the last frame.
+    """
+    case = Case("coreword_mac", 131, "SF 16, two core resets with dout_tready low, then a MAC reset alone "
+                "and the last frame")
+    sf = 16
+    case.gap(300)
+    for last in (False, True):
+        assert_cycle, release, _ = reset_cycles(case.cursor)
+        case.cursor = release + 100
+        if last:
+            mac_assert, mac_release, _ = reset_cycles(case.cursor)
+            case.extra["mac_reset"] = "%d %d" % (mac_assert, mac_release)
+            case.extra["ready_low"] = "%d %d" % (0, mac_release + 20)
+            case.cursor = mac_release + 100
+        case.frame(32 if last else 40, sf, mild_channel(case.rng), expect="ok" if last else "discarded")
+        data = case.frames[-1]["start"] + 528 * sf // 4
+        add_reset(case, assert_cycle, release, sf, data - release, "idle")
+        case.gap(DELIVERY_CYCLES)
+    case.gap(600)
+    case.extra["core_resets"] = len(case.resets)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "sf16": case_sf16,
@@ -1155,6 +1218,8 @@ CASES = {
     "cutlag": case_cutlag,
     "coreword3": lambda: case_coreword("coreword3", 127, (40, 36, 32),
                                        "SF 16, three core resets with dout_tready low, a frame decoded after each"),
+    "coresweep2": case_coresweep2,
+    "coreword_mac": case_coreword_mac,
 }
 
 

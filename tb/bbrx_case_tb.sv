@@ -21,6 +21,11 @@ module bbrx_case_tb;
 
   localparam logic [31:0] CORE_RESET_WORD = 32'h0008_0000;
 
+  localparam int SC_NONE       = 0;
+  localparam int SC_COREWORD   = 1;
+  localparam int SC_WORD_SWEEP = 2;
+  localparam int SC_WORD_MAC   = 3;
+
   // ==========================================================================
   // Clocks and ports
   // ==========================================================================
@@ -352,10 +357,24 @@ module bbrx_case_tb;
 
   bit          case_active      = 1'b0;
   longint      dout_words       = 0;
+  longint      mac_edges        = 0;
+  logic        s_core_rst       = 1'b0;
+  logic        s_core_rst_last  = 1'b0;
+  longint      delivered_edge [$];
   bit          reset_word_seen  = 1'b0;
   int          core_low_samples = 0;
   bit          after_release    = 1'b0;
   logic [33:0] delivered [$];
+
+  // First clk_mac edge that samples each core reset on the MAC side, with
+  // the word on the bus at that edge
+  typedef struct {
+    longint      edge_index;
+    logic        valid;
+    logic [32:0] word;
+  } reset_seen_t;
+
+  reset_seen_t core_seen [$];
 
   packet_t     cfg_queue [$];
   packet_t     cfg_current;
@@ -368,6 +387,11 @@ module bbrx_case_tb;
     s_dout_last  = dout_tlast;
     s_dout_user  = dout_tuser;
     s_cfg_ready  = cfg_tready;
+
+    // The sweep counts its offsets from the edge at which the block's own
+    // synchronized core reset is first high, so it is read inside the block
+    s_core_rst_last = s_core_rst;
+    s_core_rst      = dut.core_rst_mac;
 
     if (checks_on) begin
       if (!test_mode && scan_out !== 8'h00) begin
@@ -383,7 +407,10 @@ module bbrx_case_tb;
       if (core_low_samples >= 4 && cfg_tready !== 1'b0) begin
         fail("cfg_tready high during the core reset");
       end
-      if (!rst_core_n && reset_word_seen && dout_tvalid !== 1'b0) begin
+      // A core reset that began while the first word was due or waiting owes
+      // one more core-reset word, which the tally counts
+      if (!rst_core_n && reset_word_seen && dout_tvalid !== 1'b0
+          && !(dout_tuser === 1'b1 && dout_tdata === CORE_RESET_WORD)) begin
         fail("dout_tvalid high after the core-reset word while the core is in reset");
       end
       if (after_release && cfg_tready !== 1'b0) begin
@@ -407,6 +434,10 @@ module bbrx_case_tb;
   end
 
   always @(posedge clk_mac) begin
+    mac_edges++;
+    if (case_active && rst_mac_n && s_core_rst && !s_core_rst_last) begin
+      core_seen.push_back('{mac_edges, s_dout_valid, {s_dout_user, s_dout_data}});
+    end
     if (rst_mac_n && s_dout_valid && dout_tready) begin
       dout_words++;
       if (!case_active) begin
@@ -414,6 +445,7 @@ module bbrx_case_tb;
       end else begin
         u_tally.word(s_dout_data, s_dout_last, s_dout_user, rel_cycle());
         delivered.push_back({s_dout_user, s_dout_last, s_dout_data});
+        delivered_edge.push_back(mac_edges);
       end
       if (s_dout_user && s_dout_data[19] && !rst_core_n) begin
         reset_word_seen = 1'b1;
@@ -509,6 +541,50 @@ module bbrx_case_tb;
     after_release = 1'b1;
   endtask
 
+  // A MAC reset alone, given as "mac_reset ASSERT RELEASE" and moved like a
+  // core reset
+  task automatic mac_reset_at();
+    longint assert_cycle;
+    longint release_cycle;
+
+    assert_cycle  = meta_value("mac_reset_first", -1);
+    release_cycle = meta_value("mac_reset_second", -1);
+    if (assert_cycle < 0 || release_cycle < 0) begin
+      fail($sformatf("case %s: no MAC reset in the case", u_tally.case_name));
+      return;
+    end
+    wait_core(assert_cycle - 2);
+    do begin
+      @(posedge clk_mac);
+    end while (rel_cycle() < assert_cycle);
+    #0.5;
+    if (rel_cycle() != assert_cycle) begin
+      fail($sformatf("case %s: MAC reset asserted in cycle %0d, the case gives %0d",
+                     u_tally.case_name, rel_cycle(), assert_cycle));
+    end
+    rst_mac_n = 1'b0;
+    u_tally.mac_reset(rel_cycle());
+    repeat (RESET_CYCLES) begin
+      @(posedge clk_mac);
+    end
+    #0.5;
+    if (rel_cycle() != release_cycle) begin
+      fail($sformatf("case %s: MAC reset released in cycle %0d, the case gives %0d",
+                     u_tally.case_name, rel_cycle(), release_cycle));
+    end
+    rst_mac_n = 1'b1;
+    after_release = 1'b1;
+  endtask
+
+  // Core-reset word waiting on dout, checked half a cycle ahead of an edge
+  task automatic check_word_waiting(string point);
+    @(negedge clk_mac);
+    if (!(s_dout_valid && s_dout_data == CORE_RESET_WORD && s_dout_user && s_dout_last)) begin
+      fail($sformatf("case %s: no core-reset word waiting on dout before %s (tvalid %0d, tdata %08h)",
+                     u_tally.case_name, point, s_dout_valid, s_dout_data));
+    end
+  endtask
+
   // ==========================================================================
   // Case runner
   // ==========================================================================
@@ -552,13 +628,15 @@ module bbrx_case_tb;
     end
   endtask
 
-  task automatic run_case(string name, bit strict, bit core_resets);
+  task automatic run_case(string name, bit strict, int scenario);
     longint cycles;
 
     load_meta(name);
     u_tally.load(name, strict);
     u_tally.capture = meta_value("capture", 0) != 0;
     delivered.delete();
+    delivered_edge.delete();
+    core_seen.delete();
 
     // Both clocks repeat their phase every PHASE_CYCLES cycles, so a case
     // that starts at such a cycle finds its clk_mac edges where the case
@@ -584,9 +662,12 @@ module bbrx_case_tb;
     fork
       check_phase(name);
       play_samples(name);
-      if (core_resets) begin
-        scenario_coreword();
-      end
+      case (scenario)
+        SC_COREWORD:   scenario_coreword();
+        SC_WORD_SWEEP: scenario_word_sweep();
+        SC_WORD_MAC:   scenario_word_mac();
+        default: ;
+      endcase
     join
     drain();
     u_tally.finish();
@@ -641,11 +722,7 @@ module bbrx_case_tb;
     core_reset_at(0);
     for (int index = 1; index < resets; index++) begin
       wait_core(meta_value($sformatf("core_reset%0d_first", index), 0) - 4);
-      @(negedge clk_mac);
-      if (!(s_dout_valid && s_dout_data == CORE_RESET_WORD && s_dout_user && s_dout_last)) begin
-        fail($sformatf("case %s: no core-reset word waiting on dout before core reset %0d (tvalid %0d, tdata %08h)",
-                       u_tally.case_name, index, s_dout_valid, s_dout_data));
-      end
+      check_word_waiting($sformatf("core reset %0d", index));
       core_reset_at(index, index == 1);
     end
     wait_core(ready_cycle);
@@ -687,6 +764,278 @@ module bbrx_case_tb;
   endtask
 
   // ==========================================================================
+  // Scenario: ready sweep around the second core reset
+  // ==========================================================================
+
+  localparam int SWEEP_EARLIEST = -15;
+  localparam int SWEEP_LATEST   = 12;
+
+  longint segment_edge [$];
+
+  // The case repeats the coreword scenario in segments, one for each
+  // "segmentN_offset D". Segment N has core resets 2N and 2N+1 and frames 2N
+  // (between the resets) and 2N+1 (after the second). dout_tready is low from
+  // the segment's start and rises so that the first core-reset word is taken
+  // D clk_mac edges after the first edge that samples the second reset on the
+  // MAC side. It falls again once the last frame has been delivered.
+  task automatic scenario_word_sweep();
+    int     segments;
+    int     offset;
+    longint second_assert;
+
+    dout_tready = 1'b0;
+    segment_edge.delete();
+    segments = int'(meta_value("segments", 0));
+    if (segments < 1 || meta_value("core_resets", 0) != 2 * segments) begin
+      fail($sformatf("case %s: %0d segments and %0d core resets, the scenario needs two resets a segment",
+                     u_tally.case_name, segments, meta_value("core_resets", 0)));
+      return;
+    end
+    for (int segment = 0; segment < segments; segment++) begin
+      offset = int'(meta_value($sformatf("segment%0d_offset", segment), SWEEP_LATEST + 1));
+      if (offset < SWEEP_EARLIEST || offset > SWEEP_LATEST) begin
+        fail($sformatf("case %s: segment %0d offset %0d outside %0d .. %0d", u_tally.case_name, segment, offset,
+                       SWEEP_EARLIEST, SWEEP_LATEST));
+        return;
+      end
+      if (frame_end(2 * segment) + FRAME_FLUSH > meta_value($sformatf("core_reset%0d_first", 2 * segment + 1), 0)
+          || (segment > 0 && frame_end(2 * segment - 1) + FRAME_FLUSH
+                             > meta_value($sformatf("core_reset%0d_first", 2 * segment), 0))) begin
+        fail($sformatf("case %s: segment %0d leaves a frame too little time before a core reset",
+                       u_tally.case_name, segment));
+        return;
+      end
+    end
+
+    for (int segment = 0; segment < segments; segment++) begin
+      offset = int'(meta_value($sformatf("segment%0d_offset", segment), 0));
+      second_assert = meta_value($sformatf("core_reset%0d_first", 2 * segment + 1), 0);
+      if (segment > 0) begin
+        wait_core(frame_end(2 * segment - 1) + FRAME_FLUSH);
+        set_ready(1'b0);
+      end
+      segment_edge.push_back(mac_edges);
+      core_reset_at(2 * segment);
+      wait_core(second_assert - 24);
+      check_word_waiting($sformatf("core reset %0d", 2 * segment + 1));
+      fork
+        core_reset_at(2 * segment + 1);
+        ready_at_offset(second_assert, offset);
+      join
+    end
+  endtask
+
+  // The core reset moves its pin after the first clk_mac edge in its cycle
+  // (E0). Its first edge on the MAC side is E0 + 3, after the two flops of
+  // the synchronizer, so the word is taken at E0 + 3 + offset and dout_tready
+  // rises after the edge before.
+  task automatic ready_at_offset(longint assert_cycle, int offset);
+    realtime cycle_start;
+    int      ahead;
+
+    @(posedge clk_mac);
+    cycle_start = case_edge + real'(assert_cycle) * period_ns;
+    ahead = int'($ceil((cycle_start - $realtime) / MAC_PERIOD_NS));
+    if (ahead + 2 + offset < 0) begin
+      fail($sformatf("case %s: offset %0d comes too late to be set", u_tally.case_name, offset));
+      return;
+    end
+    repeat (ahead + 2 + offset) begin
+      @(posedge clk_mac);
+    end
+    #1;
+    dout_tready = 1'b1;
+  endtask
+
+  function automatic string sweep_path(int offset);
+    if (offset > 0) begin
+      return "first word waiting (R_SEND)";
+    end else if (offset == 0) begin
+      return "first word taken in that edge";
+    end else if (offset == -1) begin
+      return "first word taken the edge before (R_HOLD)";
+    end
+    return "back in R_RUN";
+  endfunction
+
+  // Each segment must deliver the first core-reset word, at most a head of
+  // the frame between the resets, one more core-reset word and the last
+  // frame whole. A word of the head that is taken at or after the edge that
+  // sees the second reset must be the beat that was on the bus at that edge.
+  task automatic check_word_sweep();
+    int          segments;
+    int          offset;
+    int          between;
+    int          last;
+    int          first_word;
+    int          stop;
+    int          position;
+    int          head;
+    int          late;
+    longint      seen;
+    longint      second_edge;
+    string       problem;
+    string       failing;
+    reset_seen_t hand;
+
+    segments = int'(meta_value("segments", 0));
+    failing = "";
+    if (segment_edge.size() != segments || core_seen.size() != 2 * segments
+        || u_tally.frame_head.size() != 2 * segments) begin
+      fail($sformatf("case %s: %0d segments run, %0d core resets seen on the MAC side, %0d model frames, expected %0d, %0d and %0d",
+                     u_tally.case_name, segment_edge.size(), core_seen.size(), u_tally.frame_head.size(),
+                     segments, 2 * segments, 2 * segments));
+      return;
+    end
+    first_word = 0;
+    for (int segment = 0; segment < segments; segment++) begin
+      offset = int'(meta_value($sformatf("segment%0d_offset", segment), 0));
+      between = 2 * segment;
+      last = 2 * segment + 1;
+      hand = core_seen[2 * segment + 1];
+      seen = hand.edge_index;
+      stop = first_word;
+      while (stop < delivered.size()
+             && (segment + 1 >= segments || delivered_edge[stop] < segment_edge[segment + 1])) begin
+        stop++;
+      end
+      problem = "";
+      position = first_word;
+      head = 0;
+      late = 0;
+      second_edge = -1;
+
+      // First core-reset word, taken at the offset
+      if (position >= stop || delivered[position] !== {2'b11, CORE_RESET_WORD}) begin
+        problem = "no first core-reset word";
+      end else if (delivered_edge[position] - seen != offset) begin
+        problem = $sformatf("first word taken %0d edges from the reset, the segment asks %0d",
+                            delivered_edge[position] - seen, offset);
+      end else begin
+        position++;
+      end
+
+      // Head of the frame between the resets
+      while (problem == "" && position < stop && !delivered[position][33]) begin
+        if (head == 0 && delivered[position][31:0] === u_tally.exp_data[u_tally.frame_head[last]]) begin
+          problem = $sformatf("no second core-reset word, the last frame %0d follows the first", last);
+        end else if (head >= u_tally.frame_size[between] - 1
+                     || delivered[position][31:0] !== u_tally.exp_data[u_tally.frame_head[between] + head]) begin
+          problem = $sformatf("word %08h after the first core-reset word is not word %0d of frame %0d",
+                              delivered[position][31:0], head, between);
+        end else if (delivered_edge[position] >= seen) begin
+          late++;
+          if (late > 1 || !hand.valid || hand.word !== {1'b0, delivered[position][31:0]}) begin
+            problem = $sformatf("word %0d of frame %0d taken %0d edges after the reset was seen, not the beat in hand",
+                                head, between, delivered_edge[position] - seen);
+          end
+        end
+        head++;
+        position++;
+      end
+
+      // Second core-reset word, then the last frame whole
+      if (problem == "" && position < stop && delivered[position][31:0] === u_tally.exp_status(between)) begin
+        problem = $sformatf("the whole frame %0d between the resets delivered", between);
+      end else if (problem == "" && (position >= stop || delivered[position] !== {2'b11, CORE_RESET_WORD})) begin
+        problem = "no second core-reset word";
+      end else if (problem == "") begin
+        second_edge = delivered_edge[position];
+        position++;
+        for (int k = 0; k < u_tally.frame_size[last] && problem == ""; k++) begin
+          if (position + k >= stop
+              || delivered[position + k] !== {u_tally.exp_user[u_tally.frame_head[last] + k],
+                                              u_tally.exp_last[u_tally.frame_head[last] + k],
+                                              u_tally.exp_data[u_tally.frame_head[last] + k]}) begin
+            problem = $sformatf("word %0d of the last frame %0d missing or wrong", k, last);
+          end
+        end
+        if (problem == "" && position + u_tally.frame_size[last] != stop) begin
+          problem = $sformatf("%0d words after the last frame", stop - position - u_tally.frame_size[last]);
+        end
+      end
+
+      if (problem == "") begin
+        $display("WORD_SWEEP offset %0d: %s; %0d words of frame %0d ahead of it (%0d the beat in hand), second word taken %0d edges after the reset was seen, last frame %0d whole",
+                 offset, sweep_path(offset), head, between, late, second_edge - seen, last);
+      end else begin
+        $display("WORD_SWEEP offset %0d: %s; FAIL %s", offset, sweep_path(offset), problem);
+        fail($sformatf("case %s offset %0d: %s", u_tally.case_name, offset, problem));
+        failing = {failing, $sformatf(" %0d", offset)};
+      end
+      first_word = stop;
+    end
+    if (failing != "") begin
+      $display("WORD_SWEEP failing offsets:%s", failing);
+    end
+  endtask
+
+  // ==========================================================================
+  // Scenario: MAC reset after the second core reset
+  // ==========================================================================
+
+  // The first core-reset word waits and the second is due when the MAC
+  // reset alone comes. dout_tready rises from "ready_low 0 LAST" on, after
+  // the MAC release.
+  task automatic scenario_word_mac();
+    longint ready_cycle;
+
+    dout_tready = 1'b0;
+    ready_cycle = meta_value("ready_low_second", -1);
+    if (meta_value("core_resets", 0) != 2 || ready_cycle <= meta_value("mac_reset_second", 0)
+        || meta_value("mac_reset_first", 0) <= meta_value("core_reset1_second", 0)) begin
+      fail($sformatf("case %s: the scenario needs two core resets, then a MAC reset, then ready",
+                     u_tally.case_name));
+      return;
+    end
+    core_reset_at(0, 1'b0);
+    wait_core(meta_value("core_reset1_first", 0) - 4);
+    check_word_waiting("core reset 1");
+    core_reset_at(1, 1'b0);
+    u_tally.restart();
+    wait_core(meta_value("mac_reset_first", 0) - 4);
+    check_word_waiting("the MAC reset");
+    mac_reset_at();
+    wait_core(ready_cycle);
+    set_ready(1'b1);
+    $display("WORD_MAC MAC reset in cycle %0d, dout_tready high from cycle %0d", meta_value("mac_reset_first", 0),
+             rel_cycle());
+  endtask
+
+  // The MAC reset drops the waiting and the due core-reset words, so the
+  // stream is the last frame of the .exp alone
+  task automatic check_word_mac();
+    int last;
+    int resets_words;
+
+    last = u_tally.frame_head.size() - 1;
+    if (last < 0) begin
+      fail($sformatf("case %s: the .exp ends in no frame", u_tally.case_name));
+      return;
+    end
+    resets_words = 0;
+    foreach (delivered[k]) begin
+      if (delivered[k] === {2'b11, CORE_RESET_WORD}) begin
+        resets_words++;
+      end
+    end
+    for (int k = 0; k < u_tally.frame_size[last] && k < delivered.size(); k++) begin
+      if (delivered[k] !== {u_tally.exp_user[u_tally.frame_head[last] + k], u_tally.exp_last[u_tally.frame_head[last] + k],
+                            u_tally.exp_data[u_tally.frame_head[last] + k]}) begin
+        fail($sformatf("case %s word %0d: expected %08h of the last frame, got %08h tuser %0d", u_tally.case_name, k,
+                       u_tally.exp_data[u_tally.frame_head[last] + k], delivered[k][31:0], delivered[k][33]));
+        break;
+      end
+    end
+    if (delivered.size() != u_tally.frame_size[last]) begin
+      fail($sformatf("case %s: %0d words delivered, expected the %0d of the last frame alone",
+                     u_tally.case_name, delivered.size(), u_tally.frame_size[last]));
+    end
+    $display("WORD_MAC %0d words delivered, %0d of them core-reset words, last frame %0d has %0d", delivered.size(),
+             resets_words, last, u_tally.frame_size[last]);
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -709,11 +1058,19 @@ module bbrx_case_tb;
 
     case (test_name)
       "longpre", "flushend", "flushcap", "cutlag": begin
-        run_case(test_name, 1'b1, 1'b0);
+        run_case(test_name, 1'b1, SC_NONE);
       end
       "coreword", "coreword3": begin
-        run_case(test_name, 1'b0, 1'b1);
+        run_case(test_name, 1'b0, SC_COREWORD);
         check_coreword();
+      end
+      "coresweep2": begin
+        run_case(test_name, 1'b0, SC_WORD_SWEEP);
+        check_word_sweep();
+      end
+      "coreword_mac": begin
+        run_case(test_name, 1'b0, SC_WORD_MAC);
+        check_word_mac();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
