@@ -376,6 +376,38 @@ module bbrx_case_tb;
 
   reset_seen_t core_seen [$];
 
+  // Core reset as the MAC side sees it, from the ports alone, so that the
+  // bench also builds on a flattened netlist: the core's reset synchronizer
+  // (asserted with rst_core_n, released at the second clk_core edge) and two
+  // clk_mac flops, which the MAC's own reset clears
+  logic [1:0]  core_sync = 2'b00;
+  logic [1:0]  mac_sync  = 2'b00;
+  logic [1:0]  core_up   = 2'b00;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_sync <= 2'b00;
+    end else begin
+      core_sync <= {core_sync[0], 1'b1};
+    end
+  end
+
+  always @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      mac_sync <= 2'b00;
+    end else begin
+      mac_sync <= {mac_sync[0], 1'b1};
+    end
+  end
+
+  always @(posedge clk_mac or negedge mac_sync[1]) begin
+    if (!mac_sync[1]) begin
+      core_up <= 2'b00;
+    end else begin
+      core_up <= {core_up[0], core_sync[1]};
+    end
+  end
+
   packet_t     cfg_queue [$];
   packet_t     cfg_current;
   int          cfg_beat    = -1;
@@ -388,10 +420,10 @@ module bbrx_case_tb;
     s_dout_user  = dout_tuser;
     s_cfg_ready  = cfg_tready;
 
-    // The sweep counts its offsets from the edge at which the block's own
-    // synchronized core reset is first high, so it is read inside the block
+    // The sweep counts its offsets from the edge at which the synchronized
+    // core reset is first high
     s_core_rst_last = s_core_rst;
-    s_core_rst      = dut.core_rst_mac;
+    s_core_rst      = ~core_up[1];
 
     if (checks_on) begin
       if (!test_mode && scan_out !== 8'h00) begin
