@@ -49,7 +49,7 @@ LOSS_DELAY = 24
 PLACE_DELAY = 24
 PASS_ADVANCES = 32
 CFG_LATENCY = 5
-LEN_LATENCY = 152
+LEN_LATENCY = 155
 BAD_LENGTH_HOLD = 255
 
 IDLE, SEARCH, TRACK, DATA = 0, 1, 2, 3
@@ -494,7 +494,7 @@ class Receiver:
                 frame["softs"].append(soft)
                 frame["cycles"].append(c)
                 count = len(frame["softs"])
-                if count == 258:
+                if count == 257:
                     frame["len_at"] = c + LEN_LATENCY
                 if frame["length"] is not None and count == 108 + 16 * frame["length"]:
                     end = "normal"
