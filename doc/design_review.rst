@@ -453,3 +453,95 @@ this release, so a finding that needs a new case is covered by a run.
        of a1bba67 and on the release run
      - preview of a1bba67: pass, 0.136 ns (slow), 0.056 ns (fast);
        release run: 0.136 ns (slow), 0.056 ns (fast)
+
+5 Findings of the receiver repair review
+========================================
+
+The repair of release 1.2's receiver defects changes the receiver states
+and the core-reset word: the track count restarts on the preamble, no SFD
+is taken within a frame's decoder flush, and each core reset sends its own
+word (the specification, sections 2.2, 2.3, 6.2 and 9.2). The change was
+reviewed against the specification and the reference model before the
+release, with the cases worked in the model and rule C walked cycle by
+cycle. The findings are listed in the following table. Cases that held
+are back-to-back frames at SF 4, 8 and 16 with the 512-symbol minimum
+preamble (16 cycles clear of the block at SF 4), the SFD's four leading
+zeros against the restart, an inverted preamble, a phase slip in a long
+preamble, a set pending during the block, and throughput at SF 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 27 16 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - H1
+     - high
+     - SF 4: a frame cut by its transmitter, ``smp_cs`` seen low four
+       cycles after its last chip, and the next frame right behind with
+       a 512-symbol preamble. Its carrier loss ends the frame 24 cycles
+       after ``smp_cs`` is seen low, and with a block of 512 cycles the
+       next SFD fell one cycle inside it, so the frame was lost.
+     - The block is the decoder's flush, 400 cycles: the last decoded bit
+       comes at most 394 cycles after the frame end and the status word
+       3 cycles later (specification, section 6.2), measured over 162
+       frames of the bench.
+     - case ``cutlag``; ``tb/flush_check.sv`` in every run
+     - pass at 07d8d7c with 3 and 5 fingers; fails with the
+       512-cycle block (a00eebc)
+   * - H2
+     - medium
+     - An SFD ignored within the block leaves the receiver in track over
+       that frame's coded data, where a window within two bits of the SFD
+       comes with about 0.4% a symbol, so a false frame followed.
+     - An SFD match that is not taken holds off the SFD until the next
+       preamble window or entry to track.
+     - cases ``flushend``, ``flushcap`` (ignored frames with random
+       payloads)
+     - pass at 07d8d7c; both fail without the skip
+   * - H3
+     - medium
+     - A burst with a bad length and fewer than about 390 coded symbols,
+       followed by a frame, lost that frame to the 512-cycle block.
+     - As H1; a legal frame (at least 620 coded symbols) clears the
+       400-cycle block.
+     - as H1
+     - as H1
+   * - H4
+     - medium
+     - Three core resets while the first core-reset word waits: the rule
+       did not say how many words follow.
+     - The word after the one in hand stands for every core reset that
+       began while that one was due or waiting (specification, section
+       9.2).
+     - case ``coreword3``
+     - pass at 07d8d7c; fails on release 1.2
+   * - H5
+     - low
+     - A MAC reset after two core resets whose words wait or are due:
+       the rule did not say what becomes of them.
+     - A MAC reset clears both, and the MAC side restarts.
+     - case ``coreword_mac``
+     - pass at 07d8d7c
+   * - H6
+     - low
+     - A second core reset seen on ``clk_mac`` in the cycle in which the
+       first word is taken, or one cycle later, when the output register
+       has returned to its hold state: the second case sent no word.
+     - The word that follows is loaded in the cycle of the take, and a
+       core reset that begins in the hold state sends its own word.
+     - case ``coresweep2``
+     - pass at 07d8d7c; fails at one offset with a00eebc and at
+       six with release 1.2
+   * - H7
+     - low
+     - An endless preamble or a constant carrier keeps the receiver in
+       track without a search.
+     - None. A clean channel carries neither, and the frame after one is
+       received.
+     - review run in the model
+     - not a fault

@@ -629,9 +629,7 @@ leaves reset with its pin.
 Event              Core side                                                        MAC side
 ================== ================================================================ ================================================================
 ``rst_core_n``     restarts in idle with the default configuration                  finishes the beat in hand, discards every unread word, sends one
-alone                                                                               status word flagged core reset (and a second one right after it
-                                                                                    is taken, if the reset begins while an earlier core-reset word
-                                                                                    is still due or waiting), then holds ``dout_tvalid`` and
+alone                                                                               status word flagged core reset, then holds ``dout_tvalid`` and
                                                                                     ``cfg_tready`` low until the core has left reset
 ``rst_mac_n``      keeps its configuration; drops every frame whose output overlaps restarts; ``dout_tvalid`` and ``cfg_tready`` are low in reset
 alone              the reset as seen on ``clk_core``, without a status word, and
@@ -647,9 +645,16 @@ reset, since its reset pad is a single step that sets the start metrics. A
 frame whose SFD is found is decoded in full, however soon after the release
 it comes.
 
+A core reset that begins while an earlier core-reset word is due or waiting
+on ``dout_tdata``, or in the ``clk_mac`` cycle after that word is taken,
+sends one more core-reset word right after it, before any buffer word. That
+word stands for every core reset that began while the earlier one was due
+or waiting.
+
 Words written before a MAC reset and not yet read are lost without being
-counted. After its own reset a domain treats the other as in reset for two
-more cycles, so a reset of both domains sends no core-reset word.
+counted, and so are core-reset words that wait or are due. After its own
+reset a domain treats the other as in reset for two more cycles, so a reset
+of both domains sends no core-reset word.
 
 9.3 Crossings
 -------------
