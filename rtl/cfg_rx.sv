@@ -104,7 +104,8 @@ module cfg_rx (
     end
   end
 
-  // Low from the first cycle in which the core reset is seen
-  assign cfg_tready = ready & ~core_rst_mac;
+  // Straight from its register, so that the port has one clock-to-output
+  // path; ready clears in the cycle after the core reset is seen
+  assign cfg_tready = ready;
 
 endmodule
