@@ -77,12 +77,13 @@ Word   Bits     Field              Default   Meaning
 A set with a field out of range is discarded whole. Any other set is pending
 in the core from the fifth ``clk_core`` cycle after the one that holds its
 last beat (specification, section 8). The reset values are the defaults.
-``cfg_tready`` is low from the last word of a packet until the core has
-copied it, during a MAC reset, and from the second ``clk_mac`` edge after
-``rst_core_n`` falls until the core has left reset, because the MAC side sees
-``rst_core_n`` through two flops. A beat can still be taken at the first two
-edges, and a core reset discards every set that it has not applied, among
-them a packet completed at those edges.
+``cfg_tready`` comes straight from a register. It is low from the last word
+of a packet until the core has copied it, during a MAC reset, and from the
+third ``clk_mac`` edge after ``rst_core_n`` falls until the core has left
+reset, because the MAC side sees ``rst_core_n`` through two flops and then
+clears the register. A beat can still be taken at the first three edges, and
+a core reset discards every set that it has not applied, among them a packet
+completed at those edges.
 
 For the searcher to place a code, its periodic autocorrelation over SF chips,
 R(s) = Σ over i = 0 … SF − 1 of cᵢ·c[(i + s) mod SF], with

@@ -79,7 +79,7 @@ repair_timing -setup -setup_margin 0.2 -skip_last_gasp -sequence sizeup,swap
 # limit of SRAM pins, and only a buffer can be made larger afterwards.
 set_dont_use [get_lib_cells */sg13g2_dlygate*]
 repair_timing -hold -hold_margin 0.03
-utl::info FLW 972 "ECO: [electrical_size] drivers made larger for slew and capacitance"
+utl::info FLW 972 "ECO: [electrical_size] drivers made larger or buffered for slew and capacitance"
 utl::info FLW 975 "ECO: [capacitance_size] drivers made larger within 2% of the capacitance limit"
 
 foreach net $clock_nets {

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_size.tcl : slew and capacitance by driver sizing
+# eco_size.tcl : slew and capacitance by driver sizing and buffers
 # ============================================================================
 
 # On the extraction the resizer does not buffer (EST-0027), and buffering
@@ -41,6 +41,22 @@ proc larger_master {inst} {
   return [lindex $best 0]
 }
 
+# A driver that has no larger size gets a buffer beside it, which takes
+# its whole net (trial-11: an sg13g2_o21ai_1 drove an SRAM address pin at
+# 0.70 ns against 0.60 ns).
+set eco_buffers 0
+
+proc buffer_net {net inst} {
+  set location [$inst getLocation]
+  set x [ord::dbu_to_microns [lindex $location 0]]
+  set y [ord::dbu_to_microns [lindex $location 1]]
+  incr ::eco_buffers
+  set buffer eco_slew_buf_$::eco_buffers
+  insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -net [get_nets [string map {[ \[ ] \]} [$net getName]]] \
+    -location [list $x $y] -buffer_name $buffer -net_name eco_slew_net_$::eco_buffers
+  utl::info FLW 979 "[$net getName]: [$inst getName] ([[$inst getMaster] getName]) buffered by $buffer"
+}
+
 proc electrical_size {} {
   set block [ord::get_db_block]
   set sized 0
@@ -58,8 +74,14 @@ proc electrical_size {} {
       }
       set inst [$driver getInst]
       set master [larger_master $inst]
-      if {$master eq "" || [$inst isDoNotTouch]} {
+      if {[$inst isDoNotTouch]} {
         utl::warn FLW 971 "no larger driver for $name ([[$inst getMaster] getName])"
+        continue
+      }
+      if {$master eq ""} {
+        buffer_net $net $inst
+        incr changed
+        incr sized
         continue
       }
       utl::info FLW 970 "$name: [$inst getName] [[$inst getMaster] getName] to $master"
