@@ -452,7 +452,10 @@ this release, so a finding that needs a new case is covered by a run.
      - ``make views`` (``flow/scripts/views_compare.py``) on the preview
        of a1bba67 and on the release run
      - preview of a1bba67: pass, 0.136 ns (slow), 0.056 ns (fast);
-       release run: 0.136 ns (slow), 0.056 ns (fast)
+       release run: 0.136 ns (slow), 0.056 ns (fast). The receiver
+       repair added loads to the core reset, and the preview of
+       b86b54d stopped at 0.469 ns, so ``cfg_tready`` now comes straight
+       from its register (677adf4), which is not yet laid out
 
 5 Findings of the receiver repair review
 ========================================

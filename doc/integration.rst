@@ -11,26 +11,12 @@ BBRX Baseband Receiver: Integration
 
 BBRX is delivered as a flat hard macro on IHP SG13G2 with six SRAMs inside.
 It runs ``clk_core`` at 7.52 ns and ``clk_mac`` at 10.0 ns, takes its supply
-on TopMetal1 straps and leaves TopMetal2 to the chip. Figures marked with a
-run come from the release run of release 1.0 (trial-7, commit a3af8a7).
-The views of release 1.1 (commit f2e3b1b, release run of trial-9) and of
-release 1.2 (commit ea5036e, release run of trial-10), with the same
-floorplan and pins, differ from them as given in the following table, from
-the read-back of the views at both corners.
-
-=============================================== ================ ================ ================ ================
-Figure                                          1.1 slow         1.1 fast         1.2 slow         1.2 fast
-=============================================== ================ ================ ================ ================
-``clk_core`` insertion delay, model min to max  1.65 to 2.12 ns  0.71 to 0.89 ns  1.53 to 1.97 ns  0.66 to 0.85 ns
-``clk_mac`` insertion delay, model min to max   0.66 to 0.78 ns  0.29 to 0.34 ns  0.70 to 0.84 ns  0.30 to 0.35 ns
-``cfg_tready`` early arc, model later by        0.18 ns          0.04 ns          0.136 ns         0.056 ns
-Derates left out, setup (``smp_valid``)         0.21 ns          0.08 ns          0.20 ns          0.08 ns
-Derates left out, hold (``cfg_tready``)         0.28 ns          0.08 ns          0.22 ns          0.09 ns
-=============================================== ================ ================ ================ ================
-
-In release 1.2 the ECO stage makes the core reset's synchronizer output
-register, which starts the latest path to ``cfg_tready``, one size larger,
-so that the model's single arc stays near the earliest path (section 8).
+on TopMetal1 straps and leaves TopMetal2 to the chip. These notes hand off
+release 1.2 (commit ea5036e). Their figures come from its release run
+(trial-10) and from its views, which a later build of the same sources
+reproduced bit for bit (final database SHA-1 e46abf5b6e84..., trial-11).
+The repair of release 1.2's three receiver defects (the README) is in the
+sources but not yet laid out, so the block delivered still has them.
 
 ``make views`` writes the hand-off views below from the final routed
 database into ``build/views`` and reads each of them back. None of them is
@@ -119,9 +105,8 @@ the block's. Its straps over the block must run east-west, 10 µm wide, with
 a VDD strap at least every 150 µm starting 50 µm above the block's south
 edge, and a VSS strap 75 µm above each VDD strap. The block's static drop
 was analysed with feed points at exactly these crossings (216 on VDD, 192
-on VSS). With the workload's activity it is 0.109% of VDD (1.31 mV) on VDD
-and 0.098% (1.17 mV) on VSS, against the limit of 3% (release run), so
-the block takes 3.6% and 3.3% of that limit. The chip's own drop down to
+on VSS). With the workload's activity it is 0.088% of VDD on VDD and
+0.0875% on VSS, against the limit of 3%. The chip's own drop down to
 TopMetal2 adds to it.
 
 TopMetal2 over the block belongs to the chip, and the block draws no shape
@@ -142,47 +127,47 @@ top must define ``clk_core`` at the block's pin as the divided clock
 itself, so that the block's port budgets stay valid. The insertion delays
 from the clock pins to the registers and SRAM clock pins are listed in the
 following table. Minimum and maximum are the models' clock-tree arcs,
-without derating (views of the release run, trial-7, commit a3af8a7). The
-mean over the registers is the sign-off figure (the release run), which
-counts from the assumed ``sg13g2_buf_4`` driver of the clock pin and can
-therefore exceed the models' maximum.
+without derating (``views_compare`` in ``make views``).
 
-=========== ================ ======= ======= =======
-Clock       Corner           Min     Max     Mean
-=========== ================ ======= ======= =======
-clk_core    slow_1p08V_125C  1.61 ns 2.07 ns 2.07 ns
-clk_core    fast_1p32V_m40C  0.67 ns 0.94 ns 0.84 ns
-clk_mac     slow_1p08V_125C  0.65 ns 0.81 ns 0.94 ns
-clk_mac     fast_1p32V_m40C  0.29 ns 0.35 ns 0.37 ns
-=========== ================ ======= ======= =======
+=========== ================ ======= =======
+Clock       Corner           Min     Max
+=========== ================ ======= =======
+clk_core    slow_1p08V_125C  1.53 ns 1.97 ns
+clk_core    fast_1p32V_m40C  0.66 ns 0.85 ns
+clk_mac     slow_1p08V_125C  0.70 ns 0.84 ns
+clk_mac     fast_1p32V_m40C  0.30 ns 0.35 ns
+=========== ================ ======= =======
+
+The project's own clock-tree check reads 2.292 ns of insertion delay at
+the latest sink and 0.460 ns of skew over all sinks of ``clk_core`` at the
+slow corner, against the specification's 2.7 ns and 0.6 ns.
 
 The chip's own clock tree must allow for these delays.
 
 4.2 Sample bus and ADC retiming
 -------------------------------
 
-The sample bus is captured about 2 ns after the ``clk_core`` edge at the
-pin at the slow corner, so the ADC must not launch its samples on the same
-edge without delay. The window in which ``smp_data``, ``smp_valid`` and
-``smp_cs`` must be stable at the block's pins is given in the following
-table, counted from the rising edge of ``clk_core`` at the pin. It holds
-for every bit of the bus and includes the block's derates, but not the
-chip's clock uncertainty.
+The window in which ``smp_data``, ``smp_valid`` and ``smp_cs`` must be
+stable at the block's pins is given in the following table, counted from
+the rising edge of ``clk_core`` at the pin. It holds for every bit of the
+bus and comes from the timing models, which carry no derates, so the chip
+adds the margins of section 8 and its own clock uncertainty.
+``scripts/port_window.py`` derives it from the views.
 
 ================ ================================ ===========================
 Corner           Stable from                      Stable until
 ================ ================================ ===========================
-slow_1p08V_125C  0.83 ns before the rising edge   1.63 ns after the edge
-fast_1p32V_m40C  0.26 ns before the rising edge   0.66 ns after the edge
+slow_1p08V_125C  0.70 ns before the rising edge   1.26 ns after the edge
+fast_1p32V_m40C  0.20 ns before the rising edge   0.55 ns after the edge
 ================ ================================ ===========================
 
-The samples may therefore change only between 1.63 and 6.69 ns after the
-rising edge at the slow corner, and between 0.66 and 7.26 ns at the fast
-corner. Both intervals contain the falling edge of ``clk_core`` (3.76 ns).
-A launch register in the ADC clocked on the falling edge at the block's
-pin meets the window at both corners with up to 2.9 ns from that edge to
-the pin. A launch on the rising edge must reach the pin no earlier than
-the hold time above.
+The samples may therefore change only between 1.26 ns and 6.82 ns after
+the rising edge at the slow corner, and between 0.55 ns and 7.32 ns at the
+fast corner. Both intervals contain the falling edge of ``clk_core``
+(3.76 ns). A launch register in the ADC clocked on the falling edge at the
+block's pin meets the window at both corners with up to 3.06 ns from that
+edge to the pin. A launch on the rising edge must reach the pin no earlier
+than the hold time above.
 
 4.3 Port budgets
 ----------------
@@ -214,10 +199,13 @@ crossings between the two clocks are bounded to 7.52 ns without a hold
 check. ``scan_en`` and ``test_mode`` are held low in functional mode and
 high in scan shift.
 
-Seen from the MAC, the outputs change between 1.18 and 1.49 ns after the
-``clk_mac`` edge at the pin at the slow corner and between 0.50 and
-0.61 ns at the fast corner. ``cfg_tready`` changes later, between 1.41 and
-1.77 ns (slow) and 0.58 and 0.72 ns (fast).
+Seen from the MAC, the ``dout_*`` outputs change between 1.27 and 1.50 ns
+after the ``clk_mac`` edge at the pin at the slow corner and between 0.53
+and 0.60 ns at the fast corner, and ``cfg_tready`` between 1.69 and 1.80 ns
+(slow) and 0.69 and 0.73 ns (fast) (``scripts/port_window.py``, models
+without derates). The model's single arc of ``cfg_tready`` is its latest
+path, and the block's earliest change comes 0.136 ns (slow) and 0.056 ns
+(fast) before it (section 8).
 
 5 Resets
 ========
@@ -244,6 +232,12 @@ Reset                  Core side                            MAC side
 Both                   restarts                             restarts, without a core-reset word
 ====================== ==================================== =========================================
 
+In release 1.2 a core reset that begins while an earlier core-reset word
+waits sends no word of its own, and ``cfg_tready`` falls at the second
+``clk_mac`` edge after ``rst_core_n`` falls. The specification describes
+the sources on main, which send one more word and lower ``cfg_tready`` one
+edge later.
+
 6 Scan
 ======
 
@@ -258,10 +252,6 @@ Chain   Clock       Flops    Ports
 7       clk_mac     231      ``scan_in[7]``, ``scan_out[7]``
 ======= =========== ======== ================================
 
-The lengths are those of release 1.2 (6,311 flops, release run of
-trial-10); release 1.0 had 889 flops in each of chains 0 to 6, and release
-1.1 889 or 890.
-
 ``test_mode`` is high for the whole test. It bypasses the reset
 synchronizers, so that each reset pin acts on its domain directly.
 ``scan_en`` is high to shift and low to capture, and also holds every clock
@@ -271,10 +261,10 @@ gate open. In functional mode both are low and ``scan_out`` is low.
 =======
 
 The standard-cell power of the block is listed in the following table
-(SRAMs excluded). It was measured on the final netlist of release 1.2 at
-the typical corner with extracted wires and the activity of a gate-level
-run of the block's testbench, over the power windows that the bench
-prints and over the whole runs (release run of trial-10, commit ea5036e).
+(SRAMs excluded). It was measured on the final netlist at the typical
+corner with extracted wires and the activity of a gate-level run of the
+block's testbench, over the power windows that the bench prints and over
+the whole runs.
 
 ============================ ========== =============== ========== ===============
 Load                         Window     Share of full   Whole run  Share of full
@@ -285,9 +275,8 @@ Idle                         6.59 mW    9.20%           6.69 mW    11.38%
 ============================ ========== =============== ========== ===============
 
 Sign-off gives 60.47 mW for the whole block under the workload at the
-typical corner, the six SRAMs taking 2.82 mW of it (release run of
-trial-10). SF 16 exceeds the specification's 55% of full load, and the
-item is open (``signoff/pending``).
+typical corner, the six SRAMs taking 2.82 mW of it. SF 16 exceeds the specification's 55% of full load, and
+the item is open (``signoff/pending``).
 
 8 Read-back of the views
 ========================
@@ -321,29 +310,29 @@ Check                     Ports   Slow, largest difference         Fast, largest
 Setup at inputs           141     < 1 ps                           < 1 ps
 Hold at inputs            141     < 1 ps                           < 1 ps
 Clock-to-output, late     36      1 ps                             1 ps
-Clock-to-output, early    36      116 ps (``cfg_tready``),         44 ps (``cfg_tready``),
+Clock-to-output, early    36      136 ps (``cfg_tready``),         56 ps (``cfg_tready``),
                                   otherwise 1 ps                   otherwise 1 ps
 ========================= ======= ================================ ================================
 
 The models have one clock-to-output arc for the early and the late path.
 The earliest change of ``cfg_tready`` starts at another register than its
-latest, so the model gives it 0.12 ns later than the block does at the
-slow corner (release 1.1: 0.18 ns, release 1.2: 0.136 ns), and a hold
-check at the chip on ``cfg_tready`` is that much optimistic. The models carry no derates, so the chip must add the block's
-on-chip variation as margin: up to 0.21 ns of setup (``smp_valid``) and
-0.19 ns of hold (``cfg_tready``) at the slow corner, and 0.08 and 0.07 ns
-at the fast corner. The read-back allows 25 ps on inputs and outputs, and
-250 ps on the early arc of ``cfg_tready``, which was 0.18 ns in the views
-of 0b5cd4c and of release 1.1 and 0.136 ns in those of release 1.2.
+latest, so the model gives it 0.136 ns later than the block does at the
+slow corner and 0.056 ns later at the fast corner, and a hold check at the
+chip on ``cfg_tready`` is that much optimistic. The models carry no
+derates, so the chip must add the block's on-chip variation as margin: up
+to 0.20 ns of setup (``smp_valid``) and 0.22 ns of hold (``cfg_tready``) at
+the slow corner, and 0.08 and 0.09 ns at the fast corner. The read-back
+allows 25 ps on inputs and outputs, and 250 ps on the early arc of
+``cfg_tready``.
 
 9 What was run and what was not
 ===============================
 
 Sign-off of the release run read the layout flat with the SRAMs as the
 kit's black boxes in DRC and LVS, so their insides were not checked, and
-density was not checked. DRC (862 rules), LVS, the antenna and routing
-checks are clean, and timing passes in both modes at every corner (setup
-+0.050 ns at the slow corner, hold +0.019 ns at the fast corner).
+density was not checked. DRC, LVS, the antenna and routing checks are
+clean, and timing passes in both modes at every corner (setup +0.214 ns at
+the slow corner, hold +0.036 ns at the fast corner).
 
 The views were read back as in section 8. No chip top was built with the
 views, so routing to the pins, the TopVia2 joins, the antenna diodes at the

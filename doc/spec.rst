@@ -827,8 +827,9 @@ on the placed block, and are out of the flow. With them, and with the
 trunk settings alone, the timing model's single clock-to-output arc of
 ``cfg_tready`` was 0.25 ns later than the block's earliest path, at the
 read-back's allowance, until the ECO stage made the late path's first
-register larger (0.136 ns in release 1.2, trial-10). Since release 1.3
-``cfg_tready`` comes straight from its register. The interpolator's
+register larger (0.136 ns in release 1.2, trial-10). ``cfg_tready`` now
+comes straight from its register, which removes the spread. The
+interpolator's
 narrower stage 1 (4) left no slack margin, and the gating at the symbol
 rate (6) moved the block by less than the spread of the measurement.
 Merging ranks in the fingers and the early-late pair (5) was not tried,

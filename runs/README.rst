@@ -253,3 +253,35 @@ and fast corner (hold). Records of the runs follow in this folder.
      - DRC and routing checks clean
      - 947,670 standard cells
      - ``trial_10.rst``
+   * - trial-11 base
+     - 175c125 (release 1.2 sources), clean checkout
+     - ``make signoff`` through ``make views``; sign-off stopped in DRC
+     - +0.214 (ECO extraction)
+     - 0.00
+     - +0.036 (ECO extraction)
+     - 0
+     - not run to the end
+     - final database bit-identical to release 1.2's
+     - ``trial_11.rst``
+   * - trial-11 preview of b86b54d
+     - b86b54d (receiver repair), clean checkout
+     - ``make signoff``: stopped in ``make views`` (``cfg_tready`` early
+       arc 0.469 ns)
+     - +0.0025 (ECO extraction)
+     - 0.00
+     - +0.033 (ECO extraction)
+     - 0
+     - two SRAM pins over their slew limit
+     - see record
+     - ``trial_11.rst``
+   * - trial-11 build of 677adf4
+     - 677adf4, clean checkout
+     - ``make route``: stopped in global routing (GRT-0116 after the
+       repair)
+     - -0.312 (global routes)
+     - -27.0
+     - not reached
+     - 180 gcells
+     - n/a
+     - n/a
+     - ``trial_11.rst``

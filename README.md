@@ -13,56 +13,45 @@ specification is in `doc/spec.rst`, the ports and packets in
 ![Routed block of release 1.2](runs/images/bbrx_route_release_1_2.png)
 
 **Status: release 1.2 is not signed off: the SF 16 power ratio is 62.00%
-of full load against 55% (open, `signoff/pending`).**
-Release 1.2 is commit ea5036e. One `make signoff` of it, from a clean
+of full load against 55% (open, `signoff/pending`). The sources on main
+repair three receiver defects of release 1.2, and that RTL is not laid out
+yet.**
+
+Release 1.2 is commit ea5036e, the latest layout and the block that the
+integration notes hand off. One `make signoff` of it, from a clean
 checkout with an empty `build/`, an empty `HOME` and the locked files
 present, gave SIGNOFF PASS on all 30 `signoff` checks, the `lock` check
 among them, in 141 minutes (the release run of trial-10,
-`runs/trial_10.rst`, "Release run"). The project's own checks pass except
-the SF 16 power ratio (62.00% against 55%) and the plan's C + K share
-(51.82% against 40%), which stand in `signoff/pending`, so `make signoff`
-exits with status 2. Release 1.1 (f2e3b1b) and release 1.0 (a3af8a7) stay
-buildable (sections "Release 1.1" and "Release 1.0").
+`runs/trial_10.rst`, "Release run"), and a build of the same sources on
+another machine reproduced its final database bit for bit
+(`runs/trial_11.rst`). The project's own checks pass except the SF 16
+power ratio (62.00% against 55%) and the plan's C + K share (51.82%
+against 40%), which stand in `signoff/pending`, so `make signoff` exits
+with status 2. Releases 1.1 (f2e3b1b) and 1.0 (a3af8a7) stay buildable
+(sections "Release 1.1" and "Release 1.0").
 
-Release 1.2 changes from release 1.1 how the datapath and the clock tree
-are built, not what they compute, to lower power at SF 16 (section
-"Release 1.2"):
+Release 1.2 has three receiver defects, which main repairs (section
+"Repair of the receiver", `runs/trial_11.rst`). Each is shown by a case
+of the case bench that fails on release 1.2 and passes on main:
 
-* The derotator's first stage holds the two NCO sums, with the quarter
-  turn folded into the table index, in place of four products per lane
-  (7f8ce39): 152 flops fewer, 1.76 mW less at SF 4 and 1.98 mW at SF 16.
-* The clock trunk clusters the gates eight at a time within 250 µm, has no
-  dummy loads and shorter delay chains, and puts a `sg13g2_buf_4` above
-  the ungated registers (8630409): 3.72 mW against 4.54 mW.
-* The ECO stage keeps its best round (d5320a3, 569f732), makes drivers
-  larger within 2% of their capacitance limit (569f732), and makes larger
-  the first register of an output whose early and late paths start apart,
-  so that the timing model's single arc of `cfg_tready` stays near the
-  block's earliest path (a1bba67).
-* `scripts/power_placed.sh` judges a change on the placed block with its
-  clock tree, `scripts/power_units.py --idle` adds the idle run, and
-  `scripts/glitch_activity.py` estimates glitches (698e176, 170a420).
+* A preamble of more than about 1,024 symbols timed the track out, and the
+  frame behind it was lost or replaced by a false frame. From the sixteenth
+  track symbol on, sixteen equal decisions (the preamble in either
+  polarity) now set the track count back to 16 (a00eebc; case `longpre`).
+* A frame found while the decoder still flushed the previous one (after a
+  carrier loss, a bad length, or a frame cut short by its transmitter)
+  cleared the previous frame's status and lost its own symbols in the
+  decoder FIFO. An SFD within 400 cycles of a frame end, which covers the
+  flush of at most 397 cycles, is now ignored, and after it none is taken
+  before the next preamble window (a00eebc, 83f0438; cases `flushend`,
+  `flushcap`, `cutlag`).
+* A second core reset while the first core-reset word waited sent no word.
+  Each such reset now sends one, including one seen in the cycle after the
+  word is taken (a00eebc, b86b54d; cases `coreword`, `coreword3`,
+  `coresweep2`, `coreword_mac`).
 
-Release 1.1 changes from release 1.0:
-
-* After a core reset the decoder read no symbol for 128 cycles, so a frame
-  found within about 112 cycles of the release lost symbols in the
-  decoder FIFO (case `coresweep`, failing on release 1.0). The decoder now
-  resets into a single pad step (621fd54).
-* After a bad length, a false SFD in the rest of the frame could start a
-  frame inside the decoder's pad and lose symbols. The receiver now waits
-  in idle for 256 cycles after a bad length (the specification, section
-  2.2; 621fd54).
-* The finger operands, estimates and the combiner's copies and decisions
-  loaded two or three times per symbol, against the requirement that
-  operands hold still in empty cycles. They now load once per symbol
-  (change 1 of `runs/power_sf16.rst`, 080e752), shown by a hold checker
-  that fails on release 1.0 in 11 of 12 runs.
-* The clock trunk keeps its non-default rule through the ECO stage, and
-  the ECO rounds go on toward 0.06 ns of setup in up to five rounds; the
-  release run ended at +0.048 ns after five (f2e3b1b, `runs/trial_9.rst`).
-* The bench prints power windows, and the power ratios are read over them
-  (the specification, section 10.1).
+Two layouts of the repaired RTL did not close, and main is not signed off
+(section "Repair of the receiver").
 
 **RTL freeze** is declared at commit 1a611d9 with the die at 1,848.00 ×
 1,319.22 µm (core 1,813.44 × 1,281.42 µm), which gives 53.8% utilization at
@@ -71,7 +60,8 @@ Release 1.1 changes the RTL after the freeze for the first three items
 of its list, each commit naming the failing test or record that shows the
 miss (080e752, 621fd54). Release 1.2 changes the derotator's RTL for power
 only (7f8ce39), with function bit-exact against the locked bench and
-cases.
+cases. Main changes `rx_ctrl`, `dout_axis` and `cfg_rx` after release 1.2
+for the defects above, each commit naming the failing case.
 
 
 ## Targets
@@ -119,11 +109,12 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: function checks, flow through placement, early checks, floorplan check |
-| `make sim` | the twelve bench runs in Verilator |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve on a block with hold met, keeps the best round's block, makes drivers larger within 2% of their capacitance limit, and makes larger the late register of an output whose early and late paths lie apart; the clock trunk keeps its rule |
+| `make sim` | the twelve runs of the bench and the eight of the case bench (`tb/bbrx_case_tb.sv`) in Verilator; `make sim FINGERS=5` runs both with `NUM_FINGERS` = 5 on a copy of the sources and cases generated again for five fingers |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve on a block with hold met, keeps the best round's block, makes drivers larger within 2% of their capacitance limit, buffers a pin over its slew or capacitance limit whose driver has no larger size, and makes larger the late register of an output whose early and late paths lie apart; the clock trunk keeps its rule |
 | `make views` | GDS, LEF, Liberty (slow, fast), netlists, SPEF (slow, fast) and SDC in `build/views`, each read back once |
 | `make signoff` | the block from the sources, the full sign-off run and, beside it, the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
+| `python3 scripts/port_window.py build/views` | the sample-bus window, the ADC launch limit and the MAC output times from the views, as the integration notes, section 4, give them |
 | `scripts/power_placed.sh RESULTS DIR` | power of a placed block after clock-tree synthesis, with placement wire estimates, through `power_ratio.py` and `power_units.py`, for judging a change before routing |
 | `python3 scripts/glitch_activity.py --netlist ... --odb ... --spef ...` | timed against zero-delay toggles of the logic of the interpolator, derotator and fingers, in Icarus Verilog with a typical SDF (`--help` lists the arguments) |
 
@@ -145,6 +136,9 @@ into the table of the specification, section 10.1.
 
 Further open items:
 
+* The repair of the receiver on main is not laid out: two layouts did not
+  close (section "Repair of the receiver"), so it has no sign-off run and
+  no release.
 * SF 16 stays above 55%: the chip-rate units do the same work at every
   spreading factor and take 27.7 mW of SF 16's 44.4 mW, no front-end rank
   can come out with the function bit-exact (case `cfgedge`) and the slow
@@ -159,20 +153,48 @@ Further open items:
 * The stage ranks its rounds by hold met, then misses, then setup, so a
   block with less hold margin can be kept for a fraction of a picosecond
   of setup (run B of trial-10 kept +0.003 ns of hold over +0.033 ns).
-* The timing model gives `cfg_tready` one clock-to-output arc; its
-  earliest path starts at another register than its latest, so the arc
-  is later than the block's earliest path (0.18 ns in release 1.1,
-  0.136 ns in release 1.2 after the ECO sized the late register), which
-  the integration notes give the chip for its hold check. OpenSTA does
-  not read a Liberty early arc (`min_delay_flag`).
 * The despread trees of the fingers glitch most (timed toggles 1.9 to 2.5
   times the zero-delay count), and no power figure holds glitches.
 * The decoder FIFO's drop and the sequencer's unpaired and close branches
-  are no longer reached by any case, since the two fixes of release 1.1
-  removed the overflows that reached them (branch coverage 95.2%).
+  are no longer reached by any case, since the fixes of release 1.1 and
+  of main removed the overflows that reached them (branch coverage 95.5%
+  on main).
 * Mutants 23 and 94 of the decoder FIFO survive; the conditions under
   which they change nothing are checked in every run of the extra bench
   (`tb/fifo_check.sv`).
+
+## Repair of the receiver
+
+Main holds the repair of release 1.2's receiver defects listed under the
+status. The rules are in the specification, sections 2.2, 2.3, 6.2 and
+9.2, the change review in the design review record, section 5, and the
+cases, the flush measurement and both layouts in `runs/trial_11.rst`.
+
+| Check | Result on main | Check |
+|---|---|---|
+| Runs of the locked bench and of the case bench, 3 and 5 fingers | 20 of 20 pass each (`make sim`, `make sim FINGERS=5`) | own bench |
+| Cases against release 1.2 | `longpre`, `flushend`, `flushcap`, `coreword`, `coreword3`, `coresweep2` fail; the locked bench's `reset_core` fails with `tb/flush_check.sv` bound | own bench |
+| Decoder flush, frame end to status word | at most 397 cycles in every run, block 400 cycles | `tb/flush_check.sv`, monitor |
+| RTL line and branch coverage | 97.2% lines, 95.5% branches (CI run of dab8afa) | sign-off `coverage` |
+| Mutants caught, all modules / control | 29 of 30 / 19 of 20 (CI run of dab8afa; survivors 23 and 94 as before) | sign-off `mutants` |
+| Test command | passes (`.ci/run` on dab8afa, 1,157 s) | CI |
+
+Both layouts of the repaired RTL placed the block anew and came out worse
+than release 1.2's, whose placement the flow's settings were tuned on:
+
+* The preview of b86b54d ended its ECO stage at +0.0025 ns of setup with
+  two SRAM address pins over their slew limit, and stopped in `make views`,
+  where the timing model's single arc of `cfg_tready` came 0.469 ns after
+  the block's earliest path (allowance 0.25 ns). `cfg_tready` now comes
+  straight from its register (677adf4), and the ECO stage buffers a pin
+  whose driver has no larger size (dab8afa).
+* A build of 677adf4 stopped in global routing: the repair after global
+  routing started from -0.67 ns over 232 endpoints, and its incremental
+  route left 180 gcells with one track of overflow beside the survivor
+  SRAMs (GRT-0116).
+
+The layout, its sign-off and a release of the repair are open; until then
+release 1.2 is the block delivered, with the defects above.
 
 ## Release 1.2
 
@@ -181,8 +203,23 @@ function, throughput and the ports of release 1.1 bit for bit, with the
 bench and its cases locked. The plan, its targets per unit and its review
 are in the specification, section 10.1, and the design review record,
 section 4; the inventory, every candidate, both trial runs and the release
-run are in `runs/trial_10.rst`. The changes are listed under the status
-above.
+run are in `runs/trial_10.rst`. It changes from release 1.1 how the datapath
+and the clock tree are built, not what they compute:
+
+* The derotator's first stage holds the two NCO sums, with the quarter
+  turn folded into the table index, in place of four products per lane
+  (7f8ce39): 152 flops fewer, 1.76 mW less at SF 4 and 1.98 mW at SF 16.
+* The clock trunk clusters the gates eight at a time within 250 µm, has no
+  dummy loads and shorter delay chains, and puts a `sg13g2_buf_4` above
+  the ungated registers (8630409): 3.72 mW against 4.54 mW.
+* The ECO stage keeps its best round (d5320a3, 569f732), makes drivers
+  larger within 2% of their capacitance limit (569f732), and makes larger
+  the first register of an output whose early and late paths start apart,
+  so that the timing model's single arc of `cfg_tready` stays near the
+  block's earliest path (a1bba67).
+* `scripts/power_placed.sh` judges a change on the placed block with its
+  clock tree, `scripts/power_units.py --idle` adds the idle run, and
+  `scripts/glitch_activity.py` estimates glitches (698e176, 170a420).
 
 The release run was one `make signoff` of ea5036e in a clean checkout with
 an empty `build/`, started with only `PATH` and an empty `HOME` set and the
@@ -230,8 +267,28 @@ thirds of the derotator's saving (`scripts/glitch_activity.py`).
 
 ## Release 1.1
 
-Release 1.1 is commit f2e3b1b. It changes from release 1.0 what the status
-above lists, adds the bench's core-reset sweep and the review cases of
+Release 1.1 is commit f2e3b1b. Its changes from release 1.0:
+
+* After a core reset the decoder read no symbol for 128 cycles, so a frame
+  found within about 112 cycles of the release lost symbols in the
+  decoder FIFO (case `coresweep`, failing on release 1.0). The decoder now
+  resets into a single pad step (621fd54).
+* After a bad length, a false SFD in the rest of the frame could start a
+  frame inside the decoder's pad and lose symbols. The receiver now waits
+  in idle for 256 cycles after a bad length (the specification, section
+  2.2; 621fd54).
+* The finger operands, estimates and the combiner's copies and decisions
+  loaded two or three times per symbol, against the requirement that
+  operands hold still in empty cycles. They now load once per symbol
+  (change 1 of `runs/power_sf16.rst`, 080e752), shown by a hold checker
+  that fails on release 1.0 in 11 of 12 runs.
+* The clock trunk keeps its non-default rule through the ECO stage, and
+  the ECO rounds go on toward 0.06 ns of setup in up to five rounds; the
+  release run ended at +0.048 ns after five (f2e3b1b, `runs/trial_9.rst`).
+* The bench prints power windows, and the power ratios are read over them
+  (the specification, section 10.1).
+
+It also adds the bench's core-reset sweep and the review cases of
 change 1, binds the hold checker of the fingers and the combiner and the
 decoder FIFO's checks into every run of the extra bench, reads power over
 the windows that the bench prints, and exports the Makefile's defaults of
