@@ -22,8 +22,8 @@ integration notes hand off. One `make signoff` of it, from a clean
 checkout with an empty `build/`, an empty `HOME` and the locked files
 present, gave SIGNOFF PASS on all 30 `signoff` checks, the `lock` check
 among them, in 141 minutes (the release run of trial-10,
-`runs/trial_10.rst`, "Release run"), and a build of the same sources on
-another machine reproduced its final database bit for bit
+`runs/trial_10.rst`, "Release run"), and a later build of the same
+sources reproduced its final database bit for bit
 (`runs/trial_11.rst`). The project's own checks pass except the SF 16
 power ratio (62.00% against 55%) and the plan's C + K share (51.82%
 against 40%), which stand in `signoff/pending`, so `make signoff` exits
