@@ -83,6 +83,7 @@ export BBRX_FENCE_UTIL    = 0.65
 export BBRX_ACS_PATTERNS  = u_vit.u_acs.* u_vit.u_traceback.*
 export BBRX_MOUTH_DEPTH   = 30.0
 export BBRX_SURV_BAND     = 120.0
+export BBRX_COMBINER_PATTERNS = u_rake.u_combiner.*
 
 export POST_FLOORPLAN_TCL  = $(BBRX_FLOW)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(BBRX_FLOW)/scripts/floorplan.tcl

@@ -297,6 +297,58 @@ utl::info FLW 906 [format "ACS fence: %d flops and %d other cells, %.0f um2, box
   [llength $acs_flops] [expr {[llength $acs_insts] - [llength $acs_flops]}] $acs_area $fence_x0 $fence_y0 $fence_x1 $fence_y1]
 
 # ----------------------------------------------------------------------------
+# Combiner fence, between the fingers and the ACS array
+# ----------------------------------------------------------------------------
+
+# The decision loop runs through the combiner's trees in one cycle with
+# almost no slack. Left free, its cells spread over 400 to 500 um, and
+# placement buffers took 1.3 ns of the loop (trial-12). The fence keeps the
+# trees together, east-aligned with the ACS fence and midway between that
+# fence and the north edge of the core.
+if {$::env(BBRX_COMBINER_PATTERNS) ne ""} {
+  set combiner_flops {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    foreach pattern $::env(BBRX_COMBINER_PATTERNS) {
+      if {[string match $pattern [$inst getName]]} {
+        lappend combiner_flops $inst
+        break
+      }
+    }
+  }
+  if {[llength $combiner_flops] == 0} {
+    utl::error FLW 908 "no flop matches $::env(BBRX_COMBINER_PATTERNS)"
+  }
+  set combiner_insts [concat $combiner_flops [bbrx_cone $combiner_flops]]
+  set combiner_area  [bbrx_area $combiner_insts]
+
+  set side  [expr {sqrt($combiner_area / $::env(BBRX_FENCE_UTIL))}]
+  set cx1   $fence_x1
+  set cx0   [expr {$cx1 - $side}]
+  set cyc   [expr {($fence_y1 + $core_y1) / 2.0}]
+  set cy0   [expr {$cyc - $side / 2.0}]
+  set cy1   [expr {$cyc + $side / 2.0}]
+  set cx0   [expr {$core_x0 + ceil(($cx0 - $core_x0) / 0.48) * 0.48}]
+  set cy0   [expr {$core_y0 + round(($cy0 - $core_y0) / 3.78) * 3.78}]
+  set cy1   [expr {$core_y0 + round(($cy1 - $core_y0) / 3.78) * 3.78}]
+
+  set region [odb::dbRegion_create $block combiner_fence]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region \
+    [expr {round($cx0 * $dbu)}] [expr {round($cy0 * $dbu)}] \
+    [expr {round($cx1 * $dbu)}] [expr {round($cy1 * $dbu)}]
+  set group [odb::dbGroup_create $region combiner_group]
+  foreach inst $combiner_insts {
+    $group addInst $inst
+  }
+  utl::info FLW 909 [format "combiner fence: %d flops and %d other cells, %.0f um2, box (%.2f %.2f) to (%.2f %.2f)" \
+    [llength $combiner_flops] [expr {[llength $combiner_insts] - [llength $combiner_flops]}] $combiner_area $cx0 $cy0 $cx1 $cy1]
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
