@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 # them (signal 11 in getPinGridPositions and addDirtyNet), so the block is
 # routed globally first. The extraction times it, and new and changed nets
 # get placement estimates.
+set ::bbrx_eco 1
 source $here/pre_global_route.tcl
 global_route -congestion_iterations 30
 foreach corner {slow fast} {

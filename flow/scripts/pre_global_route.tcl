@@ -17,6 +17,11 @@ set_global_routing_layer_adjustment Metal5 0.15
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN)  20
 
+# The ECO stage reads only the settings above
+if {[info exists ::bbrx_eco]} {
+  return
+}
+
 # ----------------------------------------------------------------------------
 # Repair on a first global route
 # ----------------------------------------------------------------------------
