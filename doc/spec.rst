@@ -1037,9 +1037,12 @@ rest of the column's height and holds the output stage and the ``clk_mac``
 side. The 64 ACS units sit in a fenced region just west of the survivor
 pairs, midway between bands V0 and V1. The front end lies beside the sample
 pins in the south-west, the rake in the west centre, and the searcher and
-control in the north-west. The band and ACS fences steer global placement
-and are then released, so that repair and tree buffers stay where they are
-put.
+control in the north-west. The combiner's registers and their input logic,
+which hold the decision loop, sit in a square fence of the same 65%
+utilization, east-aligned with the ACS fence and midway between its north
+edge and the core's. The band, ACS and combiner fences steer global
+placement and are then released, so that repair and tree buffers stay
+where they are put.
 
 ``clk_core`` and ``rst_core_n`` enter at the south-west corner, the sample bus
 runs north from the south end of the west edge, the MAC pins sit on the east

@@ -10,11 +10,9 @@ BBRX Runs
 ===========
 
 ``runs/signoff.csv`` holds the main figures of the routed block as
-written by ``signoff run signoff/bbrx.toml --record`` (on the checks that
-give the main figures, in a checkout of ea5036e on the build of release
-1.2's release run; the file of the release commit came from the preview
-of 569f732, trial-10); the
-sign-off check ``record`` holds later runs to it. Each run of the flow that
+written by ``signoff run signoff/bbrx.toml --record`` on the checks that
+give them, on the build of run 12b (the preview of 7b01303, trial-12);
+the sign-off check ``record`` holds later runs to it. Each run of the flow that
 decided something is listed in the following table, with the stage it reached and its figures at the slow corner (setup)
 and fast corner (hold). Records of the runs follow in this folder.
 
