@@ -38,12 +38,12 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # Figures for the choice of the best round: setup, hold, total negative
-# slack, and the misses that the repair sizes for (pins over their slew or
+# slack, and the misses that the repair mends (pins over their slew or
 # capacitance limit or within 2% of it, ports whose early and late paths
-# lie too far apart)
+# lie too far apart, clock drivers over the fanout limit)
 source [file dirname [file normalize [info script]]]/eco_size.tcl
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                  + ([capacitance_near] ne "") + [llength [port_spreads]]}]
+                  + ([capacitance_near] ne "") + [llength [port_spreads]] + [llength [clock_fanout_misses]]}]
 set channel [open $::env(RESULTS_DIR)/$::env(ECO_SPEF).slack w]
 puts $channel [format "%.4f %.4f %.4f %d" [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -max] $misses]
 close $channel

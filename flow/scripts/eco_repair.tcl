@@ -29,7 +29,8 @@ source $here/eco_clock.tcl
 source $here/eco_size.tcl
 set setup [sta::worst_slack -max]
 set hold  [sta::worst_slack -min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + ([capacitance_near] ne "")}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + ([capacitance_near] ne "")
+                      + [llength [clock_fanout_misses]]}]
 set clock_miss [clock_cost [clock_spread]]
 set spreads [llength [port_spreads]]
 puts [format "before the repair: setup %.3f ns, hold %.3f ns, %d slew and capacitance pins over, clock %.3f ns over, %d ports with early and late paths too far apart" \
@@ -54,6 +55,7 @@ foreach net [$block getNets] {
 }
 
 clock_size
+utl::info FLW 964 "ECO: [clock_fanout_split] clock buffers added below drivers over the fanout limit"
 
 # The clock nets stay as they are: an earlier repair split clk_core at the
 # port and left part of it without wires.

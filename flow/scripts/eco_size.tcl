@@ -223,3 +223,72 @@ proc port_spread_size {} {
   }
   return $sized
 }
+
+# ----------------------------------------------------------------------------
+# Clock drivers over the fanout limit
+# ----------------------------------------------------------------------------
+
+# The tree builder can leave a short H-tree with one level: on the repair's
+# placement the root of clk_mac_regs drove its 32 leaf buffers (trial-12),
+# against the kit's fanout limit of 8. Such a driver gets a level of
+# buffers of its own size, each taking up to eight neighbouring loads, so
+# every sink of the branch gains the same stage. Antenna diodes are no
+# fanout.
+set clock_fanout_limit 8
+
+proc clock_fanout_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc clock_fanout_misses {} {
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"
+        && [llength [clock_fanout_loads $net]] > $::clock_fanout_limit} {
+      lappend misses $net
+    }
+  }
+  return $misses
+}
+
+proc clock_fanout_split {} {
+  set count 0
+  foreach net [clock_fanout_misses] {
+    set master [[[$net getFirstOutput] getInst] getMaster]
+    set loads {}
+    foreach iterm [clock_fanout_loads $net] {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+    set loads  [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $::clock_fanout_limit - 1) / $::clock_fanout_limit}]
+    set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+    set made   0
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set pins {}
+      set x 0.0
+      set y 0.0
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      foreach entry $group {
+        set iterm [lindex $entry 1]
+        set inst  [$iterm getInst]
+        lappend pins [get_pins [string map {[ \[ ] \]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        set x [expr {$x + [ord::dbu_to_microns [lindex [$inst getLocation] 0]]}]
+        set y [expr {$y + [ord::dbu_to_microns [lindex [$inst getLocation] 1]]}]
+      }
+      incr count
+      incr made
+      insert_buffer -buffer_cell [lindex [get_lib_cells */[$master getName]] 0] -load_pins $pins \
+        -location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] \
+        -buffer_name eco_clock_buf_$count -net_name eco_clock_net_$count
+      [[lindex $group 0 1] getNet] setSigType CLOCK
+    }
+    utl::info FLW 963 "[$net getName]: [llength $loads] loads split over $made buffers ([$master getName])"
+  }
+  return $count
+}
