@@ -38,10 +38,23 @@ extract() {
   done
 }
 
+# The detailed router can leave a net that the round never touched broken
+# (DRT-0206, checkConnectivity on an SRAM address net in the round that
+# added the clk_mac buffers, trial-12). Such a round is repeated with
+# every signal net routed again.
 repair() {
   rm -f "$results/$3" "$results/$3.clean"
   export ECO_IN=$1 ECO_SPEF=$2 ECO_OUT=$3 ECO_ROUTE=$4
-  eval "$orfs run RUN_SCRIPT=$here/eco_repair.tcl RUN_LOG_NAME_STEM=$2_repair"
+  if ! eval "$orfs run RUN_SCRIPT=$here/eco_repair.tcl RUN_LOG_NAME_STEM=$2_repair"; then
+    if [ "$4" = full ]; then
+      echo "eco.sh: repair of $1 failed" >&2
+      exit 1
+    fi
+    echo "eco.sh: repair of $1 failed with incremental routing; every net is routed again" >&2
+    rm -f "$results/$3" "$results/$3.clean"
+    export ECO_ROUTE=full
+    eval "$orfs run RUN_SCRIPT=$here/eco_repair.tcl RUN_LOG_NAME_STEM=$2_repair_full"
+  fi
   if [ -f "$results/$3.clean" ]; then
     cp "$results/$1" "$results/$3"
   elif [ ! -f "$results/$3" ]; then
