@@ -16,7 +16,8 @@ release 1.2 (commit ea5036e). Their figures come from its release run
 (trial-10) and from its views, which a later build of the same sources
 reproduced bit for bit (final database SHA-1 e46abf5b6e84..., trial-11).
 The repair of release 1.2's three receiver defects (the README) is in the
-sources but not yet laid out, so the block delivered still has them.
+sources and laid out, but not released, so the block delivered still has
+them.
 
 ``make views`` writes the hand-off views below from the final routed
 database into ``build/views`` and reads each of them back. None of them is

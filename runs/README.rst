@@ -11,8 +11,9 @@ BBRX Runs
 
 ``runs/signoff.csv`` holds the main figures of the routed block as
 written by ``signoff run signoff/bbrx.toml --record`` on the checks that
-give them, on the build of run 12b (the preview of 7b01303, trial-12);
-the sign-off check ``record`` holds later runs to it. Each run of the flow that
+give them, on the block of run 12d (the ECO stage of 8f44311 on the
+routed block of 7b01303, trial-12); the sign-off check ``record`` holds
+later runs to it. Each run of the flow that
 decided something is listed in the following table, with the stage it reached and its figures at the slow corner (setup)
 and fast corner (hold). Records of the runs follow in this folder.
 
@@ -283,3 +284,47 @@ and fast corner (hold). Records of the runs follow in this folder.
      - n/a
      - n/a
      - ``trial_11.rst``
+   * - trial-12a
+     - 677adf4's clock-tree database, repair on a first global route
+     - global routing (scratch)
+     - -0.48 (fresh route)
+     - -6.11
+     - not reached
+     - 0
+     - n/a
+     - n/a
+     - ``trial_12.rst``
+   * - trial-12b
+     - 7b01303 with the combiner fence (preview, global and detailed
+       routing stamps written by hand)
+     - ``make views``; ``signoff --only`` 9 checks with ``--record``
+     - +0.1756 (ECO extraction)
+     - 0.00
+     - +0.0305 (ECO extraction)
+     - 0
+     - 0 (router)
+     - 939,725
+     - ``trial_12.rst``
+   * - trial-12 build of 7b01303
+     - 7b01303, clean checkout
+     - ``make signoff``: SIGNOFF FAIL, 28 passed; ``electrical`` (clock
+       fanout 32 for 8) and ``record`` (release 1.2's file) failed
+     - +0.1756
+     - 0.00
+     - +0.0305 (fast)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 939,725
+     - ``trial_12.rst``
+   * - trial-12d
+     - 8f44311's ECO stage on the routed block of 7b01303 (first round
+       routed in full by a local change)
+     - ``make views``; ``signoff --only`` 15 checks: all but ``record``
+       pass, then ``--record``
+     - +0.1146
+     - 0.00
+     - +0.0140 (fast)
+     - 0
+     - 0 (sign-off ``routing``)
+     - 939,999
+     - ``trial_12.rst``

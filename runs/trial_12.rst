@@ -107,3 +107,134 @@ over a slew or capacitance limit):
    6_0_eco1.odb         0.0227 -0.0092 0.0000 3
    6_0_eco2.odb         0.1756 0.0305 0.0000 0
    round 3: 6_0_eco2.odb is at the target, kept
+
+The finishing steps and ``make views`` then passed. The views read back
+within tolerance, and the timing model's arc of ``cfg_tready`` now lies
+within 1 ps of the block's earliest path at both corners (0.469 ns in
+the preview of b86b54d):
+
+.. code-block:: text
+
+   cfg_tready  min  clk_mac  flat 1.936895  model 1.936480   (slow)
+   cfg_tready  min  clk_mac  flat 0.683465  model 0.683248   (fast)
+   views_readback: every view read back and within tolerance
+
+``signoff run --only bench,size,placement,routing,power,slack,constrained,
+exceptions,goals --record`` on this build read SIGNOFF PARTIAL with the 9
+checks passed, and wrote ``runs/signoff.csv`` (6a10b7b).
+``flow/scripts/report_loops.tcl`` with sign-off's slow SPEF:
+
+.. code-block:: text
+
+   LOOP decision registers    4  worst setup slack 0.1923 ns  endpoint u_rake.u_combiner.sym_neg$_DFF_PN0_/D
+   LOOP estimate registers  240  worst setup slack 0.2231 ns  endpoint u_rake.g_finger[1].u_finger.est_neg_i[6]$_DFF_PN0_/D
+
+Build of 7b01303
+================
+
+One ``make signoff`` of 7b01303 in a clean checkout with an empty
+``build/``, with only ``PATH`` and an empty ``HOME`` set and the locked
+files present, built every stage anew. Its databases are bit-identical
+to run 12b's from synthesis to the final one (``6_final.odb`` SHA-1
+982034b7cc91...), so the hand-written stamps of the preview changed
+nothing. Sign-off failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 553 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_clk_mac_regs/X 32 (at most 8)
+
+The tree builder had given ``clk_mac_regs`` (165 sinks) a one-level
+H-tree: the sinks lie within 690 × 186 µm, so no segment reached the
+400 µm buffer distance, and the root drove all 32 leaf buffers. Release
+1.2's sinks spread over 985 × 423 µm, and its tree had a level more.
+``record`` failed too, against the file of 7b01303, which still held
+release 1.2's figures (wire 2.848 against 3.070 m, power 59.21 against
+60.48 mW, excepted endpoints 11,842 against 11,822); the file of 6a10b7b
+holds this block's figures, written from run 12b. The other 28 checks
+passed, DRC and LVS among them (the SRAMs as the kit's black boxes, density
+not checked), and ``make signoff`` took 185 minutes with the machine shared.
+The project's own checks read:
+
+.. code-block:: text
+
+   clock_tree   PASS  CLOCK TREE PASS: insertion delay 2.224 ns, skew 0.477 ns over 6096 sinks
+   gating       PASS  GATING PASS: 92.12 % of flops are gated
+   scan_shift   PASS  SCAN PASS: 8 chains shift exactly their lengths (233 to 870 flops, 6323 in all)
+   power        FAIL  POWER FAIL: sf16 is 61.59% of full load in the window, over 55%, C + K is 51.50% of full load in the window, over 40%
+   tm2          PASS  TM2 PASS: no TopMetal2 in the block
+   reset_x      PASS  RESET_X PASS
+
+Over the windows, full load is 70.07 mW, SF 16 43.16 mW (61.59%) and
+idle 6.28 mW (8.97%); C + K is 51.50%.
+
+Clock fanout in the ECO stage (run 12d)
+=======================================
+
+The ECO stage now splits the loads of a clock driver over the fanout
+limit, sorted by x, into groups of at most eight, each behind a buffer of
+the driver's size at the group's centre (ae23708). It was run on the
+routed block of the build of 7b01303 (a copy of its checkout and build,
+at 8f44311). The first round's incremental routing failed on a net that
+the round had not touched:
+
+.. code-block:: text
+
+   [INFO FLW-0963] clknet_0_clk_mac_regs: 32 loads split over 4 buffers (sg13g2_buf_8)
+   Error: _078378_ 1 pin not visited #guides = 3
+   [ERROR DRT-0206] checkConnectivity error.
+
+The stage now repeats such a round with every signal net routed again
+(8f44311). In this run the first round was started with full routing at
+once, by a local change of ``eco.sh``, to save the failing attempt; the
+committed stage reaches it only after the incremental attempt fails.
+Full routing ended with no violation and 2.850 m of wire. The rounds on
+sign-off's extraction:
+
+.. code-block:: text
+
+   5_3_fillcell.odb     -0.1145 -0.0322 -0.3245 15
+   6_0_eco1.odb         0.0294 -0.0314 0.0000 2
+   6_0_eco2.odb         0.1146 0.0140 0.0000 0
+   round 3: 6_0_eco2.odb is at the target, kept
+
+``make views`` passed. The ``clk_mac`` insertion delay at the slow corner
+is 0.623 to 0.794 ns, against 0.628 to 0.793 ns with the one-level tree,
+since the split took the root's load of 32 buffers.
+
+``signoff run --only`` on run 12d's block, with 15 checks (electrical,
+slack, record, routing, antenna, placement, size, clocks, corners,
+parasitics, power, bench, constrained, exceptions and goals), passed all
+but ``record``. No pin is over a fanout, slew or capacitance limit:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 117 s
+   PASS  slack        39 of 39 items passed, 118 s
+   FAIL  record       22 of 23 items passed, 0 s
+           fail excepted_endpoints: 11846, recorded as 11842 (within 0.02)
+
+Setup is +0.1146 ns and hold +0.0140 ns on sign-off's extraction, power
+59.26 mW, cell area 939,999 µm² and wire 2.850 m. ``runs/signoff.csv``
+was then written again from this block with the nine checks of run 12b
+and ``--record``. ``flow/scripts/report_loops.tcl`` reads the decision
+loop at +0.1146 ns and the estimate loop at +0.2049 ns. The final
+database's SHA-1 is 17f3a69a4c07, and its layout is in
+``runs/images/bbrx_route_trial_12d.png`` (``flow/scripts/layout_image.py``
+on its final DEF).
+
+What failed or went unchecked
+=============================
+
+* No release run of the repair was made: the build of 7b01303 failed
+  ``electrical``, and run 12d, which mends it, ran the ECO stage with its
+  first round routed in full by a local change, and only 15 of the 30
+  sign-off checks. DRC, LVS, the project's own checks and the full
+  sign-off run of the ECO stage as committed are open.
+* The committed ECO stage reaches full routing only after an incremental
+  attempt fails; that path was not run end to end, and that it gives run
+  12d's block rests on the repair being the same in a new session.
+* Run 12b's global and detailed routing stamps were written by hand; the
+  build of 7b01303 then reproduced its databases bit for bit.
+* The combiner fence's place was chosen from the floorplan, not compared
+  with another place.

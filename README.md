@@ -14,8 +14,9 @@ specification is in `doc/spec.rst`, the ports and packets in
 
 **Status: release 1.2 is not signed off: the SF 16 power ratio is 62.00%
 of full load against 55% (open, `signoff/pending`). The sources on main
-repair three receiver defects of release 1.2, and that RTL is not laid out
-yet.**
+repair three receiver defects of release 1.2. Their layout closes timing
+and failed one sign-off check, a clock driver over its fanout limit, which
+the ECO stage now mends; the release run of the repair is not made yet.**
 
 Release 1.2 is commit ea5036e, the latest layout and the block that the
 integration notes hand off. One `make signoff` of it, from a clean
@@ -50,8 +51,8 @@ of the case bench that fails on release 1.2 and passes on main:
   word is taken (a00eebc, b86b54d; cases `coreword`, `coreword3`,
   `coresweep2`, `coreword_mac`).
 
-Two layouts of the repaired RTL did not close, and main is not signed off
-(section "Repair of the receiver").
+The layouts of the repaired RTL are in section "Repair of the receiver";
+main is not signed off.
 
 **RTL freeze** is declared at commit 1a611d9 with the die at 1,848.00 ×
 1,319.22 µm (core 1,813.44 × 1,281.42 µm), which gives 53.8% utilization at
@@ -136,9 +137,9 @@ into the table of the specification, section 10.1.
 
 Further open items:
 
-* The repair of the receiver on main is not laid out: two layouts did not
-  close (section "Repair of the receiver"), so it has no sign-off run and
-  no release.
+* The repair of the receiver on main has no release run: its build failed
+  sign-off on a clock driver's fanout, which the ECO stage now mends
+  (section "Repair of the receiver").
 * SF 16 stays above 55%: the chip-rate units do the same work at every
   spreading factor and take 27.7 mW of SF 16's 44.4 mW, no front-end rank
   can come out with the function bit-exact (case `cfgedge`) and the slow
@@ -167,34 +168,63 @@ Further open items:
 
 Main holds the repair of release 1.2's receiver defects listed under the
 status. The rules are in the specification, sections 2.2, 2.3, 6.2 and
-9.2, the change review in the design review record, section 5, and the
-cases, the flush measurement and both layouts in `runs/trial_11.rst`.
+9.2, the change review in the design review record, section 5, the cases
+and the flush measurement in `runs/trial_11.rst`, and the layouts in
+`runs/trial_11.rst` and `runs/trial_12.rst`.
 
 | Check | Result on main | Check |
 |---|---|---|
 | Runs of the locked bench and of the case bench, 3 and 5 fingers | 20 of 20 pass each (`make sim`, `make sim FINGERS=5`) | own bench |
 | Cases against release 1.2 | `longpre`, `flushend`, `flushcap`, `coreword`, `coreword3`, `coresweep2` fail; the locked bench's `reset_core` fails with `tb/flush_check.sv` bound | own bench |
 | Decoder flush, frame end to status word | at most 397 cycles in every run, block 400 cycles | `tb/flush_check.sv`, monitor |
-| RTL line and branch coverage | 97.2% lines, 95.5% branches (CI run of dab8afa) | sign-off `coverage` |
-| Mutants caught, all modules / control | 29 of 30 / 19 of 20 (CI run of dab8afa; survivors 23 and 94 as before) | sign-off `mutants` |
-| Test command | passes (`.ci/run` on dab8afa, 1,157 s) | CI |
+| RTL line and branch coverage | 97.2% lines, 95.5% branches (CI run of 8f44311) | sign-off `coverage` |
+| Mutants caught, all modules / control | 29 of 30 / 19 of 20 (CI run of 8f44311; survivors 23 and 94 as before) | sign-off `mutants` |
+| Test command | passes (`.ci/run` on 8f44311, 1,125 s) | CI |
 
-Both layouts of the repaired RTL placed the block anew and came out worse
-than release 1.2's, whose placement the flow's settings were tuned on:
+The first two layouts of the repaired RTL placed the block anew and did
+not close (`runs/trial_11.rst`). The preview of b86b54d stopped in
+`make views` on the timing model's arc of `cfg_tready`, which now comes
+straight from its register (677adf4), and a build of 677adf4 stopped in
+global routing with 180 gcells of overflow beside the survivor SRAMs
+(GRT-0116). The flow then changed (`runs/trial_12.rst`):
 
-* The preview of b86b54d ended its ECO stage at +0.0025 ns of setup with
-  two SRAM address pins over their slew limit, and stopped in `make views`,
-  where the timing model's single arc of `cfg_tready` came 0.469 ns after
-  the block's earliest path (allowance 0.25 ns). `cfg_tready` now comes
-  straight from its register (677adf4), and the ECO stage buffers a pin
-  whose driver has no larger size (dab8afa).
-* A build of 677adf4 stopped in global routing: the repair after global
-  routing started from -0.67 ns over 232 endpoints, and its incremental
-  route left 180 gcells with one track of overflow beside the survivor
-  SRAMs (GRT-0116).
+* The combiner's registers and their fan-in, which hold the decision loop,
+  are fenced during global placement, east-aligned with the ACS fence
+  (caaa2ab). Left free, the loop spread over 400 to 500 µm and the repair
+  at global routing ended at -0.312 ns; with the fence it ends at
+  -0.060 ns.
+* Global routing repairs on a full route of the unrepaired block, routes
+  the repaired block afresh, and then lets the stock repair follow with
+  incremental routes (caaa2ab), so no overflow is left. The ECO stage reads
+  only that script's settings (7b01303).
+* The ECO stage buffers a pin over its slew or capacitance limit whose
+  driver has no larger size (dab8afa), puts a level of buffers below a
+  clock driver over the kit's fanout limit of 8 (ae23708), and repeats a
+  round whose incremental routing fails with every net routed again
+  (8f44311).
 
-The layout, its sign-off and a release of the repair are open; until then
-release 1.2 is the block delivered, with the defects above.
+One `make signoff` of 7b01303 in a clean checkout built the repaired block
+with +0.176 ns of setup and +0.030 ns of hold on sign-off's extraction, the
+decision loop at +0.1923 ns and the `cfg_tready` arc within 1 ps of the
+block's earliest path. Sign-off passed 28 checks, DRC and LVS among them,
+and failed `electrical` and `record`. The tree builder had given
+`clk_mac_regs` a one-level tree whose root drove its 32 leaf buffers
+against the limit of 8, and the run record of 7b01303 still held release
+1.2's figures (`runs/signoff.csv` now holds this block's). The own checks
+read 2.224 ns of insertion delay, 0.477 ns of skew, 92.12% of flops gated,
+and over the windows 70.07 mW of full load, 61.59% at SF 16 and 8.97% at
+idle. The ECO stage of 8f44311, run on that routed block (run 12d), split the
+root's loads over four buffers, reached +0.115 ns of setup and +0.014 ns
+of hold in two rounds, and passed `make views` and 15 sign-off checks,
+`electrical` and `slack` among them; `record` failed only on the count
+of excepted endpoints (11,846 for 11,842), and `runs/signoff.csv` now holds
+run 12d's figures. Its first round's incremental routing had broken an
+untouched net (DRT-0206), so the stage now repeats such a round with every
+net routed again; run 12d started that round in full by a local change.
+
+The release run of the repair, and the README's and the integration notes'
+figures from it, are open; until then release 1.2 is the block delivered,
+with the defects above.
 
 ## Release 1.2
 
