@@ -111,7 +111,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: function checks, flow through placement, early checks, floorplan check |
 | `make sim` | the twelve runs of the bench and the eight of the case bench (`tb/bbrx_case_tb.sv`) in Verilator; `make sim FINGERS=5` runs both with `NUM_FINGERS` = 5 on a copy of the sources and cases generated again for five fingers |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve on a block with hold met, keeps the best round's block, makes drivers larger within 2% of their capacitance limit, buffers a pin over its slew or capacitance limit whose driver has no larger size, and makes larger the late register of an output whose early and late paths lie apart; the clock trunk keeps its rule |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve on a block with hold met, keeps the best round's block, makes drivers larger within 2% of their capacitance limit, buffers a pin over its slew or capacitance limit whose driver has no larger size, puts a level of buffers below a clock driver over the fanout limit, makes larger the late register of an output whose early and late paths lie apart, and repeats a round whose incremental routing fails with every net routed again; the clock trunk keeps its rule |
 | `make views` | GDS, LEF, Liberty (slow, fast), netlists, SPEF (slow, fast) and SDC in `build/views`, each read back once |
 | `make signoff` | the block from the sources, the full sign-off run and, beside it, the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
