@@ -14,9 +14,10 @@ specification is in `doc/spec.rst`, the ports and packets in
 
 **Status: release 1.2 is not signed off: the SF 16 power ratio is 62.00%
 of full load against 55% (open, `signoff/pending`). The sources on main
-repair three receiver defects of release 1.2. Their layout closes timing
-and failed one sign-off check, a clock driver over its fanout limit, which
-the ECO stage now mends; the release run of the repair is not made yet.**
+repair three receiver defects of release 1.2. Their layout closes timing.
+Its sign-off failed on one clock driver over its fanout limit, which the
+ECO stage now mends, and on the run record, which then held release 1.2's
+figures. The release run of the repair is not made yet.**
 
 Release 1.2 is commit ea5036e, the latest layout and the block that the
 integration notes hand off. One `make signoff` of it, from a clean
