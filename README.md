@@ -19,7 +19,7 @@ Its sign-off failed on one clock driver over its fanout limit, which the
 ECO stage now mends, and on the run record, which then held release 1.2's
 figures. The release run of the repair is not made yet.**
 
-Release 1.2 is commit ea5036e, the latest layout and the block that the
+Release 1.2 is commit ea5036e, the latest release and the block that the
 integration notes hand off. One `make signoff` of it, from a clean
 checkout with an empty `build/`, an empty `HOME` and the locked files
 present, gave SIGNOFF PASS on all 30 `signoff` checks, the `lock` check
