@@ -66,10 +66,10 @@ Word   Bits     Field              Default   Meaning
 0      1:0      ``sf_sel``         2         spreading factor 4, 8, 16 for 0, 1, 2; 3 is out of range
 0      2        ``capture``        0         soft decisions in place of payload
 0      31:16    ``code``           0x1308    spreading code, bit i for chip i
-1      2:0      ``t_kp``           3         timing loop proportional shift
-1      6:4      ``t_ki``           4         timing loop integral shift
-1      10:8     ``c_kp``           2         carrier loop proportional shift
-1      14:12    ``c_ki``           4         carrier loop integral shift
+1      2:0      ``t_kp``           3         timing loop proportional shift, supported from 1 to 7
+1      6:4      ``t_ki``           4         timing loop integral shift, supported from ``t_kp`` − 1 to 7
+1      10:8     ``c_kp``           2         carrier loop proportional shift, supported from 0 to 7
+1      14:12    ``c_ki``           4         carrier loop integral shift, supported from 0 to 7
 1      19:16    ``soft_shift``     8         combiner scale S, 6 to 13; others are out of range
 2      16:0     ``threshold``      480       least searcher sum that places fingers
 ====== ======== ================== ========= =================================================
@@ -85,14 +85,18 @@ clears the register. A beat can still be taken at the first three edges, and
 a core reset discards every set that it has not applied, among them a packet
 completed at those edges.
 
-For the searcher to place a code, its periodic autocorrelation over SF chips,
+A code is supported only when its periodic autocorrelation over SF chips,
 R(s) = Σ over i = 0 … SF − 1 of cᵢ·c[(i + s) mod SF], with
-cᵢ = 1 − 2·``code[i]``, must stay below SF in magnitude at every shift
-s = 1 to SF − 1, because the searcher's energies do not see the sign. A code
-whose chips repeat within a symbol, such as 0x312A at SF 4 (period two chips),
-has no unique code phase and is not supported. Loop gains that move a
-finger's tap off the delay line (specification, section 5.8) are not
-supported either.
+cᵢ = 1 − 2·``code[i]``, stays below SF and at most 4 in magnitude at every
+shift s = 1 to SF − 1. The magnitude counts because the searcher's energies
+do not see the sign. At SF 4 the condition leaves R(s) = 0. It holds for 224
+of the 256 codes at SF 8, for 24,320 of the 65,536 codes at SF 16 and for the
+default code at every SF. A code whose chips repeat within a symbol, such as
+0x312A at SF 4 (period two chips), fails it and has no unique code phase.
+
+Other codes, and loop gains outside the ranges in the table, are not
+supported. With such gains the timing loop can move a finger's tap off the
+delay line (specification, section 5.8) or lose the frame.
 
 4 Status word
 =============

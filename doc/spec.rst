@@ -421,7 +421,8 @@ apply in order, each to the tap that the move before it left. The chunk
 counter is not affected. The four chips of room at both ends of a tap range 4
 to 8 absorb the longest frame's drift, 2.7 chips at 20 ppm. A tap outside 0 to
 12 (0 to 11 for finger 0, whose early sum reads one chip older) is not
-supported.
+supported. Timing loop gains outside the supported ranges (interface
+specification, section 3) can move a tap outside it.
 
 5.9 Pipeline schedule
 ---------------------
