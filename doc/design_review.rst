@@ -455,7 +455,9 @@ this release, so a finding that needs a new case is covered by a run.
        release run: 0.136 ns (slow), 0.056 ns (fast). The receiver
        repair added loads to the core reset, and the preview of
        b86b54d stopped at 0.469 ns, so ``cfg_tready`` now comes straight
-       from its register (677adf4), which is not yet laid out
+       from its register (677adf4); release run of release 1.3: both
+       paths start at that register, and the arc lies within 1 ps of
+       the block's earliest path at both corners
 
 5 Findings of the receiver repair review
 ========================================

@@ -12,12 +12,9 @@ BBRX Baseband Receiver: Integration
 BBRX is delivered as a flat hard macro on IHP SG13G2 with six SRAMs inside.
 It runs ``clk_core`` at 7.52 ns and ``clk_mac`` at 10.0 ns, takes its supply
 on TopMetal1 straps and leaves TopMetal2 to the chip. These notes hand off
-release 1.2 (commit ea5036e). Their figures come from its release run
-(trial-10) and from its views, which a later build of the same sources
-reproduced bit for bit (final database SHA-1 e46abf5b6e84..., trial-11).
-The repair of release 1.2's three receiver defects (the README) is in the
-sources and laid out, but not released, so the block delivered still has
-them.
+release 1.3 (commit afd95ab), which repairs three receiver defects of
+release 1.2 (the README). Its figures come from its release run and from
+the views that ``make views`` wrote in that run (trial-12).
 
 ``make views`` writes the hand-off views below from the final routed
 database into ``build/views`` and reads each of them back. None of them is
@@ -106,8 +103,8 @@ the block's. Its straps over the block must run east-west, 10 µm wide, with
 a VDD strap at least every 150 µm starting 50 µm above the block's south
 edge, and a VSS strap 75 µm above each VDD strap. The block's static drop
 was analysed with feed points at exactly these crossings (216 on VDD, 192
-on VSS). With the workload's activity it is 0.088% of VDD on VDD and
-0.0875% on VSS, against the limit of 3%. The chip's own drop down to
+on VSS). With the workload's activity it is 0.113% of VDD on VDD and
+0.0998% on VSS, against the limit of 3%. The chip's own drop down to
 TopMetal2 adds to it.
 
 TopMetal2 over the block belongs to the chip, and the block draws no shape
@@ -133,14 +130,14 @@ without derating (``views_compare`` in ``make views``).
 =========== ================ ======= =======
 Clock       Corner           Min     Max
 =========== ================ ======= =======
-clk_core    slow_1p08V_125C  1.53 ns 1.97 ns
-clk_core    fast_1p32V_m40C  0.66 ns 0.85 ns
-clk_mac     slow_1p08V_125C  0.70 ns 0.84 ns
-clk_mac     fast_1p32V_m40C  0.30 ns 0.35 ns
+clk_core    slow_1p08V_125C  1.36 ns 1.82 ns
+clk_core    fast_1p32V_m40C  0.58 ns 0.80 ns
+clk_mac     slow_1p08V_125C  0.62 ns 0.79 ns
+clk_mac     fast_1p32V_m40C  0.26 ns 0.33 ns
 =========== ================ ======= =======
 
-The project's own clock-tree check reads 2.292 ns of insertion delay at
-the latest sink and 0.460 ns of skew over all sinks of ``clk_core`` at the
+The project's own clock-tree check reads 2.211 ns of insertion delay at
+the latest sink and 0.471 ns of skew over all sinks of ``clk_core`` at the
 slow corner, against the specification's 2.7 ns and 0.6 ns.
 
 The chip's own clock tree must allow for these delays.
@@ -158,15 +155,15 @@ adds the margins of section 8 and its own clock uncertainty.
 ================ ================================ ===========================
 Corner           Stable from                      Stable until
 ================ ================================ ===========================
-slow_1p08V_125C  0.70 ns before the rising edge   1.26 ns after the edge
-fast_1p32V_m40C  0.20 ns before the rising edge   0.55 ns after the edge
+slow_1p08V_125C  1.41 ns before the rising edge   1.05 ns after the edge
+fast_1p32V_m40C  0.42 ns before the rising edge   0.45 ns after the edge
 ================ ================================ ===========================
 
-The samples may therefore change only between 1.26 ns and 6.82 ns after
-the rising edge at the slow corner, and between 0.55 ns and 7.32 ns at the
+The samples may therefore change only between 1.05 ns and 6.11 ns after
+the rising edge at the slow corner, and between 0.45 ns and 7.10 ns at the
 fast corner. Both intervals contain the falling edge of ``clk_core``
 (3.76 ns). A launch register in the ADC clocked on the falling edge at the
-block's pin meets the window at both corners with up to 3.06 ns from that
+block's pin meets the window at both corners with up to 2.35 ns from that
 edge to the pin. A launch on the rising edge must reach the pin no earlier
 than the hold time above.
 
@@ -200,13 +197,11 @@ crossings between the two clocks are bounded to 7.52 ns without a hold
 check. ``scan_en`` and ``test_mode`` are held low in functional mode and
 high in scan shift.
 
-Seen from the MAC, the ``dout_*`` outputs change between 1.27 and 1.50 ns
-after the ``clk_mac`` edge at the pin at the slow corner and between 0.53
-and 0.60 ns at the fast corner, and ``cfg_tready`` between 1.69 and 1.80 ns
+Seen from the MAC, the ``dout_*`` outputs change between 1.21 and 1.54 ns
+after the ``clk_mac`` edge at the pin at the slow corner and between 0.50
+and 0.60 ns at the fast corner, and ``cfg_tready`` between 1.84 and 1.96 ns
 (slow) and 0.69 and 0.73 ns (fast) (``scripts/port_window.py``, models
-without derates). The model's single arc of ``cfg_tready`` is its latest
-path, and the block's earliest change comes 0.136 ns (slow) and 0.056 ns
-(fast) before it (section 8).
+without derates).
 
 5 Resets
 ========
@@ -233,11 +228,10 @@ Reset                  Core side                            MAC side
 Both                   restarts                             restarts, without a core-reset word
 ====================== ==================================== =========================================
 
-In release 1.2 a core reset that begins while an earlier core-reset word
-waits sends no word of its own, and ``cfg_tready`` falls at the second
-``clk_mac`` edge after ``rst_core_n`` falls. The specification describes
-the sources on main, which send one more word and lower ``cfg_tready`` one
-edge later.
+A core reset that begins while an earlier core-reset word waits, or in
+the cycle after that word is taken, sends one more word. ``cfg_tready``
+falls at the third ``clk_mac`` edge after ``rst_core_n`` falls. Release
+1.2 sent no second word and lowered ``cfg_tready`` one edge earlier.
 
 6 Scan
 ======
@@ -248,9 +242,8 @@ at 40 ns (25 MHz) during shift.
 ======= =========== ======== ================================
 Chain   Clock       Flops    Ports
 ======= =========== ======== ================================
-0 to 3  clk_core    869 each ``scan_in[0:3]``, ``scan_out[0:3]``
-4 to 6  clk_core    868 each ``scan_in[4:6]``, ``scan_out[4:6]``
-7       clk_mac     231      ``scan_in[7]``, ``scan_out[7]``
+0 to 6  clk_core    870 each ``scan_in[0:6]``, ``scan_out[0:6]``
+7       clk_mac     233      ``scan_in[7]``, ``scan_out[7]``
 ======= =========== ======== ================================
 
 ``test_mode`` is high for the whole test. It bypasses the reset
@@ -270,14 +263,15 @@ the whole runs.
 ============================ ========== =============== ========== ===============
 Load                         Window     Share of full   Whole run  Share of full
 ============================ ========== =============== ========== ===============
-Full load, SF 4              71.59 mW   100%            58.73 mW   100%
-SF 16                        44.38 mW   62.00%          39.23 mW   66.79%
-Idle                         6.59 mW    9.20%           6.69 mW    11.38%
+Full load, SF 4              70.12 mW   100%            57.52 mW   100%
+SF 16                        43.20 mW   61.61%          38.19 mW   66.40%
+Idle                         6.33 mW    9.02%           6.42 mW    11.17%
 ============================ ========== =============== ========== ===============
 
-Sign-off gives 60.47 mW for the whole block under the workload at the
-typical corner, the six SRAMs taking 2.82 mW of it. SF 16 exceeds the specification's 55% of full load, and
-the item is open (``signoff/pending``).
+Sign-off gives 59.26 mW for the whole block under the workload at the
+typical corner, the six SRAMs taking 2.82 mW of it. SF 16 exceeds the
+specification's 55% of full load, and the item is open
+(``signoff/pending``).
 
 8 Read-back of the views
 ========================
@@ -310,19 +304,16 @@ Check                     Ports   Slow, largest difference         Fast, largest
 ========================= ======= ================================ ================================
 Setup at inputs           141     < 1 ps                           < 1 ps
 Hold at inputs            141     < 1 ps                           < 1 ps
-Clock-to-output, late     36      1 ps                             1 ps
-Clock-to-output, early    36      136 ps (``cfg_tready``),         56 ps (``cfg_tready``),
-                                  otherwise 1 ps                   otherwise 1 ps
+Clock-to-output, late     36      2 ps                             1 ps
+Clock-to-output, early    36      1 ps                             1 ps
 ========================= ======= ================================ ================================
 
 The models have one clock-to-output arc for the early and the late path.
-The earliest change of ``cfg_tready`` starts at another register than its
-latest, so the model gives it 0.136 ns later than the block does at the
-slow corner and 0.056 ns later at the fast corner, and a hold check at the
-chip on ``cfg_tready`` is that much optimistic. The models carry no
+For every output, ``cfg_tready`` included, that arc lies within 2 ps of
+the block's early and late paths. The models carry no
 derates, so the chip must add the block's on-chip variation as margin: up
-to 0.20 ns of setup (``smp_valid``) and 0.22 ns of hold (``cfg_tready``) at
-the slow corner, and 0.08 and 0.09 ns at the fast corner. The read-back
+to 0.194 ns of setup (``smp_valid``) and 0.127 ns of hold (``scan_in[2]``) at
+the slow corner, and 0.076 and 0.055 ns at the fast corner. The read-back
 allows 25 ps on inputs and outputs, and 250 ps on the early arc of
 ``cfg_tready``.
 
@@ -332,8 +323,8 @@ allows 25 ps on inputs and outputs, and 250 ps on the early arc of
 Sign-off of the release run read the layout flat with the SRAMs as the
 kit's black boxes in DRC and LVS, so their insides were not checked, and
 density was not checked. DRC, LVS, the antenna and routing checks are
-clean, and timing passes in both modes at every corner (setup +0.214 ns at
-the slow corner, hold +0.036 ns at the fast corner).
+clean, and timing passes in both modes at every corner (setup +0.115 ns at
+the slow corner, hold +0.014 ns at the fast corner).
 
 The views were read back as in section 8. No chip top was built with the
 views, so routing to the pins, the TopVia2 joins, the antenna diodes at the

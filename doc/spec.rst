@@ -1098,9 +1098,13 @@ plan, and throughput does not depend on the value. No function was cut to
 reach a size.
 
 Release 1.2 (commit ea5036e, the release run of trial-10) has 49,763 logic
-cells and 6,311 flops, the same as run B of trial-10, and this is its
-planned size. The derotator's first stage holds the two NCO sums in place of
-four products per lane, which removes 152 flops. The 2,430 logic cells
-fewer than release 1.1 come from the derotator and from a clock tree
-without dummy loads and with fewer trunk buffers; their split was not
-measured. Nothing was added or cut for size.
+cells and 6,311 flops, the same as run B of trial-10. The derotator's first
+stage holds the two NCO sums in place of four products per lane, which
+removes 152 flops. The 2,430 logic cells fewer than release 1.1 come from
+the derotator and from a clock tree without dummy loads and with fewer
+trunk buffers; their split was not measured.
+
+Release 1.3 (commit afd95ab, the release run of trial-12) has 49,839 logic
+cells and 6,323 flops (sign-off ``size``, buffers and tie cells aside), 76
+and 12 more than release 1.2, and this is the planned size. Nothing was
+added or cut for size.

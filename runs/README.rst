@@ -12,8 +12,9 @@ BBRX Runs
 ``runs/signoff.csv`` holds the main figures of the routed block as
 written by ``signoff run signoff/bbrx.toml --record`` on the checks that
 give them, on the block of run 12d (the ECO stage of 8f44311 on the
-routed block of 7b01303, trial-12); the sign-off check ``record`` holds
-later runs to it. Each run of the flow that
+routed block of 7b01303, trial-12), which the release run of release 1.3
+reproduced bit for bit; the sign-off check ``record`` holds later runs to
+it. Each run of the flow that
 decided something is listed in the following table, with the stage it reached and its figures at the slow corner (setup)
 and fast corner (hold). Records of the runs follow in this folder.
 
@@ -326,5 +327,16 @@ and fast corner (hold). Records of the runs follow in this folder.
      - +0.0140 (fast)
      - 0
      - 0 (sign-off ``routing``)
+     - 939,999
+     - ``trial_12.rst``
+   * - trial-12 release run
+     - afd95ab (release 1.3), clean checkout
+     - ``make signoff``: SIGNOFF PASS, 30 passed; own check ``power``
+       fails (SF 16 61.61%, C + K 51.53%)
+     - +0.1146
+     - 0.00
+     - +0.0140 (fast)
+     - 0
+     - 0 (sign-off ``drc``)
      - 939,999
      - ``trial_12.rst``

@@ -223,18 +223,118 @@ database's SHA-1 is 17f3a69a4c07, and its layout is in
 ``runs/images/bbrx_route_trial_12d.png`` (``flow/scripts/layout_image.py``
 on its final DEF).
 
+Release run
+===========
+
+The release run was one ``make signoff`` of afd95ab in a clean checkout
+with an empty ``build/``, with only ``PATH`` and an empty ``HOME`` set and
+the locked files present. The flow took 98 minutes to the views and
+sign-off 57 minutes more, 156 minutes in all, with the machine shared.
+The stage times:
+
+.. code-block:: text
+
+   netlist: done in 545 s      place: done in 425 s      route: done in 770 s
+   synth:   done in 5 s        cts:   done in 375 s      eco:   done in 2069 s
+   floorplan: done in 57 s     grt:   done in 1336 s     final: done in 194 s
+   views:   done in 114 s
+
+The ECO stage's first round failed in incremental routing on the same
+untouched net as in run 12d, this time after six minutes, and was
+repeated with every net routed again, as the stage of 8f44311 does:
+
+.. code-block:: text
+
+   [ERROR DRT-0206] checkConnectivity error.
+   Error: eco_repair.tcl, 183 DRT-0206
+   eco.sh: repair of 5_3_fillcell.odb failed with incremental routing; every net is routed again
+   5_3_fillcell.odb     -0.1145 -0.0322 -0.3245 15
+   6_0_eco1.odb         0.0294 -0.0314 0.0000 2
+   6_0_eco2.odb         0.1146 0.0140 0.0000 0
+   round 3: 6_0_eco2.odb is at the target, kept
+
+Every database from synthesis to detailed routing but the global routing
+one (``5_1_grt.odb``) is bit-identical to that of the build of 7b01303.
+The global routing log matches line for line apart from paths and times,
+and the detailed route that follows is bit-identical again. The ECO rounds and the final
+database are bit-identical to run 12d's (``6_final.odb`` SHA-1
+17f3a69a4c07...), so the committed path through a failed incremental
+round gives run 12d's block, and ``runs/signoff.csv`` holds its figures.
+``make views`` passed. Sign-off read, with DRC and LVS on the SRAMs as
+the kit's black boxes and density not checked:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 732 s
+   PASS  electrical   19 of 19 items passed, 1076 s
+   PASS  slack        39 of 39 items passed, 1077 s
+   PASS  ir           2 of 2 items passed, 2474 s
+   PASS  mutants      2 of 2 items passed, 2878 s
+   PASS  drc          3 of 3 items passed, 3439 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS bbrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks read:
+
+.. code-block:: text
+
+   clock_tree   PASS  CLOCK TREE PASS: insertion delay 2.211 ns, skew 0.471 ns over 6096 sinks
+   gating       PASS  GATING PASS: 92.12 % of flops are gated
+   scan_shift   PASS  SCAN PASS: 8 chains shift exactly their lengths (233 to 870 flops, 6323 in all)
+   power        FAIL  POWER FAIL: sf16 is 61.61% of full load in the window, over 55%, C + K is 51.53% of full load in the window, over 40%
+   tm2          PASS  TM2 PASS: no TopMetal2 in the block
+   reset_x      PASS  RESET_X PASS
+
+Over the windows, full load is 70.12 mW, SF 16 43.20 mW (61.61%) and idle
+6.33 mW (9.02%); C + K is 51.53%. ``flow/scripts/report_loops.tcl`` with
+sign-off's slow SPEF:
+
+.. code-block:: text
+
+   LOOP decision registers    4  worst setup slack 0.1146 ns  endpoint u_rake.u_combiner.sym_neg$_DFF_PN0_/D
+   LOOP estimate registers  240  worst setup slack 0.2049 ns  endpoint u_rake.g_finger[1].u_finger.est_neg_i[6]$_DFF_PN0_/D
+
+Setup is +0.1146 ns (slow), hold +0.014 ns (fast), +0.097 ns (typical)
+and +0.116 ns (slow); ``clk_mac`` setup is +1.076 ns. Sign-off's power is
+59.26 mW, its static drop 0.113% on VDD and 0.0998% on VSS, coverage 97.2%
+of lines and 95.5% of branches, and 29 of 30 and 19 of 20 mutants are
+caught (survivors 23 and 94). The views' read-back (``views_compare`` in
+``make views``) puts every model arc within 2 ps of the flat extracted
+block, ``cfg_tready``'s early arc among them. The layout is in ``runs/images/bbrx_route_release_1_3.png``
+(``flow/scripts/layout_image.py`` on the final DEF), the same picture as
+run 12d's.
+
+The release block is compared with the build of 7b01303, whose ECO stage
+had no clock split, in the following table.
+
+============================== ================ ================
+Figure                         Build of 7b01303 Release run
+============================== ================ ================
+Setup, slow corner             +0.1756 ns       +0.1146 ns
+Hold, fast corner              +0.0305 ns       +0.0140 ns
+Decision loop                  +0.1923 ns       +0.1146 ns
+Estimate loop                  +0.2231 ns       +0.2049 ns
+Clock driver fanout            32 (over 8)      8 at most
+Insertion delay / skew         2.224 / 0.477 ns 2.211 / 0.471 ns
+Full load, windows             70.07 mW         70.12 mW
+SF 16 / full load              61.59%           61.61%
+Sign-off                       28 pass, 2 fail  30 pass
+============================== ================ ================
+
 What failed or went unchecked
 =============================
 
-* No release run of the repair was made: the build of 7b01303 failed
-  ``electrical``, and run 12d, which mends it, ran the ECO stage with its
-  first round routed in full by a local change, and only 15 of the 30
-  sign-off checks. DRC, LVS, the project's own checks and the full
-  sign-off run of the ECO stage as committed are open.
-* The committed ECO stage reaches full routing only after an incremental
-  attempt fails; that path was not run end to end, and that it gives run
-  12d's block rests on the repair being the same in a new session.
+* The incremental routing of the ECO stage's first round broke a net that
+  the round had not changed (DRT-0206 on ``_078378_``), in run 12d's
+  first attempt and in the release run. Its cause was not looked into;
+  the stage routes such a round again in full.
+* The global routing database of the release run differs from that of
+  the build of 7b01303, with the same log apart from paths and times; the
+  difference was not looked into, since the detailed route that follows
+  it is bit-identical.
 * Run 12b's global and detailed routing stamps were written by hand; the
   build of 7b01303 then reproduced its databases bit for bit.
 * The combiner fence's place was chosen from the floorplan, not compared
   with another place.
+* The SF 16 power ratio (61.61%) and the plan's C + K share (51.53%) stay
+  above their limits (``signoff/pending``).

@@ -10,31 +10,25 @@ to the MAC over AXI4-Stream through two two-port SRAMs on its own clock. The
 specification is in `doc/spec.rst`, the ports and packets in
 `doc/interface.rst`, and the integration notes in `doc/integration.rst`.
 
-![Routed block of release 1.2](runs/images/bbrx_route_release_1_2.png)
+![Routed block of release 1.3](runs/images/bbrx_route_release_1_3.png)
 
-**Status: release 1.2 is not signed off: the SF 16 power ratio is 62.00%
-of full load against 55% (open, `signoff/pending`). The sources on main
-repair three receiver defects of release 1.2. Their layout closes timing.
-Its sign-off failed on one clock driver over its fanout limit, which the
-ECO stage now mends, and on the run record, which then held release 1.2's
-figures. The release run of the repair is not made yet.**
+**Status: release 1.3 is not signed off: the SF 16 power ratio is 61.61%
+of full load against 55% (open, `signoff/pending`).**
 
-Release 1.2 is commit ea5036e, the latest release and the block that the
-integration notes hand off. One `make signoff` of it, from a clean
-checkout with an empty `build/`, an empty `HOME` and the locked files
-present, gave SIGNOFF PASS on all 30 `signoff` checks, the `lock` check
-among them, in 141 minutes (the release run of trial-10,
-`runs/trial_10.rst`, "Release run"), and a later build of the same
-sources reproduced its final database bit for bit
-(`runs/trial_11.rst`). The project's own checks pass except the SF 16
-power ratio (62.00% against 55%) and the plan's C + K share (51.82%
-against 40%), which stand in `signoff/pending`, so `make signoff` exits
-with status 2. Releases 1.1 (f2e3b1b) and 1.0 (a3af8a7) stay buildable
-(sections "Release 1.1" and "Release 1.0").
+Release 1.3 is commit afd95ab, the latest layout and the block that the
+integration notes hand off. It repairs three receiver defects of release
+1.2 (section "Release 1.3"). One `make signoff` of it gave SIGNOFF PASS on
+all 30 `signoff` checks, the `lock` check among them (the release run of
+trial-12, `runs/trial_12.rst`, "Release run"). The project's own checks
+pass except the SF 16 power ratio (61.61% against 55%) and the plan's
+C + K share (51.53% against 40%), which stand in `signoff/pending`, so
+`make signoff` exits with status 2. Releases 1.2 (ea5036e), 1.1 (f2e3b1b)
+and 1.0 (a3af8a7) stay buildable (sections "Release 1.2" to "Release
+1.0").
 
-Release 1.2 has three receiver defects, which main repairs (section
-"Repair of the receiver", `runs/trial_11.rst`). Each is shown by a case
-of the case bench that fails on release 1.2 and passes on main:
+Release 1.2 has three receiver defects, which release 1.3 repairs
+(`runs/trial_11.rst`). Each is shown by a case of the case bench that
+fails on release 1.2 and passes on release 1.3:
 
 * A preamble of more than about 1,024 symbols timed the track out, and the
   frame behind it was lost or replaced by a false frame. From the sixteenth
@@ -52,9 +46,6 @@ of the case bench that fails on release 1.2 and passes on main:
   word is taken (a00eebc, b86b54d; cases `coreword`, `coreword3`,
   `coresweep2`, `coreword_mac`).
 
-The layouts of the repaired RTL are in section "Repair of the receiver";
-main is not signed off.
-
 **RTL freeze** is declared at commit 1a611d9 with the die at 1,848.00 ×
 1,319.22 µm (core 1,813.44 × 1,281.42 µm), which gives 53.8% utilization at
 the start of placement. The RTL of release 1.0 is that of the freeze.
@@ -62,43 +53,41 @@ Release 1.1 changes the RTL after the freeze for the first three items
 of its list, each commit naming the failing test or record that shows the
 miss (080e752, 621fd54). Release 1.2 changes the derotator's RTL for power
 only (7f8ce39), with function bit-exact against the locked bench and
-cases. Main changes `rx_ctrl`, `dout_axis` and `cfg_rx` after release 1.2
-for the defects above, each commit naming the failing case.
-
+cases. Release 1.3 changes `rx_ctrl`, `dout_axis` and `cfg_rx` for the
+defects above, each commit naming the failing case.
 
 ## Targets
 
-The targets of the specification against release 1.2's release run
-(trial-10, a clean checkout of commit ea5036e with an empty `build/`).
-Release 1.1's figures are in section "Release 1.2" and in
-`runs/trial_9.rst`, release 1.0's in `runs/trial_7.rst`. The plan's 32,000
-cells was an estimate; the planned size is the trial-6 count with three
-fingers less what release 1.2 removed (the specification, section 14), and
-no cell was added or cut for size.
+The targets of the specification against release 1.3's release run
+(trial-12, commit afd95ab). Release 1.2's figures are in section "Release
+1.3" and in `runs/trial_10.rst`, release 1.1's in `runs/trial_9.rst`,
+release 1.0's in `runs/trial_7.rst`. The plan's 32,000 cells was an
+estimate; the planned size is release 1.3's count (the specification,
+section 14), and no cell was added or cut for size.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Despread symbols per 1,000 cycles at SF 4 | ≥ 1,000 | 1,000 | bench `workload` |
 | Decoded bits per 1,000 cycles at SF 4 | ≥ 500 | 500 (66.5 Mb/s) | bench `workload` |
 | Bench runs | 12 pass | 12 pass (16 of 16 items) | sign-off `bench` |
-| RTL line and branch coverage | ≥ 90% | 97.1% lines, 95.2% branches | sign-off `coverage` |
+| RTL line and branch coverage | ≥ 90% | 97.2% lines, 95.5% branches (96.8% and 94.9% by the design's bench alone) | sign-off `coverage` |
 | Mutants caught, all modules / control | ≥ 26 of 30 / ≥ 14 of 20 | 29 of 30 / 19 of 20 | sign-off `mutants` |
-| Cells (planned size) | 49,763 logic cells with `NUM_FINGERS` = 3 | 49,763 logic cells, 6,311 flops | sign-off `size` |
-| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | +0.214 ns | sign-off `slack` |
-| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.240 ns | sign-off `slack` |
-| Hold, every corner and mode | WNS ≥ 0 | +0.036 ns (fast), +0.080 ns (typical), +0.112 ns (slow) | sign-off `slack` |
+| Cells (planned size) | 49,839 logic cells with `NUM_FINGERS` = 3 | 49,839 logic cells, 6,323 flops | sign-off `size` |
+| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | +0.1146 ns | sign-off `slack` |
+| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.076 ns | sign-off `slack` |
+| Hold, every corner and mode | WNS ≥ 0 | +0.014 ns (fast), +0.097 ns (typical), +0.116 ns (slow) | sign-off `slack` |
 | Slew, capacitance and fanout | Liberty and SDC limits | no pin over | sign-off `electrical` |
-| Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.2442 ns | `flow/scripts/report_loops.tcl` |
-| clk_core insertion delay | ≤ 2.7 ns | 2.292 ns | own check |
-| clk_core skew | ≤ 0.6 ns | 0.460 ns | own check |
-| Flops behind clock gates | ≥ 85% | 92.28% | own check |
-| Idle power / full load, windows | ≤ 15% | 9.20% (6.59 of 71.59 mW) | own check |
-| SF 16 power / full load, windows | ≤ 55% | 62.00% (44.38 of 71.59 mW, open) | own check |
-| C + K of full load, window (plan) | ≤ 40% | 51.82% (C 23.49%, K 28.33%, open) | own check |
-| Static IR drop per rail | ≤ 3% | 0.088% VDD, 0.0875% VSS | sign-off `ir` |
+| Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.1146 ns | `flow/scripts/report_loops.tcl` |
+| clk_core insertion delay | ≤ 2.7 ns | 2.211 ns | own check |
+| clk_core skew | ≤ 0.6 ns | 0.471 ns | own check |
+| Flops behind clock gates | ≥ 85% | 92.12% | own check |
+| Idle power / full load, windows | ≤ 15% | 9.02% (6.33 of 70.12 mW) | own check |
+| SF 16 power / full load, windows | ≤ 55% | 61.61% (43.20 of 70.12 mW, open) | own check |
+| C + K of full load, window (plan) | ≤ 40% | 51.53% (C 23.22%, K 28.31%, open) | own check |
+| Static IR drop per rail | ≤ 3% | 0.113% VDD, 0.0998% VSS | sign-off `ir` |
 | DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | sign-off `drc`, `lvs` |
-| Outline | 1.4:1, 54% start | 1,848.00 × 1,319.22 µm, 52.6% start, 57.8% routed | floorplan check, sign-off `placement` |
-| Scan | 8 chains, 0 to 6 balanced | 869 flops in chains 0 to 3, 868 in chains 4 to 6, 231 in chain 7 (6,311 in all); shift simulation passes | floorplan check, own check |
+| Outline | 1.4:1, 54% start | 1,848.00 × 1,319.22 µm, 52.8% start, 57.4% routed | floorplan check, sign-off `placement` |
+| Scan | 8 chains, 0 to 6 balanced | 870 flops in each of chains 0 to 6, 233 in chain 7 (6,323 in all); shift simulation passes | floorplan check, own check |
 | No TopMetal2 in the block | none | none | own check |
 
 ## Building
@@ -112,7 +101,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: function checks, flow through placement, early checks, floorplan check |
 | `make sim` | the twelve runs of the bench and the eight of the case bench (`tb/bbrx_case_tb.sv`) in Verilator; `make sim FINGERS=5` runs both with `NUM_FINGERS` = 5 on a copy of the sources and cases generated again for five fingers |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve on a block with hold met, keeps the best round's block, makes drivers larger within 2% of their capacitance limit, buffers a pin over its slew or capacitance limit whose driver has no larger size, puts a level of buffers below a clock driver over the fanout limit, makes larger the late register of an output whose early and late paths lie apart, and repeats a round whose incremental routing fails with every net routed again; the clock trunk keeps its rule |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve on a block with hold met, keeps the best round's block, makes drivers larger within 2% of their capacitance limit, buffers a pin over its slew or capacitance limit whose driver has no larger size, and makes larger the late register of an output whose early and late paths lie apart; the clock trunk keeps its rule |
 | `make views` | GDS, LEF, Liberty (slow, fast), netlists, SPEF (slow, fast) and SDC in `build/views`, each read back once |
 | `make signoff` | the block from the sources, the full sign-off run and, beside it, the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
@@ -138,56 +127,63 @@ into the table of the specification, section 10.1.
 
 Further open items:
 
-* The repair of the receiver on main has no release run: its build failed
-  sign-off on a clock driver's fanout, which the ECO stage now mends
-  (section "Repair of the receiver").
 * SF 16 stays above 55%: the chip-rate units do the same work at every
   spreading factor and take 27.7 mW of SF 16's 44.4 mW, no front-end rank
   can come out with the function bit-exact (case `cfgedge`) and the slow
   corner met, and the three attempts measured with the clock tree in
   (derotator sums, trunk settings, smaller branch buffers) are in
-  `runs/trial_10.rst`; the best routed figure is release 1.2's 62.00%.
-* The ECO stage's rounds do not converge: the repair judges its pin swaps
-  and resized cells on estimates of wires that routing then changes
-  (`runs/trial_9.rst`, "What the repair claims"). Its hold repair reads
+  `runs/trial_10.rst`. Release 1.3 reads 61.61% and release 1.2 62.00%.
+* The ECO stage's rounds need not converge: the repair judges its pin
+  swaps and resized cells on estimates of wires that routing then changes
+  (`runs/trial_9.rst`, "What the repair claims"). Release 1.3's reached
+  the target in its second round. Its hold repair reads
   SRAM input pins 0.04 to 0.2 ns more favourably than the extraction and
   inserted nothing for a −0.165 ns miss in run A of trial-10.
+* The incremental routing of the ECO stage's first round broke a net
+  that the round had not changed (DRT-0206 on `_078378_`), in run 12d's
+  first attempt and again in the release run. The cause is not known, and
+  the stage routes that round again in full.
 * The stage ranks its rounds by hold met, then misses, then setup, so a
   block with less hold margin can be kept for a fraction of a picosecond
   of setup (run B of trial-10 kept +0.003 ns of hold over +0.033 ns).
 * The despread trees of the fingers glitch most (timed toggles 1.9 to 2.5
   times the zero-delay count), and no power figure holds glitches.
 * The decoder FIFO's drop and the sequencer's unpaired and close branches
-  are no longer reached by any case, since the fixes of release 1.1 and
-  of main removed the overflows that reached them (branch coverage 95.5%
-  on main).
+  are no longer reached by any case, since the fixes of releases 1.1 and
+  1.3 removed the overflows that reached them (branch coverage 95.5%).
 * Mutants 23 and 94 of the decoder FIFO survive; the conditions under
   which they change nothing are checked in every run of the extra bench
   (`tb/fifo_check.sv`).
+* The supported codes and loop gains of the interface specification,
+  section 3, come from a sweep of the model (`scripts/settings_sweep.py`,
+  `runs/settings_sweep.rst`), which fails on 5 of its 4,020 runs. Four SF
+  16 frames with supported codes and one SF 8 frame with supported gains
+  were lost in acquisition (a search that began ahead of the preamble,
+  and fingers placed on noise just over the threshold). Clean SF 4 frames
+  give searcher sums near the bench's threshold of 136 and lost 8 of 48.
+  These losses are open, and the RTL was not run on the sweep.
 
-## Repair of the receiver
+## Release 1.3
 
-Main holds the repair of release 1.2's receiver defects listed under the
-status. The rules are in the specification, sections 2.2, 2.3, 6.2 and
-9.2, the change review in the design review record, section 5, the cases
-and the flush measurement in `runs/trial_11.rst`, and the layouts in
-`runs/trial_11.rst` and `runs/trial_12.rst`.
+Release 1.3 is commit afd95ab. It repairs the three receiver defects of
+release 1.2 listed under the status, with function otherwise bit-exact
+against the locked bench and its cases, and lays the block out again. The
+rules are in the specification, sections 2.2, 2.3, 6.2 and 9.2, the change
+review in the design review record, section 5, the cases and the flush
+measurement in `runs/trial_11.rst`, and the layout in `runs/trial_12.rst`.
 
-| Check | Result on main | Check |
+| Item | Result | Check |
 |---|---|---|
 | Runs of the locked bench and of the case bench, 3 and 5 fingers | 20 of 20 pass each (`make sim`, `make sim FINGERS=5`) | own bench |
 | Cases against release 1.2 | `longpre`, `flushend`, `flushcap`, `coreword`, `coreword3`, `coresweep2` fail; the locked bench's `reset_core` fails with `tb/flush_check.sv` bound | own bench |
 | Decoder flush, frame end to status word | at most 397 cycles in every run, block 400 cycles | `tb/flush_check.sv`, monitor |
-| RTL line and branch coverage | 97.2% lines, 95.5% branches (CI run of 8f44311) | sign-off `coverage` |
-| Mutants caught, all modules / control | 29 of 30 / 19 of 20 (CI run of 8f44311; survivors 23 and 94 as before) | sign-off `mutants` |
-| Test command | passes (`.ci/run` on 8f44311, 1,125 s) | CI |
 
 The first two layouts of the repaired RTL placed the block anew and did
 not close (`runs/trial_11.rst`). The preview of b86b54d stopped in
-`make views` on the timing model's arc of `cfg_tready`, which now comes
-straight from its register (677adf4), and a build of 677adf4 stopped in
-global routing with 180 gcells of overflow beside the survivor SRAMs
-(GRT-0116). The flow then changed (`runs/trial_12.rst`):
+`make views` on the timing model's arc of `cfg_tready`, and a build of
+677adf4 stopped in global routing with 180 gcells of overflow beside the
+survivor SRAMs (GRT-0116). The flow changes of release 1.3
+(`runs/trial_12.rst`):
 
 * The combiner's registers and their fan-in, which hold the decision loop,
   are fenced during global placement, east-aligned with the ACS fence
@@ -198,34 +194,50 @@ global routing with 180 gcells of overflow beside the survivor SRAMs
   the repaired block afresh, and then lets the stock repair follow with
   incremental routes (caaa2ab), so no overflow is left. The ECO stage reads
   only that script's settings (7b01303).
-* The ECO stage buffers a pin over its slew or capacitance limit whose
-  driver has no larger size (dab8afa), puts a level of buffers below a
-  clock driver over the kit's fanout limit of 8 (ae23708), and repeats a
-  round whose incremental routing fails with every net routed again
-  (8f44311).
+* `cfg_tready` comes straight from its register (677adf4), and the ECO
+  stage buffers a pin over its slew or capacitance limit whose driver has
+  no larger size (dab8afa).
+* The ECO stage puts a level of buffers below a clock driver over the
+  kit's fanout limit of 8 (ae23708). On this placement the tree builder
+  gives `clk_mac_regs` a one-level tree whose root drives 32 leaf buffers,
+  and sign-off's `electrical` check failed on it in the build of 7b01303.
+* The ECO stage repeats a round whose incremental routing fails with every
+  net routed again (8f44311).
 
-One `make signoff` of 7b01303 in a clean checkout built the repaired block
-with +0.176 ns of setup and +0.030 ns of hold on sign-off's extraction, the
-decision loop at +0.1923 ns and the `cfg_tready` arc within 1 ps of the
-block's earliest path. Sign-off passed 28 checks, DRC and LVS among them,
-and failed `electrical` and `record`. The tree builder had given
-`clk_mac_regs` a one-level tree whose root drove its 32 leaf buffers
-against the limit of 8, and the run record of 7b01303 still held release
-1.2's figures (`runs/signoff.csv` now holds this block's). The own checks
-read 2.224 ns of insertion delay, 0.477 ns of skew, 92.12% of flops gated,
-and over the windows 70.07 mW of full load, 61.59% at SF 16 and 8.97% at
-idle. The ECO stage of 8f44311, run on that routed block (run 12d), split the
-root's loads over four buffers, reached +0.115 ns of setup and +0.014 ns
-of hold in two rounds, and passed `make views` and 15 sign-off checks,
-`electrical` and `slack` among them; `record` failed only on the count
-of excepted endpoints (11,846 for 11,842), and `runs/signoff.csv` now holds
-run 12d's figures. Its first round's incremental routing had broken an
-untouched net (DRT-0206), so the stage now repeats such a round with every
-net routed again; run 12d started that round in full by a local change.
+No ECO or metal patch was made for the repair.
 
-The release run of the repair, and the README's and the integration notes'
-figures from it, are open; until then release 1.2 is the block delivered,
-with the defects above.
+The release run was one `make signoff` of afd95ab in a clean checkout with
+an empty `build/`, with only `PATH` and an empty `HOME` set and the locked
+files present (`runs/trial_12.rst`, "Release run"). It took 156 minutes,
+98 of them to the views. The ECO stage's first round failed in incremental
+routing (DRT-0206 on a net that the round had not changed) and was
+repeated with every net routed again, and its second round reached the
+target. The final database is bit-identical to run 12d's (SHA-1
+17f3a69a4c07), whose figures `runs/signoff.csv` holds. Sign-off passed all
+30 checks, DRC and LVS among them with the SRAMs as the kit's black boxes
+and density not checked. The routed block is in
+`runs/images/bbrx_route_release_1_3.png` (`flow/scripts/layout_image.py`
+on its final DEF). To rebuild release 1.3, check out afd95ab into a folder
+of its own with an empty `build/` and run `make signoff`.
+
+The figures of release 1.3 against release 1.2 are listed in the
+following table.
+
+| Target | Limit | Release 1.2 (ea5036e) | Release 1.3 (afd95ab) | Check |
+|---|---|---|---|---|
+| Full load, windows | not raised | 71.59 mW | 70.12 mW | own check |
+| SF 16 / full load, windows | ≤ 55% | 62.00% (44.38 of 71.59 mW) | 61.61% (43.20 of 70.12 mW) | own check |
+| Idle / full load, windows | ≤ 15% | 9.20% (6.59 mW) | 9.02% (6.33 mW) | own check |
+| C + K of full load, window (plan) | ≤ 40% | 51.82% | 51.53% (open) | own check |
+| clk_core insertion delay / skew | ≤ 2.7 / ≤ 0.6 ns | 2.292 / 0.460 ns | 2.211 / 0.471 ns | own check |
+| Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.2442 ns | +0.1146 ns | `flow/scripts/report_loops.tcl` |
+| Estimate loop, routed slack | ≥ 0 | +0.448 ns | +0.2049 ns | `flow/scripts/report_loops.tcl` |
+| clk_core setup, slow corner | WNS ≥ 0 | +0.214 ns | +0.1146 ns | sign-off `slack` |
+| Hold, fast / typical / slow | WNS ≥ 0 | +0.036 / +0.080 / +0.112 ns | +0.014 / +0.097 / +0.116 ns | sign-off `slack` |
+| `cfg_tready` early arc, model later by (slow) | ≤ 0.25 ns | 0.136 ns | within 1 ps | `make views` |
+| Logic cells / flops | | 49,763 / 6,311 | 49,839 / 6,323 | sign-off `size` |
+| Standard-cell area | | 947,670 µm² | 939,999 µm² | sign-off `placement` |
+| Wire | | 3.070 m | 2.850 m | sign-off `routing` |
 
 ## Release 1.2
 
