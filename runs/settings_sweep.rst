@@ -217,7 +217,62 @@ exits with 1:
 A run that raises in the model is printed with its traceback and also ends
 the script with 1.
 
-6 Not covered
+6 Traces of the lost frames
+===========================
+
+``scripts/settings_trace.py`` rebuilds one run of the sweep from its
+sweep name and index with the same random draws, records every
+hypothesis's energy at each search advance without changing the
+receiver, and can change the code, the threshold or one frame's
+``smp_cs`` lead. It reproduces the traced 0xF72B frame:
+
+.. code-block:: text
+
+   python3 scripts/settings_trace.py code16 0xf72b --frames 0
+   302 search_start    (pass 0 from advance 303 = preamble word -12)
+   393 search_done found 1 h* 10 Emax 448 f0 6 on f1 8 on f2 4 on o 0
+   E_h as searched (own pass): [158, 210, 246, 398, 270, 270, 126, 206, 192, 192, 448, 192, 448, 320, 192, 192]
+
+The four SF 16 losses have one cause. The placing search started 13 to
+22 cycles before the preamble. At SF 16 the hypotheses 0 to 7 are summed
+in the first pass and 8 to 15 in the second (specification, section
+5.2), so when the true phase is one of 0 to 7 its sum takes in 9 to 21
+advances ahead of the preamble and stays under the threshold (200 to
+398). A phase 7 to 11 chips from the true one, summed in the second pass
+wholly over the preamble, reached 412 or 448 against the threshold of
+400 and placed the fingers. The SFD was then found at the right time and
+the data despread at the wrong phase, which gave a length error (0xF72B,
+0x33BE, 0x91DE) or a bad CRC (0x26E0).
+
+The wrong phase scores 14 per advance on these four codes, although
+their side lobes are at most 4. On 0x91DE the real part gives 16 at the
+true phase and at most 4 elsewhere, but the hard-limited imaginary part,
+which is not noise on a clean channel, gives 10 at both phases. The side
+lobe rule bounds the real part only. Across the searches that lay wholly
+in the preamble, the best phase at least two chips from the true one
+scored 448 with the four codes and at most 384 with 0x1308, 0x0B3C and
+0x6C2B.
+
+The loss depends on the code and on the search timing together. The
+same four frames with 0x1308, 0x0B3C or 0x6C2B were all received (0 of
+12 lost), and each failing code received the other three frames. With
+one frame's lead shifted by −8 to +8 cycles, the failing codes lost 0, 5,
+6 and 5 of 16 frames, repeating every 4 cycles of shift, and the three
+other codes 0 of 192. With the register's default threshold of 480, the
+four original runs received every frame, since the next search, wholly
+in the preamble, placed correctly.
+
+The clean SF 4 losses come from the threshold. The first search ends 61
+cycles after ``smp_cs`` rises and the preamble starts 129 to 173 cycles
+after it, so that search sees only the noise ahead of the frame. Its
+Emax of 100 to 116 passes the clean threshold of 100 and places the
+fingers on noise, which gave a false SFD and a length error in 5 frames
+and a bad CRC in 3. At 136 every search of the clean preamble at phase 0
+gives exactly 128, under the threshold. At 120 the eight supported codes
+received 48 of 48, with the largest noise Emax 116 against 128, one
+sample only.
+
+7 Not covered
 =============
 
 * The RTL and the bench were not run. The results hold for the model.
@@ -229,6 +284,11 @@ the script with 1.
 * ``NUM_FINGERS`` = 3, capture off, the default soft shift, and one
   threshold per SF.
 * Carrier offsets beyond 1.68e-4 cycles per chip, and drift beyond 20 ppm.
-* The losses to the search in sections 3 and 4 (placement ahead of the
-  preamble, and at SF 8 a threshold near the sums of noise) are open, as is
-  the clean channel at SF 4.
+* The losses to the search in sections 3, 4 and 6 are open: at SF 16 a
+  search that straddles the preamble's start with a code whose
+  hard-limited imaginary part correlates at a wrong phase, at SF 8 a
+  threshold near the sums of noise, and at SF 4 a clean channel with no
+  threshold between noise and preamble in these runs. No rule on the code
+  that bounds the imaginary part was derived or run.
+* The traces of section 6 were run on single frames; the full sweep was
+  not run again with other thresholds or seeds.

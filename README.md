@@ -156,12 +156,16 @@ Further open items:
   (`tb/fifo_check.sv`).
 * The supported codes and loop gains of the interface specification,
   section 3, come from a sweep of the model (`scripts/settings_sweep.py`,
-  `runs/settings_sweep.rst`), which fails on 5 of its 4,020 runs. Four SF
-  16 frames with supported codes and one SF 8 frame with supported gains
-  were lost in acquisition (a search that began ahead of the preamble,
-  and fingers placed on noise just over the threshold). Clean SF 4 frames
-  give searcher sums near the bench's threshold of 136 and lost 8 of 48.
-  These losses are open, and the RTL was not run on the sweep.
+  `runs/settings_sweep.rst`), which fails on 5 of its 4,020 runs, all lost
+  in acquisition. Four SF 16 frames with supported codes were lost at the
+  sweep's threshold of 400 when the search straddled the preamble's start
+  and a wrong phase, which the hard-limited imaginary part lifts and the
+  side-lobe rule does not bound, won in the second pass; at the default
+  threshold of 480 they were received. One SF 8 frame was placed on noise
+  just over its threshold. Clean SF 4 frames found no threshold between
+  the noise ahead of the frame (up to 116) and the preamble at phase 0
+  (128) in the sweep. These losses are open, and the RTL was not run on
+  the sweep.
 
 ## Release 1.3
 
