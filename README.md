@@ -108,6 +108,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `python3 scripts/port_window.py build/views` | the sample-bus window, the ADC launch limit and the MAC output times from the views, as the integration notes, section 4, give them |
 | `scripts/power_placed.sh RESULTS DIR` | power of a placed block after clock-tree synthesis, with placement wire estimates, through `power_ratio.py` and `power_units.py`, for judging a change before routing |
 | `python3 scripts/glitch_activity.py --netlist ... --odb ... --spef ...` | timed against zero-delay toggles of the logic of the interpolator, derotator and fingers, in Icarus Verilog with a typical SDF (`--help` lists the arguments) |
+| `python3 scripts/settings_sweep.py [--quick]`, `python3 scripts/settings_trace.py SWEEP INDEX` | the model over the spreading codes and loop gains of the interface specification, section 3, failing when a supported setting loses a frame or moves a tap off the delay line; one run of it traced search by search |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
