@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import multiprocessing
 import os
 import sys
 import tempfile
@@ -24,9 +25,12 @@ from frame_tx import frame_bits, frame_symbol_bits
 
 
 def find_job(sweep, index, seed=30):
-    args = argparse.Namespace(quick=False, seed=seed, only=None, claim_code=[],
+    only = "sf4" if sweep.startswith("code4t") else None
+    args = argparse.Namespace(quick=False, seed=seed, only=only, claim_code=[],
                               t_kp_min=ss.T_KP_MIN, t_ki_slack=ss.T_KI_SLACK)
-    for _, group in ss.sweeps(args):
+    with multiprocessing.Pool(8) as pool:
+        groups = ss.sweeps(args, pool)
+    for _, group in groups:
         for job in group:
             if job[0] == sweep and job[1] == index:
                 return job
@@ -60,13 +64,13 @@ def build_case(name, seed, sf, cfg, frames, amplitude, sigma, lead_shift):
     case.amplitude = amplitude; case.sigma = sigma; case.quiet = []
     case.packet(10, cfg); case.gap(300)
     sent = []; info = []
-    for n, (length, ppm, cfo, phase) in enumerate(frames):
+    for n, (length, ppm, cfo, phase, frac) in enumerate(frames):
         payload = case.rng.integers(0, 256, length).tolist()
         bits = frame_symbol_bits(payload, ss.PREAMBLE)
         channel = Channel(cfo_hz=cfo * CHIP_RATE, phase=phase, ppm=ppm)
         first = case.cursor
         lead = int(case.rng.integers(6, 6 + ss.LEAD_SPAN)) + lead_shift.get(n, 0)
-        last = case.transmit(bits, sf, channel, [], code=cfg.code, lead=lead)
+        last = case.transmit(bits, sf, channel, [], code=cfg.code, lead=lead, frac=frac)
         chips0, start_sample, _ = case.items[-1]
         if sigma == 0.0:
             case.quiet.append((first, first + lead))
@@ -116,7 +120,13 @@ def main():
     rx = RecordingReceiver(bbrx_model.NUM_FINGERS, bbrx_model.Trace(tmp)); rx.adv = []
     for cyc, words in case.packets: rx.add_cfg(cyc, words)
     for t in range(case.total):
-        rx.step(valid[t], cs[t], list(zip(i_s[t].tolist(), q_s[t].tolist())))
+        try:
+            rx.step(valid[t], cs[t], list(zip(i_s[t].tolist(), q_s[t].tolist())))
+        except RuntimeError as error:
+            if "out of range" not in str(error):
+                raise
+            print("off line:", error)
+            break
     rx.trace.close()
     for fr in rx.frames:
         fr["bits"] = bbrx_model.viterbi_decode(fr["softs"]) if fr["softs"] else []
