@@ -292,10 +292,11 @@ counter k is
 taken separately on the real and imaginary parts, and its energy is
 \|Re C_h\| + \|Im C_h\| (6 bits, at most 32). A pass adds this energy, for
 eight hypotheses h = 8p + j (j = 0 to 7, only h < SF), over 32 line advances
-into 11-bit sums E_h. The signs alone are enough to find the preamble's code
-phase, and they keep each correlator to a count of code and sign
-disagreements. SF 4 and 8 take one pass (p = 0), and SF 16 two (p = 0,
-then p = 1). A pass starts at the first line advance after the cycle of
+into 11-bit sums E_h. The signs keep each correlator to a count of code and
+sign disagreements. They find the preamble's code phase when noise on the
+samples gives the parts near zero random signs, and the interface
+specification, section 3, gives the codes and thresholds for which they do.
+SF 4 and 8 take one pass (p = 0), and SF 16 two (p = 0, then p = 1). A pass starts at the first line advance after the cycle of
 ``search_start`` or after the previous pass.
 
 The placement follows the last pass:
