@@ -102,8 +102,8 @@ default code at every SF. A code whose chips repeat within a symbol, such as
 0x312A at SF 4 (period two chips), fails it and has no unique code phase.
 
 The supported threshold is 128 at SF 4, 240 at SF 8 and 480 at SF 16, the
-reset value. At the right code phase a preamble sums to at least 32·SF in a
-pass. With these thresholds every supported code received every frame at
+reset value. At the right code phase a noiseless preamble sums to at least
+32·SF in a pass. With these thresholds every supported code received every frame at
 SF 8 and 16 in the model's settings sweep (run record settings-sweep,
 section 2). At SF 4 the sums of noise ahead of a frame can reach 128 in a
 pass, so no threshold separates them from a preamble sampled near half a
