@@ -337,10 +337,34 @@ The earlier sweep at threshold 400 traced a clean 0xF72B frame lost the
 second way, with a far phase of 448 (14 per advance). Such a frame is
 received at 480, and 0xF72B fails the noiseless rule by a tie.
 
-8 Not covered
+8 RTL
+=====
+
+``scripts/settings_rtl.py`` writes sweep runs as the bench's ``sf16``
+case, with the model's words as the expected output, and runs the bench
+binary of ``make sim`` on each, built from the RTL of release 1.3. Its
+fixed list of 25 runs holds the lost frames traced above, lost frames at
+SF 4 and 8 without and with noise, received runs of every code group and
+gain runs at each SF. The bench matched the model in all 25, the lost
+frames included, and with one expected word changed in each run
+(``--corrupt``) it failed both runs tried:
+
+.. code-block:: text
+
+   python3 scripts/settings_rtl.py
+   PASS  code16w      606    SF 16 code 0x025e, 60 words, 7 status words
+   PASS  code16w      16502  SF 16 code 0x4076, 62 words, 7 status words
+   PASS  code4t136r0  1      SF  4 code 0x0001, 55 words, 6 status words
+   ...
+   0 of 25 runs differ from the model or failed on the bench
+   python3 scripts/settings_rtl.py --corrupt code16w:606 code4r0:1
+   2 of 2 runs differ from the model or failed on the bench
+
+9 Not covered
 =============
 
-* The RTL and the bench were not run. The results hold for the model.
+* The RTL ran 25 runs of the 5,064 (section 8). The other results hold for
+  the model, which the locked bench and the case bench hold the RTL to.
 * One path only, chip amplitude 14 to 20, noise of σ = 2 or 5 LSB or none,
   and the loop gains only at L = 512 and the codes only at L = 32 to 48.
   Noise between 0 and 2 LSB, where the signs of small parts are only partly

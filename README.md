@@ -109,6 +109,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `scripts/power_placed.sh RESULTS DIR` | power of a placed block after clock-tree synthesis, with placement wire estimates, through `power_ratio.py` and `power_units.py`, for judging a change before routing |
 | `python3 scripts/glitch_activity.py --netlist ... --odb ... --spef ...` | timed against zero-delay toggles of the logic of the interpolator, derotator and fingers, in Icarus Verilog with a typical SDF (`--help` lists the arguments) |
 | `python3 scripts/settings_sweep.py [--quick] [--only sf4]`, `python3 scripts/settings_trace.py SWEEP INDEX` | the model over the spreading codes, thresholds and loop gains of the interface specification, section 3, failing when a supported setting at SF 8 or 16 loses a frame or moves a tap off the delay line (SF 4 losses are counted); one run of it traced search by search |
+| `python3 scripts/settings_rtl.py [SWEEP:INDEX ...]` | sweep runs as bench cases on the binary of `make sim`, against the model's words |
 | `python3 scripts/code_check.py SF [CODE ...]`, `--validate N` | the noiseless rule of the interface specification, section 3, for some codes (exit 1 when one fails) or a survey of every class; `--validate` compares its energies with the model's searcher |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
@@ -168,8 +169,9 @@ Further open items:
   * On samples without noise, only codes that meet a further rule
     (`scripts/code_check.py`) are supported. The default code does not
     meet it at SF 8 or 16, and no code meets it at SF 4.
-  * The RTL was not run on the sweep, and noise between 0 and 2 LSB rms
-    was not run.
+  * The RTL ran 25 of the sweep's 5,064 runs (`scripts/settings_rtl.py`,
+    all matching the model), and noise between 0 and 2 LSB rms was not
+    run.
 
 ## Release 1.3
 
