@@ -200,11 +200,11 @@ ahead of the preamble.
 5 SF 4
 ======
 
-At SF 4 the near phases of a noiseless preamble sum to 128 in a pass at
-timings near half a chip, for every code, whatever the amplitude. The
-hard-limited noise ahead of a frame sums to 96 on average (3 per advance)
-and reached 128 in the search traced below. No threshold lies between the
-two. With noise on the frame and a threshold of 128, the supported codes
+At SF 4 the near phases of a noiseless preamble sum to only 128 in a pass
+at some timings, near half a chip among them, for every code and whatever
+the amplitude. The hard-limited noise ahead of a frame sums to 96 on
+average (3 per advance) and reached 128 in the gain run described below. No
+threshold lies between the two. With noise on the frame and a threshold of 128, the supported codes
 lost 4 of 768 frames, 3 of 384 at σ = 2 and 1 of 384 at σ = 5. The gain
 runs at SF 4 lost one frame of 563 this way (carrier, weak timing, gains 7,
 6, 5, 1 at +20 ppm). Its search ended 6 cycles before the preamble began
