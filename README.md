@@ -24,7 +24,10 @@ pass except the SF 16 power ratio (61.61% against 55%) and the plan's
 C + K share (51.53% against 40%), which stand in `signoff/pending`, so
 `make signoff` exits with status 2. Releases 1.2 (ea5036e), 1.1 (f2e3b1b)
 and 1.0 (a3af8a7) stay buildable (sections "Release 1.2" to "Release
-1.0").
+1.0"). The supported codes, thresholds and input levels of the interface
+specification, section 3, were set after release 1.3 from a sweep of the
+model and apply to it unchanged, since its RTL and model are those of the
+sweep.
 
 Release 1.2 has three receiver defects, which release 1.3 repairs
 (`runs/trial_11.rst`). Each is shown by a case of the case bench that
