@@ -164,7 +164,6 @@ ci:
 	exit $$status
 	signoff run signoff/bbrx.toml --early $(RESULTS)/3_place.odb -j 4
 	$(CHECK_FLOORPLAN)
-	python3 scripts/code_check.py --validate 50
 
 # ----------------------------------------------------------------------------
 # Bench

@@ -15,7 +15,8 @@ last beat, and the set is pending from CFG_LATENCY cycles later.
 
   fe.trace     row at t+5: on_i[0..3] on_q[0..3] mid_i[0..3] mid_q[0..3] move
   ctl.trace    search_start, loop_clear, rake_stop, cfg_apply, state, drain,
-               search_done (h*, Emax, finger taps, offset o), sfd, sfd_blocked,
+               search_done (h*, Emax, finger taps, offset o, whether the search
+               before passed), sfd, sfd_blocked,
                sfd_skipped, len_valid, frame_end, move
   loop.trace   el_err (t+13), pd_err (t+14), and every new value of tint,
                tau_acc, cint, inc and acc in the cycle that holds it
@@ -49,6 +50,8 @@ LOSS_DELAY = 24
 PLACE_DELAY = 24
 PASS_ADVANCES = 32
 CFG_LATENCY = 5
+THRESHOLD_SCALE = 6
+MOVE_HOLD = 255
 LEN_LATENCY = 155
 BAD_LENGTH_HOLD = 255
 
@@ -291,6 +294,8 @@ class Receiver:
         self.tail = [(0, 0), (0, 0)]
         self.tau_acc = 0
         self.move_reg = 0
+        self.move_hold = 0
+        self.move_last = 0
         self.interp_pipe = [None, None]
         self.derot_pipe = [None, None]
         self.q = 0
@@ -335,6 +340,7 @@ class Receiver:
         self.hold = 0
         self.cs_reg = 0
         self.search_start_next = False
+        self.passed = False
         self.rake_stop_next = False
         self.drain = False
         self.drain_count = 0
@@ -347,7 +353,7 @@ class Receiver:
         self.frames = []
         self.cycle = 0
 
-        self.stats = {"search_done": 0, "found": 0, "moves_fwd": 0, "moves_bwd": 0, "sfd": 0,
+        self.stats = {"search_done": 0, "found": 0, "moves_fwd": 0, "moves_bwd": 0, "moves_held": 0, "sfd": 0,
                       "sfd_blocked": 0, "sfd_skipped": 0}
 
     # ------------------------------------------------------------------
@@ -430,6 +436,7 @@ class Receiver:
         cs_seen = self.cs_reg
         next_state = state
         enter_search = False
+        passed = False
         if state == IDLE:
             if self.hold:
                 self.hold -= 1
@@ -441,13 +448,16 @@ class Receiver:
             elif self.pending is not None:
                 enter_search = True
             elif search_done is not None:
-                if search_done:
+                if search_done and self.passed:
                     next_state = TRACK
                     self.track_count = 0
                     self.sfd_reg = 0
                     self.sfd_skip = False
                 else:
+                    # the first search over the threshold may straddle the
+                    # start of the preamble, so the next one places
                     enter_search = True
+                    passed = search_done
         elif state == TRACK:
             if not cs_seen:
                 next_state = IDLE
@@ -478,7 +488,7 @@ class Receiver:
                                   "length": None, "len_at": None, "end": None, "sf": sf,
                                   "capture": cfg.capture, "loss_at": None}
                     tr.write("ctl", c, "sfd", "inverted" if found_inv else "normal")
-                elif self.track_count >= 16 and self.sfd_reg in (0x0000, 0xFFFF):
+                elif self.track_count >= 16 and self.sfd_reg in (0x0000, 0xFFFF) and not sym[2]:
                     # preamble in either polarity: the count starts again
                     self.track_count = TRACK_RESTART
                     self.sfd_skip = False
@@ -540,6 +550,8 @@ class Receiver:
                 self.pending = None
                 tr.write("ctl", c, "cfg_apply", self.cfg.describe())
         self.search_start_next = enter_search
+        if next_state != state or enter_search:
+            self.passed = passed
         self.rake_stop_next = next_state == IDLE and state != IDLE
         if next_state != state:
             tr.write("ctl", c + 1, "state", STATE_NAMES[next_state])
@@ -604,19 +616,16 @@ class Receiver:
                 h = base + j
                 if h >= sf:
                     break
-                # Hard-limited correlation: each chip counts as its sign
                 ci = 0
                 cq = 0
                 for i in range(sf):
                     x = line_on[sf - 1 - i]
-                    si = -1 if x[0] < 0 else 1
-                    sq = -1 if x[1] < 0 else 1
                     if code[(i + h + 4 * self.k) % sf] > 0:
-                        ci += si
-                        cq += sq
+                        ci += x[0]
+                        cq += x[1]
                     else:
-                        ci -= si
-                        cq -= sq
+                        ci -= x[0]
+                        cq -= x[1]
                 self.s_sums[h] += abs(ci) + abs(cq)
             self.s_count += 1
             if self.s_count == PASS_ADVANCES:
@@ -690,7 +699,7 @@ class Receiver:
         emax = max(sums)
         hstar = sums.index(emax)
         self.stats["search_done"] += 1
-        if emax < cfg.threshold:
+        if emax < THRESHOLD_SCALE * cfg.threshold:
             self.trace.write("ctl", c, "search_done", "found 0", "h*", hstar, "Emax", emax)
             return False
         d0 = 4 + (hstar % 4)
@@ -718,7 +727,7 @@ class Receiver:
             else:
                 fields += ["f%d" % f, 0, "off"]
         self.trace.write("ctl", c, "search_done", "found 1", "h*", hstar, "Emax", emax,
-                         *fields, "o", self.f_offset)
+                         *fields, "o", self.f_offset, "passed", int(self.passed))
         return True
 
     # ------------------------------------------------------------------
@@ -752,7 +761,7 @@ class Receiver:
             fields += [yi, yq, hi, hq]
         self.trace.write("sym", *fields)
         self.trace.write("loop", c, "el_err", err)
-        return (soft, neg), err
+        return (soft, neg, zi == 0), err
 
     # ------------------------------------------------------------------
     # loop filters with their pipeline stages
@@ -783,9 +792,20 @@ class Receiver:
         # timing fraction register
         tau = self.tau_acc
         new_move = 0
+        move_hold = self.move_hold
+        move_last = self.move_last
         if self.t_s2 is not None:
             value = self.tau_acc - self.t_s2
-            if value >= 65536:
+            held = move_hold > 0
+            move_hold = max(move_hold - 1, 0)
+            if value >= 65536 and held and move_last == 2:
+                # a move back within MOVE_HOLD updates of a move stops at the wrap point
+                value = 0xFFFF
+                self.stats["moves_held"] += 1
+            elif value < 0 and held and move_last == 1:
+                value = 0
+                self.stats["moves_held"] += 1
+            elif value >= 65536:
                 new_move = 1
                 self.stats["moves_fwd"] += 1
                 tr.write("ctl", c + 1, "move", "forward")
@@ -793,6 +813,9 @@ class Receiver:
                 new_move = 2
                 self.stats["moves_bwd"] += 1
                 tr.write("ctl", c + 1, "move", "backward")
+            if new_move:
+                move_hold = MOVE_HOLD
+                move_last = new_move
             tau = value & 0xFFFF
 
         # the interpolator takes a pending move and q with its next valid word
@@ -819,11 +842,14 @@ class Receiver:
             t_s1 = t_s2 = c_s1 = c_s2 = None
             move = 0
             q = 0
+            move_hold = move_last = 0
 
         self.tint, self.tau_acc, self.cint, self.inc, self.acc = tint, tau, cint, inc, acc
         self.t_s1, self.t_s2, self.c_s1, self.c_s2 = t_s1, t_s2, c_s1, c_s2
         self.move_reg = move
         self.q = q
+        self.move_hold = move_hold
+        self.move_last = move_last
         if tr:
             new = (tint, tau, cint, inc, acc)
             for name, a, b in zip(("tint", "tau_acc", "cint", "inc", "acc"), old, new):

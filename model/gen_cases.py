@@ -188,16 +188,34 @@ class Case:
         return rx.frames
 
     def placements(self):
-        """Cycle and number of fingers placed of every search that finds a path."""
+        """Cycle and number of fingers placed of every search that finds a path
+        after a search that found one, which places the fingers unless a
+        configuration set falls due in its cycle."""
         found = []
         with tempfile.TemporaryDirectory() as directory:
             self.receive(directory)
             with open(os.path.join(directory, "ctl.trace")) as handle:
                 for line in handle:
                     fields = line.split()
-                    if fields[1:4] == ["search_done", "found", "1"]:
+                    if fields[1:4] == ["search_done", "found", "1"] and fields[-2:] == ["passed", "1"]:
                         found.append((int(fields[0]), fields.count("on")))
         return found
+
+    def tracked(self):
+        """Cycle and number of fingers placed of every search that takes the
+        receiver to track."""
+        found = {}
+        track = set()
+        with tempfile.TemporaryDirectory() as directory:
+            self.receive(directory)
+            with open(os.path.join(directory, "ctl.trace")) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if fields[1:4] == ["search_done", "found", "1"]:
+                        found[int(fields[0])] = fields.count("on")
+                    elif fields[1:3] == ["state", "track"]:
+                        track.add(int(fields[0]) - 1)
+        return [(cycle, count) for cycle, count in sorted(found.items()) if cycle in track]
 
     def control_events(self, names):
         """(cycle, event) of every rx_ctrl event of the given names."""
@@ -781,6 +799,13 @@ def one_path(rng):
     return Channel(taps=((0.0, 1.0),), phase=quarter_phase(rng))
 
 
+# Start of the last frame and the cycle in which its set falls due, at each
+# spreading factor. They are fixed so that the stimulus stays as it is, and
+# each later start from 300 cycles after the frame before takes the random
+# draws of one frame. The set falls due in a cycle with a clk_mac edge.
+FEWPATHS_LAST = {4: (4171, 4223), 8: (12849, 12909), 16: (29561, 29627)}
+
+
 def case_fewpaths():
     """Frames with fewer paths than the frame before, at SF 4, 8 and 16 in capture mode.
 
@@ -816,27 +841,21 @@ def case_fewpaths():
         noise_end = case.cursor + 300
         case.windows[-1] = (case.windows[-1][0], noise_end)
         case.cursor = noise_end
-        start = case.cursor
-        while True:
-            case.cursor = start
-            case.frame(32, sf, one_path(case.rng), lead=0, frac=2.0)
-            done = [cycle for cycle, _ in case.placements() if cycle > start]
-            if done and mac_edge_cycle(done[0] - latency) == done[0] - latency:
-                break
-            case.items.pop()
-            case.windows[-1] = (case.windows[-1][0], start)
-            case.frames.pop()
-            start += 1
-        case.packet(done[0] - latency, single[sf])
+        start, due = FEWPATHS_LAST[sf]
+        for _ in range(start - noise_end):
+            one_path(case.rng)
+            case.rng.integers(0, 256, 32)
+        case.cursor = start
+        case.frame(32, sf, one_path(case.rng), lead=0, frac=2.0)
+        case.packet(due - latency, single[sf])
         case.gap(100)
     case.gap(600)
 
-    # Per spreading factor: three paths, one, three, then one placed twice
-    # because the first placement is cancelled
-    fingers = [count for _, count in case.placements()]
-    more = fingers[0::5] + fingers[2::5]
-    fewer = fingers[1::5] + fingers[3::5] + fingers[4::5]
-    if len(fingers) != 15 or min(more) < min(FINGERS, 3) or max(fewer) >= min(more):
+    # Per spreading factor: three paths, one, three, one
+    fingers = [count for _, count in case.tracked()]
+    more = fingers[0::4] + fingers[2::4]
+    fewer = fingers[1::4] + fingers[3::4]
+    if len(fingers) != 12 or min(more) < min(FINGERS, 3) or max(fewer) >= min(more):
         raise RuntimeError("%s: fingers placed %s, expected fewer in every second frame" % (case.name, fingers))
     case.extra["capture"] = 1
     return case
@@ -913,7 +932,7 @@ def sfd_payload(rng, length, sfd_symbol):
 
 
 # Carrier drops at these coded symbols, and the SFD's bits this many symbols later
-FLUSH_DROPS = ((320, 64), (420, 87), (520, 110))
+FLUSH_DROPS = ((320, 94), (420, 117), (520, 140))
 
 # A frame cut short ends, by its count or by the carrier loss that smp_cs
 # shows FLUSH_CS_LAG cycles after its last chip, this many cycles ahead of

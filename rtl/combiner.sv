@@ -21,6 +21,7 @@ module combiner
   output logic                       sym_valid,
   output logic [3:0]                 sym_soft,
   output logic                       sym_neg,
+  output logic                       sym_zero,
   output logic signed [19:0]         z_im
 );
 
@@ -341,6 +342,10 @@ module combiner
 
   assign z_re = fast_add(held_re[19:0], held_re[39:20]);
   assign z_im = fast_add(held_im[19:0], held_im[39:20]);
+
+  // Re Z = 0 read from the carry-save pair without its carry chain: a + b
+  // wraps to 0 exactly when a ^ b equals (a | b) shifted up by one
+  assign sym_zero = ((held_re[19:0] ^ held_re[39:20]) == {held_re[18:0] | held_re[38:20], 1'b0});
 
   // --------------------------------------------------------------------------
   // Soft decision

@@ -25,6 +25,7 @@ module rake #(
   output logic        sym_valid,
   output logic [3:0]  sym_soft,
   output logic        sym_neg,
+  output logic        sym_zero,
   output logic        el_valid,
   output logic [11:0] el_err,
   output logic        pd_valid,
@@ -199,6 +200,7 @@ module rake #(
     .sym_valid      (sym_valid),
     .sym_soft       (sym_soft),
     .sym_neg        (sym_neg),
+    .sym_zero       (sym_zero),
     .z_im           (z_im)
   );
 

@@ -15,6 +15,7 @@ module rx_ctrl
   input  logic        sym_valid,
   input  logic [3:0]  sym_soft,
   input  logic        sym_neg,
+  input  logic        sym_zero,
   input  logic        len_valid,
   input  logic [15:0] len_value,
   input  logic        cfg_pending,
@@ -77,9 +78,12 @@ module rx_ctrl
   logic        held_first;
   logic [1:0]  tail;
 
+  logic in_search;
   logic in_track;
   logic in_data;
+  logic passed;
 
+  assign in_search = (state == ST_SEARCH);
   assign in_track  = (state == ST_TRACK);
   assign in_data   = (state == ST_DATA);
 
@@ -102,7 +106,7 @@ module rx_ctrl
   assign sfd_next   = {sfd, sym_neg};
   assign diff_ones  = ones_sat3(sfd_next ^ SFD_PATTERN);
   assign diff_zeros = ones_sat3(~(sfd_next ^ SFD_PATTERN));
-  assign preamble   = (sfd_next == 16'h0000) | (sfd_next == 16'hFFFF);
+  assign preamble   = ((sfd_next == 16'h0000) | (sfd_next == 16'hFFFF)) & ~sym_zero;
 
   // An SFD within the last frame's flush is ignored, since its first coded
   // symbol would reach the decoder during the pad and the output stage ahead
@@ -166,7 +170,7 @@ module rx_ctrl
           to_idle = 1'b1;
         end else if (cfg_pending) begin
           to_search = 1'b1;
-        end else if (search_done & search_found) begin
+        end else if (search_done & search_found & passed) begin
           to_track = 1'b1;
         end else if (search_done) begin
           to_search = 1'b1;
@@ -230,11 +234,18 @@ module rx_ctrl
       drain_count <= 3'd0;
       hold_count  <= 8'd0;
       flush_count <= 9'd0;
+      passed      <= 1'b0;
     end else begin
       state       <= state_next;
       cs_seen     <= smp_cs;
       start_pulse <= to_search;
       stop_pulse  <= to_idle;
+
+      // The first search over the threshold may straddle the start of the
+      // preamble, so the search after it places the fingers
+      if (to_search | to_idle | to_track) begin
+        passed <= to_search & in_search & search_done & search_found & ~cfg_pending;
+      end
 
       // Cycle D: the first cycle in data with the carrier seen low
       if (in_data & ~cs_seen & ~loss_armed) begin

@@ -118,20 +118,22 @@ module searcher #(
     end
   end
 
-  // Hard-limited correlation: a chip counts +1 where its sign agrees with the
-  // code and -1 where it disagrees
-  function automatic logic signed [5:0] correlate(input logic [111:0] line,
-                                                  input logic [15:0]  use_chip,
-                                                  input logic [15:0]  negate);
-    logic [15:0] sign;
-    logic [4:0]  used;
-    logic [4:0]  differ;
+  // Linear correlation on the 7-bit parts. A chip against a negative code
+  // value enters inverted, and the count of those chips completes the
+  // negation, so the sum is one carry-save tree.
+  function automatic logic signed [11:0] correlate(input logic [111:0] line,
+                                                   input logic [15:0]  use_chip,
+                                                   input logic [15:0]  negate);
+    logic [15:0]        flip;
+    logic signed [11:0] sum;
+    logic signed [6:0]  part;
+    flip = use_chip & negate;
+    sum  = 12'($countones(flip));
     for (int x = 0; x < 16; x++) begin
-      sign[x] = line[7*x + 6];
+      part = line[7*x +: 7] ^ {7{flip[x]}};
+      sum  = sum + (use_chip[x] ? 12'(part) : 12'sd0);
     end
-    used      = 5'($countones(use_chip));
-    differ    = 5'($countones(use_chip & (sign ^ negate)));
-    correlate = $signed({1'b0, used}) - $signed({differ, 1'b0});
+    correlate = sum;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -139,8 +141,8 @@ module searcher #(
   // --------------------------------------------------------------------------
 
   logic               gclk_corr;
-  logic signed [5:0]  corr_i [8];
-  logic signed [5:0]  corr_q [8];
+  logic signed [11:0] corr_i [8];
+  logic signed [11:0] corr_q [8];
   logic               corr_pass;
   logic               corr_valid;
 
@@ -187,21 +189,21 @@ module searcher #(
   // Stage 2: energy sums E_h, one gate per pass
   // --------------------------------------------------------------------------
 
-  logic [10:0] energy_sum [16];
-  logic [5:0]  energy     [8];
+  logic [16:0] energy_sum [16];
+  logic [11:0] energy     [8];
 
   for (genvar j = 0; j < 8; j++) begin : g_energy
-    logic [5:0] mag_i;
-    logic [5:0] mag_q;
+    logic [10:0] mag_i;
+    logic [10:0] mag_q;
 
-    assign mag_i     = corr_i[j][5] ? 6'(-corr_i[j]) : 6'(corr_i[j]);
-    assign mag_q     = corr_q[j][5] ? 6'(-corr_q[j]) : 6'(corr_q[j]);
-    assign energy[j] = mag_i + mag_q;
+    assign mag_i     = corr_i[j][11] ? 11'(-corr_i[j]) : 11'(corr_i[j]);
+    assign mag_q     = corr_q[j][11] ? 11'(-corr_q[j]) : 11'(corr_q[j]);
+    assign energy[j] = 12'(mag_i) + 12'(mag_q);
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_pass
     logic        gclk_sum;
-    logic [10:0] sum [8];
+    logic [16:0] sum [8];
 
     clock_gate u_gate_sum (
       .clk     (clk),
@@ -221,7 +223,7 @@ module searcher #(
         end
       end else begin
         for (int j = 0; j < 8; j++) begin
-          sum[j] <= sum[j] + 11'(energy[j]);
+          sum[j] <= sum[j] + 17'(energy[j]);
         end
       end
     end
@@ -241,13 +243,13 @@ module searcher #(
   logic [2:0]  cand;
   logic [2:0]  cand_next;
   logic [3:0]  sf_last;
-  logic [10:0] best;
+  logic [16:0] best;
   logic [3:0]  best_hyp;
   logic [1:0]  best_phase;
   logic [3:0]  read_hyp;
   logic [3:0]  read_next;
   logic        cand_ok;
-  logic [10:0] read_sum;
+  logic [16:0] read_sum;
 
   assign sf_last    = 4'((5'd4 << cfg_sf_sel) - 5'd1);
   assign scanning   = placing & (step >= 5'd2) & (step <= 5'd17);
@@ -274,7 +276,7 @@ module searcher #(
 
   // Fingers 1 and up, ordered by falling E_h with the lower h first on a tie
   logic              list_valid [LIST];
-  logic [10:0]       list_sum   [LIST];
+  logic [16:0]       list_sum   [LIST];
   logic [3:0]        list_hyp   [LIST];
   logic [3:0]        list_tap   [LIST];
   logic              qualify;
@@ -323,7 +325,7 @@ module searcher #(
   // Insertion: an entry that the candidate beats takes the candidate or,
   // below the insertion point, the entry above it
   logic        shift_valid [LIST];
-  logic [10:0] shift_sum   [LIST];
+  logic [16:0] shift_sum   [LIST];
   logic [3:0]  shift_hyp   [LIST];
   logic [3:0]  shift_tap   [LIST];
 
@@ -395,7 +397,7 @@ module searcher #(
     if (!rst_n) begin
       found <= 1'b0;
     end else if (last_step) begin
-      found <= {6'd0, best} >= cfg_threshold;
+      found <= {3'd0, best} >= ({3'd0, cfg_threshold} << 2) + ({3'd0, cfg_threshold} << 1);
     end
   end
 

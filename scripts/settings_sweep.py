@@ -18,7 +18,6 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
 import bbrx_model
-import code_check
 import gen_cases
 from bbrx_model import Config
 from channel import CARRIER, CHIP_RATE, Channel
@@ -27,15 +26,21 @@ from frame_tx import frame_bits, frame_symbol_bits
 SF_SEL = {4: 0, 8: 1, 16: 2}
 THRESHOLD = {4: 128, 8: 240, 16: 480}
 
-# Noise on the samples ahead of and in a frame, per component
-SIGMAS = (2.0, 5.0)
+# Both ends of the supported thresholds, and the noise on the samples ahead
+# of and in a frame, per component
+THRESHOLD_RANGE = {4: (128, 144), 8: (200, 240), 16: (400, 480)}
+SIGMAS = (0.0, 2.0, 5.0)
 PREAMBLE = 560
 PPM_LIMIT = 20.0
 TAP_HIGH = 12
 
-# smp_cs rises up to two search periods at SF 16 ahead of a frame, so that
-# the preamble starts anywhere in a search
-LEAD_SPAN = 180
+# smp_cs rises up to 400 cycles ahead of a frame, more than two search
+# periods at SF 16, so that the preamble starts anywhere in a search
+LEAD_SPAN = 400
+
+# Second paths of the multipath runs: delay in chips and the largest gain
+SECOND_DELAYS = (1.0, 1.5, 2.0, 3.0)
+SECOND_GAIN = 0.42
 
 # Supported settings as the interface specification gives them
 SIDE_LOBE_LIMIT = 4
@@ -88,8 +93,6 @@ def run_model(case, fingers):
     """Frames of a case, the lowest and highest tap that any finger held, and the
     least distance of a finger's tap from its end of the line."""
     stream = case.build(case.cursor)
-    for first, last in case.quiet:
-        stream.add_noise(gen_cases.SIGMA, first, last)
     i_samples, q_samples = stream.quantize()
     valid = stream.valid.tolist()
     cs = stream.cs.tolist()
@@ -125,25 +128,24 @@ def run_model(case, fingers):
 
 def build_case(name, seed, sf, cfg, frames, amplitude, sigma):
     """frames: (length, ppm, cfo in cycles per chip, phase, sample offset or
-    None) per frame."""
+    None, second path or None) per frame. The first path has the chip
+    amplitude, and a second path is (delay in chips, gain relative to it)."""
     case = gen_cases.Case(name, seed, name)
     case.amplitude = amplitude
     case.sigma = sigma
-    case.quiet = []
     case.packet(10, cfg)
     case.gap(300)
     sent = []
-    for length, ppm, cfo, phase, frac in frames:
+    for length, ppm, cfo, phase, frac, second in frames:
         payload = case.rng.integers(0, 256, length).tolist()
         bits = frame_symbol_bits(payload, PREAMBLE)
-        channel = Channel(cfo_hz=cfo * CHIP_RATE, phase=phase, ppm=ppm)
+        taps = ((0.0, 1.0),) if second is None else ((0.0, 1.0), second)
+        channel = Channel(taps=taps, cfo_hz=cfo * CHIP_RATE, phase=phase, ppm=ppm)
+        # The first path keeps the chip amplitude
+        channel.taps = [(float(d), complex(g)) for d, g in taps]
         first = case.cursor
-        lead = int(case.rng.integers(6, 6 + LEAD_SPAN))
+        lead = int(case.rng.integers(2, 2 + LEAD_SPAN))
         last = case.transmit(bits, sf, channel, [], code=cfg.code, lead=lead, frac=frac)
-        # A clean frame still follows noise, as on the air, because the
-        # searcher takes exact zeros for a code's own sum of chips
-        if sigma == 0.0:
-            case.quiet.append((first, first + lead))
         case.gap(300)
         sent.append((length, frame_bits(payload)[:48 + 8 * length], first, last))
     return case, sent
@@ -189,93 +191,42 @@ def run_one(job):
 # Sweeps
 # ----------------------------------------------------------------------------
 
-def code_frames(rng):
+def code_frames(rng, half=False, multipath=False):
     """Frames of 32 to 48 bytes: no offset at phase 0 and at a random phase,
-    then drift at both ends and at random, the carrier locked to the chip rate."""
+    then drift at both ends and at random, the carrier locked to the chip rate.
+    The sub-chip timing is random, or within 0.1 chip of half a chip, and a
+    second path is added on request."""
     frames = []
     for ppm, phase in ((0.0, 0.0), (0.0, None), (PPM_LIMIT, None), (-PPM_LIMIT, None), (None, None), (None, 0.0)):
         if ppm is None:
             ppm = float(rng.uniform(-PPM_LIMIT, PPM_LIMIT))
         if phase is None:
             phase = float(rng.uniform(0, 2 * np.pi))
-        frames.append((int(rng.integers(32, 49)), ppm, ppm * 1e-6 * CARRIER / CHIP_RATE, phase, None))
+        # The on-time samples are the even ones, so a frame that starts at an
+        # odd sample offset is sampled half a chip from each peak
+        frac = None
+        if half:
+            frac = 1.0 + float(rng.uniform(-0.2, 0.2)) + 2 * int(rng.integers(4))
+        second = None
+        if multipath:
+            gain = float(rng.uniform(0.2, SECOND_GAIN)) * np.exp(1j * rng.uniform(0, 2 * np.pi))
+            second = (float(rng.choice(SECOND_DELAYS)), complex(gain))
+        frames.append((int(rng.integers(32, 49)), ppm, ppm * 1e-6 * CARRIER / CHIP_RATE, phase, frac, second))
     return frames
 
 
-def worst_frames(rng, points):
-    """Six frames without offset, each at a grid point of the code's worst
-    conditions (sub-chip timing, carrier phase, amplitude), one amplitude a run."""
-    amplitude = points[int(rng.integers(len(points)))][2]
-    points = [p for p in points if p[2] == amplitude]
-    frames = []
-    for _ in range(6):
-        timing, phase, _ = points[int(rng.integers(len(points)))]
-        # The on-time samples are the even ones, so a frame starting at sample
-        # offset frac is sampled -frac/2 chips from each peak
-        frac = (-2.0 * timing) % 2.0 + 2 * int(rng.integers(4))
-        frames.append((int(rng.integers(32, 49)), 0.0, 0.0, float(phase), frac))
-    return frames, amplitude
-
-
-def code_jobs(name, sf, codes, claimed, seed, noise=True, worst=None, threshold=None):
-    """Six frames per code. With noise, each code takes the next noise level
-    and a random chip amplitude of 14 to 20; without, amplitude 18, or the
-    code's worst conditions when these are given."""
+def code_jobs(name, sf, codes, claimed, seed, half=False, multipath=False):
+    """Six frames per code, at a random chip amplitude of 14 to 20. The codes
+    take the noise levels and both ends of the supported thresholds in turn."""
     rng = np.random.default_rng(seed)
     jobs = []
     for n, code in enumerate(codes):
-        fields = {"code": code, "threshold": THRESHOLD[sf] if threshold is None else threshold}
-        if noise:
-            sigma = SIGMAS[n % len(SIGMAS)]
-            jobs.append((name, code, sf, fields, code_frames(rng), float(rng.uniform(14.0, 20.0)), sigma, claimed))
-        elif worst is not None:
-            frames, amplitude = worst_frames(rng, worst[code])
-            jobs.append((name, code, sf, fields, frames, amplitude, 0.0, claimed))
-        else:
-            jobs.append((name, code, sf, fields, code_frames(rng), 18.0, 0.0, claimed))
+        sigma = SIGMAS[n % len(SIGMAS)]
+        threshold = THRESHOLD_RANGE[sf][(n // len(SIGMAS)) % 2]
+        fields = {"code": code, "threshold": threshold}
+        jobs.append((name, n, sf, fields, code_frames(rng, half, multipath), float(rng.uniform(14.0, 20.0)),
+                     sigma, claimed))
     return jobs
-
-
-# The noiseless rule of the interface specification, section 3, on a grid
-def rule_part(task):
-    sf, codes, points = task
-    chips = np.array([code_check.chips(c, sf) for c in codes])
-    near = code_check.near_mask(sf)
-    floor = np.full(len(codes), 1 << 20)
-    far = np.zeros(len(codes), dtype=np.int64)
-    margin = np.full(len(codes), 1 << 20)
-    bad = [[] for _ in codes]
-    for point in points:
-        e = code_check.energies(chips, sf, *point)
-        best_near = e[:, near].max(1)
-        best_far = e[:, ~near].max(1)
-        floor = np.minimum(floor, best_near)
-        far = np.maximum(far, best_far)
-        margin = np.minimum(margin, best_near - best_far)
-        fails = best_far >= best_near
-        if sf == 16:
-            fails |= code_check.PASS_ADVANCES * best_far >= THRESHOLD[sf]
-        for n in np.nonzero(fails)[0]:
-            if len(bad[n]) < 400:
-                bad[n].append(point)
-    return floor, far, margin, bad
-
-
-def rule_survey(sf, codes, pool):
-    """Codes that meet the noiseless rule, and grid points at which each
-    other code fails it."""
-    points = list(code_check.grid())
-    parts = pool.map(rule_part, [(sf, codes, points[k::16]) for k in range(16)])
-    floor = np.min([p[0] for p in parts], axis=0)
-    far = np.max([p[1] for p in parts], axis=0)
-    margin = np.min([p[2] for p in parts], axis=0)
-    meets = {}
-    worst = {}
-    for n, code in enumerate(codes):
-        lobe = code_check.side_lobe(code, sf)
-        meets[code] = not code_check.verdict(sf, lobe, floor[n], far[n], margin[n], THRESHOLD[sf])
-        worst[code] = [point for part in parts for point in part[3][n]]
-    return meets, worst
 
 
 def class_members(sf, seed, supported, per_class):
@@ -302,7 +253,7 @@ def gain_jobs(name, settings, amplitude, supported, seed, reps=1):
                 for _ in range(reps):
                     fields = {"code": GAIN_CODE[sf], "threshold": THRESHOLD[sf],
                               "t_kp": t_kp, "t_ki": t_ki, "c_kp": c_kp, "c_ki": c_ki}
-                    frame = (512, ppm, ppm * 1e-6 * CARRIER / CHIP_RATE, float(rng.uniform(0, 2 * np.pi)), None)
+                    frame = (512, ppm, ppm * 1e-6 * CARRIER / CHIP_RATE, float(rng.uniform(0, 2 * np.pi)), None, None)
                     jobs.append((name, len(jobs), sf, fields, [frame], amplitude, gen_cases.SIGMA,
                                  supported(t_kp, t_ki)))
     return jobs
@@ -322,7 +273,7 @@ def random_gain_jobs(count, supported, seed):
         cfo = float(rng.uniform(-CFO_LIMIT, CFO_LIMIT))
         fields = {"code": GAIN_CODE[sf], "threshold": THRESHOLD[sf],
                   "t_kp": t_kp, "t_ki": t_ki, "c_kp": c_kp, "c_ki": c_ki}
-        frame = (512, ppm, cfo, float(rng.uniform(0, 2 * np.pi)), None)
+        frame = (512, ppm, cfo, float(rng.uniform(0, 2 * np.pi)), None, None)
         jobs.append(("random", len(jobs), sf, fields, [frame], float(rng.uniform(14.0, 20.0)),
                      gen_cases.SIGMA, True))
     return jobs
@@ -343,49 +294,28 @@ def sweeps(args, pool):
         sf8 = [c for c in range(256)[::8 if quick else 1] if code_supported(c, 8)]
         sf8_out = [c for c in range(256)[::8 if quick else 1] if not code_supported(c, 8)]
         sf16 = class_members(16, seed, True, 1 if quick else 2)[::40 if quick else 1]
-        sf16 += [c for c in args.claim_code if c not in sf16]
-        sf16_out = [c for c in LOSSY_CODES if c not in args.claim_code]
-        sf16_out += class_members(16, seed + 1, False, 1)[::40 if quick else 8]
+        sf16_out = LOSSY_CODES + class_members(16, seed + 1, False, 1)[::40 if quick else 8]
 
-        # SF 4 has no threshold free of acquisition losses, so its runs are
-        # counted and not held to the result
-        sf4_jobs = []
-        for n in range(1 if quick else 16):
-            sf4_jobs += code_jobs("code4r%d" % n, 4, sf4, False, seed + 4 + 100 * n)
-        groups.append(("codes SF 4, supported", sf4_jobs))
+        # SF 4 has few codes, so they run several times
+        reps = 1 if quick else 16
+        for variant, half, multipath in (("", False, False), ("h", True, False), ("m", False, True)):
+            title = {"": "", "h": ", half chip", "m": ", two paths"}[variant]
+            sf4_jobs = []
+            for n in range(reps):
+                sf4_jobs += code_jobs("code4%sr%d" % (variant, n), 4, sf4 * 3, True, seed + 4 + 100 * n, half,
+                                      multipath)
+            groups.append(("codes SF 4, supported" + title, sf4_jobs))
+            groups.append(("codes SF 8, supported" + title,
+                           code_jobs("code8" + variant, 8, sf8, True, seed + 8, half, multipath)))
+            sf16_codes = sf16 if not variant else sf16[::2]
+            groups.append(("codes SF 16, supported" + title,
+                           code_jobs("code16" + variant, 16, sf16_codes, True, seed + 16, half, multipath)))
         groups.append(("codes SF 4, others", code_jobs("code4x", 4, sf4_out, False, seed + 5)))
-        groups.append(("codes SF 4, supported, no noise", code_jobs("code4c", 4, sf4, False, seed + 6, False)))
-
-        meets8, worst8 = rule_survey(8, sf8, pool)
-        rule8 = [c for c in sf8 if meets8[c]]
-        fail8 = [c for c in sf8 if not meets8[c]][::4]
-        groups.append(("codes SF 8, supported", code_jobs("code8", 8, sf8, True, seed + 8)))
         groups.append(("codes SF 8, others", code_jobs("code8x", 8, sf8_out, False, seed + 9)))
-        groups.append(("codes SF 8, no noise, rule met", code_jobs("code8c", 8, rule8, True, seed + 10, False)))
-        groups.append(("codes SF 8, no noise, rule not met", code_jobs("code8w", 8, fail8, False, seed + 11,
-                                                                         False, worst8)))
-
-        meets16, worst16 = rule_survey(16, sf16, pool)
-        rule16 = [c for c in sf16 if meets16[c]]
-        fail16 = [c for c in sf16 if not meets16[c]][::4]
-        groups.append(("codes SF 16, supported", code_jobs("code16", 16, sf16, True, seed + 16)))
-        groups.append(("codes SF 16, no noise, rule met", code_jobs("code16c", 16, rule16, True, seed + 18, False)))
-        groups.append(("codes SF 16, no noise, rule not met", code_jobs("code16w", 16, fail16, False, seed + 19,
-                                                                           False, worst16)))
         others = code_jobs("code16x", 16, sf16_out, False, seed + 17)
         for lobe in (8, 12, 16):
             groups.append(("codes SF 16, side lobes %d" % lobe,
-                           [job for job in others if max(abs(r) for r in side_lobes(job[1], 16)) == lobe]))
-
-    # SF 4 at the bench's threshold of 136, against the supported 128
-    if args.only == "sf4":
-        sf4 = [c for c in range(16) if code_supported(c, 4)]
-        for threshold in (THRESHOLD[4], 136):
-            sf4_jobs = []
-            for n in range(4 if quick else 16):
-                sf4_jobs += code_jobs("code4t%dr%d" % (threshold, n), 4, sf4, False, seed + 4 + 100 * n,
-                                      threshold=threshold)
-            groups.append(("codes SF 4, threshold %d" % threshold, sf4_jobs))
+                           [job for job in others if max(abs(r) for r in side_lobes(job[3]["code"], 16)) == lobe]))
 
     # Gains
     if args.only in (None, "gains"):
@@ -449,9 +379,7 @@ def main():
     parser = argparse.ArgumentParser(description="Spreading codes and loop gains in the reference model")
     parser.add_argument("--quick", action="store_true", help="a sample of each sweep")
     parser.add_argument("--jobs", type=int, default=8, help="processes")
-    parser.add_argument("--only", choices=["codes", "gains", "sf4"])
-    parser.add_argument("--claim-code", type=lambda v: int(v, 0), action="append", default=[],
-                        help="hold this SF 16 code to the supported result as well")
+    parser.add_argument("--only", choices=["codes", "gains"])
     parser.add_argument("--t-kp-min", type=int, default=T_KP_MIN, help="least supported t_kp")
     parser.add_argument("--t-ki-slack", type=int, default=T_KI_SLACK,
                         help="t_ki down to t_kp minus this is supported")
@@ -489,24 +417,14 @@ def main():
     failed = [r for r in results if r["claimed"] and not r["error"] and outcome(r) != "ok"]
 
     # A gain run that loses its frame is run again with the default gains on
-    # the same stream, to tell an acquisition loss from a loop failure. At
-    # SF 4, where acquisition can place fingers on noise at any threshold, a
-    # run whose frame the default gains lose as well is not held against the
-    # gains, even where the fingers then ran off the line.
-    acquisition = []
+    # the same stream, to tell an acquisition loss from a loop failure
     for r in failed:
         r["note"] = ""
-        if "t_kp" in r["fields"] and (not r["off_line"] or r["sf"] == 4):
+        if "t_kp" in r["fields"]:
             job = jobs[results.index(r)]
             fields = dict(job[3], t_kp=3, t_ki=4, c_kp=2, c_ki=4)
             again = run_one(job[:3] + (fields,) + job[4:])
             r["note"] = ", default gains %s" % outcome(again)
-            if r["sf"] == 4 and outcome(again) != "ok":
-                acquisition.append(r)
-    failed = [r for r in failed if r not in acquisition]
-    for r in acquisition:
-        print("LOST  %-34s %s, taps %s to %s%s, SF 4 acquisition" % (describe(r), outcome(r), r["low"], r["high"],
-                                                                     r["note"]))
     outside = [r for r in results if not r["claimed"] and outcome(r) not in ("ok", "error")]
     if outside:
         print("\nRuns not held to the result, %d failed, among them:" % len(outside))
