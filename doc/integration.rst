@@ -167,11 +167,9 @@ block's pin meets the window at both corners with up to 2.35 ns from that
 edge to the pin. A launch on the rising edge must reach the pin no earlier
 than the hold time above.
 
-The searcher works on the signs of the samples and is supported for a chip
-amplitude of 14 to 20 LSB with noise of 2 to 5 LSB rms on each part, ahead
-of a frame and within it (interface specification, section 3). The chip's
-gain control must hold the ADC's input in that range, and a window of exact
-zeros on ``smp_data`` with ``smp_cs`` high can place the fingers.
+The receiver is supported for a chip amplitude of 14 to 20 LSB with noise
+of up to 5 LSB rms on each part (interface specification, section 3), so
+the chip's gain control must hold the ADC's input in that range.
 
 4.3 Port budgets
 ----------------

@@ -71,7 +71,7 @@ Word   Bits     Field              Default   Meaning
 1      10:8     ``c_kp``           2         carrier loop proportional shift, supported from 0 to 7
 1      14:12    ``c_ki``           4         carrier loop integral shift, supported from 0 to 7
 1      19:16    ``soft_shift``     8         combiner scale S, 6 to 13; others are out of range
-2      16:0     ``threshold``      480       least searcher sum that places fingers, supported values below
+2      16:0     ``threshold``      480       least 2·Emax / 3 of a search that finds a path, supported values below
 ====== ======== ================== ========= =================================================
 
 A set with a field out of range is discarded whole. Any other set is pending
@@ -85,12 +85,13 @@ clears the register. A beat can still be taken at the first three edges, and
 a core reset discards every set that it has not applied, among them a packet
 completed at those edges.
 
-The searcher sums the signs of the chip parts (specification, section
-5.2). The codes and thresholds below are supported for samples that carry
-noise of 2 to 5 LSB rms in each part, ahead of a frame and within it, at a
-chip amplitude of 14 to 20 LSB. The noise gives the parts near zero random
-signs, so that the code's autocorrelation alone separates its phases. The
-model was run at both ends of the noise range.
+The searcher sums levels of the chip parts (specification, section 5.2).
+The codes and thresholds below are supported for a chip amplitude of 14 to
+20 LSB and noise of up to 5 LSB rms on each part, none included, at any
+sub-chip timing and carrier phase, with a second path of up to 0.42 of the
+first at 1 to 3 chips, and with ``smp_cs`` rising any number of cycles ahead
+of a frame. The model's chip pulse, a raised cosine of roll-off 0.5, is the
+only one that was run.
 
 A code is supported when its periodic autocorrelation over SF chips,
 R(s) = Σ over i = 0 … SF − 1 of cᵢ·c[(i + s) mod SF], with
@@ -101,37 +102,13 @@ of the 256 codes at SF 8, for 24,320 of the 65,536 codes at SF 16 and for the
 default code at every SF. A code whose chips repeat within a symbol, such as
 0x312A at SF 4 (period two chips), fails it and has no unique code phase.
 
-The supported threshold is 128 at SF 4, 240 at SF 8 and 480 at SF 16, the
-reset value. At the right code phase a noiseless preamble sums to at least
-32·SF in a pass. With these thresholds every supported code received every frame at
-SF 8 and 16 in the model's settings sweep (run record settings-sweep,
-section 2). At SF 4 the sums of noise ahead of a frame can reach 128 in a
-pass, so no threshold separates them from a preamble sampled near half a
-chip from its peaks. A frame at SF 4 can therefore be lost in acquisition,
-when the fingers are placed on the noise ahead of it or its preamble stays
-below the threshold. The model lost 4 of 1,536 frames at SF 4 and 128, and
-27 of 768 at 136 (same record, section 5).
-
-On samples without noise, the parts near zero take the sign + and then
-follow the neighbouring chips and the sub-chip timing, which the
-autocorrelation does not bound. A phase two or more chips from the right one
-can then tie with it. At SF 16, where hypotheses 0 to 7 and 8 to 15 are
-summed in separate passes, such a phase can also reach the threshold while
-the right phase's pass straddles the start of the preamble. Without noise a
-code is therefore supported only when it also meets the following rule, at
-every sub-chip timing, carrier phase and chip amplitude of 14 to 20 LSB:
-
-1. The best phase within one chip of the right one sums more per line
-   advance than every other phase.
-2. At SF 16, every other phase sums less than the threshold over the 32
-   line advances of a pass.
-
-``scripts/code_check.py`` evaluates the rule on a grid of 64 timings, 128
-phases and four amplitudes. At the supported thresholds it holds for 32
-codes at SF 8, for 9,888 codes at SF 16 and for none at SF 4. It does not
-hold for the default code at SF 8 or 16. Exact zeros, such as a window
-without noise ahead of a frame, correlate with the code's sum of chips and
-place fingers when 64 times the magnitude of that sum reaches the threshold.
+The supported thresholds are 128 to 144 at SF 4, 200 to 240 at SF 8 and 400
+to 480 at SF 16, where the reset value lies. The upper ends stay below the
+sums of a preamble at 14 LSB sampled half a chip from its peaks, and the
+lower ends above the sums of 5 LSB rms of noise. In the model's settings
+sweep (run record settings-sweep) every supported code received every frame
+at both ends of these ranges, with noise of 0, 2 and 5 LSB rms, at random
+sub-chip timing, within 0.1 chip of half a chip and with a second path.
 
 Other codes and thresholds, and loop gains outside the ranges in the table,
 are not supported. With such gains the timing loop can move a finger's tap

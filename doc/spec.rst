@@ -102,8 +102,8 @@ receiver also waits in idle for 256 cycles.
 State    Action                                                                Leaves for
 ======== ===================================================================== =================================================
 idle     armed, waiting for ``smp_cs``; searcher and fingers stopped           search when ``smp_cs`` is high
-search   searcher runs its passes, then places the fingers                     track when a path is found, search again if not,
-                                                                               idle when ``smp_cs`` falls
+search   searcher runs its passes, then places the fingers                     track when two searches in a row find a path,
+                                                                               search again if not, idle when ``smp_cs`` falls
 track    fingers, channel estimates and both loops run; SFD is hunted          data on the SFD, search on symbol 1,024 of the
                                                                                track count, idle when ``smp_cs`` falls
 data     soft decisions go to the decoder and, in capture mode, to the         search at the frame's end, idle on a bad length
@@ -126,18 +126,18 @@ two bits. An inverted SFD sets the flip flag, which negates every soft
 decision of the frame (−(−8) saturates to 7). The symbol after the SFD's last
 symbol is the frame's first coded symbol.
 
-A track symbol that completes no SFD and leaves the register at 0x0000 or
-0xFFFF (sixteen equal decisions, the preamble in either polarity) sets the
-track count back to 16, so the receiver tracks a preamble of any length.
-Without the SFD, the receiver returns to search on symbol 1,024 of this
-count.
+A track symbol that completes no SFD, leaves the register at 0x0000 or
+0xFFFF (sixteen equal decisions, the preamble in either polarity) and has
+Re Z ≠ 0 is a preamble window. It sets the track count back to 16, so the
+receiver tracks a preamble of any length. A silent line gives Re Z = 0 and
+decisions of 0, and does not hold the count. Without the SFD, the receiver
+returns to search on symbol 1,024 of this count.
 
 An SFD found within 400 cycles of a frame end is ignored, so that the next
 frame's first coded symbol cannot reach the decoder or the output stage before
 the last frame's status word is written (section 6.2). Such an SFD is an
 ordinary track symbol for the count, and no SFD is taken after it until the
-next preamble window (a register of 0x0000 or 0xFFFF) or the next entry to
-track, because the ignored frame's coded data follows it.
+next preamble window or the next entry to track, because the ignored frame's coded data follows it.
 
 In data, ``rx_ctrl`` counts coded symbols. Once the output stage reports the
 length L (section 7), the frame ends with coded symbol 108 + 16·L. A length
@@ -165,7 +165,8 @@ below takes effect at the end of the cycle named.
   applied (``cfg_apply``), so the new fields hold from the next cycle. The
   first cycle of search carries ``search_start`` and ``loop_clear``. This
   holds for every entry: from idle when ``smp_cs`` is seen high, after a
-  search without a path (from the cycle of ``search_done``), on a pending set
+  search without a path or one whose search before it found none (from the
+  cycle of ``search_done``), on a pending set
   in search or track, on symbol 1,024 of the track count without the SFD
   (from the cycle of that symbol), at the end of a frame (from the cycle of
   its last symbol), and 256 cycles after a bad length (from cycle b + 256,
@@ -176,7 +177,10 @@ below takes effect at the end of the cycle named.
   cycle of idle carries ``rake_stop``.
 * In search and track, ``smp_cs`` seen low takes precedence over a pending
   set, and a pending set over ``search_done`` and the SFD.
-* Track starts after the cycle of ``search_done`` with a path found. Its
+* Track starts after the cycle of ``search_done`` of a search that found a
+  path after a search that found one. A flag set at each entry to search
+  from a search that found a path, and cleared at every other change of
+  state, tells the second search from the first. Its
   symbols are counted from 1, and the SFD check begins with symbol 16. The
   SFD takes precedence over the restart of the count to 16, and the restart
   over the return to search.
@@ -282,28 +286,38 @@ The code value of index i is cᵢ = 1 − 2·``code[i]``.
 5.2 Searcher
 ------------
 
-The searcher has eight hard-limited correlators. Each on-time chip x enters
-as the signs of its parts, σ(v) = −1 for v < 0 and +1 otherwise. For
-hypothesis h (0 ≤ h < SF), the correlation at a line advance with chunk
-counter k is
+The searcher has eight correlators. Each part v of an on-time chip enters
+as a 4-bit level λ(v) = sat4((v + 2) >> 2), −8 to 7. For hypothesis h
+(0 ≤ h < SF), the correlation at a line advance with chunk counter k is
 
-  C_h = Σ over i = 0 … SF−1 of c[(i + h + 4k) mod SF] · σ(x(age SF − 1 − i))
+  C_h = Σ over i = 0 … SF−1 of c[(i + h + 4k) mod SF] · λ(x(age SF − 1 − i))
 
 taken separately on the real and imaginary parts, and its energy is
-\|Re C_h\| + \|Im C_h\| (6 bits, at most 32). A pass adds this energy, for
+\|Re C_h\| + \|Im C_h\| (9 bits, at most 256). A pass adds this energy, for
 eight hypotheses h = 8p + j (j = 0 to 7, only h < SF), over 32 line advances
-into 11-bit sums E_h. The signs keep each correlator to a count of code and
-sign disagreements. They find the preamble's code phase when noise on the
-samples gives the parts near zero random signs, and the interface
-specification, section 3, gives the codes and thresholds for which they do.
-SF 4 and 8 take one pass (p = 0), and SF 16 two (p = 0, then p = 1). A pass starts at the first line advance after the cycle of
-``search_start`` or after the previous pass.
+into 14-bit sums E_h. SF 4 and 8 take one pass (p = 0), and SF 16 two
+(p = 0, then p = 1). A pass starts at the first line advance after the cycle
+of ``search_start`` or after the previous pass. Its first SF/4 − 1 line
+advances are not added, and the 32 after them are.
+
+While a row stays in the line, k and the row's age step together, so each
+correlator gives the row's chips the same code values for the whole pass.
+The RTL therefore forms each row's sum once, when the row is the newest, and
+keeps it for as long as the row is in the window. The line advances that a
+pass does not add load the sums of the window's older rows.
+
+The levels follow the chip amplitude, so a silent line sums to 0, a weaker
+path sums less than a stronger one, and a band-limited chip pulse adds only
+its small overlap with the neighbouring chips. The threshold is compared
+with 2·Emax / 3, so that the supported thresholds lie between the sums of
+noise and those of a weak preamble sampled half a chip from its peaks
+(interface specification, section 3).
 
 The placement follows the last pass:
 
 1. h* is the hypothesis with the largest E_h (the lowest h on a tie), and
-   Emax its sum. If Emax is below the configured threshold, the search starts
-   again.
+   Emax its sum. If 2·Emax is below three times the configured threshold,
+   the search has found no path.
 2. d0 = 4 + (h* mod 4) is finger 0's tap.
 3. Every other hypothesis h is a candidate with δ = (h* − h) mod SF, taken
    into −SF/2 ≤ δ < SF/2, and tap d0 − δ. It qualifies when 4·E_h ≥ Emax and
@@ -311,6 +325,12 @@ The placement follows the last pass:
 4. Fingers 1 to NUM_FINGERS − 1 take the qualifying candidates in order of
    falling E_h (the lowest h on a tie). Fingers left over are off.
 5. The symbol offset is o = (floor(h*/4) − 2) mod (SF/4).
+
+A search that finds a path places the fingers only when the search before
+it also found one (section 2.2), and otherwise the search starts again. At
+SF 16 the two passes see different stretches of the signal, and a search
+whose first pass lies ahead of the preamble can find a far phase on its side
+lobes in the second pass. The search after it lies inside the preamble.
 
 The placement takes effect 24 cycles after the last line advance of the last
 pass, whatever the implementation needs. The fingers are on from the cycle
@@ -381,14 +401,19 @@ Timing loop, from err:
 
 * tint ← sat16(tint + ((err << 4) >> t_ki))
 * step = sat16(((err << 6) >> t_kp) + (tint >> 4)), with the updated tint
-* τacc ← τacc − step, a 16-bit register whose bits 15:10 are τ
+* τacc ← τacc − step, an 18-bit register, with a whole-chip move as below
+* τ = bits 15:10 of τacc limited to 0 to 65,535
 
 The left shifts set the loop gain, because err is only about 150 per chip
 of timing error at SF 4 (600 at SF 16, chip amplitude 18) while one chip is
-65,536 in τacc. The subtraction is done in 18 bits. A result of 65,536 or
-more is a forward whole-chip move and one below zero is a backward move; the
-register keeps the low 16 bits. Near the wrap point the loop noise can cause
-a few moves in alternating directions, each handled as below.
+65,536 in τacc. τacc may run up to 8,192, an eighth of a chip, past either
+end of the chip. A result of 73,728 or more is a forward whole-chip move and
+one below −8,192 a backward move, and 65,536 is taken off or added. A loop
+at rest near the wrap point would otherwise move the line back and forth on
+its error noise, and each move spoils one symbol and that symbol's err,
+which drives the next move. With the margin, a move back needs a quarter of
+a chip of travel, and the sampling point lies at most an eighth of a chip
+from τacc.
 
 Carrier loop, from e:
 
@@ -412,8 +437,7 @@ a forward move and by +1 on a backward move (modulo 4), together with τacc.
 The interpolator takes q with τ, so the first cycle interpolated with the new
 τ is the first with the new q. That cycle's row carries the move with it
 through the derotator into the delay line, so its lane 0 chip is the first
-chip derotated with the new index. Two opposite moves that fall before the
-interpolator takes either of them cancel. Every finger changes its tap by −1
+chip derotated with the new index. Every finger changes its tap by −1
 on a forward move and +1 on a backward move. It reads with the new tap from
 the first line advance at which its window, with the old tap, would hold that
 chip (its newest slot has age d ≤ 3 + 4·m, m line advances after the row

@@ -50,8 +50,7 @@ LOSS_DELAY = 24
 PLACE_DELAY = 24
 PASS_ADVANCES = 32
 CFG_LATENCY = 5
-THRESHOLD_SCALE = 6
-MOVE_HOLD = 255
+MOVE_BAND = 8192
 LEN_LATENCY = 155
 BAD_LENGTH_HOLD = 255
 
@@ -265,6 +264,11 @@ class Trace:
             handle.close()
 
 
+def level(x):
+    """Searcher level of a 7-bit chip part."""
+    return sat((x + 2) >> 2, 4)
+
+
 def lerp(a, b, mu):
     return a + ((mu * (b - a) + 16) >> 5)
 
@@ -294,8 +298,6 @@ class Receiver:
         self.tail = [(0, 0), (0, 0)]
         self.tau_acc = 0
         self.move_reg = 0
-        self.move_hold = 0
-        self.move_last = 0
         self.interp_pipe = [None, None]
         self.derot_pipe = [None, None]
         self.q = 0
@@ -353,7 +355,7 @@ class Receiver:
         self.frames = []
         self.cycle = 0
 
-        self.stats = {"search_done": 0, "found": 0, "moves_fwd": 0, "moves_bwd": 0, "moves_held": 0, "sfd": 0,
+        self.stats = {"search_done": 0, "found": 0, "moves_fwd": 0, "moves_bwd": 0, "sfd": 0,
                       "sfd_blocked": 0, "sfd_skipped": 0}
 
     # ------------------------------------------------------------------
@@ -610,16 +612,20 @@ class Receiver:
                         if not 0 <= finger["tap"] <= 12 - (1 if f == 0 else 0):
                             raise RuntimeError("cycle %d: finger %d tap %d out of range" % (c, f, finger["tap"]))
 
+        # A pass first loads the row sums of SF/4 - 1 line advances, then adds
+        # the energies of PASS_ADVANCES line advances
+        fill = sf // 4 - 1
         if self.s_active and self.s_done_at is None and c > self.s_start:
+            levels = [(level(x[0]), level(x[1])) for x in line_on]
             base = 8 * self.s_pass
             for j in range(8):
                 h = base + j
-                if h >= sf:
+                if h >= sf or self.s_count < fill:
                     break
                 ci = 0
                 cq = 0
                 for i in range(sf):
-                    x = line_on[sf - 1 - i]
+                    x = levels[sf - 1 - i]
                     if code[(i + h + 4 * self.k) % sf] > 0:
                         ci += x[0]
                         cq += x[1]
@@ -628,7 +634,7 @@ class Receiver:
                         cq -= x[1]
                 self.s_sums[h] += abs(ci) + abs(cq)
             self.s_count += 1
-            if self.s_count == PASS_ADVANCES:
+            if self.s_count == fill + PASS_ADVANCES:
                 self.s_count = 0
                 self.s_pass += 1
                 if self.s_pass == (2 if sf == 16 else 1):
@@ -699,7 +705,7 @@ class Receiver:
         emax = max(sums)
         hstar = sums.index(emax)
         self.stats["search_done"] += 1
-        if emax < THRESHOLD_SCALE * cfg.threshold:
+        if 2 * emax < 3 * cfg.threshold:
             self.trace.write("ctl", c, "search_done", "found 0", "h*", hstar, "Emax", emax)
             return False
         d0 = 4 + (hstar % 4)
@@ -792,31 +798,19 @@ class Receiver:
         # timing fraction register
         tau = self.tau_acc
         new_move = 0
-        move_hold = self.move_hold
-        move_last = self.move_last
         if self.t_s2 is not None:
             value = self.tau_acc - self.t_s2
-            held = move_hold > 0
-            move_hold = max(move_hold - 1, 0)
-            if value >= 65536 and held and move_last == 2:
-                # a move back within MOVE_HOLD updates of a move stops at the wrap point
-                value = 0xFFFF
-                self.stats["moves_held"] += 1
-            elif value < 0 and held and move_last == 1:
-                value = 0
-                self.stats["moves_held"] += 1
-            elif value >= 65536:
+            if value >= 65536 + MOVE_BAND:
                 new_move = 1
+                value -= 65536
                 self.stats["moves_fwd"] += 1
                 tr.write("ctl", c + 1, "move", "forward")
-            elif value < 0:
+            elif value < -MOVE_BAND:
                 new_move = 2
+                value += 65536
                 self.stats["moves_bwd"] += 1
                 tr.write("ctl", c + 1, "move", "backward")
-            if new_move:
-                move_hold = MOVE_HOLD
-                move_last = new_move
-            tau = value & 0xFFFF
+            tau = value
 
         # the interpolator takes a pending move and q with its next valid word
         self.move_taken = self.move_reg if self.in_valid else 0
@@ -842,14 +836,11 @@ class Receiver:
             t_s1 = t_s2 = c_s1 = c_s2 = None
             move = 0
             q = 0
-            move_hold = move_last = 0
 
         self.tint, self.tau_acc, self.cint, self.inc, self.acc = tint, tau, cint, inc, acc
         self.t_s1, self.t_s2, self.c_s1, self.c_s2 = t_s1, t_s2, c_s1, c_s2
         self.move_reg = move
         self.q = q
-        self.move_hold = move_hold
-        self.move_last = move_last
         if tr:
             new = (tint, tau, cint, inc, acc)
             for name, a, b in zip(("tint", "tau_acc", "cint", "inc", "acc"), old, new):
@@ -902,7 +893,7 @@ class Receiver:
         # interpolator
         interp = None
         if self.in_valid:
-            tau = self.tau_read >> 10
+            tau = min(max(self.tau_read, 0), 65535) >> 10
             h = tau >> 5
             mu = tau & 31
             s = self.tail + self.in_word

@@ -39,28 +39,40 @@ module searcher #(
   // Placement timeline, counted in cycles after the last advance of the last
   // pass: sums final at 2, maximum scan 2 to 17, candidate scan 19 to 23,
   // search_done at 24, fingers loaded at its end.
+  // A pass loads the row sums of its first SF/4 - 1 line advances and adds
+  // the energies of the 32 line advances after them.
   logic       collecting;
+  logic       pass;
   logic [5:0] adv_count;
+  logic [1:0] fill;
   logic       placing;
   logic [4:0] step;
   logic       take;
+  logic       adding;
+  logic       pass_end;
   logic       last_adv;
-  logic [5:0] last_count;
 
-  assign last_count = (cfg_sf_sel == 2'd2) ? 6'd63 : 6'd31;
-  assign take       = advance & collecting & ~stop;
-  assign last_adv   = take & (adv_count == last_count);
+  assign fill     = (cfg_sf_sel == 2'd2) ? 2'd3 : {1'b0, cfg_sf_sel[0]};
+  assign take     = advance & collecting & ~stop;
+  assign adding   = take & (adv_count >= 6'(fill));
+  assign pass_end = take & (adv_count == 6'(fill) + 6'd31);
+  assign last_adv = pass_end & ((cfg_sf_sel != 2'd2) | pass);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       collecting <= 1'b0;
+      pass       <= 1'b0;
       adv_count  <= 6'd0;
     end else if (stop) begin
       collecting <= search_start;
+      pass       <= 1'b0;
+      adv_count  <= 6'd0;
+    end else if (pass_end) begin
+      collecting <= ~last_adv;
+      pass       <= 1'b1;
       adv_count  <= 6'd0;
     end else if (take) begin
-      collecting <= ~last_adv;
-      adv_count  <= adv_count + 6'd1;
+      adv_count <= adv_count + 6'd1;
     end
   end
 
@@ -84,15 +96,13 @@ module searcher #(
   // Correlator codes
   // --------------------------------------------------------------------------
 
-  // Chip position P = 4 r + lane of row r. At an advance, k and the row
-  // pointer have moved together since the pass began, so correlator j sees
-  // the same code bit at a position for the whole pass: code index
-  // P + 8 p + j + 4 (k - row_last - 1), taken modulo SF.
+  // While a row is in the line, k and its age step together, so each
+  // correlator gives its chips the same code values for the whole pass and
+  // a row's sum can be kept. Lane l of the newest row takes code index
+  // l + 8 p + j + 4 (k - 1), modulo SF.
   logic [15:0] code_ext;
   logic [1:0]  rot;
-  logic [15:0] code_rot;
-  logic [3:0]  row_on;
-  logic [15:0] chip_on;
+  logic [15:0] code_new;
 
   always_comb begin
     case (cfg_sf_sel)
@@ -102,69 +112,83 @@ module searcher #(
     endcase
   end
 
-  assign rot      = {adv_count[5], 1'b0} + chunk_k - row_last - 2'd1;
-  assign code_rot = 16'({code_ext, code_ext} >> {rot, 2'b00});
+  assign rot      = {pass, 1'b0} + chunk_k - 2'd1;
+  assign code_new = 16'({code_ext, code_ext} >> {rot, 2'b00});
 
-  // The newest SF/4 rows take part; every chip is masked outside the passes,
-  // which also holds the correlator trees still.
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      logic [1:0] age;
-      age = row_last - 2'(r);
-      row_on[r] = collecting & ({1'b0, age} < (3'd1 << cfg_sf_sel));
+  // Each part of the newest row enters as a 4-bit level, (x + 2) >> 2
+  // saturated to -8..7, which keeps the sums linear in the chip amplitude.
+  // A chip against a negative code value enters inverted, and the count of
+  // those chips completes the negation.
+  function automatic logic [3:0] level(input logic [6:0] part);
+    logic signed [7:0] value;
+    value = (8'(signed'(part)) + 8'sd2) >>> 2;
+    if (value > 8'sd7) begin
+      level = 4'd7;
+    end else if (value < -8'sd8) begin
+      level = 4'd8;
+    end else begin
+      level = value[3:0];
     end
-    for (int x = 0; x < 16; x++) begin
-      chip_on[x] = row_on[x / 4];
+  endfunction
+
+  function automatic logic signed [6:0] row_sum(input logic [15:0] levels,
+                                                input logic [3:0]  negate);
+    logic signed [4:0] term [4];
+    logic signed [5:0] pair [2];
+    for (int l = 0; l < 4; l++) begin
+      term[l] = 5'(signed'(levels[4*l +: 4] ^ {4{negate[l]}}));
+    end
+    pair[0] = 6'(term[0]) + 6'(term[1]);
+    pair[1] = 6'(term[2]) + 6'(term[3]);
+    row_sum = 7'(pair[0]) + 7'(pair[1]) + 7'($countones(negate));
+  endfunction
+
+  logic [15:0] new_i;
+  logic [15:0] new_q;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      new_i[4*l +: 4] = level(line_on_i[7*(4*row_last + l) +: 7]);
+      new_q[4*l +: 4] = level(line_on_q[7*(4*row_last + l) +: 7]);
     end
   end
-
-  // Linear correlation on the 7-bit parts. A chip against a negative code
-  // value enters inverted, and the count of those chips completes the
-  // negation, so the sum is one carry-save tree.
-  function automatic logic signed [11:0] correlate(input logic [111:0] line,
-                                                   input logic [15:0]  use_chip,
-                                                   input logic [15:0]  negate);
-    logic [15:0]        flip;
-    logic signed [11:0] sum;
-    logic signed [6:0]  part;
-    flip = use_chip & negate;
-    sum  = 12'($countones(flip));
-    for (int x = 0; x < 16; x++) begin
-      part = line[7*x +: 7] ^ {7{flip[x]}};
-      sum  = sum + (use_chip[x] ? 12'(part) : 12'sd0);
-    end
-    correlate = sum;
-  endfunction
 
   // --------------------------------------------------------------------------
   // Stage 1: correlations at the advance
   // --------------------------------------------------------------------------
 
   logic               gclk_corr;
-  logic signed [11:0] corr_i [8];
-  logic signed [11:0] corr_q [8];
+  logic signed [6:0]  row_i [8][4];
+  logic signed [6:0]  row_q [8][4];
   logic               corr_pass;
   logic               corr_valid;
 
   clock_gate u_gate_corr (
     .clk     (clk),
-    .en      (advance & collecting),
+    .en      (take),
     .scan_en (scan_en),
     .gclk    (gclk_corr)
   );
 
+  // Row sums of the newest row and of the three before it
   for (genvar j = 0; j < 8; j++) begin : g_corr
-    logic [15:0] code_j;
+    logic [3:0] code_j;
 
-    assign code_j = 16'({code_rot, code_rot} >> j);
+    assign code_j = code_new[j +: 4];
 
     always_ff @(posedge gclk_corr or negedge rst_n) begin
       if (!rst_n) begin
-        corr_i[j] <= '0;
-        corr_q[j] <= '0;
+        for (int r = 0; r < 4; r++) begin
+          row_i[j][r] <= '0;
+          row_q[j][r] <= '0;
+        end
       end else begin
-        corr_i[j] <= correlate(line_on_i, chip_on, code_j);
-        corr_q[j] <= correlate(line_on_q, chip_on, code_j);
+        row_i[j][0] <= row_sum(new_i, code_j);
+        row_q[j][0] <= row_sum(new_q, code_j);
+        for (int r = 1; r < 4; r++) begin
+          row_i[j][r] <= row_i[j][r-1];
+          row_q[j][r] <= row_q[j][r-1];
+        end
       end
     end
   end
@@ -173,7 +197,7 @@ module searcher #(
     if (!rst_n) begin
       corr_pass <= 1'b0;
     end else begin
-      corr_pass <= adv_count[5];
+      corr_pass <= pass;
     end
   end
 
@@ -181,7 +205,7 @@ module searcher #(
     if (!rst_n) begin
       corr_valid <= 1'b0;
     end else begin
-      corr_valid <= take;
+      corr_valid <= adding;
     end
   end
 
@@ -189,21 +213,37 @@ module searcher #(
   // Stage 2: energy sums E_h, one gate per pass
   // --------------------------------------------------------------------------
 
-  logic [16:0] energy_sum [16];
-  logic [11:0] energy     [8];
+  logic [13:0] energy_sum [16];
+  logic [8:0]  energy     [8];
 
   for (genvar j = 0; j < 8; j++) begin : g_energy
-    logic [10:0] mag_i;
-    logic [10:0] mag_q;
+    logic signed [8:0] corr_i;
+    logic signed [8:0] corr_q;
+    logic [7:0]        mag_i;
+    logic [7:0]        mag_q;
 
-    assign mag_i     = corr_i[j][11] ? 11'(-corr_i[j]) : 11'(corr_i[j]);
-    assign mag_q     = corr_q[j][11] ? 11'(-corr_q[j]) : 11'(corr_q[j]);
-    assign energy[j] = 12'(mag_i) + 12'(mag_q);
+    // The newest SF/4 rows take part
+    always_comb begin
+      corr_i = 9'(row_i[j][0]);
+      corr_q = 9'(row_q[j][0]);
+      if (cfg_sf_sel != 2'd0) begin
+        corr_i = corr_i + 9'(row_i[j][1]);
+        corr_q = corr_q + 9'(row_q[j][1]);
+      end
+      if (cfg_sf_sel == 2'd2) begin
+        corr_i = corr_i + 9'(row_i[j][2]) + 9'(row_i[j][3]);
+        corr_q = corr_q + 9'(row_q[j][2]) + 9'(row_q[j][3]);
+      end
+    end
+
+    assign mag_i     = corr_i[8] ? 8'(-corr_i) : 8'(corr_i);
+    assign mag_q     = corr_q[8] ? 8'(-corr_q) : 8'(corr_q);
+    assign energy[j] = 9'(mag_i) + 9'(mag_q);
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_pass
     logic        gclk_sum;
-    logic [16:0] sum [8];
+    logic [13:0] sum [8];
 
     clock_gate u_gate_sum (
       .clk     (clk),
@@ -223,7 +263,7 @@ module searcher #(
         end
       end else begin
         for (int j = 0; j < 8; j++) begin
-          sum[j] <= sum[j] + 17'(energy[j]);
+          sum[j] <= sum[j] + 14'(energy[j]);
         end
       end
     end
@@ -243,13 +283,13 @@ module searcher #(
   logic [2:0]  cand;
   logic [2:0]  cand_next;
   logic [3:0]  sf_last;
-  logic [16:0] best;
+  logic [13:0] best;
   logic [3:0]  best_hyp;
   logic [1:0]  best_phase;
   logic [3:0]  read_hyp;
   logic [3:0]  read_next;
   logic        cand_ok;
-  logic [16:0] read_sum;
+  logic [13:0] read_sum;
 
   assign sf_last    = 4'((5'd4 << cfg_sf_sel) - 5'd1);
   assign scanning   = placing & (step >= 5'd2) & (step <= 5'd17);
@@ -276,7 +316,7 @@ module searcher #(
 
   // Fingers 1 and up, ordered by falling E_h with the lower h first on a tie
   logic              list_valid [LIST];
-  logic [16:0]       list_sum   [LIST];
+  logic [13:0]       list_sum   [LIST];
   logic [3:0]        list_hyp   [LIST];
   logic [3:0]        list_tap   [LIST];
   logic              qualify;
@@ -325,7 +365,7 @@ module searcher #(
   // Insertion: an entry that the candidate beats takes the candidate or,
   // below the insertion point, the entry above it
   logic        shift_valid [LIST];
-  logic [16:0] shift_sum   [LIST];
+  logic [13:0] shift_sum   [LIST];
   logic [3:0]  shift_hyp   [LIST];
   logic [3:0]  shift_tap   [LIST];
 
@@ -397,7 +437,7 @@ module searcher #(
     if (!rst_n) begin
       found <= 1'b0;
     end else if (last_step) begin
-      found <= {3'd0, best} >= ({3'd0, cfg_threshold} << 2) + ({3'd0, cfg_threshold} << 1);
+      found <= {5'd0, best, 1'b0} >= {2'd0, cfg_threshold, 1'b0} + {3'd0, cfg_threshold};
     end
   end
 

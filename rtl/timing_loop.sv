@@ -130,11 +130,11 @@ module timing_loop (
   // Fraction register and whole-chip moves
   // --------------------------------------------------------------------------
 
-  logic        gclk_s3;
-  logic [15:0] tau_acc;
-  logic [17:0] tau_diff;
-  logic        forward;
-  logic        backward;
+  logic               gclk_s3;
+  logic signed [17:0] tau_acc;
+  logic signed [17:0] tau_diff;
+  logic               forward;
+  logic               backward;
 
   clock_gate u_gate_s3 (
     .clk     (clk),
@@ -143,59 +143,43 @@ module timing_loop (
     .gclk    (gclk_s3)
   );
 
-  logic        over;
-  logic        under;
-  logic [7:0]  hold_count;
-  logic        last_forward;
-  logic        hold_forward;
-  logic        hold_backward;
-  logic [15:0] tau_next;
-
-  // A move back within 255 updates of a move stops at the wrap point
-  // instead. At rest near the wrap, the error noise and the error that each
-  // move itself causes would otherwise move the line back and forth.
-  assign tau_diff      = {2'b00, tau_acc} - 18'(step);
-  assign over          = (tau_diff[17:16] == 2'b01);
-  assign under         = tau_diff[17];
-  assign hold_forward  = (hold_count != 8'd0) & ~last_forward;
-  assign hold_backward = (hold_count != 8'd0) & last_forward;
-  assign forward       = valid_s2 & over & ~hold_forward;
-  assign backward      = valid_s2 & under & ~hold_backward;
-
-  always_comb begin
-    if (over & hold_forward) begin
-      tau_next = 16'hFFFF;
-    end else if (under & hold_backward) begin
-      tau_next = 16'h0000;
-    end else begin
-      tau_next = tau_diff[15:0];
-    end
-  end
+  // tau_acc runs up to 1/8 chip (8,192) past either end of the chip before
+  // a move, and the interpolator takes it limited to the chip. A loop at
+  // rest near the wrap point would otherwise move the line back and forth
+  // on its error noise, and each move spoils a symbol and that symbol's
+  // error, which drives the next move.
+  assign tau_diff = tau_acc - 18'(step);
+  assign forward  = valid_s2 & (tau_diff >= 18'sd73728);
+  assign backward = valid_s2 & (tau_diff < -18'sd8192);
 
   always_ff @(posedge gclk_s3 or negedge rst_n) begin
     if (!rst_n) begin
-      tau_acc      <= '0;
-      quarter      <= '0;
-      hold_count   <= '0;
-      last_forward <= 1'b0;
+      tau_acc <= '0;
+      quarter <= '0;
     end else if (clear) begin
-      tau_acc      <= '0;
-      quarter      <= '0;
-      hold_count   <= '0;
-      last_forward <= 1'b0;
+      tau_acc <= '0;
+      quarter <= '0;
     end else begin
-      tau_acc <= tau_next;
-      quarter <= quarter - 2'(forward) + 2'(backward);
-      if (forward | backward) begin
-        hold_count   <= 8'd255;
-        last_forward <= forward;
-      end else if (hold_count != 8'd0) begin
-        hold_count <= hold_count - 8'd1;
+      if (forward) begin
+        tau_acc <= tau_diff - 18'sd65536;
+      end else if (backward) begin
+        tau_acc <= tau_diff + 18'sd65536;
+      end else begin
+        tau_acc <= tau_diff;
       end
+      quarter <= quarter - 2'(forward) + 2'(backward);
     end
   end
 
-  assign tau = tau_acc[15:10];
+  always_comb begin
+    if (tau_acc[17]) begin
+      tau = 6'd0;
+    end else if (tau_acc[16]) begin
+      tau = 6'd63;
+    end else begin
+      tau = tau_acc[15:10];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Move flag for the next row

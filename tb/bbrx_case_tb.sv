@@ -1089,7 +1089,7 @@ module bbrx_case_tb;
     end
 
     case (test_name)
-      "longpre", "flushend", "flushcap", "cutlag": begin
+      "longpre", "flushend", "flushcap", "cutlag", "silence", "pulse", "twopath", "wrap": begin
         run_case(test_name, 1'b1, SC_NONE);
       end
       "coreword", "coreword3": begin
