@@ -550,3 +550,74 @@ preamble, a set pending during the block, and throughput at SF 4.
        received.
      - review run in the model
      - not a fault
+
+6 Findings of the receiver mend review
+======================================
+
+The mend of release 1.3's acquisition and timing defects changes the
+searcher, the receiver control and the timing loop (specification, sections
+2.2, 2.3, 5.2 and 5.7): the correlators sum 4-bit levels of the chip parts
+in place of their signs, a search places the fingers only after a search
+that also found a path, a symbol with Re Z = 0 is no preamble window, and
+τacc runs an eighth of a chip past either end of the chip before a move.
+The change was reviewed against the specification and the reference model
+with cases worked in the model. The review first saw a version in which a
+move back within 255 updates of a move was held at the wrap point; finding
+J1 removed it. The findings are listed in the following table. Cases that
+held are the thresholds' upper ends against a preamble of 14 LSB without
+noise, half a chip from its peaks and with a second path of 0.42 (lowest
+2·Emax / 3 of 149 at SF 4, 357 at SF 8 and 672 at SF 16 in the review's
+model), ``smp_cs`` rising 6 to 200 cycles ahead of a frame at SF 8 and 16,
+back-to-back frames at SF 4 with the 512-symbol minimum preamble, the
+carry-save zero test of Re Z, and the widths of the new sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 27 16 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - J1
+     - high
+     - SF 4, ``t_kp`` = 1, ``t_ki`` = 0, chip amplitude 20, 5 LSB rms of
+       noise: with moves back held for 255 updates, tint wound up against
+       a pinned τacc and the loop swung from one hold to the other. 11 of
+       48 frames were lost, none without the hold, and one run moved a
+       finger off the line.
+     - The hold is replaced by the margin: τacc runs up to 8,192 past
+       either end of the chip, and the interpolator takes it limited to
+       the chip, so the loop keeps its error feedback.
+     - the review's 48 frames and its groups at (1, 0), (2, 1) and (3, 2)
+       with a second path at ±20 ppm; settings sweep, gain groups; case
+       ``wrap``
+     - pass in the model at f638f16 (0 of 48, 0 of 360 lost); sweep in
+       ``runs/settings_sweep.rst``
+   * - J2
+     - low
+     - Noise of 5 LSB rms alone reaches the lowest SF 4 threshold, 128,
+       in about 1.5 of 100,000 searches, and 200 at SF 8 in about 1 of
+       100,000 (4-bit levels, vectorized copy of the searcher).
+     - None in the design. A placement needs two such searches in a row,
+       and a track on noise ends on symbol 1,024. The interface
+       specification, section 3, gives the rate.
+     - settings sweep at both ends of the thresholds with 5 LSB rms
+     - see ``runs/settings_sweep.rst``
+   * - J3
+     - low
+     - The specification, section 2.3, still let a search that found a
+       path start track.
+     - Section 2.3 gives the confirming search and its flag.
+     - document
+     - closed
+   * - J4
+     - low
+     - The interface specification, section 3, cited a sweep of the
+       sign-based searcher.
+     - The sweep was run again on the mended model and its record
+       rewritten.
+     - ``scripts/settings_sweep.py``
+     - see ``runs/settings_sweep.rst``

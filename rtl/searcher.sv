@@ -170,7 +170,13 @@ module searcher #(
     .gclk    (gclk_corr)
   );
 
-  // Row sums of the newest row and of the three before it
+  // Row sums of the newest row and of the three before it. Rows outside the
+  // window of SF/4 rows are loaded as 0, so the sum after them needs no
+  // select on the spreading factor.
+  logic [3:1] row_use;
+
+  assign row_use = {{2{cfg_sf_sel == 2'd2}}, cfg_sf_sel != 2'd0};
+
   for (genvar j = 0; j < 8; j++) begin : g_corr
     logic [3:0] code_j;
 
@@ -186,8 +192,8 @@ module searcher #(
         row_i[j][0] <= row_sum(new_i, code_j);
         row_q[j][0] <= row_sum(new_q, code_j);
         for (int r = 1; r < 4; r++) begin
-          row_i[j][r] <= row_i[j][r-1];
-          row_q[j][r] <= row_q[j][r-1];
+          row_i[j][r] <= row_use[r] ? row_i[j][r-1] : 7'sd0;
+          row_q[j][r] <= row_use[r] ? row_q[j][r-1] : 7'sd0;
         end
       end
     end
@@ -222,19 +228,8 @@ module searcher #(
     logic [7:0]        mag_i;
     logic [7:0]        mag_q;
 
-    // The newest SF/4 rows take part
-    always_comb begin
-      corr_i = 9'(row_i[j][0]);
-      corr_q = 9'(row_q[j][0]);
-      if (cfg_sf_sel != 2'd0) begin
-        corr_i = corr_i + 9'(row_i[j][1]);
-        corr_q = corr_q + 9'(row_q[j][1]);
-      end
-      if (cfg_sf_sel == 2'd2) begin
-        corr_i = corr_i + 9'(row_i[j][2]) + 9'(row_i[j][3]);
-        corr_q = corr_q + 9'(row_q[j][2]) + 9'(row_q[j][3]);
-      end
-    end
+    assign corr_i = 9'(row_i[j][0]) + 9'(row_i[j][1]) + 9'(row_i[j][2]) + 9'(row_i[j][3]);
+    assign corr_q = 9'(row_q[j][0]) + 9'(row_q[j][1]) + 9'(row_q[j][2]) + 9'(row_q[j][3]);
 
     assign mag_i     = corr_i[8] ? 8'(-corr_i) : 8'(corr_i);
     assign mag_q     = corr_q[8] ? 8'(-corr_q) : 8'(corr_q);
