@@ -37,7 +37,7 @@ module searcher #(
   // --------------------------------------------------------------------------
 
   // Placement timeline, counted in cycles after the last advance of the last
-  // pass: sums final at 2, maximum scan 2 to 17, candidate scan 19 to 23,
+  // pass: sums final at 3, maximum scan 3 to 18, candidate scan 19 to 23,
   // search_done at 24, fingers loaded at its end.
   // A pass loads the row sums of its first SF/4 - 1 line advances and adds
   // the energies of the 32 line advances after them.
@@ -154,20 +154,21 @@ module searcher #(
   end
 
   // --------------------------------------------------------------------------
-  // Stage 1: correlations at the advance
+  // Stage 1: row sums at the advance
   // --------------------------------------------------------------------------
 
-  logic               gclk_corr;
+  logic               gclk_row;
   logic signed [6:0]  row_i [8][4];
   logic signed [6:0]  row_q [8][4];
-  logic               corr_pass;
-  logic               corr_valid;
+  logic               row_pass;
+  logic               row_valid;
+  logic               row_adding;
 
-  clock_gate u_gate_corr (
+  clock_gate u_gate_row (
     .clk     (clk),
     .en      (take),
     .scan_en (scan_en),
-    .gclk    (gclk_corr)
+    .gclk    (gclk_row)
   );
 
   // Row sums of the newest row and of the three before it. Rows outside the
@@ -177,12 +178,12 @@ module searcher #(
 
   assign row_use = {{2{cfg_sf_sel == 2'd2}}, cfg_sf_sel != 2'd0};
 
-  for (genvar j = 0; j < 8; j++) begin : g_corr
+  for (genvar j = 0; j < 8; j++) begin : g_row
     logic [3:0] code_j;
 
     assign code_j = code_new[j +: 4];
 
-    always_ff @(posedge gclk_corr or negedge rst_n) begin
+    always_ff @(posedge gclk_row or negedge rst_n) begin
       if (!rst_n) begin
         for (int r = 0; r < 4; r++) begin
           row_i[j][r] <= '0;
@@ -199,41 +200,81 @@ module searcher #(
     end
   end
 
+  always_ff @(posedge gclk_row or negedge rst_n) begin
+    if (!rst_n) begin
+      row_pass <= 1'b0;
+    end else begin
+      row_pass <= pass;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: correlations
+  // --------------------------------------------------------------------------
+
+  logic               gclk_corr;
+  logic signed [8:0]  corr_i [8];
+  logic signed [8:0]  corr_q [8];
+  logic               corr_pass;
+  logic               corr_valid;
+
+  clock_gate u_gate_corr (
+    .clk     (clk),
+    .en      (row_valid),
+    .scan_en (scan_en),
+    .gclk    (gclk_corr)
+  );
+
+  for (genvar j = 0; j < 8; j++) begin : g_corr
+    always_ff @(posedge gclk_corr or negedge rst_n) begin
+      if (!rst_n) begin
+        corr_i[j] <= '0;
+        corr_q[j] <= '0;
+      end else begin
+        corr_i[j] <= 9'(row_i[j][0]) + 9'(row_i[j][1]) + 9'(row_i[j][2]) + 9'(row_i[j][3]);
+        corr_q[j] <= 9'(row_q[j][0]) + 9'(row_q[j][1]) + 9'(row_q[j][2]) + 9'(row_q[j][3]);
+      end
+    end
+  end
+
   always_ff @(posedge gclk_corr or negedge rst_n) begin
     if (!rst_n) begin
       corr_pass <= 1'b0;
     end else begin
-      corr_pass <= pass;
+      corr_pass <= row_pass;
     end
   end
 
+  // A stop drops the energies still in the stages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      row_valid  <= 1'b0;
+      row_adding <= 1'b0;
       corr_valid <= 1'b0;
     end else begin
-      corr_valid <= adding;
+      row_valid  <= take;
+      row_adding <= adding;
+      corr_valid <= row_adding & ~stop;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: energy sums E_h, one gate per pass
+  // Stage 3: energy sums E_h, one gate per pass
   // --------------------------------------------------------------------------
 
+  // |C| is (C ^ s) + s for the sign s, so each sum takes both parts and
+  // both signs in one addition
   logic [13:0] energy_sum [16];
-  logic [8:0]  energy     [8];
+  logic [13:0] energy     [8];
 
   for (genvar j = 0; j < 8; j++) begin : g_energy
-    logic signed [8:0] corr_i;
-    logic signed [8:0] corr_q;
-    logic [7:0]        mag_i;
-    logic [7:0]        mag_q;
+    logic sign_i;
+    logic sign_q;
 
-    assign corr_i = 9'(row_i[j][0]) + 9'(row_i[j][1]) + 9'(row_i[j][2]) + 9'(row_i[j][3]);
-    assign corr_q = 9'(row_q[j][0]) + 9'(row_q[j][1]) + 9'(row_q[j][2]) + 9'(row_q[j][3]);
-
-    assign mag_i     = corr_i[8] ? 8'(-corr_i) : 8'(corr_i);
-    assign mag_q     = corr_q[8] ? 8'(-corr_q) : 8'(corr_q);
-    assign energy[j] = 9'(mag_i) + 9'(mag_q);
+    assign sign_i    = corr_i[j][8];
+    assign sign_q    = corr_q[j][8];
+    assign energy[j] = {5'd0, corr_i[j] ^ {9{sign_i}}} + {5'd0, corr_q[j] ^ {9{sign_q}}}
+                       + 14'(sign_i) + 14'(sign_q);
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_pass
@@ -258,7 +299,7 @@ module searcher #(
         end
       end else begin
         for (int j = 0; j < 8; j++) begin
-          sum[j] <= sum[j] + 14'(energy[j]);
+          sum[j] <= sum[j] + energy[j];
         end
       end
     end
@@ -287,7 +328,7 @@ module searcher #(
   logic [13:0] read_sum;
 
   assign sf_last    = 4'((5'd4 << cfg_sf_sel) - 5'd1);
-  assign scanning   = placing & (step >= 5'd2) & (step <= 5'd17);
+  assign scanning   = placing & (step >= 5'd3) & (step <= 5'd18);
   assign choosing   = placing & (step >= 5'd19) & (step <= 5'd23);
   assign step_next  = step + 5'd1;
   assign cand       = 3'(step - 5'd19);
@@ -296,9 +337,15 @@ module searcher #(
 
   // The sum index is registered one step ahead, so the read multiplexer
   // starts from a flop. Candidate v has tap 8 - v and hypothesis
-  // 4 floor(h*/4) + 4 - v, from the maximum that is final after step 17.
-  assign read_next = (step_next <= 5'd17) ? 4'(step_next - 5'd2)
-                                          : ({best_hyp[3:2], 2'b00} + 4'd4 - 4'(cand_next)) & sf_last;
+  // 4 floor(h*/4) + 4 - v; the first candidate's index is formed in step
+  // 18 with that step's comparison forwarded.
+  logic       best_now;
+  logic [1:0] group;
+
+  assign best_now  = scanning & (read_hyp <= sf_last) & (read_sum > best);
+  assign group     = best_now ? read_hyp[3:2] : best_hyp[3:2];
+  assign read_next = (step_next <= 5'd18) ? 4'(step_next - 5'd3)
+                                          : ({group, 2'b00} + 4'd4 - 4'(cand_next)) & sf_last;
 
   always_comb begin
     cand_ok = (3'(cand) != 3'd4 - 3'(best_phase));
@@ -351,7 +398,7 @@ module searcher #(
     end else if (search_start) begin
       best     <= '0;
       best_hyp <= '0;
-    end else if (scanning & (read_hyp <= sf_last) & (read_sum > best)) begin
+    end else if (best_now) begin
       best     <= read_sum;
       best_hyp <= read_hyp;
     end

@@ -19,26 +19,24 @@ import gen_cases
 import settings_sweep as ss
 from bbrx_model import Config
 
-# Lost frames of each kind, and received ones at every SF, with and
-# without noise, and gain runs
+# Code runs at every SF without noise (index 0 mod 3) and with it, at half
+# a chip and with a second path, a code outside the supported set, and gain
+# runs
 RUNS = [
-    ("code16w", 606), ("code16w", 16502), ("code8w", 9), ("code8w", 29),
-    ("code4r2", 8), ("code4r7", 11), ("code4t136r0", 1),
-    ("code4r0", 1), ("code4r1", 14), ("code8", 116), ("code8", 12), ("code8c", 185),
-    ("code16", 38335), ("code16", 1471), ("code16c", 33228), ("code16x", 0x48B3),
+    ("code4r0", 0), ("code4r3", 1), ("code4hr1", 3), ("code4mr2", 6),
+    ("code8", 0), ("code8", 1), ("code8h", 3), ("code8m", 5),
+    ("code16", 0), ("code16", 2), ("code16h", 3), ("code16m", 6), ("code16x", 0),
     ("timing", 0), ("timing", 102), ("timing20", 50), ("carrier", 7), ("carrierw", 136),
     ("random", 11), ("random", 53), ("random", 102), ("random", 149),
 ]
 
 
-def job_table(pool, names):
+def job_table(pool):
     jobs = {}
-    for only in ("sf4", None) if any(n.startswith("code4t") for n in names) else (None,):
-        args = argparse.Namespace(quick=False, seed=30, only=only, claim_code=[],
-                                  t_kp_min=ss.T_KP_MIN, t_ki_slack=ss.T_KI_SLACK)
-        for _, group in ss.sweeps(args, pool):
-            for job in group:
-                jobs[(job[0], job[1])] = job
+    args = argparse.Namespace(quick=False, seed=30, only=None, t_kp_min=ss.T_KP_MIN, t_ki_slack=ss.T_KI_SLACK)
+    for _, group in ss.sweeps(args, pool):
+        for job in group:
+            jobs[(job[0], job[1])] = job
     return jobs
 
 
@@ -49,8 +47,6 @@ def write_run(job, folder, corrupt):
     cfg = Config(sf_sel=ss.SF_SEL[sf], **fields)
     case, _ = ss.build_case("%s_%d" % (sweep, index), seed, sf, cfg, frames, amplitude, sigma)
     stream = case.build(case.cursor)
-    for first, last in case.quiet:
-        stream.add_noise(gen_cases.SIGMA, first, last)
     cases = os.path.join(folder, "tests", "cases")
     os.makedirs(cases, exist_ok=True)
     case.name = "sf16"
@@ -83,7 +79,7 @@ def main():
     period = json.load(open(os.path.join(ROOT, "design.json")))["clocks"][0]["period_ns"]
 
     with multiprocessing.Pool(12) as pool:
-        table = job_table(pool, [name for name, _ in runs])
+        table = job_table(pool)
     failed = 0
     for name, index in runs:
         job = table.get((name, index))

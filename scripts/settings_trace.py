@@ -25,9 +25,7 @@ from frame_tx import frame_bits, frame_symbol_bits
 
 
 def find_job(sweep, index, seed=30):
-    only = "sf4" if sweep.startswith("code4t") else None
-    args = argparse.Namespace(quick=False, seed=seed, only=only, claim_code=[],
-                              t_kp_min=ss.T_KP_MIN, t_ki_slack=ss.T_KI_SLACK)
+    args = argparse.Namespace(quick=False, seed=seed, only=None, t_kp_min=ss.T_KP_MIN, t_ki_slack=ss.T_KI_SLACK)
     with multiprocessing.Pool(8) as pool:
         groups = ss.sweeps(args, pool)
     for _, group in groups:
@@ -41,17 +39,15 @@ def find_job(sweep, index, seed=30):
 # forms it; the receiver itself is left unchanged
 class RecordingReceiver(bbrx_model.Receiver):
     def line_advance(self, c, cfg, sf, chunks, search_start):
-        if self.s_active and self.s_done_at is None and c > self.s_start:
+        if self.s_active and self.s_done_at is None and c > self.s_start and self.s_count >= sf // 4 - 1:
             code = [1 - 2 * ((cfg.code >> i) & 1) for i in range(sf)]
             e = []
             for h in range(sf):
                 ci = cq = 0
                 for i in range(sf):
                     x = self.line_on[sf - 1 - i]
-                    si = -1 if x[0] < 0 else 1
-                    sq = -1 if x[1] < 0 else 1
                     s = code[(i + h + 4 * self.k) % sf]
-                    ci += s * si; cq += s * sq
+                    ci += s * bbrx_model.level(x[0]); cq += s * bbrx_model.level(x[1])
                 e.append(abs(ci) + abs(cq))
             self.adv.append((c, self.s_start, self.s_pass, e))
         return super().line_advance(c, cfg, sf, chunks, search_start)
@@ -61,19 +57,19 @@ def build_case(name, seed, sf, cfg, frames, amplitude, sigma, lead_shift):
     # As settings_sweep.build_case, with the same random draws, and a lead
     # shift per frame
     case = gen_cases.Case(name, seed, name)
-    case.amplitude = amplitude; case.sigma = sigma; case.quiet = []
+    case.amplitude = amplitude; case.sigma = sigma
     case.packet(10, cfg); case.gap(300)
     sent = []; info = []
-    for n, (length, ppm, cfo, phase, frac) in enumerate(frames):
+    for n, (length, ppm, cfo, phase, frac, second) in enumerate(frames):
         payload = case.rng.integers(0, 256, length).tolist()
         bits = frame_symbol_bits(payload, ss.PREAMBLE)
-        channel = Channel(cfo_hz=cfo * CHIP_RATE, phase=phase, ppm=ppm)
+        taps = ((0.0, 1.0),) if second is None else ((0.0, 1.0), second)
+        channel = Channel(taps=taps, cfo_hz=cfo * CHIP_RATE, phase=phase, ppm=ppm)
+        channel.taps = [(float(d), complex(g)) for d, g in taps]
         first = case.cursor
-        lead = int(case.rng.integers(6, 6 + ss.LEAD_SPAN)) + lead_shift.get(n, 0)
+        lead = int(case.rng.integers(2, 2 + ss.LEAD_SPAN)) + lead_shift.get(n, 0)
         last = case.transmit(bits, sf, channel, [], code=cfg.code, lead=lead, frac=frac)
         chips0, start_sample, _ = case.items[-1]
-        if sigma == 0.0:
-            case.quiet.append((first, first + lead))
         case.gap(300)
         sent.append((length, frame_bits(payload)[:48 + 8 * length], first, last))
         info.append(dict(n=n, L=length, ppm=ppm, phase=phase, first=first, lead=lead,
@@ -113,8 +109,6 @@ def main():
     shifts = {int(x.split(":")[0]): int(x.split(":")[1]) for x in a.lead}
     case, sent, info = build_case("%s_%d" % (sweep, index), seed, sf, cfg, frames, amplitude, sigma, shifts)
     stream = case.build(case.cursor)
-    for f, l in case.quiet:
-        stream.add_noise(gen_cases.SIGMA, f, l)
     i_s, q_s = stream.quantize(); valid = stream.valid.tolist(); cs = stream.cs.tolist()
     tmp = tempfile.mkdtemp(prefix="i30tr_")
     rx = RecordingReceiver(bbrx_model.NUM_FINGERS, bbrx_model.Trace(tmp)); rx.adv = []
@@ -167,7 +161,7 @@ def main():
             print("     E_h over all advances     :", full)
             print("     E_h over last 16 advances :", lateE, "argmax", int(np.argmax(lateE)))
             print("     rule on searched sums : h* %d Emax %d taps %s o %d" % place_rule(passw, sf))
-            print("     rule on last-16 sums  : h* %d Emax %d taps %s o %d  (scaled x2: Emax %d)" % (place_rule(lateE, sf)[:4] + (2 * max(lateE),)))
+            print("     rule on last-16 sums  : h* %d Emax %d taps %s o %d" % place_rule(lateE, sf))
             if a.adv:
                 for c, pp, e in adv:
                     top = sorted(range(sf), key=lambda h: -e[h])[:4]

@@ -102,8 +102,8 @@ SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks, flow through placement, early checks, floorplan check, and the noiseless code rule's energies against the model |
-| `make sim` | the twelve runs of the bench and the eight of the case bench (`tb/bbrx_case_tb.sv`) in Verilator; `make sim FINGERS=5` runs both with `NUM_FINGERS` = 5 on a copy of the sources and cases generated again for five fingers |
+| `make ci` | the test command: function checks, flow through placement, early checks and floorplan check |
+| `make sim` | the twelve runs of the bench and the twelve of the case bench (`tb/bbrx_case_tb.sv`) in Verilator; `make sim FINGERS=5` runs both with `NUM_FINGERS` = 5 on a copy of the sources and cases generated again for five fingers |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve on a block with hold met, keeps the best round's block, makes drivers larger within 2% of their capacitance limit, buffers a pin over its slew or capacitance limit whose driver has no larger size, and makes larger the late register of an output whose early and late paths lie apart; the clock trunk keeps its rule |
 | `make views` | GDS, LEF, Liberty (slow, fast), netlists, SPEF (slow, fast) and SDC in `build/views`, each read back once |
 | `make signoff` | the block from the sources, the full sign-off run and, beside it, the project's own checks |
@@ -111,9 +111,8 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `python3 scripts/port_window.py build/views` | the sample-bus window, the ADC launch limit and the MAC output times from the views, as the integration notes, section 4, give them |
 | `scripts/power_placed.sh RESULTS DIR` | power of a placed block after clock-tree synthesis, with placement wire estimates, through `power_ratio.py` and `power_units.py`, for judging a change before routing |
 | `python3 scripts/glitch_activity.py --netlist ... --odb ... --spef ...` | timed against zero-delay toggles of the logic of the interpolator, derotator and fingers, in Icarus Verilog with a typical SDF (`--help` lists the arguments) |
-| `python3 scripts/settings_sweep.py [--quick] [--only sf4]`, `python3 scripts/settings_trace.py SWEEP INDEX` | the model over the spreading codes, thresholds and loop gains of the interface specification, section 3, failing when a supported setting at SF 8 or 16 loses a frame or moves a tap off the delay line (SF 4 losses are counted); one run of it traced search by search |
+| `python3 scripts/settings_sweep.py [--quick] [--only codes\|gains]`, `python3 scripts/settings_trace.py SWEEP INDEX` | the model over the spreading codes, thresholds, input levels and loop gains of the interface specification, section 3, failing when a supported setting loses a frame or moves a tap off the delay line; one run of it traced search by search |
 | `python3 scripts/settings_rtl.py [SWEEP:INDEX ...]` | sweep runs as bench cases on the binary of `make sim`, against the model's words |
-| `python3 scripts/code_check.py SF [CODE ...]`, `--validate N` | the noiseless rule of the interface specification, section 3, for some codes (exit 1 when one fails) or a survey of every class; `--validate` compares its energies with the model's searcher |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
@@ -160,21 +159,19 @@ Further open items:
 * Mutants 23 and 94 of the decoder FIFO survive; the conditions under
   which they change nothing are checked in every run of the extra bench
   (`tb/fifo_check.sv`).
-* The supported codes, thresholds and loop gains of the interface
-  specification, section 3, come from a sweep of the model
-  (`scripts/settings_sweep.py`, `runs/settings_sweep.rst`), in which every
-  supported setting at SF 8 and 16 received every frame. Three things in it
-  are open:
-  * At SF 4 no threshold separates the sums of hard-limited noise from a
-    preamble near half a chip of timing, so acquisition loses frames: 4 of
-    1,536 at the supported 128, and 27 of 768 at 136, the threshold of the
-    bench's SF 4 cases.
-  * On samples without noise, only codes that meet a further rule
-    (`scripts/code_check.py`) are supported. The default code does not
-    meet it at SF 8 or 16, and no code meets it at SF 4.
-  * The RTL ran 25 of the sweep's 5,064 runs (`scripts/settings_rtl.py`,
-    all matching the model), and noise between 0 and 2 LSB rms was not
-    run.
+* The supported codes, thresholds, input levels and loop gains of the
+  interface specification, section 3, come from a sweep of the model
+  (`scripts/settings_sweep.py`, `runs/settings_sweep.rst`), which received
+  30,881 of the 30,882 frames of supported settings. The lost frame is an
+  SF 4 frame with a second path of 0.41 at 3 chips. Its confirming search
+  ranked two phases within 2% of each other, and the placement rule gave
+  the second a tap outside 4 to 8, so it took no finger. It is open. The sweep's runs are the model's; the
+  RTL ran 22 of them (`scripts/settings_rtl.py`). Noise between 0 and 2 LSB
+  rms and other chip pulses than the model's were not run.
+* The locked case `cfgsearch` now loses its second frame: at a chip
+  amplitude of 11 LSB, below the supported 14, under the SF 16 reset set,
+  the searcher finds the first SF 4 frame, and the set for SF 4 waits in
+  data for that false frame's bad length (`runs/trial_13.rst`).
 
 ## Release 1.3
 
