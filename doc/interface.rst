@@ -104,11 +104,15 @@ default code at every SF. A code whose chips repeat within a symbol, such as
 
 The supported thresholds are 128 to 144 at SF 4, 200 to 240 at SF 8 and 400
 to 480 at SF 16, where the reset value lies. The upper ends stay below the
-sums of a preamble at 14 LSB sampled half a chip from its peaks, and the
-lower ends above the sums of 5 LSB rms of noise. In the model's settings
-sweep (run record settings-sweep) every supported code received every frame
-at both ends of these ranges, with noise of 0, 2 and 5 LSB rms, at random
-sub-chip timing, within 0.1 chip of half a chip and with a second path.
+sums of a preamble at 14 LSB sampled half a chip from its peaks. Noise of
+5 LSB rms alone reaches the lower ends in about 1.5 of 100,000 searches at
+SF 4 and 1 of 100,000 at SF 8 (an estimate on a copy of the searcher). A
+placement on noise needs two such searches in a row, and its track ends on
+symbol 1,024. In the model's settings sweep (run record settings-sweep) the
+supported codes received every frame at SF 8 and 16 at both ends of these
+ranges, with noise of 0, 2 and 5 LSB rms, at random sub-chip timing, within
+0.1 chip of half a chip and with a second path. At SF 4 they lost one frame
+of 6,912, with a second path of 0.41 at 3 chips, which is open.
 
 Other codes and thresholds, and loop gains outside the ranges in the table,
 are not supported. With such gains the timing loop can move a finger's tap

@@ -177,8 +177,9 @@ runs at ``t_kp`` = 1 (run record trial-13, "Timing moves").
 ============
 
 ``scripts/settings_rtl.py`` writes a sweep run as the bench's ``sf16`` case
-and runs it on the bench binary of ``make sim``. Its results are in run
-record trial-13.
+and runs it on the bench binary of ``make sim``. On the RTL of 221ab8c, 22
+runs at every SF, with and without noise, at half a chip, with a second
+path and with gains matched the model's words (run record trial-13).
 
 6 What was not run
 ==================

@@ -164,6 +164,24 @@ it limited to the chip, so the loop keeps integrating across the margin.
 The review's 48 frames at (1, 0) and its 360 frames with a second path at
 ±20 ppm lose none on the mended model.
 
+Sweep runs on the RTL
+=====================
+
+``scripts/settings_rtl.py`` ran 22 runs of the settings sweep as bench
+cases on the ``make sim`` binary of 221ab8c: code runs at every SF without
+noise and with it, at half a chip and with a second path, a code with side
+lobes of 8, and gain runs. All 22 matched the model's words. With
+``--corrupt`` (one expected word changed) both runs tried failed.
+
+.. code-block:: text
+
+   python3 scripts/settings_rtl.py
+   PASS  code16       0      SF 16 code 0x0298, 72 words, 6 status words
+   ...
+   0 of 22 runs differ from the model or failed on the bench
+   python3 scripts/settings_rtl.py --corrupt code4r0:0 code16:0
+   2 of 2 runs differ from the model or failed on the bench
+
 What was not run
 ================
 
