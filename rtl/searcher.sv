@@ -143,13 +143,15 @@ module searcher #(
     row_sum = 7'(pair[0]) + 7'(pair[1]) + 7'($countones(negate));
   endfunction
 
+  // The newest row is masked outside the passes, which holds the level and
+  // row-sum logic still in track and data
   logic [15:0] new_i;
   logic [15:0] new_q;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      new_i[4*l +: 4] = level(line_on_i[7*(4*row_last + l) +: 7]);
-      new_q[4*l +: 4] = level(line_on_q[7*(4*row_last + l) +: 7]);
+      new_i[4*l +: 4] = level(line_on_i[7*(4*row_last + l) +: 7] & {7{collecting}});
+      new_q[4*l +: 4] = level(line_on_q[7*(4*row_last + l) +: 7] & {7{collecting}});
     end
   end
 
