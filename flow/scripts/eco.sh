@@ -69,12 +69,14 @@ repair() {
 # between -0.08 and +0.08 ns of the 0.10 to 0.25 ns claimed in trial-9,
 # where round 4 lost 0.083 ns. The block of the best round is therefore
 # kept, by extracted setup slack and then total negative slack, a round
-# with hold met ranking above one without and one with fewer electrical or
-# port-spread misses above one with more. The loop ends at the target, at
-# the first round that does not improve on a best block with hold met, or
-# after five rounds. While no round has met hold, the next round repairs the
-# last block (trial-10: round 3 left -0.009 ns of hold at an SRAM pin and
-# the loop had stopped on round 2's block with the same miss).
+# with hold met ranking above one without, then one with setup met above
+# one without, and one with fewer electrical or port-spread misses above
+# one with more. The loop ends at the target, at the first round that does
+# not improve on a best block that meets hold and setup with no miss, or
+# after five rounds. Until then the next round repairs the last block
+# (trial-10: round 3 left -0.009 ns of hold at an SRAM pin and the loop had
+# stopped on round 2's block with the same miss; trial-13: round 1 met setup
+# with two more slew misses, and the loop had kept the unrepaired block).
 figures() {
   if [ ! -s "$results/$1.slack" ]; then
     echo "eco.sh: extraction $1 wrote no slack figures" >&2
@@ -88,12 +90,14 @@ figures() {
 }
 
 # Exit status 0 when the first figures (setup hold tns misses) beat the
-# second: hold met first, then fewer electrical and port-spread misses,
-# which fail sign-off and the views, then setup and total negative slack
+# second: hold met first, then setup met, then fewer electrical and
+# port-spread misses, which fail sign-off and the views, then setup and
+# total negative slack
 better() {
   awk -v new="$1" -v old="$2" 'BEGIN {
     split(new, n, " "); split(old, o, " ")
     if ((n[2] >= 0) != (o[2] >= 0)) exit !(n[2] >= 0)
+    if ((n[1] >= 0) != (o[1] >= 0)) exit !(n[1] >= 0)
     if (n[4] != o[4]) exit !(n[4] < o[4])
     if (n[1] != o[1]) exit !(n[1] > o[1])
     exit !(n[3] > o[3])
@@ -123,11 +127,11 @@ for round in 1 2 3 4 5; do
   if better "$now" "$best_figures"; then
     best=6_0_eco$round.odb
     best_figures=$now
-  elif awk -v figures="$best_figures" 'BEGIN { split(figures, f, " "); exit !(f[2] >= 0) }'; then
+  elif awk -v figures="$best_figures" 'BEGIN { split(figures, f, " "); exit !(f[1] >= 0 && f[2] >= 0 && f[4] == 0) }'; then
     echo "round $round: no improvement on $best, kept" >> "$rounds"
     break
   else
-    echo "round $round: no improvement on $best, whose hold is not met; next round" >> "$rounds"
+    echo "round $round: no improvement on $best, which misses setup, hold or a limit; next round" >> "$rounds"
   fi
   input=6_0_eco$round.odb
 done
