@@ -130,10 +130,10 @@ without derating (``views_compare`` in ``make views``).
 =========== ================ ======= =======
 Clock       Corner           Min     Max
 =========== ================ ======= =======
-clk_core    slow_1p08V_125C  1.36 ns 1.82 ns
-clk_core    fast_1p32V_m40C  0.58 ns 0.80 ns
-clk_mac     slow_1p08V_125C  0.62 ns 0.79 ns
-clk_mac     fast_1p32V_m40C  0.26 ns 0.33 ns
+clk_core    slow_1p08V_125C  1.54 ns 1.99 ns
+clk_core    fast_1p32V_m40C  0.66 ns 0.90 ns
+clk_mac     slow_1p08V_125C  0.65 ns 0.82 ns
+clk_mac     fast_1p32V_m40C  0.28 ns 0.35 ns
 =========== ================ ======= =======
 
 The project's own clock-tree check reads 2.211 ns of insertion delay at
@@ -155,15 +155,15 @@ adds the margins of section 8 and its own clock uncertainty.
 ================ ================================ ===========================
 Corner           Stable from                      Stable until
 ================ ================================ ===========================
-slow_1p08V_125C  1.41 ns before the rising edge   1.05 ns after the edge
-fast_1p32V_m40C  0.42 ns before the rising edge   0.45 ns after the edge
+slow_1p08V_125C  0.83 ns before the rising edge   1.32 ns after the edge
+fast_1p32V_m40C  0.26 ns before the rising edge   0.56 ns after the edge
 ================ ================================ ===========================
 
-The samples may therefore change only between 1.05 ns and 6.11 ns after
-the rising edge at the slow corner, and between 0.45 ns and 7.10 ns at the
+The samples may therefore change only between 1.32 ns and 6.69 ns after
+the rising edge at the slow corner, and between 0.56 ns and 7.26 ns at the
 fast corner. Both intervals contain the falling edge of ``clk_core``
 (3.76 ns). A launch register in the ADC clocked on the falling edge at the
-block's pin meets the window at both corners with up to 2.35 ns from that
+block's pin meets the window at both corners with up to 2.93 ns from that
 edge to the pin. A launch on the rising edge must reach the pin no earlier
 than the hold time above.
 
@@ -201,10 +201,10 @@ crossings between the two clocks are bounded to 7.52 ns without a hold
 check. ``scan_en`` and ``test_mode`` are held low in functional mode and
 high in scan shift.
 
-Seen from the MAC, the ``dout_*`` outputs change between 1.21 and 1.54 ns
-after the ``clk_mac`` edge at the pin at the slow corner and between 0.50
-and 0.60 ns at the fast corner, and ``cfg_tready`` between 1.84 and 1.96 ns
-(slow) and 0.69 and 0.73 ns (fast) (``scripts/port_window.py``, models
+Seen from the MAC, the ``dout_*`` outputs change between 1.24 and 1.48 ns
+after the ``clk_mac`` edge at the pin at the slow corner and between 0.52
+and 0.60 ns at the fast corner, and ``cfg_tready`` between 1.35 and 1.38 ns
+(slow) and 0.56 and 0.57 ns (fast) (``scripts/port_window.py``, models
 without derates).
 
 5 Resets
@@ -246,7 +246,7 @@ at 40 ns (25 MHz) during shift.
 ======= =========== ======== ================================
 Chain   Clock       Flops    Ports
 ======= =========== ======== ================================
-0 to 6  clk_core    870 each ``scan_in[0:6]``, ``scan_out[0:6]``
+0 to 6  clk_core    946, 947 ``scan_in[0:6]``, ``scan_out[0:6]``
 7       clk_mac     233      ``scan_in[7]``, ``scan_out[7]``
 ======= =========== ======== ================================
 
@@ -308,16 +308,16 @@ Check                     Ports   Slow, largest difference         Fast, largest
 ========================= ======= ================================ ================================
 Setup at inputs           141     < 1 ps                           < 1 ps
 Hold at inputs            141     < 1 ps                           < 1 ps
-Clock-to-output, late     36      2 ps                             1 ps
+Clock-to-output, late     36      1 ps                             1 ps
 Clock-to-output, early    36      1 ps                             1 ps
 ========================= ======= ================================ ================================
 
 The models have one clock-to-output arc for the early and the late path.
-For every output, ``cfg_tready`` included, that arc lies within 2 ps of
-the block's early and late paths. The models carry no
-derates, so the chip must add the block's on-chip variation as margin: up
-to 0.194 ns of setup (``smp_valid``) and 0.127 ns of hold (``scan_in[2]``) at
-the slow corner, and 0.076 and 0.055 ns at the fast corner. The read-back
+For every output, ``cfg_tready`` included, that arc lies within 1 ps of
+the block's early and late paths. The models carry no derates, so the chip
+must add the block's on-chip variation as margin: up to 0.199 ns of setup
+(``smp_valid``) and 0.140 ns of hold (``smp_data[1]``) at the slow corner,
+and 0.080 and 0.058 ns at the fast corner. The read-back
 allows 25 ps on inputs and outputs, and 250 ps on the early arc of
 ``cfg_tready``.
 

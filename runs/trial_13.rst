@@ -164,6 +164,65 @@ it limited to the chip, so the loop keeps integrating across the margin.
 The review's 48 frames at (1, 0) and its 360 frames with a second path at
 ±20 ppm lose none on the mended model.
 
+Layout
+======
+
+A clean build of f1bfe19 was stopped at clock-tree synthesis, where the
+repair took the path from the row sums into ``energy_sum`` from
+−0.555 ns only to −0.278 ns over 2,220 iterations on 112 endpoints. The
+correlations then took a register stage of their own (221ab8c), and the
+newest row was masked outside the passes (ae0cc22), which the build of
+221ab8c did not reach. The build of ae0cc22, in a clean checkout with an
+empty ``build/`` and only ``PATH`` and an empty ``HOME`` set, gave the
+figures below at the slow corner (stage reports).
+
+================================ ============================================
+Stage                            Result
+================================ ============================================
+Floorplan                        1,295,793 µm² after scan replacement, 55.8%
+Detailed placement               WNS −0.20 ns, TNS −0.73 ns
+Clock-tree synthesis             repair ends at +0.003 ns; report −0.19 ns,
+                                 TNS −1.19 ns with the tree in
+Global routing                   WNS −0.03 ns, TNS −0.03 ns; usage 30.61%,
+                                 no overflow
+Detailed routing                 3.220 m of wire, no violation, 610 s
+Extraction before the ECO stage  setup −0.1004 ns, hold +0.0076 ns, TNS
+                                 −0.1423 ns, 7 pins over a limit
+================================ ============================================
+
+The ECO stage's first round failed in incremental routing with DRT-0206,
+as in release 1.3, and was repeated with every net routed again. It met
+setup with two more pins over a slew limit:
+
+.. code-block:: text
+
+   5_3_fillcell.odb     -0.1004 0.0076 -0.1423 7
+   6_0_eco1.odb         0.1330 0.0293 0.0000 9
+   round 1: no improvement on 5_3_fillcell.odb, kept
+   chosen 5_3_fillcell.odb
+
+The stage ranked its rounds by hold met, then by the count of misses, then
+by setup, and stopped at the first round that did not improve on a block
+with hold met, so it kept the unrepaired block with −0.1004 ns of setup.
+Setup met now ranks after hold met and before the misses, and the loop
+goes on until its best block meets setup and hold with no miss (0836dcd).
+The ECO stage was run again on the same routed block, in the same checkout,
+with every stage before it up to date by content. Its first round again
+failed with DRT-0206 and was repeated in full with the same result, and
+its second round reached the target:
+
+.. code-block:: text
+
+   5_3_fillcell.odb     -0.1004 0.0076 -0.1423 7
+   6_0_eco1.odb         0.1330 0.0293 0.0000 9
+   6_0_eco2.odb         0.2165 0.0302 0.0000 0
+   round 3: 6_0_eco2.odb is at the target, kept
+   chosen 6_0_eco2.odb
+
+``make views`` then passed, every view read back within tolerance, and the
+timing model's arc of ``cfg_tready`` lies within 1 ps of the block's early
+and late paths. The stages from the ECO to the views took 42 minutes.
+
 Sweep runs on the RTL
 =====================
 

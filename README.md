@@ -104,7 +104,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: function checks, flow through placement, early checks and floorplan check |
 | `make sim` | the twelve runs of the bench and the twelve of the case bench (`tb/bbrx_case_tb.sv`) in Verilator; `make sim FINGERS=5` runs both with `NUM_FINGERS` = 5 on a copy of the sources and cases generated again for five fingers |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve on a block with hold met, keeps the best round's block, makes drivers larger within 2% of their capacitance limit, buffers a pin over its slew or capacitance limit whose driver has no larger size, and makes larger the late register of an output whose early and late paths lie apart; the clock trunk keeps its rule |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve on a block that meets setup and hold with no pin over a limit, keeps the best round's block, makes drivers larger within 2% of their capacitance limit, buffers a pin over its slew or capacitance limit whose driver has no larger size, and makes larger the late register of an output whose early and late paths lie apart; the clock trunk keeps its rule |
 | `make views` | GDS, LEF, Liberty (slow, fast), netlists, SPEF (slow, fast) and SDC in `build/views`, each read back once |
 | `make signoff` | the block from the sources, the full sign-off run and, beside it, the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
@@ -148,9 +148,10 @@ Further open items:
   that the round had not changed (DRT-0206 on `_078378_`), in run 12d's
   first attempt and again in the release run. The cause is not known, and
   the stage routes that round again in full.
-* The stage ranks its rounds by hold met, then misses, then setup, so a
-  block with less hold margin can be kept for a fraction of a picosecond
-  of setup (run B of trial-10 kept +0.003 ns of hold over +0.033 ns).
+* The stage ranks its rounds by hold met, then setup met, then misses,
+  then setup, so a block with less hold margin can be kept for a fraction
+  of a picosecond of setup (run B of trial-10 kept +0.003 ns of hold over
+  +0.033 ns).
 * The despread trees of the fingers glitch most (timed toggles 1.9 to 2.5
   times the zero-delay count), and no power figure holds glitches.
 * The decoder FIFO's drop and the sequencer's unpaired and close branches
