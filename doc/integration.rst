@@ -12,9 +12,9 @@ BBRX Baseband Receiver: Integration
 BBRX is delivered as a flat hard macro on IHP SG13G2 with six SRAMs inside.
 It runs ``clk_core`` at 7.52 ns and ``clk_mac`` at 10.0 ns, takes its supply
 on TopMetal1 straps and leaves TopMetal2 to the chip. These notes hand off
-release 1.3 (commit afd95ab), which repairs three receiver defects of
-release 1.2 (the README). Its figures come from its release run and from
-the views that ``make views`` wrote in that run (trial-12).
+release 1.4 (commit b3bca1c), which mends two receiver defects of release
+1.3 (the README). Its figures come from its release run and from the views
+that ``make views`` wrote for it (trial-13).
 
 ``make views`` writes the hand-off views below from the final routed
 database into ``build/views`` and reads each of them back. None of them is
@@ -103,8 +103,8 @@ the block's. Its straps over the block must run east-west, 10 µm wide, with
 a VDD strap at least every 150 µm starting 50 µm above the block's south
 edge, and a VSS strap 75 µm above each VDD strap. The block's static drop
 was analysed with feed points at exactly these crossings (216 on VDD, 192
-on VSS). With the workload's activity it is 0.113% of VDD on VDD and
-0.0998% on VSS, against the limit of 3%. The chip's own drop down to
+on VSS). With the workload's activity it is 0.133% of VDD on VDD and
+0.081% on VSS, against the limit of 3%. The chip's own drop down to
 TopMetal2 adds to it.
 
 TopMetal2 over the block belongs to the chip, and the block draws no shape
@@ -136,8 +136,8 @@ clk_mac     slow_1p08V_125C  0.65 ns 0.82 ns
 clk_mac     fast_1p32V_m40C  0.28 ns 0.35 ns
 =========== ================ ======= =======
 
-The project's own clock-tree check reads 2.211 ns of insertion delay at
-the latest sink and 0.471 ns of skew over all sinks of ``clk_core`` at the
+The project's own clock-tree check reads 2.293 ns of insertion delay at
+the latest sink and 0.472 ns of skew over all sinks of ``clk_core`` at the
 slow corner, against the specification's 2.7 ns and 0.6 ns.
 
 The chip's own clock tree must allow for these delays.
@@ -267,12 +267,12 @@ the whole runs.
 ============================ ========== =============== ========== ===============
 Load                         Window     Share of full   Whole run  Share of full
 ============================ ========== =============== ========== ===============
-Full load, SF 4              70.12 mW   100%            57.52 mW   100%
-SF 16                        43.20 mW   61.61%          38.19 mW   66.40%
-Idle                         6.33 mW    9.02%           6.42 mW    11.17%
+Full load, SF 4              72.34 mW   100%            59.72 mW   100%
+SF 16                        46.14 mW   63.79%          42.13 mW   70.55%
+Idle                         6.66 mW    9.21%           6.76 mW    11.32%
 ============================ ========== =============== ========== ===============
 
-Sign-off gives 59.26 mW for the whole block under the workload at the
+Sign-off gives 61.41 mW for the whole block under the workload at the
 typical corner, the six SRAMs taking 2.82 mW of it. SF 16 exceeds the
 specification's 55% of full load, and the item is open
 (``signoff/pending``).
@@ -327,8 +327,8 @@ allows 25 ps on inputs and outputs, and 250 ps on the early arc of
 Sign-off of the release run read the layout flat with the SRAMs as the
 kit's black boxes in DRC and LVS, so their insides were not checked, and
 density was not checked. DRC, LVS, the antenna and routing checks are
-clean, and timing passes in both modes at every corner (setup +0.115 ns at
-the slow corner, hold +0.014 ns at the fast corner).
+clean, and timing passes in both modes at every corner (setup +0.217 ns at
+the slow corner, hold +0.030 ns at the fast corner).
 
 The views were read back as in section 8. No chip top was built with the
 views, so routing to the pins, the TopVia2 joins, the antenna diodes at the

@@ -1131,5 +1131,9 @@ trunk buffers; their split was not measured.
 
 Release 1.3 (commit afd95ab, the release run of trial-12) has 49,839 logic
 cells and 6,323 flops (sign-off ``size``, buffers and tie cells aside), 76
-and 12 more than release 1.2, and this is the planned size. Nothing was
-added or cut for size.
+and 12 more than release 1.2.
+
+Release 1.4 (commit b3bca1c, the release run of trial-13) has 53,963 logic
+cells and 6,858 flops, 4,124 and 535 more than release 1.3, most of them in
+the searcher's levels, kept row sums and correlation registers (section
+5.2). This is the planned size. Nothing was added or cut for size.

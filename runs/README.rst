@@ -11,12 +11,12 @@ BBRX Runs
 
 ``runs/signoff.csv`` holds the main figures of the routed block as
 written by ``signoff run signoff/bbrx.toml --record`` on the checks that
-give them, on the block of run 12d (the ECO stage of 8f44311 on the
-routed block of 7b01303, trial-12), which the release run of release 1.3
-reproduced bit for bit; the sign-off check ``record`` holds later runs to
-it. Each run of the flow that
-decided something is listed in the following table, with the stage it reached and its figures at the slow corner (setup)
-and fast corner (hold). Records of the runs follow in this folder.
+give them, on the build of ae0cc22 with the ECO stage of 0836dcd
+(trial-13), whose ``make signoff`` at b3bca1c is the release run of release
+1.4. The sign-off check ``record`` holds later runs to it. Each run of the
+flow that decided something is listed in the following table, with the
+stage it reached and its figures at the slow corner (setup) and fast corner
+(hold). Records of the runs follow in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +340,54 @@ and fast corner (hold). Records of the runs follow in this folder.
      - 0 (sign-off ``drc``)
      - 939,999
      - ``trial_12.rst``
+   * - trial-13 place, 7-bit searcher
+     - 16576c6, ``make place``
+     - placement
+     - -5.72
+     - not read
+     - not run
+     - n/a
+     - n/a
+     - 968,469 (58.7% start)
+     - ``trial_13.rst``
+   * - trial-13 place, row sums
+     - f638f16 and f1bfe19, ``make place``
+     - placement
+     - -1.36, then -0.42
+     - -14.1 (f1bfe19)
+     - not run
+     - n/a
+     - n/a
+     - 873,108 (54.6% start)
+     - ``trial_13.rst``
+   * - trial-13 build of f1bfe19
+     - f1bfe19, clean checkout
+     - clock-tree synthesis, stopped in the repair
+     - -0.278 (repair)
+     - -4.1
+     - not reached
+     - n/a
+     - n/a
+     - as above
+     - ``trial_13.rst``
+   * - trial-13 build of ae0cc22
+     - ae0cc22, clean checkout; ECO stage of 0836dcd on its routed block
+     - ``make views``; ``signoff --only`` 9 checks with ``--record``
+     - +0.2166
+     - 0.00
+     - +0.0302 (fast)
+     - 0
+     - 0 (sign-off ``routing``)
+     - 1,028,043
+     - ``trial_13.rst``
+   * - trial-13 release run
+     - b3bca1c (release 1.4), the checkout of the build above
+     - ``make signoff``: SIGNOFF PASS, 30 passed; own check ``power``
+       fails (SF 16 63.79%, C + K 51.66%)
+     - +0.2166
+     - 0.00
+     - +0.0302 (fast)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,028,043
+     - ``trial_13.rst``

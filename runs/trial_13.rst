@@ -223,6 +223,50 @@ its second round reached the target:
 timing model's arc of ``cfg_tready`` lies within 1 ps of the block's early
 and late paths. The stages from the ECO to the views took 42 minutes.
 
+Record and release run
+======================
+
+``signoff run --only bench,size,placement,routing,power,slack,constrained,
+exceptions,goals --record`` on that build read SIGNOFF PARTIAL with the 9
+checks passed in 6 minutes and wrote ``runs/signoff.csv`` (b3bca1c). One
+``make signoff`` of b3bca1c in the same checkout, with only ``PATH`` and an
+empty ``HOME`` set and the locked files present, found every stage up to
+the views up to date by the content of its inputs, since the commits after
+0836dcd change none. Sign-off took 50 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3015 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS bbrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock_tree   PASS  CLOCK TREE PASS: insertion delay 2.293 ns, skew 0.472 ns over 6631 sinks
+   gating       PASS  GATING PASS: 92.68 % of flops are gated
+   scan_shift   PASS  SCAN PASS: 8 chains shift exactly their lengths (233 to 947 flops, 6858 in all)
+   power        FAIL  POWER FAIL: sf16 is 63.79% of full load in the window, over 55%, C + K is 51.66% of full load in the window, over 40%
+   tm2          PASS  TM2 PASS: no TopMetal2 in the block
+   reset_x      PASS  RESET_X PASS
+   make signoff exit 2
+
+Setup is +0.2166 ns (slow), hold +0.030 ns (fast), +0.096 ns (typical)
+and +0.123 ns (slow). Sign-off's power is 61.41 mW, its static drop 0.133%
+on VDD and 0.081% on VSS, coverage 97.0% of lines and 95.3% of branches,
+and 29 of 30 and 19 of 20 mutants are caught (survivors 23 and 94 of the
+decoder FIFO, as before). ``flow/scripts/report_loops.tcl`` with sign-off's
+slow SPEF:
+
+.. code-block:: text
+
+   LOOP decision registers    4  worst setup slack 0.2632 ns  endpoint u_rake.u_combiner.last_neg_out[1]$_DFF_PN0_/D
+   LOOP estimate registers  240  worst setup slack 0.2166 ns  endpoint u_rake.u_combiner.h_neg[24]$_DFF_PN0_/D
+
+The SF 16 ratio rose from 61.61% to 63.79%. In the SF 16 window the
+searcher takes 1.65 mW against 0.19 mW at full load (``power_ratio.py``
+by unit). Outside the passes its chips are masked, but the code bits with
+which the row sums invert them still follow the chunk counter, which steps
+at SF 8 and 16 only, so the row-sum logic toggles in track and data. A mask
+of the code outside the passes would hold it still; it was not made, since
+it needs a new layout.
+
 Sweep runs on the RTL
 =====================
 

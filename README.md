@@ -10,44 +10,21 @@ to the MAC over AXI4-Stream through two two-port SRAMs on its own clock. The
 specification is in `doc/spec.rst`, the ports and packets in
 `doc/interface.rst`, and the integration notes in `doc/integration.rst`.
 
-![Routed block of release 1.3](runs/images/bbrx_route_release_1_3.png)
+![Routed block of release 1.4](runs/images/bbrx_route_release_1_4.png)
 
-**Status: release 1.3 is not signed off: the SF 16 power ratio is 61.61%
+**Status: release 1.4 is not signed off: the SF 16 power ratio is 63.79%
 of full load against 55% (open, `signoff/pending`).**
 
-Release 1.3 is commit afd95ab, the latest layout and the block that the
-integration notes hand off. It repairs three receiver defects of release
-1.2 (section "Release 1.3"). One `make signoff` of it gave SIGNOFF PASS on
-all 30 `signoff` checks, the `lock` check among them (the release run of
-trial-12, `runs/trial_12.rst`, "Release run"). The project's own checks
-pass except the SF 16 power ratio (61.61% against 55%) and the plan's
-C + K share (51.53% against 40%), which stand in `signoff/pending`, so
-`make signoff` exits with status 2. Releases 1.2 (ea5036e), 1.1 (f2e3b1b)
-and 1.0 (a3af8a7) stay buildable (sections "Release 1.2" to "Release
-1.0"). The supported codes, thresholds and input levels of the interface
-specification, section 3, were set after release 1.3 from a sweep of the
-model and apply to it unchanged, since its RTL and model are those of the
-sweep.
-
-Release 1.2 has three receiver defects, which release 1.3 repairs
-(`runs/trial_11.rst`). Each is shown by a case of the case bench that
-fails on release 1.2 and passes on release 1.3:
-
-* A preamble of more than about 1,024 symbols timed the track out, and the
-  frame behind it was lost or replaced by a false frame. From the sixteenth
-  track symbol on, sixteen equal decisions (the preamble in either
-  polarity) now set the track count back to 16 (a00eebc; case `longpre`).
-* A frame found while the decoder still flushed the previous one (after a
-  carrier loss, a bad length, or a frame cut short by its transmitter)
-  cleared the previous frame's status and lost its own symbols in the
-  decoder FIFO. An SFD within 400 cycles of a frame end, which covers the
-  flush of at most 397 cycles, is now ignored, and after it none is taken
-  before the next preamble window (a00eebc, 83f0438; cases `flushend`,
-  `flushcap`, `cutlag`).
-* A second core reset while the first core-reset word waited sent no word.
-  Each such reset now sends one, including one seen in the cycle after the
-  word is taken (a00eebc, b86b54d; cases `coreword`, `coreword3`,
-  `coresweep2`, `coreword_mac`).
+Release 1.4 is commit b3bca1c, the latest layout and the block that the
+integration notes hand off. It mends two receiver defects of release 1.3
+(section "Release 1.4"). One `make signoff` of it gave SIGNOFF PASS on all
+30 `signoff` checks, the `lock` check among them (the release run of
+trial-13, `runs/trial_13.rst`, "Release run"). The project's own checks
+pass except the SF 16 power ratio (63.79% against 55%) and the plan's
+C + K share (51.66% against 40%), which stand in `signoff/pending`, so
+`make signoff` exits with status 2. Releases 1.3 (afd95ab), 1.2 (ea5036e),
+1.1 (f2e3b1b) and 1.0 (a3af8a7) stay buildable (sections "Release 1.3" to
+"Release 1.0").
 
 **RTL freeze** is declared at commit 1a611d9 with the die at 1,848.00 ×
 1,319.22 µm (core 1,813.44 × 1,281.42 µm), which gives 53.8% utilization at
@@ -57,40 +34,43 @@ of its list, each commit naming the failing test or record that shows the
 miss (080e752, 621fd54). Release 1.2 changes the derotator's RTL for power
 only (7f8ce39), with function bit-exact against the locked bench and
 cases. Release 1.3 changes `rx_ctrl`, `dout_axis` and `cfg_rx` for the
-defects above, each commit naming the failing case.
+defects of its section, and release 1.4 `searcher`, `rx_ctrl`, `combiner`
+and `timing_loop` for those of its own, each commit naming the failing case
+or record.
 
 ## Targets
 
-The targets of the specification against release 1.3's release run
-(trial-12, commit afd95ab). Release 1.2's figures are in section "Release
-1.3" and in `runs/trial_10.rst`, release 1.1's in `runs/trial_9.rst`,
-release 1.0's in `runs/trial_7.rst`. The plan's 32,000 cells was an
-estimate; the planned size is release 1.3's count (the specification,
-section 14), and no cell was added or cut for size.
+The targets of the specification against release 1.4's release run
+(trial-13, commit b3bca1c). Release 1.3's figures are in section "Release
+1.4" and in `runs/trial_12.rst`, release 1.2's in `runs/trial_10.rst`,
+release 1.1's in `runs/trial_9.rst`, release 1.0's in `runs/trial_7.rst`.
+The plan's 32,000 cells was an estimate; the planned size is release 1.4's
+count (the specification, section 14), and no cell was added or cut for
+size.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Despread symbols per 1,000 cycles at SF 4 | ≥ 1,000 | 1,000 | bench `workload` |
 | Decoded bits per 1,000 cycles at SF 4 | ≥ 500 | 500 (66.5 Mb/s) | bench `workload` |
 | Bench runs | 12 pass | 12 pass (16 of 16 items) | sign-off `bench` |
-| RTL line and branch coverage | ≥ 90% | 97.2% lines, 95.5% branches (96.8% and 94.9% by the design's bench alone) | sign-off `coverage` |
+| RTL line and branch coverage | ≥ 90% | 97.0% lines, 95.3% branches (96.5% and 94.6% by the design's bench alone) | sign-off `coverage` |
 | Mutants caught, all modules / control | ≥ 26 of 30 / ≥ 14 of 20 | 29 of 30 / 19 of 20 | sign-off `mutants` |
-| Cells (planned size) | 49,839 logic cells with `NUM_FINGERS` = 3 | 49,839 logic cells, 6,323 flops | sign-off `size` |
-| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | +0.1146 ns | sign-off `slack` |
-| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.076 ns | sign-off `slack` |
-| Hold, every corner and mode | WNS ≥ 0 | +0.014 ns (fast), +0.097 ns (typical), +0.116 ns (slow) | sign-off `slack` |
+| Cells (planned size) | 53,963 logic cells with `NUM_FINGERS` = 3 | 53,963 logic cells, 6,858 flops | sign-off `size` |
+| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | +0.2166 ns | sign-off `slack` |
+| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.14 ns | sign-off's slow SPEF in OpenROAD |
+| Hold, every corner and mode | WNS ≥ 0 | +0.030 ns (fast), +0.096 ns (typical), +0.123 ns (slow) | sign-off `slack` |
 | Slew, capacitance and fanout | Liberty and SDC limits | no pin over | sign-off `electrical` |
-| Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.1146 ns | `flow/scripts/report_loops.tcl` |
-| clk_core insertion delay | ≤ 2.7 ns | 2.211 ns | own check |
-| clk_core skew | ≤ 0.6 ns | 0.471 ns | own check |
-| Flops behind clock gates | ≥ 85% | 92.12% | own check |
-| Idle power / full load, windows | ≤ 15% | 9.02% (6.33 of 70.12 mW) | own check |
-| SF 16 power / full load, windows | ≤ 55% | 61.61% (43.20 of 70.12 mW, open) | own check |
-| C + K of full load, window (plan) | ≤ 40% | 51.53% (C 23.22%, K 28.31%, open) | own check |
-| Static IR drop per rail | ≤ 3% | 0.113% VDD, 0.0998% VSS | sign-off `ir` |
+| Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.2632 ns | `flow/scripts/report_loops.tcl` |
+| clk_core insertion delay | ≤ 2.7 ns | 2.293 ns | own check |
+| clk_core skew | ≤ 0.6 ns | 0.472 ns | own check |
+| Flops behind clock gates | ≥ 85% | 92.68% | own check |
+| Idle power / full load, windows | ≤ 15% | 9.21% (6.66 of 72.34 mW) | own check |
+| SF 16 power / full load, windows | ≤ 55% | 63.79% (46.14 of 72.34 mW, open) | own check |
+| C + K of full load, window (plan) | ≤ 40% | 51.66% (C 23.70%, K 27.96%, open) | own check |
+| Static IR drop per rail | ≤ 3% | 0.133% VDD, 0.081% VSS | sign-off `ir` |
 | DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | sign-off `drc`, `lvs` |
-| Outline | 1.4:1, 54% start | 1,848.00 × 1,319.22 µm, 52.8% start, 57.4% routed | floorplan check, sign-off `placement` |
-| Scan | 8 chains, 0 to 6 balanced | 870 flops in each of chains 0 to 6, 233 in chain 7 (6,323 in all); shift simulation passes | floorplan check, own check |
+| Outline | 1.4:1, 54% start | 1,848.00 × 1,319.22 µm, 55.8% start, 61.2% routed | floorplan check, sign-off `placement` |
+| Scan | 8 chains, 0 to 6 balanced | 946 or 947 flops in chains 0 to 6, 233 in chain 7 (6,858 in all); shift simulation passes | floorplan check, own check |
 | No TopMetal2 in the block | none | none | own check |
 
 ## Building
@@ -137,16 +117,20 @@ Further open items:
   can come out with the function bit-exact (case `cfgedge`) and the slow
   corner met, and the three attempts measured with the clock tree in
   (derotator sums, trunk settings, smaller branch buffers) are in
-  `runs/trial_10.rst`. Release 1.3 reads 61.61% and release 1.2 62.00%.
+  `runs/trial_10.rst`. Release 1.4 reads 63.79%, release 1.3 61.61% and
+  release 1.2 62.00%. Of release 1.4's rise, the searcher's row-sum logic
+  takes 1.65 mW in the SF 16 window, because the code bits still follow
+  the chunk counter outside the passes (section "Release 1.4").
 * The ECO stage's rounds need not converge: the repair judges its pin
   swaps and resized cells on estimates of wires that routing then changes
-  (`runs/trial_9.rst`, "What the repair claims"). Release 1.3's reached
-  the target in its second round. Its hold repair reads
+  (`runs/trial_9.rst`, "What the repair claims"). Releases 1.3 and 1.4
+  reached the target in their second round. Its hold repair reads
   SRAM input pins 0.04 to 0.2 ns more favourably than the extraction and
   inserted nothing for a −0.165 ns miss in run A of trial-10.
 * The incremental routing of the ECO stage's first round broke a net
   that the round had not changed (DRT-0206 on `_078378_`), in run 12d's
-  first attempt and again in the release run. The cause is not known, and
+  first attempt and again in release 1.3's release run, and DRT-0206 again
+  in the first round of release 1.4's build. The cause is not known, and
   the stage routes that round again in full.
 * The stage ranks its rounds by hold met, then setup met, then misses,
   then setup, so a block with less hold margin can be kept for a fraction
@@ -174,11 +158,104 @@ Further open items:
   the searcher finds the first SF 4 frame, and the set for SF 4 waits in
   data for that false frame's bad length (`runs/trial_13.rst`).
 
+## Release 1.4
+
+Release 1.4 is commit b3bca1c. It mends two receiver defects of release 1.3,
+with the expected words of the locked cases generated again from the
+mended model, and lays the block out again. The rules are in the
+specification, sections 2.2, 2.3, 5.2 and 5.7, the supported settings in
+the interface specification, section 3, the change review in the design
+review record, section 6, and the cases, the searcher's versions and the
+layout in `runs/trial_13.rst`.
+
+* The searcher summed the signs of the chip parts, so a silent line ahead
+  of a frame passed the threshold at every hypothesis, a band-limited pulse
+  without noise could win at a far phase, and two paths were not ranked by
+  strength. It now sums 4-bit levels of the parts (each row's sum kept while
+  the row is in the window), compares 2·Emax / 3 with the threshold, and
+  places the fingers only after a second search that also finds a path.
+* A track on a silent line never timed out, because its zero decisions
+  restarted the track count. A symbol with Re Z = 0 no longer does.
+* At SF 4 a loop at rest at the wrap point moved the line back and forth
+  in bursts and spoiled symbols. τacc now runs an eighth of a chip past
+  either end of the chip before a move.
+
+| Item | Result | Check |
+|---|---|---|
+| Runs of the locked bench and of the case bench, 3 and 5 fingers | 24 of 24 pass each (`make sim`, `make sim FINGERS=5`) | own bench |
+| New cases against release 1.3 | `silence`, `pulse`, `twopath` (3 fingers), `wrap` fail | own bench |
+| Settings sweep of the model | 30,881 of 30,882 frames of supported settings; one SF 4 two-path frame lost (open) | `scripts/settings_sweep.py` |
+| Sweep runs on the RTL | 22 of 22 match the model | `scripts/settings_rtl.py` |
+
+The flow change of release 1.4 is in the ECO stage: a round that meets
+setup now ranks above one that misses it, and the rounds go on until the
+best block meets setup and hold with no pin over a limit (0836dcd). The
+stage had kept the unrepaired routed block, at −0.1004 ns of setup, over a
+first round at +0.1330 ns with two more pins over a slew limit. No ECO or
+metal patch was made for the mend; every stage is built from the sources.
+
+The release run was one `make signoff` of b3bca1c in a checkout cloned for
+the build of ae0cc22, with only `PATH` and an empty `HOME` set and the
+locked files present. That build started from an empty `build/`; its ECO
+stage and the stages after it were built again at 0836dcd, and the commits
+from there to b3bca1c change no input of any stage, so every stage up to
+the views was up to date by the content of its inputs. Sign-off took 50
+minutes and passed all 30 checks, DRC and LVS among them with the SRAMs as
+the kit's black boxes and density not checked. The final database has
+SHA-1 c1a14846ba9a. `runs/signoff.csv` was renewed with `--record` on the
+same build. The routed block is in `runs/images/bbrx_route_release_1_4.png`
+(`flow/scripts/layout_image.py` on its final DEF). To rebuild release 1.4,
+check out b3bca1c into a folder of its own with an empty `build/` and run
+`make signoff`; that was not run from an empty `build/` at b3bca1c itself.
+
+The figures of release 1.4 against release 1.3 are listed in the
+following table.
+
+| Target | Limit | Release 1.3 (afd95ab) | Release 1.4 (b3bca1c) | Check |
+|---|---|---|---|---|
+| Full load, windows | not raised | 70.12 mW | 72.34 mW | own check |
+| SF 16 / full load, windows | ≤ 55% | 61.61% (43.20 mW) | 63.79% (46.14 mW, open) | own check |
+| Idle / full load, windows | ≤ 15% | 9.02% (6.33 mW) | 9.21% (6.66 mW) | own check |
+| C + K of full load, window (plan) | ≤ 40% | 51.53% | 51.66% (open) | own check |
+| clk_core insertion delay / skew | ≤ 2.7 / ≤ 0.6 ns | 2.211 / 0.471 ns | 2.293 / 0.472 ns | own check |
+| Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.1146 ns | +0.2632 ns | `flow/scripts/report_loops.tcl` |
+| Estimate loop, routed slack | ≥ 0 | +0.2049 ns | +0.2166 ns | `flow/scripts/report_loops.tcl` |
+| clk_core setup, slow corner | WNS ≥ 0 | +0.1146 ns | +0.2166 ns | sign-off `slack` |
+| Hold, fast / typical / slow | WNS ≥ 0 | +0.014 / +0.097 / +0.116 ns | +0.030 / +0.096 / +0.123 ns | sign-off `slack` |
+| Start utilization | 54% within 2 points | 52.8% | 55.8% | floorplan check |
+| Logic cells / flops | | 49,839 / 6,323 | 53,963 / 6,858 | sign-off `size` |
+| Standard-cell area | | 939,999 µm² | 1,028,043 µm² | sign-off `placement` |
+| Wire | | 2.850 m | 3.221 m | sign-off `routing` |
+
+The SF 16 ratio rose by 2.2 points. In the SF 16 window the searcher takes
+1.65 mW against 0.19 mW at full load: outside the passes its chips are
+masked, but the code bits with which its row sums invert them still follow
+the chunk counter, which steps at SF 8 and 16 only. Masking the code as
+well would hold that logic still; the change was not made in release 1.4,
+since it needs a new layout (`signoff/pending`).
+
 ## Release 1.3
 
-Release 1.3 is commit afd95ab. It repairs the three receiver defects of
-release 1.2 listed under the status, with function otherwise bit-exact
-against the locked bench and its cases, and lays the block out again. The
+Release 1.3 is commit afd95ab. It repairs three receiver defects of
+release 1.2, with function otherwise bit-exact against the locked bench and
+its cases, and lays the block out again. Each defect is shown by a case of
+the case bench that fails on release 1.2 and passes on release 1.3:
+
+* A preamble of more than about 1,024 symbols timed the track out, and the
+  frame behind it was lost or replaced by a false frame. From the sixteenth
+  track symbol on, sixteen equal decisions (the preamble in either
+  polarity) now set the track count back to 16 (a00eebc; case `longpre`).
+* A frame found while the decoder still flushed the previous one (after a
+  carrier loss, a bad length, or a frame cut short by its transmitter)
+  cleared the previous frame's status and lost its own symbols in the
+  decoder FIFO. An SFD within 400 cycles of a frame end, which covers the
+  flush of at most 397 cycles, is now ignored, and after it none is taken
+  before the next preamble window (a00eebc, 83f0438; cases `flushend`,
+  `flushcap`, `cutlag`).
+* A second core reset while the first core-reset word waited sent no word.
+  Each such reset now sends one, including one seen in the cycle after the
+  word is taken (a00eebc, b86b54d; cases `coreword`, `coreword3`,
+  `coresweep2`, `coreword_mac`). The
 rules are in the specification, sections 2.2, 2.3, 6.2 and 9.2, the change
 review in the design review record, section 5, the cases and the flush
 measurement in `runs/trial_11.rst`, and the layout in `runs/trial_12.rst`.
