@@ -621,3 +621,22 @@ carry-save zero test of Re Z, and the widths of the new sums.
        rewritten.
      - ``scripts/settings_sweep.py``
      - see ``runs/settings_sweep.rst``
+   * - J5
+     - medium
+     - SF 16 traffic: outside the passes the newest row is masked, but the
+       code bits with which the row sums invert its chips follow the chunk
+       counter, so the row-sum logic toggles in track and data at SF 8 and
+       16 (1.65 mW of the SF 16 window against 0.19 mW at full load).
+     - Mask the code bits outside the passes as well. Not made in release
+       1.4, since it needs a new layout.
+     - own check ``power`` by unit (``scripts/power_ratio.py``)
+     - open; SF 16 ratio 63.79% at b3bca1c (``signoff/pending``)
+   * - J6
+     - medium
+     - SF 4, a second path of 0.41 at 3 chips, 5 LSB rms: the confirming
+       search ranked hypotheses 0 and 3 within 2%, and the placement rule
+       gives hypothesis 3 the tap d0 − 1, outside 4 to 8, so it took no
+       finger and the frame failed its CRC (1 of 2,304 such frames).
+     - None yet; the cause was not followed further.
+     - settings sweep, run ``code4mr15`` 14
+     - open (``runs/settings_sweep.rst``, section 3)
