@@ -19,7 +19,7 @@ Release 1.4 is commit b3bca1c, the latest layout and the block that the
 integration notes hand off. It mends two receiver defects of release 1.3
 (section "Release 1.4"). One `make signoff` of it gave SIGNOFF PASS on all
 30 `signoff` checks, the `lock` check among them (the release run of
-trial-13, `runs/trial_13.rst`, "Release run"). The project's own checks
+trial-13, `runs/trial_13.rst`, "Record and release run"). The project's own checks
 pass except the SF 16 power ratio (63.79% against 55%) and the plan's
 C + K share (51.66% against 40%), which stand in `signoff/pending`, so
 `make signoff` exits with status 2. Releases 1.3 (afd95ab), 1.2 (ea5036e),
