@@ -44,6 +44,7 @@ LEN_MIN = 32
 LEN_MAX = 512
 TRACK_LIMIT = 1024
 TRACK_RESTART = 16
+WEAK_LIMIT = 64
 FLUSH_BLOCK = 400
 DRAIN_WORDS = 6
 LOSS_DELAY = 24
@@ -350,6 +351,7 @@ class Receiver:
         self.sfd_reg = 0
         self.sfd_block_end = 0
         self.sfd_skip = False
+        self.strong_run = 0
         self.flip = False
         self.frame = None
         self.frames = []
@@ -455,6 +457,7 @@ class Receiver:
                     self.track_count = 0
                     self.sfd_reg = 0
                     self.sfd_skip = False
+                    self.strong_run = 0
                 else:
                     # the first search over the threshold may straddle the
                     # start of the preamble, so the next one places
@@ -468,6 +471,7 @@ class Receiver:
             elif sym is not None:
                 self.track_count += 1
                 self.sfd_reg = ((self.sfd_reg << 1) | sym[1]) & 0xFFFF
+                strong_window = not sym[2] and self.strong_run == 15
                 found = bin(self.sfd_reg ^ SFD_PATTERN).count("1") <= 2
                 found_inv = bin(self.sfd_reg ^ SFD_PATTERN ^ 0xFFFF).count("1") <= 2
                 match = self.track_count >= 16 and (found or found_inv)
@@ -490,12 +494,13 @@ class Receiver:
                                   "length": None, "len_at": None, "end": None, "sf": sf,
                                   "capture": cfg.capture, "loss_at": None}
                     tr.write("ctl", c, "sfd", "inverted" if found_inv else "normal")
-                elif self.track_count >= 16 and self.sfd_reg in (0x0000, 0xFFFF) and not sym[2]:
+                elif self.track_count >= 16 and self.sfd_reg in (0x0000, 0xFFFF) and strong_window:
                     # preamble in either polarity: the count starts again
                     self.track_count = TRACK_RESTART
                     self.sfd_skip = False
                 elif self.track_count == TRACK_LIMIT:
                     enter_search = True
+                self.strong_run = 0 if sym[2] else min(self.strong_run + 1, 15)
         elif state == DATA:
             frame = self.frame
             end = None
@@ -767,7 +772,7 @@ class Receiver:
             fields += [yi, yq, hi, hq]
         self.trace.write("sym", *fields)
         self.trace.write("loop", c, "el_err", err)
-        return (soft, neg, zi == 0), err
+        return (soft, neg, -WEAK_LIMIT <= zi < WEAK_LIMIT), err
 
     # ------------------------------------------------------------------
     # loop filters with their pipeline stages

@@ -100,8 +100,10 @@ class Case:
         self.cursor += cycles
 
     def transmit(self, symbol_bits, sf, channel, marks, lead=6, trail=12, frac=None, cs_high=True,
-                 cut_symbols=None, cut_chips=None, hold=0, code=0x1308, at=None, fade=None):
+                 cut_symbols=None, cut_chips=None, hold=0, code=0x1308, at=None, fade=None, amplitude=None):
         """Send symbols at the cursor (or at cycle at); marks are (symbol index, frame record).
+
+        amplitude replaces the case's chip amplitude for these symbols.
 
         hold keeps smp_cs high for that many cycles without smp_valid after the trail.
         fade is (first symbol, symbols, depth): the signal drops by depth over those symbols.
@@ -118,12 +120,12 @@ class Case:
             chips = chips[:cut_chips]
         last_sample = start_sample + 2 * (chips.size - 1) * chip_period
         end = int(np.floor(last_sample)) // 8 + 1 + trail
-        self.items.append((chips, start_sample, channel))
+        self.items.append((chips, start_sample, channel, amplitude))
         if fade is not None:
             first, count, depth = fade
             faded = np.zeros(chips.size, dtype=np.complex128)
             faded[first * sf:(first + count) * sf] = -depth * chips[first * sf:(first + count) * sf]
-            self.items.append((faded, start_sample, channel))
+            self.items.append((faded, start_sample, channel, amplitude))
         if cs_high:
             if self.windows and self.windows[-1][1] == start - lead:
                 self.windows[-1] = (self.windows[-1][0], end)
@@ -171,8 +173,8 @@ class Case:
             stream.set_window(first, last, cs=0)
         for first, last in self.windows:
             stream.add_noise(self.sigma, first, last)
-        for chips, start_sample, channel in self.items:
-            stream.add_frame(chips, start_sample, channel, self.amplitude)
+        for chips, start_sample, channel, amplitude in self.items:
+            stream.add_frame(chips, start_sample, channel, self.amplitude if amplitude is None else amplitude)
         self.total = total
         return stream
 
@@ -1264,6 +1266,21 @@ def case_wrap():
     return case
 
 
+def case_quiet():
+    """A preamble without its SFD, a line of 0.38 LSB rms noise, then an SF 16 frame."""
+    case = Case("quiet", 169, "SF 16, noise 0.38 LSB rms, a preamble without SFD, 1,242 quiet symbols, a frame")
+    case.sigma = 0.38
+    case.idle_valid = True
+    case.amplitude = 16.4
+    first = Channel(cfo_hz=2.96e-5 * CHIP_RATE, phase=4.08, ppm=-8.8)
+    case.transmit([0] * 560, 16, first, [], lead=0, trail=0, frac=0.8, at=0, amplitude=15.1)
+    second = Channel(cfo_hz=-7.11e-5 * CHIP_RATE, phase=5.46, ppm=10.0)
+    case.frame(34, 16, second, preamble=560, lead=0, frac=0.22, at=7209)
+    case.gap(600)
+    case.windows = [(0, case.cursor)]
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "sf16": case_sf16,
@@ -1298,6 +1315,7 @@ CASES = {
     "pulse": case_pulse,
     "twopath": case_twopath,
     "wrap": case_wrap,
+    "quiet": case_quiet,
 }
 
 

@@ -156,7 +156,7 @@ module bbrx #(
   logic        sym_valid;
   logic [3:0]  sym_soft;
   logic        sym_neg;
-  logic        sym_zero;
+  logic        sym_weak;
 
   front_end u_fe (
     .clk         (clk_core),
@@ -206,7 +206,7 @@ module bbrx #(
     .sym_valid      (sym_valid),
     .sym_soft       (sym_soft),
     .sym_neg        (sym_neg),
-    .sym_zero       (sym_zero),
+    .sym_weak       (sym_weak),
     .el_valid       (el_valid),
     .el_err         (el_err),
     .pd_valid       (pd_valid),
@@ -236,7 +236,7 @@ module bbrx #(
     .sym_valid    (sym_valid),
     .sym_soft     (sym_soft),
     .sym_neg      (sym_neg),
-    .sym_zero     (sym_zero),
+    .sym_weak     (sym_weak),
     .len_valid    (len_valid),
     .len_value    (len_value),
     .cfg_pending  (cfg_pending),

@@ -21,7 +21,7 @@ module combiner
   output logic                       sym_valid,
   output logic [3:0]                 sym_soft,
   output logic                       sym_neg,
-  output logic                       sym_zero,
+  output logic                       sym_weak,
   output logic signed [19:0]         z_im
 );
 
@@ -343,9 +343,8 @@ module combiner
   assign z_re = fast_add(held_re[19:0], held_re[39:20]);
   assign z_im = fast_add(held_im[19:0], held_im[39:20]);
 
-  // Re Z = 0 read from the carry-save pair without its carry chain: a + b
-  // wraps to 0 exactly when a ^ b equals (a | b) shifted up by one
-  assign sym_zero = ((held_re[19:0] ^ held_re[39:20]) == {held_re[18:0] | held_re[38:20], 1'b0});
+  // Weak symbol, Re Z from -64 to 63
+  assign sym_weak = (z_re[19:6] == 14'h0000) | (z_re[19:6] == 14'h3FFF);
 
   // --------------------------------------------------------------------------
   // Soft decision

@@ -25,7 +25,7 @@ module rake #(
   output logic        sym_valid,
   output logic [3:0]  sym_soft,
   output logic        sym_neg,
-  output logic        sym_zero,
+  output logic        sym_weak,
   output logic        el_valid,
   output logic [11:0] el_err,
   output logic        pd_valid,
@@ -200,7 +200,7 @@ module rake #(
     .sym_valid      (sym_valid),
     .sym_soft       (sym_soft),
     .sym_neg        (sym_neg),
-    .sym_zero       (sym_zero),
+    .sym_weak       (sym_weak),
     .z_im           (z_im)
   );
 

@@ -15,7 +15,7 @@ module rx_ctrl
   input  logic        sym_valid,
   input  logic [3:0]  sym_soft,
   input  logic        sym_neg,
-  input  logic        sym_zero,
+  input  logic        sym_weak,
   input  logic        len_valid,
   input  logic [15:0] len_value,
   input  logic        cfg_pending,
@@ -68,6 +68,7 @@ module rx_ctrl
 
   logic [14:0] sfd;
   logic [10:0] trk_count;
+  logic [3:0]  strong_run;
   logic        sfd_skip;
   logic        flip;
   logic [13:0] dat_count;
@@ -106,7 +107,9 @@ module rx_ctrl
   assign sfd_next   = {sfd, sym_neg};
   assign diff_ones  = ones_sat3(sfd_next ^ SFD_PATTERN);
   assign diff_zeros = ones_sat3(~(sfd_next ^ SFD_PATTERN));
-  assign preamble   = ((sfd_next == 16'h0000) | (sfd_next == 16'hFFFF)) & ~sym_zero;
+  // A window needs sixteen symbols with Re Z outside -64 to 63, so silence
+  // and noise make none
+  assign preamble   = ((sfd_next == 16'h0000) | (sfd_next == 16'hFFFF)) & ~sym_weak & (strong_run == 4'd15);
 
   // An SFD within the last frame's flush is ignored, since its first coded
   // symbol would reach the decoder during the pad and the output stage ahead
@@ -316,6 +319,7 @@ module rx_ctrl
     if (!rst_n) begin
       sfd        <= 15'h0;
       trk_count  <= 11'd0;
+      strong_run <= 4'd0;
       sfd_skip   <= 1'b0;
       flip       <= 1'b0;
       dat_count  <= 14'd0;
@@ -335,6 +339,12 @@ module rx_ctrl
       dsym_last  <= 1'b0;
 
       // Track: symbols counted from 1, back to 16 on each preamble window
+      if (to_track) begin
+        strong_run <= 4'd0;
+      end else if (trk_sym) begin
+        strong_run <= sym_weak ? 4'd0 : strong_run + 4'(strong_run != 4'd15);
+      end
+
       if (to_track) begin
         trk_count <= 11'd0;
         sfd_skip  <= 1'b0;

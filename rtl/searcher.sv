@@ -112,7 +112,9 @@ module searcher #(
     endcase
   end
 
-  assign rot      = {pass, 1'b0} + chunk_k - 2'd1;
+  // k is held at 0 outside the passes, since it steps at every line advance
+  // and would toggle the row-sum logic in track and data
+  assign rot      = {pass, 1'b0} + (chunk_k & {2{collecting}}) - 2'd1;
   assign code_new = 16'({code_ext, code_ext} >> {rot, 2'b00});
 
   // Each part of the newest row enters as a 4-bit level, (x + 2) >> 2

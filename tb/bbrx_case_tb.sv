@@ -1089,7 +1089,8 @@ module bbrx_case_tb;
     end
 
     case (test_name)
-      "longpre", "flushend", "flushcap", "cutlag", "silence", "pulse", "twopath", "wrap": begin
+      "longpre", "flushend", "flushcap", "cutlag", "silence", "pulse", "twopath", "wrap",
+      "quiet": begin
         run_case(test_name, 1'b1, SC_NONE);
       end
       "coreword", "coreword3": begin
