@@ -126,12 +126,15 @@ two bits. An inverted SFD sets the flip flag, which negates every soft
 decision of the frame (−(−8) saturates to 7). The symbol after the SFD's last
 symbol is the frame's first coded symbol.
 
-A track symbol that completes no SFD, leaves the register at 0x0000 or
-0xFFFF (sixteen equal decisions, the preamble in either polarity) and has
-Re Z ≠ 0 is a preamble window. It sets the track count back to 16, so the
-receiver tracks a preamble of any length. A silent line gives Re Z = 0 and
-decisions of 0, and does not hold the count. Without the SFD, the receiver
-returns to search on symbol 1,024 of this count.
+A track symbol is strong when Re Z lies outside −64 to 63. A track symbol
+that completes no SFD, leaves the register at 0x0000 or 0xFFFF (sixteen
+equal decisions, the preamble in either polarity) and is the sixteenth
+strong symbol in a row is a preamble window. It sets the track count back
+to 16, so the receiver tracks a preamble of any length. A preamble at the
+supported amplitudes gives strong symbols once the channel estimates have
+settled, while silence and noise of up to 5 LSB rms alone give weak ones, so
+they do not hold the count. Without the SFD, the receiver returns to search
+on symbol 1,024 of this count.
 
 An SFD found within 400 cycles of a frame end is ignored, so that the next
 frame's first coded symbol cannot reach the decoder or the output stage before
@@ -318,13 +321,26 @@ The placement follows the last pass:
 1. h* is the hypothesis with the largest E_h (the lowest h on a tie), and
    Emax its sum. If 2·Emax is below three times the configured threshold,
    the search has found no path.
-2. d0 = 4 + (h* mod 4) is finger 0's tap.
-3. Every other hypothesis h is a candidate with δ = (h* − h) mod SF, taken
-   into −SF/2 ≤ δ < SF/2, and tap d0 − δ. It qualifies when 4·E_h ≥ Emax and
-   its tap lies between 4 and 8.
+2. Finger 0's tap is d0 = 4 + (h* mod 4), or 8 when h* mod 4 = 0 at SF 4.
+3. Every other hypothesis h is a candidate with δ = (h* − h) mod SF
+   (0 < δ < SF), a path δ chips after h*, and tap d0 − δ. Where that tap
+   lies below 4, the candidate takes tap d0 − δ + SF, a path SF − δ chips
+   before h*. It qualifies when 4·E_h ≥ Emax and its tap is at most 8.
 4. Fingers 1 to NUM_FINGERS − 1 take the qualifying candidates in order of
    falling E_h (the lowest h on a tie). Fingers left over are off.
-5. The symbol offset is o = (floor(h*/4) − 2) mod (SF/4).
+5. The symbol offset is o = ((h* − d0 − 4) / 4) mod (SF/4), which is
+   (floor(h*/4) − 2) mod (SF/4) at SF 8 and 16, and 0 at SF 4.
+
+A second path arrives after the first, so the taps below finger 0 are kept
+for later paths. A tap SF chips away reads the same hypothesis one symbol
+apart, and at SF 4 taps 4 and 8 therefore compete for one hypothesis, which
+the lower tap takes. At SF 4 a path 3 chips after the first also lies at
+the phase one chip before it. When noise makes that phase h*, finger 0 at
+tap 8 (h* mod 4 = 0) leaves the taps below it to the first path, and the
+timing loop later moves the fingers a chip down together. A path δ chips
+after h* has a tap only when d0 ≥ 4 + δ. At SF 8 and 16 finger 0 keeps the
+room of section 5.8, so a path more than h* mod 4 chips after h* takes no
+finger there.
 
 A search that finds a path places the fingers only when the search before
 it also found one (section 2.2), and otherwise the search starts again. At
@@ -444,10 +460,11 @@ chip (its newest slot has age d ≤ 3 + 4·m, m line advances after the row
 write, m = 0 for the first line advance after it). Two moves close together
 apply in order, each to the tap that the move before it left. The chunk
 counter is not affected. The four chips of room at both ends of a tap range 4
-to 8 absorb the longest frame's drift, 2.7 chips at 20 ppm. A tap outside 0 to
-12 (0 to 11 for finger 0, whose early sum reads one chip older) is not
-supported. Timing loop gains outside the supported ranges (interface
-specification, section 3) can move a tap outside it.
+to 8 absorb the longest frame's drift, 2.7 chips at 20 ppm. Finger 0 at tap
+8 (SF 4 only) has three chips of room against a drift of at most 0.7 chips
+at SF 4. A tap outside 0 to 12 (0 to 11 for finger 0, whose early sum reads
+one chip older) is not supported. Timing loop gains outside the supported
+ranges (interface specification, section 3) can move a tap outside it.
 
 5.9 Pipeline schedule
 ---------------------

@@ -713,21 +713,23 @@ class Receiver:
         if 2 * emax < 3 * cfg.threshold:
             self.trace.write("ctl", c, "search_done", "found 0", "h*", hstar, "Emax", emax)
             return False
-        d0 = 4 + (hstar % 4)
+        # A second path arrives after the first, so finger 0 takes the highest
+        # tap that reads h* and leaves the taps below it to later paths. At
+        # SF 8 and 16 tap 8 would leave finger 0 too little room for the drift.
+        d0 = 8 if hstar % 4 == 0 and sf == 4 else 4 + hstar % 4
         candidates = []
         for h in range(sf):
             if h == hstar:
                 continue
-            delta = (hstar - h) % sf
-            if delta >= sf // 2:
-                delta -= sf
-            tap = d0 - delta
-            if 4 * sums[h] >= emax and 4 <= tap <= 8:
+            tap = d0 - (hstar - h) % sf
+            if tap < 4:
+                tap += sf
+            if 4 * sums[h] >= emax and tap <= 8:
                 candidates.append((-sums[h], h, tap))
         candidates.sort()
         taps = [d0] + [tap for _, _, tap in candidates[:self.num_fingers - 1]]
         self.fingers = [{"tap": t, "H": [0, 0]} for t in taps]
-        self.f_offset = (hstar // 4 - 2) % (sf // 4)
+        self.f_offset = ((hstar - d0 - 4) // 4) % (sf // 4)
         self.f_started = False
         self.f_on_from = c + 1
         self.stats["found"] += 1

@@ -1281,6 +1281,38 @@ def case_quiet():
     return case
 
 
+# Frames of the settings sweep's run code4mr15 14: length, ppm, carrier
+# offset in cycles per chip, phase, and the second path's delay and gain
+ECHO4_FRAMES = (
+    (46, 0.0, 0.0, 0.0, 2.0, -0.012495720770012339 + 0.3559786528844934j),
+    (39, 0.0, 0.0, 5.336503128245219, 3.0, -0.31049269071740365 + 0.2617809466881896j),
+    (40, 20.0, 0.00016842105263157892, 5.701374999064408, 2.0, 0.027108381800875315 + 0.23292297453860758j),
+    (42, -20.0, -0.00016842105263157892, 3.9476036515455055, 2.0, 0.29357606718637214 - 0.16694350035853378j),
+    (38, 17.45671527011966, 0.00014700391806416553, 3.706050233137536, 3.0, 0.14356424887380925 - 0.17621636238879457j),
+    (46, -8.228191738781, -6.929003569499788e-05, 0.0, 3.0, -0.38186871527916133 - 0.1611684202264886j),
+)
+
+
+def case_echo4():
+    """Six SF 4 frames with a second path of up to 0.47 at 2 or 3 chips, 5 LSB rms of noise."""
+    case = Case("echo4", 13732514, "SF 4, code 0x0D, noise 5 LSB rms, a second path at 2 or 3 chips")
+    case.amplitude = 18.61401645351318
+    code = 0x000D
+    case.packet(10, sf4_config(code=code, threshold=128))
+    case.gap(300)
+    for length, ppm, cfo, phase, delay, gain in ECHO4_FRAMES:
+        payload = case.rng.integers(0, 256, length).tolist()
+        bits = frame_symbol_bits(payload, 560)
+        channel = Channel(taps=((0.0, 1.0), (delay, gain)), cfo_hz=cfo * CHIP_RATE, phase=phase, ppm=ppm)
+        # The first path keeps the chip amplitude
+        channel.taps = [(0.0, 1.0 + 0.0j), (delay, gain)]
+        lead = int(case.rng.integers(2, 402))
+        record = {"len": length, "sf": 4, "expect": "ok", "symbols": bits[576:]}
+        case.transmit(bits, 4, channel, [(0, record)], code=code, lead=lead)
+        case.gap(300)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "sf16": case_sf16,
@@ -1316,6 +1348,7 @@ CASES = {
     "twopath": case_twopath,
     "wrap": case_wrap,
     "quiet": case_quiet,
+    "echo4": case_echo4,
 }
 
 

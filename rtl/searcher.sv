@@ -351,10 +351,18 @@ module searcher #(
   assign read_next = (step_next <= 5'd18) ? 4'(step_next - 5'd3)
                                           : ({group, 2'b00} + 4'd4 - 4'(cand_next)) & sf_last;
 
+  // At SF 4 taps 4 and 8 read one hypothesis a symbol apart, and the lower
+  // tap takes it, since a later path lies below finger 0. Finger 0 itself
+  // takes tap 8 when h* mod 4 is 0, to leave the taps below it free. At SF 8
+  // and 16 it keeps the room above it that the drift needs.
+  logic top_tap;
+
+  assign top_tap = (best_phase == 2'd0) & (cfg_sf_sel == 2'd0);
+
   always_comb begin
     cand_ok = (3'(cand) != 3'd4 - 3'(best_phase));
     if (cfg_sf_sel == 2'd0) begin
-      cand_ok = cand_ok & (3'(cand) + 3'(best_phase) >= 3'd2) & (3'(cand) + 3'(best_phase) <= 3'd5);
+      cand_ok = cand_ok & (cand != 3'd0);
     end
   end
 
@@ -493,7 +501,7 @@ module searcher #(
 
   always_comb begin
     place_on[0]    = found;
-    place_tap[3:0] = {2'b01, best_phase};
+    place_tap[3:0] = top_tap ? 4'd8 : {2'b01, best_phase};
     for (int f = 1; f < NUM_FINGERS; f++) begin
       place_on[f]         = found & list_valid[f-1];
       place_tap[4*f +: 4] = list_tap[f-1];

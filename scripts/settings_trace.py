@@ -79,15 +79,14 @@ def build_case(name, seed, sf, cfg, frames, amplitude, sigma, lead_shift):
 
 def place_rule(sums, sf, fingers=3):
     # Placement rules of the searcher, without the threshold
-    emax = max(sums); hstar = sums.index(emax); d0 = 4 + hstar % 4; cands = []
+    emax = max(sums); hstar = sums.index(emax); d0 = 8 if hstar % 4 == 0 and sf == 4 else 4 + hstar % 4; cands = []
     for h in range(sf):
         if h == hstar: continue
-        delta = (hstar - h) % sf
-        if delta >= sf // 2: delta -= sf
-        tap = d0 - delta
-        if 4 * sums[h] >= emax and 4 <= tap <= 8: cands.append((-sums[h], h, tap))
+        tap = d0 - (hstar - h) % sf
+        if tap < 4: tap += sf
+        if 4 * sums[h] >= emax and tap <= 8: cands.append((-sums[h], h, tap))
     cands.sort()
-    return hstar, emax, [d0] + [t for _, _, t in cands[:fingers - 1]], (hstar // 4 - 2) % (sf // 4)
+    return hstar, emax, [d0] + [t for _, _, t in cands[:fingers - 1]], ((hstar - d0 - 4) // 4) % (sf // 4)
 
 
 def main():

@@ -128,7 +128,8 @@ top      = "bbrx_case_tb"
 files    = ["tb/axis_check.sv", "tb/frame_tally.sv", "tb/bbrx_case_tb.sv", "tb/flush_check.sv"]
 plusargs = ["+test=longpre", "+test=flushend", "+test=flushcap", "+test=cutlag", "+test=coreword",
             "+test=coreword3", "+test=coresweep2", "+test=coreword_mac", "+test=silence", "+test=pulse",
-            "+test=twopath", "+test=wrap", "+test=quiet"]
+            "+test=twopath", "+test=wrap", "+test=quiet",
+            "+test=echo4"]
 
 # ----------------------------------------------------------------------------
 # Scan
