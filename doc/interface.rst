@@ -109,10 +109,16 @@ sums of a preamble at 14 LSB sampled half a chip from its peaks. Noise of
 SF 4 and 1 of 100,000 at SF 8 (an estimate on a copy of the searcher). A
 placement on noise needs two such searches in a row, and its track ends on
 symbol 1,024. In the model's settings sweep (run record settings-sweep) the
-supported codes received every frame at SF 8 and 16 at both ends of these
+supported codes received every frame at every SF at both ends of these
 ranges, with noise of 0, 2 and 5 LSB rms, at random sub-chip timing, within
-0.1 chip of half a chip and with a second path. At SF 4 they lost one frame
-of 6,912, with a second path of 0.41 at 3 chips, which is open.
+0.1 chip of half a chip and with a second path. At SF 8 and 16 a second
+path more than h* mod 4 chips after the first takes no finger
+(specification, section 5.2), and those frames were received on the first
+path.
+
+Between bursts the samples may be 0, now and then ±1, or noise of up to
+5 LSB rms. A burst that brings no frame holds the track for 1,024 symbols
+after its preamble at most, and the receiver then searches again.
 
 Other codes and thresholds, and loop gains outside the ranges in the table,
 are not supported. With such gains the timing loop can move a finger's tap

@@ -9,13 +9,13 @@ Run settings-sweep: Supported Spreading Codes, Levels and Gains
 1 What was run
 ==============
 
-The reference model of the receiver mend (f1bfe19, searcher on 4-bit
-levels, confirming search, timing margin at the wrap point) ran every case
-of ``scripts/settings_sweep.py`` on 6 processes, seed 30, in 1,099 s:
+The reference model of 121ca05 (strong preamble windows, SF 4 placement
+with finger 0 at tap 8) ran every case of ``scripts/settings_sweep.py`` on 6
+processes, seed 30, in 1,610 s beside two layout runs:
 
 .. code-block:: text
 
-   python3 scripts/settings_sweep.py --jobs 6 --list full2.txt
+   python3 scripts/settings_sweep.py --jobs 6 --list full14.txt
 
 Each run builds its stream with ``Case`` and ``Stream`` of the case
 generator, steps ``Receiver`` cycle by cycle and decodes each frame as
@@ -91,57 +91,53 @@ tap on the line, and the tap columns cover the runs that stayed on it.
    codes SF 4, supported, half chip       384   2304   2304     0     0     4     9     0
    codes SF 8, supported, half chip       224   1344   1344     0     0     4     9     0
    codes SF 16, supported, half chip      760   4560   4560     0     0     3     9     0
-   codes SF 4, supported, two paths       384   2304   2303     1     0     3     9     0
+   codes SF 4, supported, two paths       384   2304   2304     0     0     4     9     0
    codes SF 8, supported, two paths       224   1344   1344     0     0     4     9     0
    codes SF 16, supported, two paths      760   4560   4560     0     0     4    10     0
-   codes SF 4, others                       8     48     38     4     0     2     9     0
+   codes SF 4, others                       8     48     39     4     0     3    11     1
    codes SF 8, others                      32    192    156    19     0     1    11     0
    codes SF 16, side lobes 8              134    804    804     0     0     4     9     0
    codes SF 16, side lobes 12              33    198    198     0     0     4     9     0
    codes SF 16, side lobes 16               7     42     24     6     1     4     9     0
    timing gains, supported                420    420    420     0     0     1    12    11
-   timing gains, others                   348    348    266    19    63     0    12    20
+   timing gains, others                   348    348    261    24    63     0    12    21
    timing gains, edge, repeated           360    360    360     0     0     1    12    10
    carrier gains, strong timing           384    384    384     0     0     1    12    18
    carrier gains, weak timing             384    384    384     0     0     1    12     6
    random gains, supported                150    150    150     0     0     2    11     0
-   7124 runs in 1099 s with 6 processes, seed 30
-   FAIL  SF  4 code 0x000d                  lost 1, taps 3 to 9
-   0 runs raised, 1 supported runs failed
+   7124 runs in 1610 s with 6 processes, seed 30
+   every supported run received every frame with every tap on the line
 
-The script exits with 1. Of the 30,882 frames of supported settings, one
-was lost (section 3). Codes outside the autocorrelation condition lost
-frames as before: 10 of 48 at SF 4, 36 of 192 at SF 8, and at SF 16 none of
-the 1,002 frames with side lobes of 8 and 12 and 18 of 42 with side lobes
-of 16. The quick sweep (``--quick``, 562 runs, 81 s on 6 processes) exits
-with 0.
+The script exits with 0: all 30,882 frames of supported settings were
+received. Codes outside the autocorrelation condition lost frames as
+before: 9 of 48 at SF 4, 36 of 192 at SF 8, and at SF 16 none of the 1,002
+frames with side lobes of 8 and 12 and 18 of 42 with side lobes of 16.
 
 3 Codes
 =======
 
 Without noise, with silence ahead of each frame, half a chip from the
-peaks and with a second path, every supported code at SF 8 and 16
-received every frame, and at SF 4 all but one. The lost frame is frame 6
-of run ``code4mr15`` 14: code 0x000D, threshold 128, noise of 5 LSB rms,
-chip amplitude 18.6, −8.2 ppm, and a second path of −0.38 − 0.16j at 3
-chips:
+peaks and with a second path, every supported code received every frame.
+The model of release 1.4 lost frame 6 of run ``code4mr15`` 14: code
+0x000D, threshold 128, noise of 5 LSB rms, chip amplitude 18.6, −8.2 ppm,
+and a second path of −0.38 − 0.16j at 3 chips. At SF 4 a path 3 chips after
+the first also lies at the phase one chip before it, and the confirming
+search made that phase h* by 2%. Finger 0 took tap 4 and the first path's
+main phase no finger. With finger 0 at tap 8 and the later paths below it
+(specification, section 5.2) the frame is received:
 
 .. code-block:: text
 
    python3 scripts/settings_trace.py code4mr15 14 --frames 5
-   frame 5: LOST L 46 ppm -8.23 phase 0.000 cs rises 9616 preamble word 9805 (lead 189, frac 0.790) status length 46 crc_bad
-      search from 9792: 32 advances 9793..9824
-        E_h as searched (own pass): [198, 126, 234, 248]
+   frame 5: OK   L 46 ppm -8.23 phase 0.000 cs rises 9616 preamble word 9805 (lead 189, frac 0.790) status length 46 crc_ok
       search from 9849: 32 advances 9850..9881
         E_h as searched (own pass): [376, 116, 348, 368]
-        rule on searched sums : h* 0 Emax 376 taps [4, 6, 5] o 0
+        rule on searched sums : h* 0 Emax 376 taps [8, 7, 6] o 0
 
-The first search that passed lay across the preamble's start, and the
-confirming search ranked hypotheses 0 and 3 within 2% of each other. At SF 4
-a path 3 chips after another lies at the phase one chip before it, and the
-placement rule gives such a phase the tap d0 − 1, outside 4 to 8, so
-hypothesis 3 took no finger. The frame came out at its length with a bad
-CRC. The cause was not followed further, and the loss is open.
+Release 1.4's placement gave taps 4, 6 and 5 for the same sums. At SF 8 and
+16 the placements are unchanged, and a second path more than h* mod 4
+chips after the first takes no finger. Those frames were received on the
+first path. Run record trial-14, "SF 4 placement", gives the cause in full.
 
 The earlier version of this record ran release 1.3's hard-limited searcher.
 It lost 4 of 768 SF 4 frames with noise, and without noise it supported no
@@ -158,13 +154,16 @@ those off the line).
 SF     t_kp ≥ 1,             t_ki = t_kp − 2       t_ki ≤ t_kp − 3       t_kp = 0
        t_ki ≥ t_kp − 1
 ====== ===================== ===================== ===================== =====================
-4      0 of 563              0 of 24               59 of 60, 45 off      0 of 32
+4      0 of 563              2 of 24               60 of 60, 45 off      2 of 32
 8      0 of 566              0 of 24               22 of 60, 17 off      0 of 32
 16     0 of 569              0 of 24               0 of 60               1 of 32, 1 off
 ====== ===================== ===================== ===================== =====================
 
 The supported gains received every frame. Below ``t_ki`` = ``t_kp`` − 2 the
-timing loop rings at SF 4 and 8, as before the mend. At SF 16 a finger
+timing loop rings at SF 4 and 8, as before. At SF 4 the unsupported gains
+lost 5 runs more than on release 1.4's model (1 at ``t_ki`` ≤ ``t_kp`` − 3,
+2 at ``t_kp`` − 2 and 2 at ``t_kp`` = 0). Finger 0 at tap 8 has a chip less
+of room above it there, but these runs were not traced. At SF 16 a finger
 reached tap 0 or its top end in 45 of 569 supported runs (8%), so the four
 chips of room of the specification, section 5.8, are nearly used up there.
 
@@ -177,9 +176,10 @@ runs at ``t_kp`` = 1 (run record trial-13, "Timing moves").
 ============
 
 ``scripts/settings_rtl.py`` writes a sweep run as the bench's ``sf16`` case
-and runs it on the bench binary of ``make sim``. On the RTL of 221ab8c, 22
+and runs it on the bench binary of ``make sim``. On the RTL of 121ca05, 22
 runs at every SF, with and without noise, at half a chip, with a second
-path and with gains matched the model's words (run record trial-13).
+path and with gains matched the model's words, and so did ``code4mr15`` 14
+and ``code4mr0`` 3 (run record trial-14).
 
 6 What was not run
 ==================

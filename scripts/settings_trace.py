@@ -69,7 +69,7 @@ def build_case(name, seed, sf, cfg, frames, amplitude, sigma, lead_shift):
         first = case.cursor
         lead = int(case.rng.integers(2, 2 + ss.LEAD_SPAN)) + lead_shift.get(n, 0)
         last = case.transmit(bits, sf, channel, [], code=cfg.code, lead=lead, frac=frac)
-        chips0, start_sample, _ = case.items[-1]
+        chips0, start_sample = case.items[-1][:2]
         case.gap(300)
         sent.append((length, frame_bits(payload)[:48 + 8 * length], first, last))
         info.append(dict(n=n, L=length, ppm=ppm, phase=phase, first=first, lead=lead,
