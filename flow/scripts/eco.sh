@@ -38,22 +38,17 @@ extract() {
   done
 }
 
-# The detailed router can leave a net that the round never touched broken
-# (DRT-0206, checkConnectivity on an SRAM address net in the round that
-# added the clk_mac buffers, trial-12). Such a round is repeated with
-# every signal net routed again.
+# Every round routes every signal net again. Incremental rounds broke nets
+# that they had not changed: DRT-0206 on an SRAM address net (trial-12,
+# trial-13), and in trial-14 22 nets whose cells the round had kept were
+# left open with no message from the router, which sign-off's routing check
+# found.
 repair() {
   rm -f "$results/$3" "$results/$3.clean"
-  export ECO_IN=$1 ECO_SPEF=$2 ECO_OUT=$3 ECO_ROUTE=$4
+  export ECO_IN=$1 ECO_SPEF=$2 ECO_OUT=$3 ECO_ROUTE=full
   if ! eval "$orfs run RUN_SCRIPT=$here/eco_repair.tcl RUN_LOG_NAME_STEM=$2_repair"; then
-    if [ "$4" = full ]; then
-      echo "eco.sh: repair of $1 failed" >&2
-      exit 1
-    fi
-    echo "eco.sh: repair of $1 failed with incremental routing; every net is routed again" >&2
-    rm -f "$results/$3" "$results/$3.clean"
-    export ECO_ROUTE=full
-    eval "$orfs run RUN_SCRIPT=$here/eco_repair.tcl RUN_LOG_NAME_STEM=$2_repair_full"
+    echo "eco.sh: repair of $1 failed" >&2
+    exit 1
   fi
   if [ -f "$results/$3.clean" ]; then
     cp "$results/$1" "$results/$3"
@@ -63,11 +58,10 @@ repair() {
   fi
 }
 
-# Each round reroutes only the nets that it changed. The repair judges its
-# pin swaps and resized cells on estimates of wires that routing then
-# changes, so a round after the first keeps only part of what it claims:
-# between -0.08 and +0.08 ns of the 0.10 to 0.25 ns claimed in trial-9,
-# where round 4 lost 0.083 ns. The block of the best round is therefore
+# The repair judges its pin swaps and resized cells on estimates of wires
+# that routing then changes, so a round after the first keeps only part of
+# what it claims: between -0.08 and +0.08 ns of the 0.10 to 0.25 ns claimed
+# in trial-9, where round 4 lost 0.083 ns. The block of the best round is therefore
 # kept, by extracted setup slack and then total negative slack, a round
 # with hold met ranking above one without, then one with setup met above
 # one without, and one with fewer electrical or port-spread misses above
@@ -111,7 +105,7 @@ best=$input
 best_figures=$(figures 6_0_eco1)
 printf '%-20s %s\n' "$input" "$best_figures" > "$rounds"
 for round in 1 2 3 4 5; do
-  repair "$input" "6_0_eco$round" "6_0_eco$round.odb" incremental
+  repair "$input" "6_0_eco$round" "6_0_eco$round.odb"
   if [ -f "$results/6_0_eco$round.odb.clean" ]; then
     echo "round $round: $input is at the target, kept" >> "$rounds"
     best=$input
