@@ -627,16 +627,26 @@ carry-save zero test of Re Z, and the widths of the new sums.
        code bits with which the row sums invert its chips follow the chunk
        counter, so the row-sum logic toggles in track and data at SF 8 and
        16 (1.65 mW of the SF 16 window against 0.19 mW at full load).
-     - Mask the code bits outside the passes as well. Not made in release
-       1.4, since it needs a new layout.
-     - own check ``power`` by unit (``scripts/power_ratio.py``)
-     - open; SF 16 ratio 63.79% at b3bca1c (``signoff/pending``)
+     - The chunk counter k is ANDed with ``collecting`` ahead of the code
+       rotation, so the code bits and the row-sum logic hold still outside
+       the passes at every SF. Row sums are loaded only in passes, so no
+       word changes.
+     - own check ``power`` by unit (``scripts/power_ratio.py``); ``make
+       sim``
+     - fixed in the sources (6fa9f70); SF 16 61.66% on the build of
+       121ca05, not signed off (``runs/trial_14.rst``)
    * - J6
      - medium
      - SF 4, a second path of 0.41 at 3 chips, 5 LSB rms: the confirming
        search ranked hypotheses 0 and 3 within 2%, and the placement rule
        gives hypothesis 3 the tap d0 − 1, outside 4 to 8, so it took no
        finger and the frame failed its CRC (1 of 2,304 such frames).
-     - None yet; the cause was not followed further.
-     - settings sweep, run ``code4mr15`` 14
-     - open (``runs/settings_sweep.rst``, section 3)
+     - At SF 4 the path 3 chips late also lies at the phase one chip before
+       the first path, and noise made it h*. Finger 0 then sat at tap 4 with
+       no tap below it, and the first path's main phase took no finger. The
+       placement now reads other hypotheses as later paths first, and at
+       SF 4 finger 0 takes tap 8 when h* mod 4 is 0 (specification, section
+       5.2). At SF 8 and 16 a path more than h* mod 4 chips late still
+       takes no finger, because finger 0 keeps its room for the drift.
+     - case ``echo4``; settings sweep, SF 4 two-path group
+     - pass at 121ca05 (``runs/trial_14.rst``, ``runs/settings_sweep.rst``)

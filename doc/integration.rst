@@ -169,7 +169,9 @@ than the hold time above.
 
 The receiver is supported for a chip amplitude of 14 to 20 LSB with noise
 of up to 5 LSB rms on each part (interface specification, section 3), so
-the chip's gain control must hold the ADC's input in that range.
+the chip's gain control must hold the ADC's input in that range. The sources after release 1.4 change the receiver's acquisition on
+a quiet line and its SF 4 placement (the README); they are not laid out,
+and these notes do not cover them.
 
 4.3 Port budgets
 ----------------

@@ -391,3 +391,13 @@ stage it reached and its figures at the slow corner (setup) and fast corner
      - 0 (sign-off ``drc``)
      - 1,028,043
      - ``trial_13.rst``
+   * - trial-14 build of 121ca05
+     - 121ca05, clean checkout
+     - ``make views``; ``signoff --only`` 9 checks with ``--record``
+     - +0.1185
+     - 0.00
+     - +0.031 (fast)
+     - 0
+     - 22 open nets (sign-off ``routing``)
+     - 1,020,850
+     - ``trial_14.rst``

@@ -13,7 +13,9 @@ specification is in `doc/spec.rst`, the ports and packets in
 ![Routed block of release 1.4](runs/images/bbrx_route_release_1_4.png)
 
 **Status: release 1.4 is not signed off: the SF 16 power ratio is 63.79%
-of full load against 55% (open, `signoff/pending`).**
+of full load against 55% (open, `signoff/pending`). The sources on main
+carry the mends of section "Sources after release 1.4", which are not laid
+out and signed off.**
 
 Release 1.4 is commit b3bca1c, the latest layout and the block that the
 integration notes hand off. It mends two receiver defects of release 1.3
@@ -84,7 +86,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: function checks, flow through placement, early checks and floorplan check |
 | `make sim` | the twelve runs of the bench and the twelve of the case bench (`tb/bbrx_case_tb.sv`) in Verilator; `make sim FINGERS=5` runs both with `NUM_FINGERS` = 5 on a copy of the sources and cases generated again for five fingers |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes again only what it changed; it stops at 0.06 ns of setup or at the first round that does not improve on a block that meets setup and hold with no pin over a limit, keeps the best round's block, makes drivers larger within 2% of their capacitance limit, buffers a pin over its slew or capacitance limit whose driver has no larger size, and makes larger the late register of an output whose early and late paths lie apart; the clock trunk keeps its rule |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes every signal net again in each round; it stops at 0.06 ns of setup or at the first round that does not improve on a block that meets setup and hold with no pin over a limit, keeps the best round's block, makes drivers larger within 2% of their capacitance limit, buffers a pin over its slew or capacitance limit whose driver has no larger size, and makes larger the late register of an output whose early and late paths lie apart; the clock trunk keeps its rule |
 | `make views` | GDS, LEF, Liberty (slow, fast), netlists, SPEF (slow, fast) and SDC in `build/views`, each read back once |
 | `make signoff` | the block from the sources, the full sign-off run and, beside it, the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
@@ -147,16 +149,68 @@ Further open items:
 * The supported codes, thresholds, input levels and loop gains of the
   interface specification, section 3, come from a sweep of the model
   (`scripts/settings_sweep.py`, `runs/settings_sweep.rst`), which received
-  30,881 of the 30,882 frames of supported settings. The lost frame is an
-  SF 4 frame with a second path of 0.41 at 3 chips. Its confirming search
-  ranked two phases within 2% of each other, and the placement rule gave
-  the second a tap outside 4 to 8, so it took no finger. It is open. The sweep's runs are the model's; the
-  RTL ran 22 of them (`scripts/settings_rtl.py`). Noise between 0 and 2 LSB
-  rms and other chip pulses than the model's were not run.
+  all 30,882 frames of supported settings. The sweep's runs are the
+  model's; the RTL ran 24 of them (`scripts/settings_rtl.py`). Noise
+  between 0 and 2 LSB rms and other chip pulses than the model's were not
+  run.
+* At SF 8 and 16 a second path more than h* mod 4 chips after the first
+  takes no finger, since finger 0 keeps four chips of room for the drift
+  (specification, section 5.2). The sweep received those frames on the
+  first path.
+* A frame whose SFD is missed leaves its coded data on the air, and a false
+  SFD in that data can decode a valid length and hold the receiver in data
+  over the next frame (one of 60 runs of `scripts/quiet_runs.py`, with and
+  without noise). At 5 LSB rms a track on noise can also take a false SFD,
+  which gives a length-error word. Neither was changed (`runs/trial_14.rst`).
 * The locked case `cfgsearch` now loses its second frame: at a chip
   amplitude of 11 LSB, below the supported 14, under the SF 16 reset set,
   the searcher finds the first SF 4 frame, and the set for SF 4 waits in
   data for that false frame's bad length (`runs/trial_13.rst`).
+
+## Sources after release 1.4
+
+The sources on main after release 1.4 mend two receiver defects of release
+1.4 and hold the searcher's code still outside its passes. They are not
+laid out and signed off: the last finished layout is release 1.4
+(b3bca1c), which lacks all three changes. The rules are in the specification, sections 2.2 and 5.2, the
+supported input in the interface specification, section 3, and the cases,
+runs and layout in `runs/trial_14.rst`.
+
+* A track on a near-silent line was held by its noise: fifteen symbols of
+  Re Z = 0 and one of Re Z > 0 made a preamble window, so the track
+  outlasted the line and took the next frame at the old code phase. A
+  window now needs sixteen strong symbols (Re Z outside −64 to 63) in a
+  row (case `quiet`).
+* At SF 4 a second path 3 chips after the first, made h* by noise, left
+  the first path's main phase without a finger, and the frame failed its
+  CRC. Later paths now take the taps below finger 0, and at SF 4 finger 0
+  takes tap 8 when h* mod 4 = 0 (case `echo4`).
+* The searcher's code bits followed the chunk counter outside the passes
+  at SF 8 and 16, so its row-sum logic toggled in track and data (design
+  review record, J5). The counter is held at 0 there.
+
+| Item | Result | Check |
+|---|---|---|
+| Runs of the locked bench and of the case bench, 3 and 5 fingers | 26 of 26 pass each (`make sim`, `make sim FINGERS=5`) | own bench |
+| New cases against release 1.4 | `quiet` and `echo4` fail with 3 and 5 fingers | own bench |
+| Burst without a frame, noisy line, frame (60 to 120 runs each) | 0 or 1 frame lost against 6 to 22 for release 1.4; the one loss is a false SFD in the data of a frame whose own SFD was missed | `scripts/quiet_runs.py` |
+| Settings sweep of the model | 30,882 of 30,882 frames of supported settings | `scripts/settings_sweep.py` |
+| Sweep runs on the RTL | 24 of 24 match the model | `scripts/settings_rtl.py` |
+
+The flow change after release 1.4 is in the ECO stage: every round routes
+every signal net again (be86b29). The build of 121ca05 chose an
+incremental first round at +0.118 ns that sign-off's routing check found
+with 22 signal nets open, whose cells the round had kept and of which the
+router gave no message. No ECO or metal patch was made; every stage is
+built from the sources.
+
+A build of 121ca05 reached the views with an incremental ECO round at
++0.118 ns of setup and +0.031 ns of hold; sign-off's routing check found
+22 open nets in it, so it is not a release. On that block the power check
+read SF 16 at 61.66%, C + K at 51.65% and idle at 9.18% of full load. The
+ECO stage with full rounds had run four rounds without meeting its stop
+condition (two or three pins over a slew or capacitance limit each) when
+the run ended (`runs/trial_14.rst`).
 
 ## Release 1.4
 
