@@ -24,9 +24,9 @@ export BBRX_CLOCK_SKEW=0.5
 # 0.01 ns above it.
 export BBRX_ECO_SETUP_TARGET=0.06
 
-# Extraction and repair run in separate sessions: extraction drops the
-# minimum-area patches from the wires in memory (110,470 patches in s9n,
-# 196 left), and a database written after it fails the routing check.
+# Extraction and repair run in separate sessions: extraction drops most of
+# the minimum-area patches from the wires in memory, and a database written
+# after it fails the routing check.
 extract() {
   export ECO_IN=$1 ECO_SPEF=$2
   eval "$orfs run RUN_SCRIPT=$here/eco_extract.tcl RUN_LOG_NAME_STEM=$2_extract"
@@ -38,11 +38,9 @@ extract() {
   done
 }
 
-# Every round routes every signal net again. Incremental rounds broke nets
-# that they had not changed: DRT-0206 on an SRAM address net (trial-12,
-# trial-13), and in trial-14 22 nets whose cells the round had kept were
-# left open with no message from the router, which sign-off's routing check
-# found.
+# Every round routes every signal net again: an incremental route can
+# break nets that the round did not change, in some cases with no message
+# from the router.
 repair() {
   rm -f "$results/$3" "$results/$3.clean"
   export ECO_IN=$1 ECO_SPEF=$2 ECO_OUT=$3 ECO_ROUTE=full
@@ -59,18 +57,15 @@ repair() {
 }
 
 # The repair judges its pin swaps and resized cells on estimates of wires
-# that routing then changes, so a round after the first keeps only part of
-# what it claims: between -0.08 and +0.08 ns of the 0.10 to 0.25 ns claimed
-# in trial-9, where round 4 lost 0.083 ns. The block of the best round is therefore
-# kept, by extracted setup slack and then total negative slack, a round
-# with hold met ranking above one without, then one with setup met above
-# one without, and one with fewer electrical or port-spread misses above
-# one with more. The loop ends at the target, at the first round that does
-# not improve on a best block that meets hold and setup with no miss, or
-# after five rounds. Until then the next round repairs the last block
-# (trial-10: round 3 left -0.009 ns of hold at an SRAM pin and the loop had
-# stopped on round 2's block with the same miss; trial-13: round 1 met setup
-# with two more slew misses, and the loop had kept the unrepaired block).
+# that routing then changes, so a round keeps only part of what it claims,
+# and can lose slack. The block of the best round is therefore kept: a
+# round with hold met ranks above one without, then one with setup met
+# above one without, then one with fewer electrical or port-spread misses
+# above one with more, then the higher extracted setup slack and total
+# negative slack. The loop ends at the target, at the first round that
+# does not improve on a best block that meets hold and setup with no miss,
+# or after five rounds. Until then the next round repairs the last block,
+# whose misses may differ from the best one's.
 figures() {
   if [ ! -s "$results/$1.slack" ]; then
     echo "eco.sh: extraction $1 wrote no slack figures" >&2

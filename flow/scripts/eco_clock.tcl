@@ -2,10 +2,10 @@
 # eco_clock.tcl : clk_core insertion delay and skew by buffer sizing
 # ============================================================================
 
-# The tree builder balances the branches on estimated wires. Routed, some
-# branches behind the SRAM rows ran round the rows and came 0.5 ns late
-# (trial-6), and the tree then missed the insertion delay and skew limits of
-# the specification. On the extraction, clock buffers on the latest path are
+# The tree builder balances the branches on estimated wires. Routed,
+# branches behind the SRAM rows run round the rows and can come up to
+# 0.5 ns late, past the specification's insertion delay and skew limits.
+# On the extraction, clock buffers on the latest path are
 # made larger and those on the earliest path smaller, one step at a time,
 # while the worst of the two misses falls.
 

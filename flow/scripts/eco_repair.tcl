@@ -57,8 +57,8 @@ foreach net [$block getNets] {
 clock_size
 utl::info FLW 964 "ECO: [clock_fanout_split] clock buffers added below drivers over the fanout limit"
 
-# The clock nets stay as they are: an earlier repair split clk_core at the
-# port and left part of it without wires.
+# The clock nets stay as they are: the repair would otherwise buffer
+# clk_core at the port and leave part of it without wires.
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
@@ -71,11 +71,10 @@ remove_fillers
 
 utl::info FLW 978 "ECO: [port_spread_size] registers made larger for the early arcs of output ports"
 
-# Buffering would follow the global routes, and failed on them (RSZ-0074),
+# Buffering would follow the global routes and fails on them (RSZ-0074),
 # so setup is repaired by sizing and pin swaps. The extraction after a
-# round read the decision loop 0.11 to 0.17 ns below what the repair had
-# left in trial-8 (-0.078 ns after three rounds repaired to +0.03 ns), so
-# the margin covers that loss.
+# round reads the decision loop up to 0.17 ns below what the repair
+# leaves, and the margin covers that loss.
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp -sequence sizeup,swap
 
 # Hold buffers are plain buffers: a delay cell's slow edge broke the slew
@@ -152,11 +151,9 @@ foreach net [$block getNets] {
 # from nothing. The router rewrites the wire of every net that it reads
 # from the database, special nets and wires of type FIXED included, and
 # breaks wide wires under the rule as it does: a long segment is lost and
-# a one-point stub is left (3 opens in s10, checkConnectivity on clk_core
-# in s10b, scratch rounds of trial-9). Routed from nothing under the rule,
-# the trunk came out whole and passed sign-off (trial-9). Each round gives
-# it a new route, which moved the latest clock arrival by up to 7 ps from
-# one round to the next.
+# a one-point stub is left, an open. Routed from nothing under the rule,
+# the trunk comes out whole. Each round gives it a new route, which moves
+# the latest clock arrival by a few picoseconds.
 set trunk_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {

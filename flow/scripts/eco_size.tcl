@@ -7,17 +7,40 @@
 # pin over its slew or capacitance limit has its driver made larger
 # instead, which leaves every net as routed.
 
+# A full round routes every net again, which moves a pin's slew by some
+# percent either way, and a net that the round creates is judged on its
+# placement estimate. The repair therefore mends every pin whose slew lies
+# within this share of its limit, so that the next route keeps it under the
+# limit; only pins over the limit count as misses.
+set slew_margin 0.15
+
+# Pins of the clock tree are mended only when over the limit, since a new
+# size changes the tree's arrivals
+proc clock_pin {name} {
+  set iterm [sta::sta_to_db_pin [get_pins [string map {[ \[ ] \]} $name]]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  return [expr {[[$iterm getNet] getSigType] eq "CLOCK"}]
+}
+
 proc electrical_misses {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -max_count 3000 -digits 4
+  report_check_types -max_capacitance -violators -digits 4
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit value slack state]} {
+      continue
+    }
+    if {$state eq "VIOLATED"} {
+      dict set pins $pin 1
+    } elseif {$slack < $::slew_margin * $limit && ![clock_pin $pin] && ![dict exists $pins $pin]} {
+      dict set pins $pin 0
     }
   }
-  return [lsort -unique $pins]
+  return $pins
 }
 
 # A delay cell has no stronger size, so it becomes a buffer, and hold is
@@ -41,9 +64,9 @@ proc larger_master {inst} {
   return [lindex $best 0]
 }
 
-# A driver that has no larger size gets a buffer beside it, which takes
-# its whole net (trial-11: an sg13g2_o21ai_1 drove an SRAM address pin at
-# 0.70 ns against 0.60 ns).
+# A driver over the limit that has no larger size (an sg13g2_o21ai_1 on an
+# SRAM address pin, for one) gets a buffer beside it, which takes its whole
+# net.
 set eco_buffers 0
 
 proc buffer_net {net inst} {
@@ -62,7 +85,8 @@ proc electrical_size {} {
   set sized 0
   for {set round 0} {$round < 10} {incr round} {
     set changed 0
-    foreach name [electrical_misses] {
+    set drivers [dict create]
+    dict for {name over} [electrical_misses] {
       set iterm [sta::sta_to_db_pin [get_pins [string map {[ \[ ] \]} $name]]]
       if {$iterm eq "NULL"} {
         continue
@@ -73,9 +97,16 @@ proc electrical_size {} {
         continue
       }
       set inst [$driver getInst]
+      if {[dict exists $drivers [$inst getName]]} {
+        continue
+      }
+      dict set drivers [$inst getName] 1
       set master [larger_master $inst]
       if {[$inst isDoNotTouch]} {
         utl::warn FLW 971 "no larger driver for $name ([[$inst getMaster] getName])"
+        continue
+      }
+      if {$master eq "" && !$over} {
         continue
       }
       if {$master eq ""} {
@@ -84,7 +115,7 @@ proc electrical_size {} {
         incr sized
         continue
       }
-      utl::info FLW 970 "$name: [$inst getName] [[$inst getMaster] getName] to $master"
+      utl::info FLW 970 "$name ([expr {$over ? {over its limit} : {within the margin}}]): [$inst getName] [[$inst getMaster] getName] to $master"
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
       incr changed
       incr sized
@@ -97,9 +128,8 @@ proc electrical_size {} {
 }
 
 # Sign-off reads the finished block, whose fill adds coupling, so a pin
-# within 2% of its capacitance limit here can be over it there (trial-10:
-# 300.6 fF against 300 fF on a pin that the extraction had below the
-# limit). The worst pin is made larger while it stays within that margin.
+# within 2% of its capacitance limit here can be over it there. The worst
+# pin's driver is made larger while it stays within that margin.
 set capacitance_margin 0.02
 
 # The report is in order of slack, and the SRAM outputs, whose limits are
@@ -149,11 +179,8 @@ proc capacitance_size {} {
 # late paths. Where the two start at different registers, the model's early
 # arc is later than the block's earliest path, and the read-back allows
 # 0.25 ns there (cfg_tready: ready and the synchronized core reset meet in
-# one gate). The core reset's register drives seven loads, so its path was
-# 0.39 ns longer than ready's without derates, 0.57 ns with them, and the
-# model's early arc came 0.252 ns after the block's (trial-10, preview of
-# 569f732). Its next drive size gave 0.42 ns with derates and 0.138 ns in
-# the model. The late path's first register is made larger while the
+# one gate). The core reset's register drives seven loads, so its path is
+# the longer one. The late path's first register is made larger while the
 # spread with derates at the slow corner exceeds this figure.
 set port_spread_limit 0.5
 
@@ -228,9 +255,8 @@ proc port_spread_size {} {
 # Clock drivers over the fanout limit
 # ----------------------------------------------------------------------------
 
-# The tree builder can leave a short H-tree with one level: on the repair's
-# placement the root of clk_mac_regs drove its 32 leaf buffers (trial-12),
-# against the kit's fanout limit of 8. Such a driver gets a level of
+# The tree builder can leave a short H-tree with one level, whose root
+# drives more leaf buffers than the kit's fanout limit of 8. Such a driver gets a level of
 # buffers of its own size, each taking up to eight neighbouring loads, so
 # every sink of the branch gains the same stage. Antenna diodes are no
 # fanout.
