@@ -7,12 +7,13 @@
 # pin over its slew or capacitance limit has its driver made larger
 # instead, which leaves every net as routed.
 
-# A full round routes every net again, which moves a pin's slew by some
-# percent either way, and a net that the round creates is judged on its
-# placement estimate. The repair therefore mends every pin whose slew lies
-# within this share of its limit, so that the next route keeps it under the
-# limit; only pins over the limit count as misses.
+# A full round routes every net again, which moves a pin's slew and load
+# by some percent either way, and a net that the round creates is judged
+# on its placement estimate. The repair therefore mends every pin whose
+# slew or load lies within these shares of its limit, so that the next
+# route keeps it under the limit; only pins over a limit count as misses.
 set slew_margin 0.15
+set load_margin 0.10
 
 # Pins of the clock tree are mended only when over the limit, since a new
 # size changes the tree's arrivals
@@ -25,19 +26,20 @@ proc clock_pin {name} {
 }
 
 proc electrical_misses {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_count 3000 -digits 4
-  report_check_types -max_capacitance -violators -digits 4
-  set text [sta::redirect_string_end]
   set pins {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit value slack state]} {
-      continue
-    }
-    if {$state eq "VIOLATED"} {
-      dict set pins $pin 1
-    } elseif {$slack < $::slew_margin * $limit && ![clock_pin $pin] && ![dict exists $pins $pin]} {
-      dict set pins $pin 0
+  foreach {check margin} [list -max_slew $::slew_margin -max_capacitance $::load_margin] {
+    sta::redirect_string_begin
+    report_check_types $check -max_count 3000 -digits 4
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit value slack state]} {
+        continue
+      }
+      if {$state eq "VIOLATED"} {
+        dict set pins $pin 1
+      } elseif {$slack < $margin * $limit && ![clock_pin $pin] && ![dict exists $pins $pin]} {
+        dict set pins $pin 0
+      }
     }
   }
   return $pins
