@@ -91,6 +91,7 @@ class Case:
         self.gaps = []
         self.drops = []
         self.idle_valid = False
+        self.noise = []
 
     def packet(self, cycle, cfg):
         """Packet whose last beat falls in the first cycle from cycle on with a clk_mac edge."""
@@ -173,6 +174,8 @@ class Case:
             stream.set_window(first, last, cs=0)
         for first, last in self.windows:
             stream.add_noise(self.sigma, first, last)
+        for first, last, sigma in self.noise:
+            stream.add_noise(sigma, first, last)
         for chips, start_sample, channel, amplitude in self.items:
             stream.add_frame(chips, start_sample, channel, self.amplitude if amplitude is None else amplitude)
         self.total = total
@@ -1313,6 +1316,50 @@ def case_echo4():
     return case
 
 
+# Parts of case burst, in cycles from the start of each: the burst's first
+# chip, its length L and the seed of its payload, the frame's first chip and
+# length L, and the noise in LSB rms. smp_cs rises four cycles ahead of the
+# burst and falls after the frame's last chip.
+BURST_PARTS = (
+    (3283, 48, 130, 6098, 32, 1.23),
+    (3731, 39, 367, 6472, 34, 4.56),
+)
+BURST_PART_CYCLES = 8000
+BURST_PATTERN = 0x0E48
+
+
+def case_burst():
+    """SF 4 bursts that bring no frame, each followed by a frame under the same smp_cs.
+
+    A burst is a preamble, the bits of BURST_PATTERN, three from the SFD,
+    and the coded stream of a random payload. Each payload seed gives a
+    coded stream that matches the SFD, with a length in range after it,
+    well past symbol 63 of the track count. The receiver must leave the
+    burst's track and receive the frame.
+    """
+    case = Case("burst", 171, "SF 4, code 0x1308, bursts without SFD under noise of 1.23 and 4.56 LSB rms, "
+                "each followed by a frame")
+    case.idle_valid = True
+    case.sigma = 0.0
+    code = 0x1308
+    sf = 4
+    case.packet(10, sf4_config(code=code, threshold=138))
+    pattern = [(BURST_PATTERN >> (15 - i)) & 1 for i in range(16)]
+    for index, (burst, burst_length, seed, frame, frame_length, sigma) in enumerate(BURST_PARTS):
+        base = index * BURST_PART_CYCLES
+        payload = np.random.default_rng(seed).integers(0, 256, burst_length).tolist()
+        bits = frame_symbol_bits(payload, 560)
+        bits[560:576] = pattern
+        case.transmit(bits, sf, Channel(phase=float(case.rng.uniform(0, 2 * np.pi))), [], lead=0, trail=0,
+                      code=code, at=base + burst, cs_high=False, amplitude=15.7)
+        end = case.frame(frame_length, sf, Channel(phase=float(case.rng.uniform(0, 2 * np.pi))), preamble=560,
+                         lead=0, trail=0, code=code, at=base + frame, cs_high=False, amplitude=20.0)
+        case.windows.append((base + burst - 4, end))
+        case.noise.append((base, base + BURST_PART_CYCLES, sigma))
+    case.cursor = len(BURST_PARTS) * BURST_PART_CYCLES
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "sf16": case_sf16,
@@ -1349,6 +1396,7 @@ CASES = {
     "wrap": case_wrap,
     "quiet": case_quiet,
     "echo4": case_echo4,
+    "burst": case_burst,
 }
 
 

@@ -129,7 +129,7 @@ files    = ["tb/axis_check.sv", "tb/frame_tally.sv", "tb/bbrx_case_tb.sv", "tb/f
 plusargs = ["+test=longpre", "+test=flushend", "+test=flushcap", "+test=cutlag", "+test=coreword",
             "+test=coreword3", "+test=coresweep2", "+test=coreword_mac", "+test=silence", "+test=pulse",
             "+test=twopath", "+test=wrap", "+test=quiet",
-            "+test=echo4"]
+            "+test=echo4", "+test=burst"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1090,7 +1090,7 @@ module bbrx_case_tb;
 
     case (test_name)
       "longpre", "flushend", "flushcap", "cutlag", "silence", "pulse", "twopath", "wrap",
-      "quiet", "echo4": begin
+      "quiet", "echo4", "burst": begin
         run_case(test_name, 1'b1, SC_NONE);
       end
       "coreword", "coreword3": begin
