@@ -118,7 +118,30 @@ path.
 
 Between bursts the samples may be 0, now and then ±1, or noise of up to
 5 LSB rms. A burst that brings no frame holds the track for 1,024 symbols
-after its preamble at most, and the receiver then searches again.
+after its preamble at most, and the receiver then searches again. The SFD
+is hunted only in the 47 symbols after the burst's last preamble window
+(specification, section 2.2). A false SFD there gives a length-error status
+word, or, with a length of 32 to 512, a false frame that holds the receiver
+in data for up to 8,300 symbols and can lose the frame behind it. The model
+was run on 6,000 such bursts at SF 4, 8 and 16 with the default code,
+thresholds of 136, 220 and 480, a chip amplitude of 14 to 20 LSB, noise of
+0 to 5 LSB rms on every sample, up to ±15 ppm and a random carrier offset,
+and ``smp_cs`` high throughout. Each burst was a 560-symbol preamble, alone
+or followed by 16 symbols three bits from the SFD and the coded stream of a
+frame of L = 32 to 64, and 1,100 symbols of noise alone followed it. The
+results are listed in the following table.
+
+=================================== ======= ================= ============
+Burst                               Bursts  Length-error word False frame
+=================================== ======= ================= ============
+Preamble alone                      3,000   427 (14.2%)       0
+Preamble, 16 symbols, coded stream  3,000   179 (6.0%)        0
+=================================== ======= ================= ============
+
+After a preamble alone every false SFD read length 0. The lengths read
+from coded streams were spread over all 16 bits, so about one such burst
+in 2,300 is expected to give a false frame (6.0% times 481 of 65,536
+lengths).
 
 Other codes and thresholds, and loop gains outside the ranges in the table,
 are not supported. With such gains the timing loop can move a finger's tap

@@ -119,28 +119,36 @@ to search clears both loops (section 5.9), the quarter-turn index and the
 searcher's sums.
 
 In track, each combined symbol's hard decision (1 when Re Z < 0) is shifted
-into a 16-bit register, newest in bit 0. From the sixteenth symbol of track
-onwards, the SFD is found when this register differs from 0x0F59 in at most
-two bits, and found inverted when it differs from 0x0F59 ^ 0xFFFF in at most
-two bits. An inverted SFD sets the flip flag, which negates every soft
-decision of the frame (−(−8) saturates to 7). The symbol after the SFD's last
-symbol is the frame's first coded symbol.
+into a 16-bit register, newest in bit 0. A track symbol is strong when Re Z
+lies outside −64 to 63. From the sixteenth symbol of track onwards, a
+symbol that completes no SFD, leaves the register at 0x0000 or 0xFFFF
+(sixteen equal decisions, the preamble in either polarity) and is the
+sixteenth strong symbol in a row is a preamble window. It sets the track
+count back to 16, so the receiver tracks a preamble of any length. A
+preamble at the supported amplitudes gives strong symbols once the channel
+estimates have settled, while silence and noise of up to 5 LSB rms alone
+give weak ones, so they do not hold the count. Without the SFD, the
+receiver returns to search on symbol 1,024 of this count.
 
-A track symbol is strong when Re Z lies outside −64 to 63. A track symbol
-that completes no SFD, leaves the register at 0x0000 or 0xFFFF (sixteen
-equal decisions, the preamble in either polarity) and is the sixteenth
-strong symbol in a row is a preamble window. It sets the track count back
-to 16, so the receiver tracks a preamble of any length. A preamble at the
-supported amplitudes gives strong symbols once the channel estimates have
-settled, while silence and noise of up to 5 LSB rms alone give weak ones, so
-they do not hold the count. Without the SFD, the receiver returns to search
-on symbol 1,024 of this count.
+The SFD is hunted from the symbol after the track's first preamble window up
+to symbol 63 of the count, that is, within 47 symbols of the last window. It
+is found when the register differs from 0x0F59 in at most two bits, and
+found inverted when it differs from 0x0F59 ^ 0xFFFF in at most two bits. An
+inverted SFD sets the flip flag, which negates every soft decision of the
+frame (−(−8) saturates to 7). The symbol after the SFD's last symbol is the
+frame's first coded symbol. The SFD begins with four symbols of the
+preamble's value, so with correct decisions its last preamble window is its
+fourth symbol, and it completes on symbol 28 of the count. If weak symbols
+late in the preamble leave the last window more than 47 symbols before the
+SFD's last symbol, the SFD is missed. A track that has made no window, on
+noise or on the coded stream of a burst whose own SFD was missed, takes no
+SFD, and neither does the rest of a coded stream once the hunt has closed.
 
 An SFD found within 400 cycles of a frame end is ignored, so that the next
 frame's first coded symbol cannot reach the decoder or the output stage before
 the last frame's status word is written (section 6.2). Such an SFD is an
 ordinary track symbol for the count, and no SFD is taken after it until the
-next preamble window or the next entry to track, because the ignored frame's coded data follows it.
+next preamble window, because the ignored frame's coded data follows it.
 
 In data, ``rx_ctrl`` counts coded symbols. Once the output stage reports the
 length L (section 7), the frame ends with coded symbol 108 + 16·L. A length
@@ -184,9 +192,11 @@ below takes effect at the end of the cycle named.
   path after a search that found one. A flag set at each entry to search
   from a search that found a path, and cleared at every other change of
   state, tells the second search from the first. Its
-  symbols are counted from 1, and the SFD check begins with symbol 16. The
-  SFD takes precedence over the restart of the count to 16, and the restart
-  over the return to search.
+  symbols are counted from 1, and the preamble window check begins with
+  symbol 16. The SFD check begins with the symbol after the track's first
+  window and ends with symbol 63 of the count. The SFD takes precedence
+  over the restart of the count to 16, and the restart over the return to
+  search.
 * Flush: a frame end in cycle e loads a 9-bit counter with 399. An SFD
   found in cycles e + 1 to e + 399 is ignored, and one found from cycle
   e + 400 on is taken. The frame end is the cycle of the last coded symbol

@@ -44,6 +44,7 @@ LEN_MIN = 32
 LEN_MAX = 512
 TRACK_LIMIT = 1024
 TRACK_RESTART = 16
+SFD_LAST = 63
 WEAK_LIMIT = 64
 FLUSH_BLOCK = 400
 DRAIN_WORDS = 6
@@ -349,6 +350,7 @@ class Receiver:
         self.drain_count = 0
         self.track_count = 0
         self.sfd_reg = 0
+        self.sfd_open = False
         self.sfd_block_end = 0
         self.sfd_skip = False
         self.strong_run = 0
@@ -457,6 +459,7 @@ class Receiver:
                     self.track_count = 0
                     self.sfd_reg = 0
                     self.sfd_skip = False
+                    self.sfd_open = False
                     self.strong_run = 0
                 else:
                     # the first search over the threshold may straddle the
@@ -474,7 +477,10 @@ class Receiver:
                 strong_window = not sym[2] and self.strong_run == 15
                 found = bin(self.sfd_reg ^ SFD_PATTERN).count("1") <= 2
                 found_inv = bin(self.sfd_reg ^ SFD_PATTERN ^ 0xFFFF).count("1") <= 2
-                match = self.track_count >= 16 and (found or found_inv)
+                # A frame's SFD completes 12 symbols after its last preamble
+                # window, so it is taken only after a window of this track and
+                # on symbols up to SFD_LAST of the count
+                match = self.sfd_open and self.track_count <= SFD_LAST and (found or found_inv)
                 sfd = match and c >= self.sfd_block_end and not self.sfd_skip
                 if match and not sfd:
                     # The decoder is still flushing the last frame, or this
@@ -498,6 +504,7 @@ class Receiver:
                     # preamble in either polarity: the count starts again
                     self.track_count = TRACK_RESTART
                     self.sfd_skip = False
+                    self.sfd_open = True
                 elif self.track_count == TRACK_LIMIT:
                     enter_search = True
                 self.strong_run = 0 if sym[2] else min(self.strong_run + 1, 15)

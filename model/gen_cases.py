@@ -680,9 +680,11 @@ def case_stall():
 
 
 # SFD offsets, in cycles from the release of the core reset to the frame's
-# first coded symbol. The receiver cannot have found the path and counted 16
-# track symbols by an SFD earlier than 80 cycles at SF 4, 96 at SF 8 and
-# about 152 at SF 16, and the frame is then lost.
+# first coded symbol. The receiver takes an SFD only 12 symbols after a
+# preamble window of its track, which comes on the sixteenth track symbol at
+# the earliest, so a frame whose SFD comes earlier than about 92 cycles at
+# SF 4, 120 at SF 8 and 200 at SF 16 is lost, and later ones too when the
+# searches take longer.
 SWEEP_OFFSETS = {
     4: (0, 16, 40, 64, 78, 79, 80, 81, 82, 84, 88, 92, 100, 108, 112, 116, 128, 160, 200, 250, 300),
     8: (0, 94, 96, 98, 100, 104, 116, 128, 200),
@@ -910,18 +912,21 @@ def case_longpre():
     return case
 
 
-def sfd_payload(rng, length, sfd_symbol):
-    """Random payload bytes up to the SFD's bits at coded symbol sfd_symbol, zero bytes after them.
+def sfd_payload(rng, length, zero_symbol, sfd_symbol):
+    """Random payload bits up to coded symbol zero_symbol, zero bits from there
+    to the SFD's bits at coded symbol sfd_symbol, zero bytes after them.
 
     The coded symbols of the frame are counted from the first of its length
-    field. Each output pair of the code depends on its input bit and the six
-    before, so those fifteen bits are chosen by search. No code sequence
-    equals the SFD, so the closest, one symbol off, is taken, which the
-    receiver accepts with up to two.
+    field. The zero bits code as a preamble, so that a receiver that tracks
+    them can take the SFD. Each output pair of the code depends on its input
+    bit and the six before, so those fifteen bits are chosen by search. No
+    code sequence equals the SFD, so the closest, one symbol off, is taken,
+    which the receiver accepts with up to two.
     """
+    zero = zero_symbol // 2
     first = sfd_symbol // 2 - 6
     last = (sfd_symbol + 15) // 2
-    if first < 16 or last >= 16 + 8 * length:
+    if zero < 16 or zero > first or last >= 16 + 8 * length:
         raise RuntimeError("SFD at coded symbol %d is outside a payload of %d bytes" % (sfd_symbol, length))
     target = [(SFD_PATTERN >> (15 - i)) & 1 for i in range(16)]
     width = last - first + 1
@@ -932,7 +937,8 @@ def sfd_payload(rng, length, sfd_symbol):
             break
     else:
         raise RuntimeError("no payload bits give the SFD at coded symbol %d" % sfd_symbol)
-    bits = rng.integers(0, 2, first - 16).tolist() + window + [0] * (16 + 8 * length - last - 1)
+    bits = rng.integers(0, 2, zero - 16).tolist() + [0] * (first - zero) + window
+    bits += [0] * (16 + 8 * length - last - 1)
     return [sum(bits[8 * i + j] << j for j in range(8)) for i in range(length)]
 
 
@@ -948,6 +954,11 @@ FLUSH_PAIRS = (("count", 300), ("count", bbrx_model.FLUSH_BLOCK - 2), ("loss", b
                ("count", bbrx_model.FLUSH_BLOCK))
 FLUSH_CS_LAG = 4
 
+# The frame behind a cut one has this length, whose coded length field
+# matches the SFD this many symbols after the SFD's last, within the hunt
+FLUSH_NEXT_LENGTH = 51
+FLUSH_MATCH_SYMBOLS = 24
+
 # rx_ctrl reads a symbol this many cycles after the sample word of its last chip
 SYMBOL_DELAY = 13
 
@@ -956,13 +967,14 @@ def flush_case(name, seed, capture):
     """Frames whose end is followed by an SFD within the decoder's flush, SF 8.
 
     Each of the first three frames loses its carrier for two cycles in its
-    coded data and ends there, and its payload carries the SFD's bits soon
-    after, ahead of zero bytes that the receiver tracks as a preamble. Each
-    of the other four is cut short by its transmitter, with the next frame
-    at once, so that it ends by its count in the next frame's preamble or by
-    the carrier loss after its last chip, and that frame's SFD follows as
-    FLUSH_PAIRS gives. The frames whose SFD is ignored carry random payloads,
-    whose coded data must hold a match after the block.
+    coded data and ends there. From the drop on its payload is zero bits,
+    which the receiver tracks as a preamble, with the SFD's bits soon after.
+    Each of the other four is cut short by its transmitter, with the next
+    frame at once, so that it ends by its count in the next frame's preamble
+    or by the carrier loss after its last chip, and that frame's SFD follows as
+    FLUSH_PAIRS gives. When that SFD is ignored, the match in the frame's
+    length field must be held off too, by the block or, after the block, by
+    the skip after the ignored SFD.
     """
     mode = "capture" if capture else "normal"
     case = clean_case(name, seed, "SF 8 %s, SFDs within the decoder's flush after carrier losses and ends by count"
@@ -993,7 +1005,7 @@ def flush_case(name, seed, capture):
         start = case.cursor
         planted = symbol_cycle(start, preamble + 16 + drop + offset + 15) + SYMBOL_DELAY
         for _ in range(attempts):
-            payload = sfd_payload(case.rng, 120, drop + offset)
+            payload = sfd_payload(case.rng, 120, drop, drop + offset)
             bits = frame_symbol_bits(payload, preamble)
             record = {"len": 120, "sf": sf, "expect": "carrier_loss", "symbols": bits[preamble + 16:]}
             case.transmit(bits, sf, Channel(), [(0, record)], lead=0, trail=0, frac=0.0, code=code, at=start)
@@ -1022,7 +1034,7 @@ def flush_case(name, seed, capture):
         taken = gap >= bbrx_model.FLUSH_BLOCK
         next_preamble = gap // 2 + (460 if kind == "count" else 100)
         shift = 0
-        length = 32
+        length = FLUSH_NEXT_LENGTH
         for _ in range(attempts):
             cut = frame_symbol_bits(case.rng.integers(0, 256, cut_length).tolist(), preamble)
             cut = cut[:preamble + 16 + cut_symbols]
@@ -1046,14 +1058,12 @@ def flush_case(name, seed, capture):
                 print("%s: %s end %d, SFD %d (end + %d) taken" % (name, kind, end, seen[2][0], gap))
                 break
 
-            # The ignored frame's random coded data must hold a match after
-            # the block, which only the skip after the ignored SFD holds off
-            skipped = [cycle for cycle, event in seen[3:] if event == "sfd_skipped"]
+            held = seen[3:]
+            match = seen[2][0] + FLUSH_MATCH_SYMBOLS * sf // 4 if measured is not None else None
             if (measured == gap and not taken and names[2] == "sfd_blocked"
-                    and set(names[3:]) <= {"sfd_blocked", "sfd_skipped"}
-                    and skipped and skipped[0] >= end + bbrx_model.FLUSH_BLOCK):
-                print("%s: %s end %d, SFD %d (end + %d) ignored, later matches skipped in %s"
-                      % (name, kind, end, seen[2][0], gap, " ".join(str(cycle) for cycle in skipped)))
+                    and set(names[3:]) <= {"sfd_blocked", "sfd_skipped"} and held and held[0][0] == match):
+                print("%s: %s end %d, SFD %d (end + %d) ignored, match %d (end + %d) %s"
+                      % (name, kind, end, seen[2][0], gap, match, match - end, held[0][1].split("_")[1]))
                 break
             withdraw(2)
             if kind == "loss":

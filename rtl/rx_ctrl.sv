@@ -70,6 +70,7 @@ module rx_ctrl
   logic [10:0] trk_count;
   logic [3:0]  strong_run;
   logic        sfd_skip;
+  logic        sfd_open;
   logic        flip;
   logic [13:0] dat_count;
   logic [13:0] end_count;
@@ -97,6 +98,7 @@ module rx_ctrl
   logic [1:0]  diff_zeros;
   logic        trk_sym;
   logic        trk_armed;
+  logic        sfd_window;
   logic        preamble;
   logic        sfd_match;
   logic        sfd_found;
@@ -111,13 +113,19 @@ module rx_ctrl
   // and noise make none
   assign preamble   = ((sfd_next == 16'h0000) | (sfd_next == 16'hFFFF)) & ~sym_weak & (strong_run == 4'd15);
 
+  // A frame's SFD completes 12 symbols after its last preamble window when
+  // the decisions are right, so the SFD is hunted only after a preamble
+  // window of this track and on symbols up to 63 of the count (the window
+  // sets the count to 16). A track placed on a coded stream or on noise
+  // makes no window and takes no SFD.
   // An SFD within the last frame's flush is ignored, since its first coded
   // symbol would reach the decoder during the pad and the output stage ahead
   // of the last frame's status word. The frame's coded data follows, so no
   // SFD is taken again before the next preamble window.
   assign trk_sym      = in_track & sym_valid;
   assign trk_armed    = trk_count >= 11'd15;
-  assign sfd_match    = trk_sym & trk_armed & ((diff_ones != 2'd3) | (diff_zeros != 2'd3));
+  assign sfd_window   = sfd_open & (trk_count < 11'd63);
+  assign sfd_match    = trk_sym & sfd_window & ((diff_ones != 2'd3) | (diff_zeros != 2'd3));
   assign sfd_found    = sfd_match & (flush_count == 9'd0) & ~sfd_skip;
   assign sfd_inverted = (diff_zeros != 2'd3);
   assign trk_restart  = trk_sym & trk_armed & preamble;
@@ -321,6 +329,7 @@ module rx_ctrl
       trk_count  <= 11'd0;
       strong_run <= 4'd0;
       sfd_skip   <= 1'b0;
+      sfd_open   <= 1'b0;
       flip       <= 1'b0;
       dat_count  <= 14'd0;
       end_count  <= 14'd0;
@@ -348,10 +357,12 @@ module rx_ctrl
       if (to_track) begin
         trk_count <= 11'd0;
         sfd_skip  <= 1'b0;
+        sfd_open  <= 1'b0;
       end else if (trk_restart) begin
         sfd       <= sfd_next[14:0];
         trk_count <= 11'd16;
         sfd_skip  <= 1'b0;
+        sfd_open  <= 1'b1;
       end else if (trk_sym) begin
         sfd       <= sfd_next[14:0];
         trk_count <= trk_count + 11'd1;

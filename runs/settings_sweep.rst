@@ -9,13 +9,14 @@ Run settings-sweep: Supported Spreading Codes, Levels and Gains
 1 What was run
 ==============
 
-The reference model of 121ca05 (strong preamble windows, SF 4 placement
-with finger 0 at tap 8) ran every case of ``scripts/settings_sweep.py`` on 6
-processes, seed 30, in 1,610 s beside two layout runs:
+The reference model with the SFD hunt limited to 47 symbols after a
+preamble window (specification, section 2.2), in the commit after 2f21cf2
+that holds this record, ran every case of ``scripts/settings_sweep.py`` on 4
+processes, seed 30, in 2,323 s beside two other model processes:
 
 .. code-block:: text
 
-   python3 scripts/settings_sweep.py --jobs 6 --list full14.txt
+   python3 scripts/settings_sweep.py --jobs 4 --list sweep_full.txt
 
 Each run builds its stream with ``Case`` and ``Stream`` of the case
 generator, steps ``Receiver`` cycle by cycle and decodes each frame as
@@ -100,12 +101,12 @@ tap on the line, and the tap columns cover the runs that stayed on it.
    codes SF 16, side lobes 12              33    198    198     0     0     4     9     0
    codes SF 16, side lobes 16               7     42     24     6     1     4     9     0
    timing gains, supported                420    420    420     0     0     1    12    11
-   timing gains, others                   348    348    261    24    63     0    12    21
+   timing gains, others                   348    348    260    24    64     0    12    20
    timing gains, edge, repeated           360    360    360     0     0     1    12    10
    carrier gains, strong timing           384    384    384     0     0     1    12    18
    carrier gains, weak timing             384    384    384     0     0     1    12     6
    random gains, supported                150    150    150     0     0     2    11     0
-   7124 runs in 1610 s with 6 processes, seed 30
+   7124 runs in 2323 s with 4 processes, seed 30
    every supported run received every frame with every tap on the line
 
 The script exits with 0: all 30,882 frames of supported settings were
@@ -154,18 +155,28 @@ those off the line).
 SF     t_kp ≥ 1,             t_ki = t_kp − 2       t_ki ≤ t_kp − 3       t_kp = 0
        t_ki ≥ t_kp − 1
 ====== ===================== ===================== ===================== =====================
-4      0 of 563              2 of 24               60 of 60, 45 off      2 of 32
+4      0 of 563              2 of 24               60 of 60, 46 off      3 of 32
 8      0 of 566              0 of 24               22 of 60, 17 off      0 of 32
 16     0 of 569              0 of 24               0 of 60               1 of 32, 1 off
 ====== ===================== ===================== ===================== =====================
 
 The supported gains received every frame. Below ``t_ki`` = ``t_kp`` − 2 the
-timing loop rings at SF 4 and 8, as before. At SF 4 the unsupported gains
-lost 5 runs more than on release 1.4's model (1 at ``t_ki`` ≤ ``t_kp`` − 3,
-2 at ``t_kp`` − 2 and 2 at ``t_kp`` = 0). Finger 0 at tap 8 has a chip less
-of room above it there, but these runs were not traced. At SF 16 a finger
-reached tap 0 or its top end in 45 of 569 supported runs (8%), so the four
-chips of room of the specification, section 5.8, are nearly used up there.
+timing loop rings at SF 4 and 8, as before. In the sweep of 121ca05 the
+unsupported gains at SF 4 lost 5 runs more than on release 1.4's model (1
+at ``t_ki`` ≤ ``t_kp`` − 3, 2 at ``t_kp`` − 2 and 2 at ``t_kp`` = 0). Finger
+0 at tap 8 has a chip less of room above it there, but these runs were not
+traced. At SF 16 a finger reached tap 0 or its top end in 45 of 569
+supported runs (8%), so the four chips of room of the specification,
+section 5.8, are nearly used up there.
+
+Against the model of 121ca05, one more unsupported run failed and one
+failed run moved a tap off the line. Run ``timingx20`` 0 (SF 4,
+``t_kp`` = ``t_ki`` = 0, +20 ppm) lost its frame, which that model
+received. Without a proportional term the timing loop left weak symbols
+in the preamble, so that its last preamble window lay 60 counted symbols
+before the SFD's last symbol. The SFD completed on symbol 76 of the count,
+after the hunt had closed, where the model of 121ca05 took it. The track
+ended on symbol 1,024, and a later track gave a length-error word.
 
 A first version of the mend held a move back for 255 updates after a move.
 Its sweep on the same runs lost 5 and moved 7 taps off the line among the
@@ -176,10 +187,16 @@ runs at ``t_kp`` = 1 (run record trial-13, "Timing moves").
 ============
 
 ``scripts/settings_rtl.py`` writes a sweep run as the bench's ``sf16`` case
-and runs it on the bench binary of ``make sim``. On the RTL of 121ca05, 22
-runs at every SF, with and without noise, at half a chip, with a second
-path and with gains matched the model's words, and so did ``code4mr15`` 14
-and ``code4mr0`` 3 (run record trial-14).
+and runs it on the bench binary of ``make sim``. On the RTL with the SFD
+hunt limit, 22 runs at every SF, with and without noise, at half a chip,
+with a second path and with gains matched the model's words, and so did
+``code4mr15`` 14, ``code4mr0`` 3 and ``timingx20`` 0, whose frame is lost
+(a length-error word alone). The script's pool was held to one process:
+
+.. code-block:: text
+
+   python3 scripts/settings_rtl.py
+   python3 scripts/settings_rtl.py timingx20:0 code4mr15:14 code4mr0:3
 
 6 What was not run
 ==================
