@@ -12,9 +12,9 @@ BBRX Baseband Receiver: Integration
 BBRX is delivered as a flat hard macro on IHP SG13G2 with six SRAMs inside.
 It runs ``clk_core`` at 7.52 ns and ``clk_mac`` at 10.0 ns, takes its supply
 on TopMetal1 straps and leaves TopMetal2 to the chip. These notes hand off
-release 1.4 (commit b3bca1c), which mends two receiver defects of release
-1.3 (the README). Its figures come from its release run and from the views
-that ``make views`` wrote for it (trial-13).
+release 1.5 (commit 92f2340), which mends three receiver defects of release
+1.4 (the README). Its figures come from its release run and from the views
+that ``make views`` wrote for it (trial-15).
 
 ``make views`` writes the hand-off views below from the final routed
 database into ``build/views`` and reads each of them back. None of them is
@@ -130,14 +130,14 @@ without derating (``views_compare`` in ``make views``).
 =========== ================ ======= =======
 Clock       Corner           Min     Max
 =========== ================ ======= =======
-clk_core    slow_1p08V_125C  1.54 ns 1.99 ns
-clk_core    fast_1p32V_m40C  0.66 ns 0.90 ns
-clk_mac     slow_1p08V_125C  0.65 ns 0.82 ns
-clk_mac     fast_1p32V_m40C  0.28 ns 0.35 ns
+clk_core    slow_1p08V_125C  1.43 ns 1.90 ns
+clk_core    fast_1p32V_m40C  0.61 ns 0.82 ns
+clk_mac     slow_1p08V_125C  0.64 ns 0.81 ns
+clk_mac     fast_1p32V_m40C  0.26 ns 0.34 ns
 =========== ================ ======= =======
 
-The project's own clock-tree check reads 2.293 ns of insertion delay at
-the latest sink and 0.472 ns of skew over all sinks of ``clk_core`` at the
+The project's own clock-tree check reads 2.329 ns of insertion delay at
+the latest sink and 0.492 ns of skew over all sinks of ``clk_core`` at the
 slow corner, against the specification's 2.7 ns and 0.6 ns.
 
 The chip's own clock tree must allow for these delays.
@@ -155,23 +155,21 @@ adds the margins of section 8 and its own clock uncertainty.
 ================ ================================ ===========================
 Corner           Stable from                      Stable until
 ================ ================================ ===========================
-slow_1p08V_125C  0.83 ns before the rising edge   1.32 ns after the edge
-fast_1p32V_m40C  0.26 ns before the rising edge   0.56 ns after the edge
+slow_1p08V_125C  1.86 ns before the rising edge   1.11 ns after the edge
+fast_1p32V_m40C  0.63 ns before the rising edge   0.47 ns after the edge
 ================ ================================ ===========================
 
-The samples may therefore change only between 1.32 ns and 6.69 ns after
-the rising edge at the slow corner, and between 0.56 ns and 7.26 ns at the
+The samples may therefore change only between 1.11 ns and 5.66 ns after
+the rising edge at the slow corner, and between 0.47 ns and 6.89 ns at the
 fast corner. Both intervals contain the falling edge of ``clk_core``
 (3.76 ns). A launch register in the ADC clocked on the falling edge at the
-block's pin meets the window at both corners with up to 2.93 ns from that
+block's pin meets the window at both corners with up to 1.90 ns from that
 edge to the pin. A launch on the rising edge must reach the pin no earlier
 than the hold time above.
 
 The receiver is supported for a chip amplitude of 14 to 20 LSB with noise
 of up to 5 LSB rms on each part (interface specification, section 3), so
-the chip's gain control must hold the ADC's input in that range. The sources after release 1.4 change the receiver's acquisition on
-a quiet line and its SF 4 placement (the README); they are not laid out,
-and these notes do not cover them.
+the chip's gain control must hold the ADC's input in that range.
 
 4.3 Port budgets
 ----------------
@@ -203,10 +201,10 @@ crossings between the two clocks are bounded to 7.52 ns without a hold
 check. ``scan_en`` and ``test_mode`` are held low in functional mode and
 high in scan shift.
 
-Seen from the MAC, the ``dout_*`` outputs change between 1.24 and 1.48 ns
-after the ``clk_mac`` edge at the pin at the slow corner and between 0.52
-and 0.60 ns at the fast corner, and ``cfg_tready`` between 1.35 and 1.38 ns
-(slow) and 0.56 and 0.57 ns (fast) (``scripts/port_window.py``, models
+Seen from the MAC, the ``dout_*`` outputs change between 1.22 and 1.52 ns
+after the ``clk_mac`` edge at the pin at the slow corner and between 0.50
+and 0.59 ns at the fast corner, and ``cfg_tready`` between 1.44 and 1.48 ns
+(slow) and 0.57 and 0.58 ns (fast) (``scripts/port_window.py``, models
 without derates).
 
 5 Resets
@@ -269,12 +267,12 @@ the whole runs.
 ============================ ========== =============== ========== ===============
 Load                         Window     Share of full   Whole run  Share of full
 ============================ ========== =============== ========== ===============
-Full load, SF 4              72.34 mW   100%            59.72 mW   100%
-SF 16                        46.14 mW   63.79%          42.13 mW   70.55%
-Idle                         6.66 mW    9.21%           6.76 mW    11.32%
+Full load, SF 4              70.89 mW   100%            58.45 mW   100%
+SF 16                        43.62 mW   61.53%          39.81 mW   68.10%
+Idle                         6.58 mW    9.27%           6.67 mW    11.42%
 ============================ ========== =============== ========== ===============
 
-Sign-off gives 61.41 mW for the whole block under the workload at the
+Sign-off gives 60.18 mW for the whole block under the workload at the
 typical corner, the six SRAMs taking 2.82 mW of it. SF 16 exceeds the
 specification's 55% of full load, and the item is open
 (``signoff/pending``).
@@ -317,9 +315,9 @@ Clock-to-output, early    36      1 ps                             1 ps
 The models have one clock-to-output arc for the early and the late path.
 For every output, ``cfg_tready`` included, that arc lies within 1 ps of
 the block's early and late paths. The models carry no derates, so the chip
-must add the block's on-chip variation as margin: up to 0.199 ns of setup
-(``smp_valid``) and 0.140 ns of hold (``smp_data[1]``) at the slow corner,
-and 0.080 and 0.058 ns at the fast corner. The read-back
+must add the block's on-chip variation as margin: up to 0.228 ns of setup
+(``smp_valid``) and 0.128 ns of hold (``scan_in[6]``) at the slow corner,
+and 0.090 and 0.054 ns at the fast corner. The read-back
 allows 25 ps on inputs and outputs, and 250 ps on the early arc of
 ``cfg_tready``.
 
@@ -329,8 +327,8 @@ allows 25 ps on inputs and outputs, and 250 ps on the early arc of
 Sign-off of the release run read the layout flat with the SRAMs as the
 kit's black boxes in DRC and LVS, so their insides were not checked, and
 density was not checked. DRC, LVS, the antenna and routing checks are
-clean, and timing passes in both modes at every corner (setup +0.217 ns at
-the slow corner, hold +0.030 ns at the fast corner).
+clean, and timing passes in both modes at every corner (setup +0.126 ns at
+the slow corner, hold +0.039 ns at the fast corner).
 
 The views were read back as in section 8. No chip top was built with the
 views, so routing to the pins, the TopVia2 joins, the antenna diodes at the

@@ -1164,3 +1164,9 @@ Release 1.4 (commit b3bca1c, the release run of trial-13) has 53,963 logic
 cells and 6,858 flops, 4,124 and 535 more than release 1.3, most of them in
 the searcher's levels, kept row sums and correlation registers (section
 5.2). This is the planned size. Nothing was added or cut for size.
+
+Release 1.5 (commit 92f2340, the release run of trial-15) has 53,687 logic
+cells and 6,861 flops, 276 fewer and 3 more than release 1.4. Its receiver
+mends add the SFD window flag and a 4-bit count of strong symbols to
+``rx_ctrl``. How the other changes of the counts split between the mends
+and a new placement and repair was not measured.

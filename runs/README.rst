@@ -11,9 +11,8 @@ BBRX Runs
 
 ``runs/signoff.csv`` holds the main figures of the routed block as
 written by ``signoff run signoff/bbrx.toml --record`` on the checks that
-give them, on the build of ae0cc22 with the ECO stage of 0836dcd
-(trial-13), whose ``make signoff`` at b3bca1c is the release run of release
-1.4. The sign-off check ``record`` holds later runs to it. Each run of the
+give them, on the build of 8a4eaa4 (trial-15), whose ``make signoff`` at
+92f2340 is the release run of release 1.5. The sign-off check ``record`` holds later runs to it. Each run of the
 flow that decided something is listed in the following table, with the
 stage it reached and its figures at the slow corner (setup) and fast corner
 (hold). Records of the runs follow in this folder.
@@ -401,3 +400,24 @@ stage it reached and its figures at the slow corner (setup) and fast corner
      - 22 open nets (sign-off ``routing``)
      - 1,020,850
      - ``trial_14.rst``
+   * - trial-15 build of 8a4eaa4
+     - 8a4eaa4, empty ``build/``
+     - ``make views``; ``signoff --only`` 10 checks with ``--record``
+     - +0.1258
+     - 0.00
+     - +0.0392 (fast)
+     - 0
+     - 0 (sign-off ``routing``)
+     - 1,016,026
+     - ``trial_15.rst``
+   * - trial-15 release run
+     - 92f2340 (release 1.5), the checkout of the build above
+     - ``make signoff``: SIGNOFF PASS, 30 passed; own check ``power``
+       fails (SF 16 61.53%, C + K 51.54%)
+     - +0.1258
+     - 0.00
+     - +0.0392 (fast)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,016,026
+     - ``trial_15.rst``

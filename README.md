@@ -10,23 +10,20 @@ to the MAC over AXI4-Stream through two two-port SRAMs on its own clock. The
 specification is in `doc/spec.rst`, the ports and packets in
 `doc/interface.rst`, and the integration notes in `doc/integration.rst`.
 
-![Routed block of release 1.4](runs/images/bbrx_route_release_1_4.png)
+![Routed block of release 1.5](runs/images/bbrx_route_release_1_5.png)
 
-**Status: release 1.4 is not signed off: the SF 16 power ratio is 63.79%
-of full load against 55% (open, `signoff/pending`). The sources on main
-carry the mends of section "Sources after release 1.4", which are not laid
-out and signed off.**
+**Status: release 1.5 is not signed off: the SF 16 power ratio is 61.53%
+of full load against 55% (open, `signoff/pending`).**
 
-Release 1.4 is commit b3bca1c, the latest layout and the block that the
-integration notes hand off. It mends two receiver defects of release 1.3
-(section "Release 1.4"). One `make signoff` of it gave SIGNOFF PASS on all
-30 `signoff` checks, the `lock` check among them (the release run of
-trial-13, `runs/trial_13.rst`, "Record and release run"). The project's own checks
-pass except the SF 16 power ratio (63.79% against 55%) and the plan's
-C + K share (51.66% against 40%), which stand in `signoff/pending`, so
-`make signoff` exits with status 2. Releases 1.3 (afd95ab), 1.2 (ea5036e),
-1.1 (f2e3b1b) and 1.0 (a3af8a7) stay buildable (sections "Release 1.3" to
-"Release 1.0").
+Release 1.5 is commit 92f2340, the latest layout and the block that the
+integration notes hand off. It mends three receiver defects of release 1.4
+(section "Release 1.5"). One `make signoff` of it gave SIGNOFF PASS on
+all 30 `signoff` checks, the `lock` check among them (the release run of
+trial-15, `runs/trial_15.rst`, "Record and sign-off"). The project's own checks pass except the SF 16 power ratio
+(61.53% against 55%) and the plan's C + K share (51.54% against 40%),
+which stand in `signoff/pending`, so `make signoff` exits with status 2.
+Releases 1.4 (b3bca1c), 1.3 (afd95ab), 1.2 (ea5036e), 1.1 (f2e3b1b) and
+1.0 (a3af8a7) stay buildable (sections "Release 1.4" to "Release 1.0").
 
 **RTL freeze** is declared at commit 1a611d9 with the die at 1,848.00 ×
 1,319.22 µm (core 1,813.44 × 1,281.42 µm), which gives 53.8% utilization at
@@ -36,43 +33,43 @@ of its list, each commit naming the failing test or record that shows the
 miss (080e752, 621fd54). Release 1.2 changes the derotator's RTL for power
 only (7f8ce39), with function bit-exact against the locked bench and
 cases. Release 1.3 changes `rx_ctrl`, `dout_axis` and `cfg_rx` for the
-defects of its section, and release 1.4 `searcher`, `rx_ctrl`, `combiner`
-and `timing_loop` for those of its own, each commit naming the failing case
-or record.
+defects of its section, release 1.4 `searcher`, `rx_ctrl`, `combiner`
+and `timing_loop` for those of its own, and release 1.5 `rx_ctrl`,
+`combiner` and `searcher`, each commit naming the failing case or record.
 
 ## Targets
 
-The targets of the specification against release 1.4's release run
-(trial-13, commit b3bca1c). Release 1.3's figures are in section "Release
-1.4" and in `runs/trial_12.rst`, release 1.2's in `runs/trial_10.rst`,
-release 1.1's in `runs/trial_9.rst`, release 1.0's in `runs/trial_7.rst`.
-The plan's 32,000 cells was an estimate; the planned size is release 1.4's
-count (the specification, section 14), and no cell was added or cut for
-size.
+The targets of the specification against release 1.5's release run
+(trial-15, commit 92f2340). Release 1.4's figures are in section "Release
+1.5" and in `runs/trial_13.rst`, release 1.3's in `runs/trial_12.rst`,
+release 1.2's in `runs/trial_10.rst`, release 1.1's in `runs/trial_9.rst`,
+release 1.0's in `runs/trial_7.rst`. The plan's 32,000 cells was an
+estimate; the planned size is release 1.4's count (the specification,
+section 14), and no cell was added or cut for size.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Despread symbols per 1,000 cycles at SF 4 | ≥ 1,000 | 1,000 | bench `workload` |
 | Decoded bits per 1,000 cycles at SF 4 | ≥ 500 | 500 (66.5 Mb/s) | bench `workload` |
 | Bench runs | 12 pass | 12 pass (16 of 16 items) | sign-off `bench` |
-| RTL line and branch coverage | ≥ 90% | 97.0% lines, 95.3% branches (96.5% and 94.6% by the design's bench alone) | sign-off `coverage` |
+| RTL line and branch coverage | ≥ 90% | 97.1% lines, 95.5% branches (96.7% and 94.8% by the design's bench alone) | sign-off `coverage` |
 | Mutants caught, all modules / control | ≥ 26 of 30 / ≥ 14 of 20 | 29 of 30 / 19 of 20 | sign-off `mutants` |
-| Cells (planned size) | 53,963 logic cells with `NUM_FINGERS` = 3 | 53,963 logic cells, 6,858 flops | sign-off `size` |
-| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | +0.2166 ns | sign-off `slack` |
-| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.14 ns | sign-off's slow SPEF in OpenROAD |
-| Hold, every corner and mode | WNS ≥ 0 | +0.030 ns (fast), +0.096 ns (typical), +0.123 ns (slow) | sign-off `slack` |
+| Cells (planned size) | 53,963 logic cells with `NUM_FINGERS` = 3 | 53,687 logic cells, 6,861 flops | sign-off `size` |
+| clk_core setup at 7.52 ns, slow corner | WNS ≥ 0 | +0.1258 ns | sign-off `slack` |
+| clk_mac setup at 10.0 ns, slow corner | WNS ≥ 0 | +1.04 ns | sign-off's slow SPEF in OpenROAD |
+| Hold, every corner and mode | WNS ≥ 0 | +0.039 ns (fast), +0.081 ns (typical), +0.079 ns (slow) | sign-off `slack` |
 | Slew, capacitance and fanout | Liberty and SDC limits | no pin over | sign-off `electrical` |
-| Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.2632 ns | `flow/scripts/report_loops.tcl` |
-| clk_core insertion delay | ≤ 2.7 ns | 2.293 ns | own check |
-| clk_core skew | ≤ 0.6 ns | 0.472 ns | own check |
+| Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.2064 ns | `flow/scripts/report_loops.tcl` |
+| clk_core insertion delay | ≤ 2.7 ns | 2.329 ns | own check |
+| clk_core skew | ≤ 0.6 ns | 0.492 ns | own check |
 | Flops behind clock gates | ≥ 85% | 92.68% | own check |
-| Idle power / full load, windows | ≤ 15% | 9.21% (6.66 of 72.34 mW) | own check |
-| SF 16 power / full load, windows | ≤ 55% | 63.79% (46.14 of 72.34 mW, open) | own check |
-| C + K of full load, window (plan) | ≤ 40% | 51.66% (C 23.70%, K 27.96%, open) | own check |
-| Static IR drop per rail | ≤ 3% | 0.133% VDD, 0.081% VSS | sign-off `ir` |
+| Idle power / full load, windows | ≤ 15% | 9.27% (6.58 of 70.89 mW) | own check |
+| SF 16 power / full load, windows | ≤ 55% | 61.53% (43.62 of 70.89 mW, open) | own check |
+| C + K of full load, window (plan) | ≤ 40% | 51.54% (C 23.41%, K 28.13%, open) | own check |
+| Static IR drop per rail | ≤ 3% | 0.121% VDD, 0.105% VSS | sign-off `ir` |
 | DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | sign-off `drc`, `lvs` |
-| Outline | 1.4:1, 54% start | 1,848.00 × 1,319.22 µm, 55.8% start, 61.2% routed | floorplan check, sign-off `placement` |
-| Scan | 8 chains, 0 to 6 balanced | 946 or 947 flops in chains 0 to 6, 233 in chain 7 (6,858 in all); shift simulation passes | floorplan check, own check |
+| Outline | 1.4:1, 54% start | 1,848.00 × 1,319.22 µm, 55.6% start, 60.7% routed | floorplan check, sign-off `placement` |
+| Scan | 8 chains, 0 to 6 balanced | 946 or 947 flops in chains 0 to 6, 233 in chain 7 (6,861 in all); shift simulation passes | floorplan check, own check |
 | No TopMetal2 in the block | none | none | own check |
 
 ## Building
@@ -85,8 +82,8 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: function checks, flow through placement, early checks and floorplan check |
-| `make sim` | the twelve runs of the bench and the twelve of the case bench (`tb/bbrx_case_tb.sv`) in Verilator; `make sim FINGERS=5` runs both with `NUM_FINGERS` = 5 on a copy of the sources and cases generated again for five fingers |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes every signal net again in each round; it stops at 0.06 ns of setup or at the first round that does not improve on a block that meets setup and hold with no pin over a limit, keeps the best round's block, makes drivers larger within 2% of their capacitance limit, buffers a pin over its slew or capacitance limit whose driver has no larger size, and makes larger the late register of an output whose early and late paths lie apart; the clock trunk keeps its rule |
+| `make sim` | the twelve runs of the bench and the fifteen of the case bench (`tb/bbrx_case_tb.sv`) in Verilator; `make sim FINGERS=5` runs both with `NUM_FINGERS` = 5 on a copy of the sources and cases generated again for five fingers |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow, one database per stage in `build/results`; `eco` repairs the routed block on its extraction in up to five rounds and routes every signal net again in each round; it stops at 0.06 ns of setup or at the first round that does not improve on a block that meets setup and hold with no pin over a limit, keeps the best round's block, makes larger the driver of every pin over or within 15% of its slew limit or within 10% of its capacitance limit, and a driver within 2% of its capacitance limit, buffers such a pin whose driver has no larger size, and makes larger the late register of an output whose early and late paths lie apart; the clock trunk keeps its rule |
 | `make views` | GDS, LEF, Liberty (slow, fast), netlists, SPEF (slow, fast) and SDC in `build/views`, each read back once |
 | `make signoff` | the block from the sources, the full sign-off run and, beside it, the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
@@ -119,21 +116,21 @@ Further open items:
   can come out with the function bit-exact (case `cfgedge`) and the slow
   corner met, and the three attempts measured with the clock tree in
   (derotator sums, trunk settings, smaller branch buffers) are in
-  `runs/trial_10.rst`. Release 1.4 reads 63.79%, release 1.3 61.61% and
-  release 1.2 62.00%. Of release 1.4's rise, the searcher's row-sum logic
-  takes 1.65 mW in the SF 16 window, because the code bits still follow
-  the chunk counter outside the passes (section "Release 1.4").
+  `runs/trial_10.rst`. Release 1.5 reads 61.53%, release 1.4 63.79%,
+  release 1.3 61.61% and release 1.2 62.00%. Release 1.4's rise came from
+  the searcher's row-sum logic, which release 1.5 holds still outside the
+  passes (section "Release 1.5").
 * The ECO stage's rounds need not converge: the repair judges its pin
   swaps and resized cells on estimates of wires that routing then changes
   (`runs/trial_9.rst`, "What the repair claims"). Releases 1.3 and 1.4
-  reached the target in their second round. Its hold repair reads
+  reached the target in their second round, release 1.5 in its fourth. Its hold repair reads
   SRAM input pins 0.04 to 0.2 ns more favourably than the extraction and
   inserted nothing for a −0.165 ns miss in run A of trial-10.
-* The incremental routing of the ECO stage's first round broke a net
-  that the round had not changed (DRT-0206 on `_078378_`), in run 12d's
-  first attempt and again in release 1.3's release run, and DRT-0206 again
-  in the first round of release 1.4's build. The cause is not known, and
-  the stage routes that round again in full.
+* Incremental routing in the ECO stage broke nets that a round had not
+  changed: DRT-0206 in the first rounds of run 12d, release 1.3's release
+  run and release 1.4's build, and 22 open nets without a message in the
+  build of 121ca05. The cause is not known, and every round now routes
+  every signal net again.
 * The stage ranks its rounds by hold met, then setup met, then misses,
   then setup, so a block with less hold margin can be kept for a fraction
   of a picosecond of setup (run B of trial-10 kept +0.003 ns of hold over
@@ -150,67 +147,102 @@ Further open items:
   interface specification, section 3, come from a sweep of the model
   (`scripts/settings_sweep.py`, `runs/settings_sweep.rst`), which received
   all 30,882 frames of supported settings. The sweep's runs are the
-  model's; the RTL ran 24 of them (`scripts/settings_rtl.py`). Noise
+  model's; the RTL ran 25 of them (`scripts/settings_rtl.py`). Noise
   between 0 and 2 LSB rms and other chip pulses than the model's were not
   run.
 * At SF 8 and 16 a second path more than h* mod 4 chips after the first
   takes no finger, since finger 0 keeps four chips of room for the drift
   (specification, section 5.2). The sweep received those frames on the
   first path.
-* A frame whose SFD is missed leaves its coded data on the air, and a false
-  SFD in that data can decode a valid length and hold the receiver in data
-  over the next frame (one of 60 runs of `scripts/quiet_runs.py`, with and
-  without noise). At 5 LSB rms a track on noise can also take a false SFD,
-  which gives a length-error word. Neither was changed (`runs/trial_14.rst`).
-* The locked case `cfgsearch` now loses its second frame: at a chip
-  amplitude of 11 LSB, below the supported 14, under the SF 16 reset set,
-  the searcher finds the first SF 4 frame, and the set for SF 4 waits in
-  data for that false frame's bad length (`runs/trial_13.rst`).
+* The SFD is hunted only in the 47 symbols after a preamble window, so a
+  burst that brings no frame gives a length-error word in 6 to 14% of
+  bursts and, by the spread of the lengths read, a false frame in about
+  one of 2,300 bursts with a coded stream. None was seen in 6,000 bursts
+  of the model (`scripts/burst_runs.py`, interface specification,
+  section 3).
+* A frame whose last preamble window lies more than 47 symbols before the
+  end of its SFD is missed. In the settings sweep this happened only at
+  the unsupported gains t_kp = t_ki = 0 (`runs/settings_sweep.rst`).
+  After a core reset in data that leaves less than a preamble ahead of an
+  SFD, the frame is lost, as for core reset 37 of `coresweep`
+  (`runs/trial_15.rst`).
+* A `make signoff` of 6304e51 failed `drc` on one Metal2 space (rule M2.b,
+  0.21 µm) that the router's rules had passed. That layout was not kept,
+  and the cause is not known. The release run's layout is clean, and the
+  flow was not changed for it (`runs/trial_15.rst`, "Metal2 spacing").
 
-## Sources after release 1.4
+## Release 1.5
 
-The sources on main after release 1.4 mend two receiver defects of release
-1.4 and hold the searcher's code still outside its passes. They are not
-laid out and signed off: the last finished layout is release 1.4
-(b3bca1c), which lacks all three changes. The rules are in the specification, sections 2.2 and 5.2, the
-supported input in the interface specification, section 3, and the cases,
-runs and layout in `runs/trial_14.rst`.
+Release 1.5 is commit 92f2340. It mends three receiver defects of release
+1.4 and holds the searcher's code still outside its passes. The rules are
+in the specification, sections 2.2 and 5.2, the supported input in the
+interface specification, section 3, the cases and runs of the first three
+items in `runs/trial_14.rst`, and the SFD hunt and the layout in
+`runs/trial_15.rst`.
 
 * A track on a near-silent line was held by its noise: fifteen symbols of
   Re Z = 0 and one of Re Z > 0 made a preamble window, so the track
   outlasted the line and took the next frame at the old code phase. A
   window now needs sixteen strong symbols (Re Z outside −64 to 63) in a
-  row (case `quiet`).
+  row (6fa9f70, case `quiet`).
 * At SF 4 a second path 3 chips after the first, made h* by noise, left
   the first path's main phase without a finger, and the frame failed its
   CRC. Later paths now take the taps below finger 0, and at SF 4 finger 0
-  takes tap 8 when h* mod 4 = 0 (case `echo4`).
+  takes tap 8 when h* mod 4 = 0 (121ca05, case `echo4`).
 * The searcher's code bits followed the chunk counter outside the passes
   at SF 8 and 16, so its row-sum logic toggled in track and data (design
-  review record, J5). The counter is held at 0 there.
+  review record, J5). The counter is held at 0 there (6fa9f70).
+* An SFD was taken on any track symbol up to symbol 1,023 of the count, so
+  after a burst whose SFD was missed a false SFD in its coded stream could
+  read a valid length and hold the receiver in data over the next frame.
+  The SFD is now hunted only after a preamble window of the track, up to
+  symbol 63 of the count (8a4eaa4, case `burst`).
 
 | Item | Result | Check |
 |---|---|---|
-| Runs of the locked bench and of the case bench, 3 and 5 fingers | 26 of 26 pass each (`make sim`, `make sim FINGERS=5`) | own bench |
-| New cases against release 1.4 | `quiet` and `echo4` fail with 3 and 5 fingers | own bench |
-| Burst without a frame, noisy line, frame (60 to 120 runs each) | 0 or 1 frame lost against 6 to 22 for release 1.4; the one loss is a false SFD in the data of a frame whose own SFD was missed | `scripts/quiet_runs.py` |
+| Runs of the locked bench and of the case bench, 3 and 5 fingers | 27 of 27 pass each (`make sim`, `make sim FINGERS=5`) | own bench |
+| New cases against the RTL before each mend | `quiet` and `echo4` fail on release 1.4 with 3 and 5 fingers; `burst` fails on 6304e51 | own bench |
+| Burst without a frame, noisy line, frame (60 to 120 runs each) | 0 or 1 frame lost against 6 to 22 for release 1.4, on 121ca05 | `scripts/quiet_runs.py` |
+| Bursts without a frame, 0 to 5 LSB rms (6,000 runs) | no false frame; length-error words after 6.0% to 14.2% of bursts | `scripts/burst_runs.py` |
 | Settings sweep of the model | 30,882 of 30,882 frames of supported settings | `scripts/settings_sweep.py` |
-| Sweep runs on the RTL | 24 of 24 match the model | `scripts/settings_rtl.py` |
+| Sweep runs on the RTL | 25 of 25 match the model | `scripts/settings_rtl.py` |
 
-The flow change after release 1.4 is in the ECO stage: every round routes
-every signal net again (be86b29). The build of 121ca05 chose an
-incremental first round at +0.118 ns that sign-off's routing check found
-with 22 signal nets open, whose cells the round had kept and of which the
-router gave no message. No ECO or metal patch was made; every stage is
-built from the sources.
+The flow changes after release 1.4 are in the ECO stage. Every round
+routes every signal net again (be86b29), since an incremental round of the
+build of 121ca05 left 22 nets open without a message from the router.
+The repair makes larger the driver of every pin over or within 15% of its
+slew limit (5cd764d) or within 10% of its capacitance limit (6304e51), so
+that the next full route keeps it under the limit. No ECO or metal patch
+was made; every stage is built from the sources.
 
-A build of 121ca05 reached the views with an incremental ECO round at
-+0.118 ns of setup and +0.031 ns of hold; sign-off's routing check found
-22 open nets in it, so it is not a release. On that block the power check
-read SF 16 at 61.66%, C + K at 51.65% and idle at 9.18% of full load. The
-ECO stage with full rounds had run four rounds without meeting its stop
-condition (two or three pins over a slew or capacitance limit each) when
-the run ended (`runs/trial_14.rst`).
+The release run was one `make signoff` of 92f2340 in the checkout in which
+`make views` had built the block from an empty `build/` at 8a4eaa4. The
+commits from 8a4eaa4 to 92f2340 change no input of any stage, so every
+stage up to the views was up to date by the content of its inputs. The
+ECO stage kept its fourth round at +0.1258 ns of setup and +0.0392 ns of
+hold with no pin over a limit. Sign-off took about an hour and passed all 30
+checks, DRC and LVS among them with the SRAMs as the kit's black boxes and
+density not checked. `runs/signoff.csv` was
+renewed with `--record` on the same build before the run (92f2340). The
+routed block is in `runs/images/bbrx_route_release_1_5.png`
+(`flow/scripts/layout_image.py` on its final DEF). To rebuild release 1.5,
+check out 92f2340 into a folder of its own with an empty `build/` and run
+`make signoff`.
+
+| Target | Limit | Release 1.4 (b3bca1c) | Release 1.5 (92f2340) | Check |
+|---|---|---|---|---|
+| Full load, windows | not raised | 72.34 mW | 70.89 mW | own check |
+| SF 16 / full load, windows | ≤ 55% | 63.79% (46.14 mW) | 61.53% (43.62 mW, open) | own check |
+| Idle / full load, windows | ≤ 15% | 9.21% (6.66 mW) | 9.27% (6.58 mW) | own check |
+| C + K of full load, window (plan) | ≤ 40% | 51.66% | 51.54% (open) | own check |
+| clk_core insertion delay / skew | ≤ 2.7 / ≤ 0.6 ns | 2.293 / 0.472 ns | 2.329 / 0.492 ns | own check |
+| Decision loop, routed slack | ≥ +0.0496 ns (review C4) | +0.2632 ns | +0.2064 ns | `flow/scripts/report_loops.tcl` |
+| Estimate loop, routed slack | ≥ 0 | +0.2166 ns | +0.4089 ns | `flow/scripts/report_loops.tcl` |
+| clk_core setup, slow corner | WNS ≥ 0 | +0.2166 ns | +0.1258 ns | sign-off `slack` |
+| Hold, fast / typical / slow | WNS ≥ 0 | +0.030 / +0.096 / +0.123 ns | +0.039 / +0.081 / +0.079 ns | sign-off `slack` |
+| Logic cells / flops | | 53,963 / 6,858 | 53,687 / 6,861 | sign-off `size` |
+| Standard-cell area | | 1,028,043 µm² | 1,016,026 µm² | sign-off `placement` |
+| Wire | | 3.221 m | 3.039 m | sign-off `routing` |
 
 ## Release 1.4
 
