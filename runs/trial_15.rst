@@ -112,14 +112,32 @@ stage's target, and the fifth repair left it as it was.
 Metal2 spacing
 ==============
 
-The M2.b marker of the 6304e51 build was not seen again. That layout was
-not kept, so the two shapes and their nets were not read, and the cause is
-not known. Sign-off's ``routing`` check, which runs the router's checker
-with the technology LEF's rules, passed on it, so the space is one that the
-router's rules do not hold. A KLayout space check of 0.21 µm (Euclidean,
-as rule M2.b) on the merged Metal2 of a DEF of each database of this build
-(the routed block and ECO rounds 1 to 4) found no marker, and sign-off's
-``drc`` on the final GDS passed (below). The flow was not changed for it.
+A KLayout space check of 0.21 µm (Euclidean, as rule M2.b) on the merged
+Metal2 of a DEF of each database of this build (the routed block and ECO
+rounds 1 to 4) found no marker. That check is a script run outside the
+project and not kept, since sign-off's ``drc`` is the project's check.
+Sign-off's ``drc`` on the final GDS passed (below).
+
+The 6304e51 build was made again in a clean checkout with ``make eco``.
+Its ECO rounds read the figures of that build (−0.2275 ns and 6 misses
+before the repair, −0.0170 and −0.0515 ns after round 1, +0.0619 and
++0.0068 ns with no miss after round 2, which was kept), and the same check
+found the one marker in the kept block, at the place that sign-off gave.
+
+.. code-block:: text
+
+   6_0_eco2.odb  M2.b-type space 0.2099 um: corners (143.140, 931.610) and (142.935, 931.655), net _067750_
+
+The shapes there all belong to net ``_067750_``. A Via1 lands on the track
+at x = 143.04 µm, a wrong-way Metal2 segment along y = 931.41 to 931.61 µm
+leaves it, and a jog from the west ends 5 nm off the track (x = 142.935 to
+143.135 µm). Merged, they make one polygon with two inner corners 0.205 µm
+apart in x and 0.045 µm in y. The technology LEF holds Metal2 spacing
+between different nets only and has no notch rule, so the router's own
+check read 0 violations after that round, and sign-off's ``routing`` check
+passed. The flow was not changed for it: a mend needs a rule that the
+router applies within one net, and a layout to show it, which this run did
+not have time for.
 
 Record and sign-off
 ===================
@@ -177,7 +195,7 @@ The routed block is in ``runs/images/bbrx_route_release_1_5.png``
 What was not run
 ================
 
-The M2.b marker of the 6304e51 build was not reproduced. ``make signoff``
+No mend of the M2.b space was tried. ``make signoff``
 ran in the checkout of the build, not in a fresh clone, and no stage was
 built twice to show that the flow repeats. The RTL ran 25 sweep runs
 (``scripts/settings_rtl.py``); the other sweep runs are the model's.

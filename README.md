@@ -166,10 +166,14 @@ Further open items:
   After a core reset in data that leaves less than a preamble ahead of an
   SFD, the frame is lost, as for core reset 37 of `coresweep`
   (`runs/trial_15.rst`).
-* A `make signoff` of 6304e51 failed `drc` on one Metal2 space (rule M2.b,
-  0.21 µm) that the router's rules had passed. That layout was not kept,
-  and the cause is not known. The release run's layout is clean, and the
-  flow was not changed for it (`runs/trial_15.rst`, "Metal2 spacing").
+* The router can leave a Metal2 space that rule M2.b (0.21 µm, measured
+  Euclidean) breaks within one net's own metal, since the technology LEF
+  holds Metal2 spacing between different nets only. A `make signoff` of
+  6304e51 failed `drc` on one such place, which a rebuild of 6304e51
+  repeated in the ECO stage's second round: two inner corners of net
+  `_067750_` 0.2099 µm apart, where a jog ends 5 nm off its track beside a
+  via. The release run's layout has none, and the flow was not changed
+  for it (`runs/trial_15.rst`, "Metal2 spacing").
 
 ## Release 1.5
 
