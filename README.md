@@ -224,11 +224,10 @@ The release run was one `make signoff` of 92f2340 in the checkout in which
 commits from 8a4eaa4 to 92f2340 change no input of any stage, so every
 stage up to the views was up to date by the content of its inputs. The
 ECO stage kept its fourth round at +0.1258 ns of setup and +0.0392 ns of
-hold with no pin over a limit. Sign-off took about an hour and passed all 30
-checks, DRC and LVS among them with the SRAMs as the kit's black boxes and
-density not checked. `runs/signoff.csv` was
-renewed with `--record` on the same build before the run (92f2340). The
-routed block is in `runs/images/bbrx_route_release_1_5.png`
+hold with no pin over a limit. Sign-off took about an hour and passed all
+30 checks, DRC and LVS among them with the SRAMs as the kit's black boxes
+and density not checked. `runs/signoff.csv` was renewed with `--record` on
+the same build before the run (92f2340). The routed block is in `runs/images/bbrx_route_release_1_5.png`
 (`flow/scripts/layout_image.py` on its final DEF). To rebuild release 1.5,
 check out 92f2340 into a folder of its own with an empty `build/` and run
 `make signoff`.
